@@ -1,0 +1,16 @@
+// Clock gate for a register group, transparent in scan shift.
+module c2c_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// Two-flop synchronizer for one level signal.
+module c2c_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      q      <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      q      <= stage1;
+    end
+
+endmodule
