@@ -139,7 +139,8 @@ The receiver follows the codes:
   dropped until the next line start and set ``frame_error``.
 - A line that is cut short by a line start, a page start, a link reset or the
   clearing of ``enable`` is a broken line. It sets ``frame_error`` and is
-  treated as a resynchronization (below).
+  treated as a resynchronization (below). A line start that cuts a line short
+  begins the next line.
 - After a reset, a BIST run, the setting of ``enable`` or a broken line, words
   are dropped until the next line start. This is a resynchronization.
 
@@ -192,8 +193,9 @@ is set, and the next accumulated line starts a new band.
 
 If the solver still holds the zone bank that the next band needs, the pipeline
 holds at the next line start and the FIFO fills until ``link_pause`` rises.
-This sets ``interlock``. It does not occur with 2,048-pixel lines and bands of
-two or more lines.
+This sets ``interlock``. A bank is needed again two bands after it closed,
+which is at least 2,048 cycles a zone later, so the hold cannot occur while
+the solver takes at most 1,024 cycles a zone.
 
 Solver
 ~~~~~~
@@ -456,7 +458,9 @@ Where two requests meet on one register or resource, the outcome is fixed:
 - Registers marked C (geometry, solver settings, ink matrix and every LUT
   access) are accepted only while ``idle`` is 1 and BIST is not running.
   Otherwise the access is refused: the register or LUT word keeps its value,
-  a refused LUT read returns 0, and ``refused`` is set.
+  a refused LUT read returns 0, and ``refused`` is set. A write of
+  LINE_ZONES outside 1 to 8 or of BAND_HEIGHT outside 2 to 64 is refused
+  the same way.
 - Setting ``enable`` while BIST runs is refused the same way. Clearing it is
   always accepted and discards the open band at once. Frames of bands that
   were already complete are still sent.

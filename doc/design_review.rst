@@ -1,0 +1,178 @@
+Ruffe-C2C design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it:
+normal operation, limits, errors and mode changes, and the timing, area and
+power budgets. Every finding below has a failing case, and the plan was fixed
+before the RTL was written. Rows R14 to R17 come from a second pass over the
+fixed plan. The last column shows whether the covering run has landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - At x = 0 the shift register still holds the last pixel of the previous
+       line, and a solid edge adds 64 false samples a band to zones 0 and 7.
+       After reset, line 0 is processed against unwritten buffers.
+     - serious
+     - Counters follow the frame codes. Edge pixels and the first and last
+       line of a page add nothing. After a reset, BIST or broken line, nothing
+       is accumulated until two lines are buffered.
+     - runs ``edges``, ``pages`` and ``reset_together``, gate-level runs from
+       random memory contents
+     - planned
+   * - R2
+     - The last zone-7 update of a band runs about 80 cycles past the band
+       edge, while the solver starts on the same single-port bank.
+     - serious
+     - Each hand-over carries its bank number and first-line flag. A bank
+       closes after its last update write, and only then does the solver
+       start.
+     - runs ``workload`` and ``short`` with every frame exact, the MAC array's
+       bank assertions
+     - planned
+   * - R3
+     - ``spi_cs_n`` rising 5 to 25 ns after the last edge of a write clears
+       the request toggle before the core has seen it, and the core takes the
+       fall as a second request that writes 0 to address 0.
+     - serious
+     - ``spi_cs_n`` clears only the bit counter and shift register. The toggles
+       and held data reset on ``rst_n`` alone, relying on an idle
+       ``spi_sclk``.
+     - runs ``spi`` and ``reset_together``
+     - planned
+   * - R4
+     - 8 or 9 lanes give 24 Mpixel/s, 11 or 12 add idle lanes, and 13 gives
+       40 Mpixel/s that the link cannot deliver.
+     - serious
+     - Only 10 or 13 lanes, whichever is nearer 33,000 cells at first
+       synthesis. The goal stays at 30 Mpixel/s.
+     - first synthesis cell count and lane choice, ``FIGURE mpixel_per_s`` of
+       run ``workload``
+     - planned
+   * - R5
+     - A test clock multiplexer in the south band puts about 4 mm of wire and
+       1.5 to 2 ns into ``link_clk``, where the pause path has about 1.1 ns
+       for its whole tree.
+     - serious
+     - Each clock multiplexer and reset synchronizer is placed beside its
+       clock's pad, the link ones in the north-west cluster.
+     - placed timing of ``link_pause`` at slow, link clock insertion script
+     - planned
+   * - R6
+     - A 40 um pin-edge halo leaves no room for 64 read-data registers within
+       50 um, and the fanout limit of 8 rules out one clock leaf for a macro
+       and its registers.
+     - serious
+     - Registers within 150 um of the pins, 10 um pin-edge halo, a local
+       clock subtree for each macro with at most 0.3 ns of skew.
+     - placed timing of the SRAM reads at slow, floorplan check
+     - planned
+   * - R7
+     - The timer pairs a ``clk_core`` launch at 25 ns with the ``ofs_clk``
+       capture at 33.3 ns, about -8 ns of slack against the 15 ns budget.
+     - serious
+     - A multicycle of 3 for setup and 2 for hold in ``clk_core`` cycles,
+       with its written reason.
+     - run ``offset_port`` and the port-window assertion in every run,
+       sign-off timing of the port
+     - planned
+   * - R8
+     - A 350 um spare grid leaves 247.5 um at the centre of a square, so a
+       group moved off a macro or a cell in the gap exceeds 250 um.
+     - serious
+     - A grid of at most 200 um with extra groups in the spine, the gap's
+       mouths and the margins, about 130 groups.
+     - spare script (worst distance and share of instances)
+     - planned
+   * - R9
+     - With 256-pixel lines and two-line bands the bank is needed again
+       before an eight-zone solve ends, and a 1,800-pixel line leaves an
+       8-pixel zone whose hand-over overtakes the previous update.
+     - serious
+     - Line length a multiple of 256, the solver handles only the zones
+       present, and a bank interlock holds the pipeline with pause.
+     - runs ``short`` and ``pause``
+     - planned
+   * - R10
+     - A BIST start in mid-line overwrites the line buffers and both banks,
+       the port sends offsets solved from BIST data, and the LUT is left at
+       zero.
+     - serious
+     - A BIST start is accepted only while idle and refused with a status bit
+       otherwise. ``ofs_strobe`` stays low during BIST, and the LUT must be
+       reloaded after it.
+     - run ``mbist``
+     - planned
+   * - R11
+     - A 60 um gap offers about 150 derated vertical tracks on Metal2 and
+       Metal4, against about 200 wires.
+     - serious
+     - A 120 um gap with a hard placement blockage, buses registered at both
+       mouths, BIST and other wires down the west spine.
+     - global-route congestion map of the first placed run, with its
+       overflow figure
+     - planned
+   * - R12
+     - LUT writes pass through ``c2c_density``, which ``pipe_reset`` holds,
+       and at 13 lanes the LUT is read in every cycle.
+     - minor
+     - The LUT port multiplexer and write path are outside the
+       ``pipe_reset`` domain, and LUT accesses are refused unless idle.
+     - run ``lut_refused``
+     - planned
+   * - R13
+     - DIN hold of about 1.05 ns at slow against 0.45 ns of clock-to-Q needs
+       about 600 delay cells that no budget held.
+     - minor
+     - Budgeted in the line-buffer estimate and placed beside the pin edges.
+     - routed hold timing at slow on the macro inputs
+     - planned
+   * - R14
+     - When a pivot fails, the results of the whole zone are undefined, and
+       the head controller applies them.
+     - serious
+     - Only the failed unknown is removed. The others are still solved, the
+       smoother holds the removed offset, and the frame carries a valid bit
+       for every offset.
+     - run ``singular``
+     - planned
+   * - R15
+     - A page code dropped the first line of the page, and a band open at a
+       page boundary was neither closed nor continued by any rule.
+     - serious
+     - Code 11 is also a line start. A band counts accumulated lines only,
+       and an unfinished band continues into the next page.
+     - run ``pages``
+     - planned
+   * - R16
+     - LUT writes and the setting of ``enable`` were accepted while BIST
+       owned the macros, and a BIST start could overwrite an open band.
+     - serious
+     - While BIST runs, LUT and configuration accesses and the setting of
+       ``enable`` are refused with ``refused``. BIST starts only when idle,
+       so no band is open.
+     - run ``mbist``
+     - planned
+   * - R17
+     - ``pipe_reset`` reset the ``ofs_clk`` divider and the port registers, so
+       the offset outputs could change outside their multicycle window.
+     - minor
+     - The divider and the port registers reset on ``rst_n`` alone.
+       ``pipe_reset`` clears strobe and data only through the port's phase
+       enable, at a byte boundary.
+     - run ``offset_port`` and the port-window assertion
+     - planned
+
+R11 is covered only by layout. The congestion map is kept as a picture with
+its overflow figure in the record of the first placed run.
+
+R4 depends on synthesis. The run that first synthesizes the full core records
+the cell count at 10 lanes and the lane choice.

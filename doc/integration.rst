@@ -1,0 +1,288 @@
+Ruffe-C2C integration notes
+===========================
+
+Ruffe-C2C is a square chip in IHP SG13G2 with 88 pads, 22 on each
+edge: 68 signal pads and 20 supply pads. It sits between the front-end FPGA
+(pixel link), the head controller (offset port) and the host (SPI and
+``irq``). The port functions, registers and access rules are in the
+Ruffe-C2C interface, and the budgets behind the figures below are derived in
+the Ruffe-C2C specification.
+
+Pinout
+------
+
+Every input uses sg13g2_IOPadIn, and every output uses sg13g2_IOPadOut16mA.
+The pad instance is ``u_pad_<port>`` for a single-bit port and
+``u_pad_<port>_<bit>`` for a bus bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - edge
+     - order
+     - dir
+     - pad cell
+   * - ``link_clk``
+     - north, first site from the north-west corner
+     - 1
+     - in
+     - sg13g2_IOPadIn
+   * - ``link_pause``
+     - north, next to ``link_clk``
+     - 2
+     - out
+     - sg13g2_IOPadOut16mA
+   * - ``link_data[31:0]``, ``link_frame[1:0]``
+     - west (18 signals) and north (16 signals)
+     - to be filled
+     - in
+     - sg13g2_IOPadIn
+   * - ``clk_core``
+     - east, middle
+     - to be filled
+     - in
+     - sg13g2_IOPadIn
+   * - ``ofs_clk``, ``ofs_strobe``, ``ofs_data[7:0]``
+     - east
+     - to be filled
+     - out
+     - sg13g2_IOPadOut16mA
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - east
+     - to be filled
+     - in
+     - sg13g2_IOPadIn
+   * - ``spi_miso``, ``irq``
+     - east
+     - to be filled
+     - out
+     - sg13g2_IOPadOut16mA
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - to be filled
+     - in
+     - sg13g2_IOPadIn
+   * - ``bist_done``, ``bist_fail[11:0]``
+     - south
+     - to be filled
+     - out
+     - sg13g2_IOPadOut16mA
+
+Only the two link pads at the north-west corner have a fixed place so far.
+The order of the other pads on each edge, and the split of the link bits
+between west and north, come from the pad-ring script and will be filled in
+from it when the first pad ring is placed.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - nominal
+     - pads
+     - pad cell
+     - instances
+   * - VDD
+     - 1.2 V (1.08 V at the slow corner)
+     - 6: one each on west and north, two each on east and south
+     - sg13g2_IOPadVdd
+     - ``u_pad_vdd_w0``, ``u_pad_vdd_n0``, ``u_pad_vdd_e0``,
+       ``u_pad_vdd_e1``, ``u_pad_vdd_s0``, ``u_pad_vdd_s1``
+   * - VSS
+     - 0 V
+     - 6, beside the VDD pads
+     - sg13g2_IOPadVss
+     - ``u_pad_vss_w0`` and so on, as VDD
+   * - IOVDD
+     - 3.3 V
+     - one on each edge
+     - sg13g2_IOPadIOVdd
+     - ``u_pad_iovdd_w``, ``_n``, ``_e``, ``_s``
+   * - IOVSS
+     - 0 V
+     - one on each edge
+     - sg13g2_IOPadIOVss
+     - ``u_pad_iovss_w``, ``_n``, ``_e``, ``_s``
+
+Every core supply pad must be bonded, because the static IR drop is signed off
+with all twelve feeding the core ring. Every output is designed for a load of
+up to 5 pF, board trace and receiver included.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - notes
+   * - ``clk_core``
+     - board oscillator
+     - 120 MHz, 25 MHz in scan test
+     - must run before ``rst_n`` is released
+   * - ``link_clk``
+     - front-end FPGA, forwarded with the link data
+     - 60 MHz
+     - the link side leaves reset only on its edges
+   * - ``spi_sclk``
+     - host
+     - up to 20 MHz
+     - low while idle
+   * - ``ofs_clk``
+     - chip output, ``clk_core`` / 4
+     - 30 MHz, 50% duty
+     - runs in every functional mode, low during ``rst_n``
+
+The three input clocks are asynchronous to each other, and no phase relation
+between them is assumed.
+
+Resets
+------
+
+The chip reset sequence is:
+
+#. Hold ``rst_n`` low for at least 100 ns while ``clk_core`` runs.
+#. Keep ``spi_sclk`` low and ``spi_cs_n`` high from 100 ns before the release
+   of ``rst_n`` to 100 ns after it. The SPI side has no clock of its own to
+   synchronize its reset release.
+#. Release ``rst_n``. The core leaves reset after two ``clk_core`` edges, and
+   the link side after two ``link_clk`` edges. ``link_pause`` stays high until
+   then, so the FPGA must run ``link_clk`` before it can send.
+
+During ``rst_n`` the outputs are held: ``link_pause`` 1, ``ofs_clk``,
+``ofs_strobe``, ``ofs_data``, ``spi_miso``, ``irq``, ``bist_done`` and
+``bist_fail`` 0. SPI frames are ignored.
+
+The host can also reset one part alone with the CONTROL bits, written once to
+set and once to clear. Two SPI writes are always far enough apart for the
+minimum length.
+
+- ``link_reset`` clears the link receiver and the FIFO, and holds
+  ``link_pause`` high while it lasts.
+- ``pipe_reset`` clears the datapath, the banks' state, the solver, the
+  smoother and the band number, and keeps the configuration and the LUT. A
+  frame in progress ends at the next byte boundary, and ``ofs_clk`` keeps
+  running.
+
+After any reset the link resynchronizes at the next line start, so the FPGA
+needs no special sequence.
+
+SPI bring-up
+------------
+
+The chip is a mode-0 SPI slave: ``spi_sclk`` is low while idle, and both sides
+sample on the rising edge. A frame is 32 bits, most significant bit first. The
+chip launches each ``spi_miso`` bit just after a rising edge, and the master
+samples it at the next one. A write takes effect within 100 ns after the 32nd
+rising edge, and ``spi_cs_n`` may rise again for as little as one
+``spi_sclk`` period between frames.
+
+Configuration is accepted only while STATUS.idle is 1 and BIST is not
+running, so we configure before setting ``enable``:
+
+#. Read ID and check 0xC2C1, then check that STATUS reads 0x0001.
+#. Run memory BIST if the test plan asks for it (next section). It leaves the
+   LUT at zero, so it must come before the LUT load.
+#. Load the LUT: write LUT_ADDR with 0, then for each of the 512 words write
+   LUT_WDATA_LO and then LUT_WDATA_HI. The write of the high half stores the
+   word and increments LUT_ADDR. At 20 MHz the 1,025 frames take about
+   1.7 ms.
+#. Write the ink matrix, INK_RA to INK_BB.
+#. Write the geometry and solver settings: LINE_ZONES, BAND_HEIGHT and SOLVER.
+#. Write IRQ_MASK, and clear the sticky bits by writing 0xFFF0 to STATUS.
+#. Set CONTROL.enable.
+#. Read STATUS and check that ``refused`` is 0. A set ``refused`` means that
+   one of the writes above was made while the chip was not idle.
+
+To change the configuration later, clear ``enable``, wait for STATUS.idle,
+make the writes and set ``enable`` again. Clearing ``enable`` discards the
+band in progress and sets ``band_dropped``, while frames of bands that were
+already complete are still sent.
+
+``irq`` is a level, active high, and stays high until the host clears the
+sticky STATUS bit that caused it.
+
+Memory BIST
+-----------
+
+#. Clear CONTROL.enable and wait until STATUS.idle is 1.
+#. Write COMMAND with ``bist_start`` set. STATUS.bist_running rises, or
+   ``bist_refused`` is set if the chip was not idle.
+#. Wait for ``bist_done``, at the pin or in STATUS. March C- takes 5,120
+   cycles of ``clk_core``, 42.7 us at 120 MHz.
+#. Read the result: STATUS.bist_pass, BIST_FAIL, or the ``bist_fail`` pins.
+#. Load the LUT again before setting ``enable``.
+
+While BIST runs, link words are dropped, no offset frame is sent and
+``ofs_strobe`` stays low. ``bist_done`` and ``bist_fail`` stay static until
+the next start or reset, so a tester can read the pins at leisure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_fail`` bit
+     - macro instance
+   * - 0 to 3
+     - ``u_core/u_linebuf/u_ref_a0`` to ``u_ref_a3``
+   * - 4 to 6
+     - ``u_core/u_linebuf/u_ref_b0`` to ``u_ref_b2``
+   * - 7, 8
+     - ``u_core/u_linebuf/u_scan0``, ``u_scan1``
+   * - 9
+     - ``u_core/u_density/u_lut``
+   * - 10, 11
+     - ``u_core/u_mac_array/u_zone0``, ``u_zone1``
+
+Offset frame consumer
+---------------------
+
+The head controller samples ``ofs_strobe`` and ``ofs_data`` on the rising edge
+of ``ofs_clk``. The chip changes them one ``clk_core`` cycle (8.3 ns) after
+``ofs_clk`` rises, and only then, so the consumer sees them 25 ns before its
+sampling edge at the pins. The design budget is an output delay of 15 ns, so
+the consumer's setup time and the board skew between ``ofs_clk`` and the data
+must stay within 15 ns. For hold, sign-off guarantees only that the data does
+not change before the edge at the pins. By design it holds for about one core
+cycle after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``ofs_clk`` period
+     - 33.333 ns
+   * - bytes a frame
+     - 2 + 13 x LINE_ZONES, 106 at 8 zones
+   * - frame length at 8 zones
+     - 3.53 us
+   * - frames
+     - one a solved band, 229 a second with 64-line bands at full rate
+   * - latency after the last line of a band
+     - about 100 + 1,024 x LINE_ZONES core cycles of solving, about 70 us at
+       8 zones, then the smoother and the frame
+
+A frame is a run of bytes with ``ofs_strobe`` high. Between frames strobe and
+data are low. The byte layout is in the Ruffe-C2C interface, section Offset
+port. The consumer must take these cases into account:
+
+- An offset whose valid bit is 0 repeats the last smoothed value and should
+  not be applied as new.
+- A frame cut short by ``pipe_reset`` is shorter than 2 + 13 x LINE_ZONES
+  bytes and should be discarded.
+- After a chip reset or ``pipe_reset`` the band number in byte 0 starts again
+  from 0.
+
+Scan test
+---------
+
+For scan test the tester sets ``test_mode`` to 1 and drives ``clk_core`` at
+25 MHz. ``scan_en`` selects shift. The four chains enter on ``link_data[3:0]``
+and leave on ``ofs_data[3:0]``. Inputs are timed at 2.0 to 10.0 ns and outputs
+at 10.0 ns against ``clk_core`` at its pad. In the application ``test_mode``
+and ``scan_en`` must be tied low.

@@ -1,0 +1,869 @@
+Ruffe-C2C specification
+=======================
+
+Ruffe-C2C measures color-to-color misregistration on a digital web press. The
+front-end FPGA sends every pixel as its scan (RGB, 10 bits each) and its
+rendered reference (CMYK, 8 bits each). We convert the scan to density through
+a LUT, predict the density from the reference through a 3x4 ink matrix, and
+keep the three residuals. From the reference we form the in-track and
+cross-track gradients of C, M and Y, with K as the register reference. For
+every pixel, 21 gradient cross-products and 18 gradient-residual products are
+added into the sums of its zone, which is 256 pixels wide and one band of lines
+high. At the end of a band the solver builds each zone's 6x6 normal equations,
+weights each 2x2 ink block by the spectral coupling of its two inks, and
+solves them in FP32 for six offsets. The smoother filters the offsets, and the
+offset port sends them to the head controller, which turns them into firing
+delays and image shifts.
+
+The chip is one flat level in IHP SG13G2. The top module ``ruffe_c2c`` holds
+the 88 pads and the core ``c2c_core``. What is seen at the pins and in the
+registers is given in the Ruffe-C2C interface, which the testbench checks.
+
+Rates
+-----
+
+The core clock runs at 120 MHz (8.333 ns). With ``LANES`` multipliers a pixel
+takes ceil(39 / ``LANES``) cycles, because each pixel needs 39 products. At
+the planned 10 lanes that is 4 cycles, or 33.33 ns a pixel, which is
+30 Mpixel/s. The link carries two 32-bit words a pixel at 60 MHz, which is
+also 30 Mpixel/s. At 2,048 pixels a line and 100 dpi that is 14,650 lines/s,
+or about 220 m/min of web.
+
+Because the core and the link run at the same pixel rate, the core must not
+lose a cycle at a line, zone or band boundary. The link pause covers only the
+difference between the two oscillators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles a pixel
+     - idle lane slots a pixel
+     - core rate (Mpixel/s)
+     - delivered (Mpixel/s)
+   * - 8, 9
+     - 5
+     - 1, 6
+     - 24
+     - 24
+   * - 10
+     - 4
+     - 1
+     - 30
+     - 30
+   * - 11, 12
+     - 4
+     - 5, 9
+     - 30
+     - 30
+   * - 13
+     - 3
+     - 0
+     - 40
+     - 30, link-limited
+
+``LANES`` is a parameter of ``c2c_core``. The requirement accepts 8 to 13
+lanes, but only 10 and 13 keep the link rate without paying for idle lanes.
+After the first synthesis we keep whichever of 10 and 13 brings the design
+nearer 33,000 cells, and record the count and the choice with that run. If
+10 lanes is already over, the planned size is corrected and the function is
+kept. The throughput goal stays at 30 Mpixel/s with either choice, because the
+link caps it. The workload run measures it against a floor of 29.9 Mpixel/s,
+which allows for the edges of the measured window.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - cells (estimate)
+   * - Link receiver
+     - ``c2c_link_rx``
+     - capture flops, 32-entry by 34-bit asynchronous FIFO, frame decode,
+       pause
+     - 2,000
+   * - Line buffers
+     - ``c2c_linebuf``
+     - addressing, read-data registers and write-data hold cells of the nine
+       line-buffer macros
+     - 2,600
+   * - Density unit
+     - ``c2c_density``
+     - LUT port and lookups, ink-matrix prediction, three residuals
+     - 2,000
+   * - Gradient unit
+     - ``c2c_gradient``
+     - six gradients of C, M and Y
+     - 1,000
+   * - MAC array
+     - ``c2c_mac_array``
+     - ``LANES`` signed multipliers, 39 accumulators in two sets, zone-bank
+       update, band handling
+     - 13,000
+   * - Solver
+     - ``c2c_solver``
+     - FP32 conversion, coupling weights, LDL^T factor and solve, pivot check
+     - 8,000
+   * - Smoother and offset port
+     - ``c2c_smoother``, ``c2c_offset_tx``
+     - filter of 48 offsets, frame to the head controller, ``ofs_clk``
+       divider
+     - 2,000
+   * - SPI and registers
+     - ``c2c_spi``, ``c2c_regs``
+     - SPI slave, register file, access rules, status and interrupt
+     - 1,500
+   * - Memory BIST
+     - ``c2c_mbist``
+     - March C- on all 12 macros through their BIST ports
+     - 1,000
+   * - Clocks, resets, test
+     - ``c2c_clkrst``
+     - reset synchronizers, test clock multiplexers, scan output selection
+     - 500
+
+The estimates add up to about 33,600 cells, which is the planned 33,000
+within their accuracy. The MAC array dominates and moves with ``LANES``.
+
+Every kit cell that the RTL names sits behind a wrapper:
+
+- ``c2c_sram_512x32`` and ``c2c_sram_512x64`` hold the macro as ``u_macro``
+  with its read-data register, BIST port and comparator.
+- ``c2c_clock_gate`` holds sg13g2_slgcp_1, with ``scan_en`` as its test
+  enable.
+- ``c2c_sync`` is the two-flop synchronizer, and ``c2c_clock_mux`` the test
+  clock multiplexer.
+
+The pads are instantiated in ``ruffe_c2c`` only.
+
+Pipeline
+--------
+
+While line n+1 streams in, the core processes line n. At pixel x it reads the
+reference of line n (CMYK), the reference of line n-1 (CMY) and the scan of
+line n, and writes the incoming words back at the same addresses, so the
+buffers rotate in place and need no pointer swap. The cross-track gradient of
+line n takes pixels x-1 and x+1 from a three-pixel shift register. The density
+unit makes three LUT reads a pixel, one for each scan channel. The ink-matrix
+multipliers and the MAC lanes are each split into two pipeline stages.
+
+Lines, pages and bands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line and pixel counters follow the frame codes and never a free-running
+count:
+
+- Codes 10 and 11 both start a line. Code 11 also starts a page, so the first
+  line of a page is a normal line and is never dropped.
+- Only interior pixels are accumulated. The first and last pixel of a line,
+  the first and last line of a page, and the first line after a
+  resynchronization have no neighbour on one side and add nothing.
+- A line is never held waiting for pixel x+1 of the next line. The last line
+  of a page is known only when the next page starts. It is processed against
+  the new page's first line and its products are discarded.
+- After any reset, a BIST run, the setting of ``enable`` or a broken line,
+  words are dropped until the next line start. Nothing is accumulated until
+  two lines of the page are in the buffers, so unwritten buffer contents never
+  reach a sum, in simulation or in silicon.
+- A band counts accumulated lines only. Lines that add nothing do not count,
+  and a band that is still open at the end of a page continues into the next
+  page.
+- A band that is open when a resynchronization, ``pipe_reset``, the clearing
+  of ``enable`` or a BIST start occurs is discarded. It is neither solved nor
+  sent, and ``band_dropped`` is set. A BIST start is accepted only while the
+  chip is idle, so in practice the clearing of ``enable`` has already
+  discarded the band.
+
+MAC array and zone banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC array takes the six gradients (9-bit signed) and the three residuals
+(16-bit signed) as one registered operand bus, one valid cycle a processed
+pixel. Lane l in phase k computes product p = k * ``LANES`` + l, so each of
+the 39 accumulators has exactly one lane and one phase as its source and no
+accumulator needs an adder tree.
+
+One set of accumulators sums one zone's 256 pixels of a line. It then hands
+over to the second set while its sums are added into the zone bank. That is
+one read and one write a sum, 78 accesses in the next 1,024 cycles. Each
+hand-over carries its bank number and a first-line flag. The first line of a
+band writes the bank instead of adding, so the bank needs no clearing pass.
+
+The banks ``u_zone0`` and ``u_zone1`` are used in turn. A bank closes only
+after the zone-7 update of its last line has been written, about 100 cycles
+after the band edge, and only then is it handed to the solver. If the solver
+still holds the bank that the next band needs, the pipeline holds at the next
+line start, the FIFO fills, ``link_pause`` rises and ``interlock`` is set.
+With 2,048-pixel lines the band after next needs the bank no earlier than two
+line times (16,384 cycles) after the band edge, and the solver releases it
+after about 100 + 8 x 1,024 = 8,292 cycles, so the hold occurs only at short
+geometries.
+
+Line length (256 times ``LINE_ZONES``, 256 to 2,048 pixels) and band height
+(2 to 64 accumulated lines) are registers with production reset values, so
+the testbench can run whole bands quickly. Zones stay 256 pixels wide, so a
+zone hand-over is always 1,024 cycles after the previous one.
+
+The sums are exact. In a band of 64 lines a zone has at most 16,384 pixels,
+so a sum of gradient products (each under 2^16 in magnitude) stays under 2^30
+and fits 32 bits, and a sum of gradient-residual products (each under 2^23)
+stays under 2^37 and fits 40 bits. Bank words are 64 bits.
+
+Solver and smoother
+~~~~~~~~~~~~~~~~~~~
+
+The solver reads a closed bank zone by zone, at word address zone * 64 + p,
+and uses the bank's spare words as scratch. It handles the zones present in
+about 1,024 cycles each, so eight zones take 8,192 cycles, one line time. Its
+FP32 multiplier and adder are pipelined three stages each, and the sequencer
+waits out the latency between dependent operations, so there is no
+single-cycle accumulate loop.
+
+A pivot that fails the check removes only its own unknown. The other unknowns
+of the zone are still solved, the removed offset gets its valid bit at 0 in
+the frame, and the smoother holds that offset's last state. The exact steps
+follow in the next section.
+
+The smoother keeps a 24-bit state for each of the 48 offsets and applies the
+first-order filter given in the Ruffe-C2C interface (section Smoother). The
+offset port then sends one frame a solved band.
+
+.. include:: arithmetic.rst
+
+Memories
+--------
+
+Every macro is a single-port IHP SRAM with a BIST port. All twelve sit behind
+the wrappers, which register the read data at the macro's pins, so read data
+is valid two cycles after the request cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - holds
+     - words used
+     - accesses a pixel group
+     - ``bist_fail`` bit
+   * - ``u_core/u_linebuf/u_ref_a0`` to ``u_ref_a3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - line n CMYK, pixel x in macro x mod 4
+     - 2,048
+     - 1 read and 1 write each
+     - 0 to 3
+   * - ``u_core/u_linebuf/u_ref_b0`` to ``u_ref_b2``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - line n-1 CMY, four pixels in three words
+     - 1,536
+     - 1 read and 1 write each
+     - 4 to 6
+   * - ``u_core/u_linebuf/u_scan0``, ``u_scan1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - line n RGB, two pixels a word, pairs alternating
+     - 1,024
+     - 1 read and 1 write each
+     - 7, 8
+   * - ``u_core/u_density/u_lut``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - {dR, dG, dB}, 10 bits each, indexed by reflectance[9:1]
+     - 512
+     - 12 reads
+     - 9
+   * - ``u_core/u_mac_array/u_zone0``, ``u_zone1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 8 zones by 39 sums, one a word, then solver scratch
+     - 312 and scratch
+     - ping-pong
+     - 10, 11
+
+A pixel group is four pixels, 16 cycles at 10 lanes. The macro is
+``u_macro`` inside each wrapper instance. ``A_BM`` and ``A_BIST_BM`` are tied
+high because every write is a whole word, ``A_DLY`` is tied to 1, and
+``A_BIST_CLK`` joins the macro's clock.
+
+Note that at 13 lanes a pixel takes three cycles and the LUT is read in every
+cycle, which is why host LUT accesses are allowed only while the chip is idle.
+The LUT port multiplexer and write path sit outside the ``pipe_reset`` domain.
+
+Read timing
+~~~~~~~~~~~
+
+The macro Liberty gives a clock-to-DOUT of 6.4 to 6.6 ns at the slow corner,
+over the table's range of slew and load. The read-data register must capture
+within the same 8.333 ns cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 8.333
+   * - setup uncertainty (3%)
+     - -0.25
+   * - clock-to-DOUT, 6.6 ns with 5% derate
+     - -6.93
+   * - setup of sg13g2_sdfrbp_1 at slow
+     - -0.30
+   * - left for wire and clock skew
+     - 0.85
+
+So the read-data registers are placed within 150 um of the macro's pins, and
+the data goes nowhere else in that cycle. We give each macro and its
+read-data registers a local clock subtree with at most 0.3 ns of skew between
+the macro's clock pin and the registers, which leaves about 0.5 ns for the
+wire. One shared leaf is not possible because the fanout limit of 8 is far
+below a macro and its 32 or 64 registers. The pin-edge halo is 10 um so that
+these registers fit beside the pins.
+
+Write hold
+~~~~~~~~~~
+
+At the slow corner the macro needs about 1.05 ns of DIN hold and 0.85 ns of
+address hold, against about 0.45 ns of clock-to-Q from the write registers.
+Every macro input therefore needs about 0.6 ns of added delay. With 512 data
+bits, 108 address bits and the controls, that is about 600 delay cells, which
+are budgeted in the line-buffer estimate and placed beside the pin edges.
+
+Access ownership
+~~~~~~~~~~~~~~~~
+
+The pipeline owns the macros while ``enable`` is set, and BIST owns all of
+them while it runs. The host reaches only the LUT, and only while the chip is
+idle (``enable`` clear and nothing in flight) and BIST is not running. Every
+other LUT access, write of a configuration register or setting of ``enable``
+is refused with the ``refused`` status bit, and a BIST start outside idle is
+refused with ``bist_refused``. The full rules are in the Ruffe-C2C interface,
+section Access rules.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - domain
+   * - ``clk_core``
+     - pad, mid-east
+     - 8.333, 40 in shift and capture
+     - everything but the two below
+   * - ``link_clk``
+     - pad, north edge next to the north-west corner
+     - 16.667
+     - capture flops, FIFO write side, pause
+   * - ``spi_sclk``
+     - pad, east
+     - 50
+     - SPI shift register and bit counter
+   * - ``ofs_clk``
+     - generated, ``clk_core`` / 4, at the ``ofs_clk`` output
+     - 33.333
+     - forwarded with the offset port
+
+The three source clocks are asynchronous to each other. Data crosses between
+them at these places only:
+
+- the FIFO's Gray-coded pointers, each through a two-flop synchronizer
+- the SPI request and acknowledge toggles, with the address and data held
+  stable while the toggle crosses
+- the reset synchronizers
+
+Every crossing and asynchronous input is bounded by a maximum delay of 8 ns.
+That is under one ``clk_core`` period, so held data has settled before its
+toggle leaves the synchronizer.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously everywhere. Its release is synchronized by a
+two-flop synchronizer in ``clk_core`` and another in ``link_clk``, each placed
+next to its clock's pad. The CONTROL bits ``link_reset`` and ``pipe_reset``
+each reset one part of the core alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset net
+     - asserted by
+     - released in
+     - resets
+   * - ``core_rst_n``
+     - ``rst_n``
+     - ``clk_core``
+     - registers, LUT port, MBIST, ``ofs_clk`` divider and offset port
+       registers
+   * - ``pipe_rst_n``
+     - ``rst_n`` or ``pipe_reset``
+     - ``clk_core``
+     - line history, MAC array and bank state, solver, smoother, frame and
+       band number
+   * - ``linkc_rst_n``
+     - ``rst_n`` or ``link_reset``
+     - ``clk_core``
+     - FIFO read side
+   * - ``link_rst_n``
+     - ``rst_n`` or ``link_reset``
+     - ``link_clk``
+     - capture flops, FIFO write side, ``link_pause`` (held at 1)
+   * - ``spi_rst_n``
+     - ``rst_n``
+     - not synchronized
+     - SPI toggles, held address and data, shift register
+
+``spi_cs_n`` high clears only the SPI bit counter and shift register. The
+toggles and held data reset on ``rst_n`` alone, so a write survives a rise of
+``spi_cs_n`` at any time after its 32nd edge. ``spi_sclk`` is not
+free-running, so both SPI releases rely on the clock being idle: low while
+``spi_cs_n`` is high, and held low around the release of ``rst_n``. The
+crossing entries for these resets give that reason.
+
+The offset port registers and the ``ofs_clk`` divider reset on ``rst_n``
+only. ``pipe_reset`` clears strobe and data through the port's phase enable,
+so a frame cut by ``pipe_reset`` ends at the next byte boundary and the port
+never changes outside its window.
+
+The minimum lengths are given in the Ruffe-C2C interface (section Resets). They
+follow from the clocks that each reset must clear:
+
+- ``rst_n`` low for 100 ns spans six ``link_clk`` and twelve ``clk_core``
+  cycles, so both synchronizers and the FIFO pointers see it. The 100 ns of
+  idle SPI before and after the release covers the unsynchronized SPI reset.
+- ``link_reset`` and ``pipe_reset`` need four cycles of their clocks. Two SPI
+  writes are at least 33 ``spi_sclk`` periods (1.65 us) apart, so a set and a
+  clear of a CONTROL bit always last long enough.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - functional
+     - 0
+     - 0
+     - ``clk_core``, ``link_clk``, ``spi_sclk``, ``ofs_clk``
+   * - ``bist``
+     - functional, BIST enable held at 1
+     - 0
+     - 0
+     - as ``func``
+   * - ``shift``
+     - test
+     - 1
+     - 1
+     - ``clk_core`` at 40 ns, reaching every register
+   * - ``capture``
+     - test
+     - 1
+     - free, with its input budget
+     - ``clk_core`` at 40 ns
+
+In test mode ``c2c_clkrst`` switches the ``link_clk`` and ``spi_sclk`` trees
+to ``clk_core``, bypasses the reset synchronizers, and puts the scan chains on
+the pins. Each clock multiplexer and reset synchronizer is placed beside its
+clock's pad, the ``link_clk`` ones in the north-west cluster, because a detour
+through the south band would cost the pause path about 1.5 ns that it does not
+have.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - dir
+     - edge
+     - budget in ``func`` and ``bist``
+   * - Pixel link
+     - ``link_clk``, ``link_data[31:0]``, ``link_frame[1:0]``
+     - in
+     - west, north
+     - input delay 2.0 to 10.8 ns of ``link_clk`` at its pad
+   * -
+     - ``link_pause``
+     - out
+     - north, next to ``link_clk``
+     - output delay 10.8 ns
+   * - Offset port
+     - ``ofs_clk``, ``ofs_strobe``, ``ofs_data[7:0]``
+     - out
+     - east
+     - output delay 15 ns of ``ofs_clk`` at its pin
+   * - SPI
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - in, out
+     - east
+     - 20 ns in and out
+   * - Host
+     - ``irq``
+     - out
+     - east
+     - level, asynchronous to the host
+   * - Core clock
+     - ``clk_core``
+     - in
+     - east, middle
+     -
+   * - Reset and test
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - south
+     -
+   * - BIST status
+     - ``bist_done``, ``bist_fail[11:0]``
+     - out
+     - south
+     - static once done
+
+Every output drives 5 pF in every mode and uses sg13g2_IOPadOut16mA, the
+fastest output pad into that load (about 3.4 ns at the slow corner). Inputs
+use sg13g2_IOPadIn (about 0.15 ns). In shift and capture every port with a
+delay is timed against ``clk_core`` at its pad, as a tester drives it: inputs
+2.0 to 10.0 ns and outputs 10.0 ns. Scan chains enter on ``link_data[3:0]``
+and leave on ``ofs_data[3:0]``.
+
+The budgets below come from the kit's Liberty tables at the slow corner
+before any placement, so they are estimates until placed and routed timing
+replaces them.
+
+Link pause
+~~~~~~~~~~
+
+The FPGA needs ``link_pause`` 10.8 ns before its next ``link_clk`` edge. With
+the 3% uncertainty of 0.5 ns, the pause must leave its pad
+16.667 - 10.8 - 0.5 = 5.37 ns after the ``link_clk`` edge at its pad. The
+path is the clock input pad, the clock tree, the pause flop, its wire and the
+output pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - allowed, after 5% late derate (5.37 / 1.05)
+     - 5.11
+   * - ``link_clk`` input pad
+     - -0.15
+   * - flop clock-to-Q
+     - -0.40
+   * - 16 mA output pad into 5 pF
+     - -3.40
+   * - left for the clock tree and the flop-to-pad wire
+     - 1.16
+
+So ``link_clk`` and ``link_pause`` take the two north pad sites next to the
+north-west corner, and the capture flops, the FIFO write side, the pause flop,
+the ``link_clk`` test multiplexer and the link reset synchronizer are
+clustered there. We aim at about 0.6 ns of insertion at the port registers,
+which leaves about 0.5 ns for the wire to the pause pad. The requirement's
+3.5 ns insertion limit is only a ceiling here.
+
+Link inputs arrive at 10.8 ns plus 0.15 ns of pad and are captured at the next
+edge plus the same insertion, so even from the far ends of both edges they
+keep over 3 ns of setup slack. For hold at the fast corner, the 2.0 ns minimum
+input delay exceeds the whole capture insertion, so no delay cells are needed.
+
+The FIFO raises ``link_pause`` while ten or fewer of its 32 entries are free.
+A word at the input flop reaches the pause flop within four link cycles, and
+the FPGA stops within three cycles of seeing pause, so at most seven words
+arrive after the fill that raised it. Three entries remain spare.
+
+Offset port
+~~~~~~~~~~~
+
+The port registers run on ``clk_core`` with an enable, and ``ofs_data`` and
+``ofs_strobe`` change one core cycle after ``ofs_clk`` rises. The head
+controller samples them at the next rising edge, 33.333 - 8.333 = 25 ns after
+the change. The 15 ns output delay leaves 10 ns, and after the 1.0 ns
+uncertainty of ``ofs_clk`` about 9 ns for the clock-to-Q, the output pad
+(3.4 ns) and the skew between the port registers and the divider flop. The
+forwarded clock leaves through the same pad type, so the two pad delays
+largely cancel.
+
+The timer would pair a launch at the core edge just before the capture edge
+with that capture, which leaves 8.3 ns against the 15 ns budget. The path from
+the port registers to ``ofs_clk`` therefore carries a multicycle of 3 for setup
+and 2 for hold, in ``clk_core`` cycles, with that reason written at the
+exception. The testbench asserts in every run that the port changes only in
+the core cycle after ``ofs_clk`` rises.
+
+SPI
+~~~
+
+The chip changes ``spi_miso`` just after the rising edge at which the master
+sampled the previous bit, and the master samples it at the next rising edge.
+The output therefore has the whole 50 ns period: 50 - 20 - 1.5 (uncertainty) =
+28.5 ns for the input pad, the tree, the flop and the output pad, about 4.5 ns
+in all. A falling-edge launch would leave 25 - 20 - 1.5 = 3.5 ns, which the
+output pad alone nearly uses up. ``spi_mosi`` and ``spi_cs_n`` are sampled on
+the rising edge and have 30 ns after their 20 ns input delay.
+
+Floorplan
+---------
+
+The die and the core are square. The requirement sets the die at RTL freeze
+by 53% utilization (cells and macros over the core) or by the pad ring,
+whichever is larger. The outline does not change after that.
+
+Pad ring
+~~~~~~~~
+
+Each edge has 22 pad sites. The kit's pad cells are 80 um wide and 180 um
+deep, and its corner cell is 180 um by 180 um. Outside the pads we keep the
+platform's offsets of 70 um for the bond pads and 70 um for the seal ring, so
+140 um a side. Inside the pads we keep 40 um for the core ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um
+   * - 22 pads of 80 um
+     - 1,760
+   * - two corner cells of 180 um
+     - 360
+   * - pad ring edge
+     - 2,120
+   * - bond pads and seal ring, 2 x 140
+     - 280
+   * - smallest die edge for the pad ring
+     - 2,400
+   * - largest core edge inside that die, 2,400 - 2 x (140 + 180 + 40)
+     - 1,680
+
+Die at 53% utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - 8 macros of 416.64 x 191.34 (79,720 each)
+     - 637,759
+   * - 4 macros of 784.48 x 191.34 (150,102 each)
+     - 600,410
+   * - 33,000 cells at 25 um2
+     - 825,000
+   * - cells and macros
+     - 2,063,169
+   * - core at 53%
+     - 3,892,771
+
+The core edge is then 1,973 um, and the die edge 1,973 + 2 x 360 = 2,693 um,
+which we round to 2,700 um. Utilization, not the pad ring, sets the die,
+with 300 um of spare length on each pad edge for fillers.
+
+The average of 25 um2 a cell is an assumption, at the upper end of the usual
+20 to 25 um2 for scan-flop-heavy sg13g2 logic, because every flop becomes
+sg13g2_sdfrbp_1 (68.9 um2) and the multipliers are adder-heavy. The first
+synthesis replaces it with the synthesized cell area, and the outline is fixed
+from that figure at RTL freeze. Note that at 20 um2 the core at 53% would be
+1,892 um, smaller than row B needs (below), and the floorplan rather than
+utilization would then set the core.
+
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+All macros keep R0 or MX, so their Metal4 supply pins stay vertical under the
+horizontal Metal5 straps. Metal5 is horizontal, so a macro row blocks
+north-south signals on every layer but Metal5. We pair the rows so that their
+pins face a shared channel.
+
+::
+
+    north edge: link pads, link_clk and link_pause at the west end
+   +------+-----------------------------------------------------+
+   | NW   | north band: FIFO read side, SPI and registers (NE)  |
+   | link |   A0      A1      A2      A3     row A, R0, pins down
+   +------+=== channel 1: line-buffer control, gradient, density
+   |      |   B0      B1   |gap|  B2      LUT   row B, MX, pins up
+   | west |   S0           |gap|  S1            row C, R0, pins down
+   | spine|=== channel 2: MAC lanes and accumulators, then solver,
+   |      |    smoother and offset port at the east end
+   |      |   Z0                  Z1            row D, MX, pins up
+   |      | south band: MBIST sequencer, scan and test control  |
+   +------+-----------------------------------------------------+
+    west edge: link pads           east edge: ofs, SPI, clk_core
+
+- The west spine, about 150 um wide, carries the west link inputs to the
+  north-west cluster, the FIFO output down to both channels, and the MBIST
+  broadcast (about 16 wires).
+- One gap of about 120 um, aligned through rows B and C, carries the scan read
+  data north (60 bits) and the registered operand bus south (about 100 bits)
+  on Metal2 and Metal4, the only vertical signal layers. At a 0.42 um track
+  pitch that is about 570 tracks, or about 285 after the usual routing
+  derates, against about 200 wires. The gap holds a hard placement blockage,
+  and both buses are registered at its mouths.
+- The MAC lanes, the accumulators and the zone banks share channel 2, so the
+  select network into the 39 accumulators crosses no macro.
+- Row B with the gap is the widest row: 4 x 416.64 + 120 + 2 x 20 = 1,827 um.
+  It needs a core of at least 1,947 um with a 120 um spine, or 1,977 um with
+  150 um, against 1,973 um at 53%. The spine keeps 150 um only if the
+  synthesized area gives that core, and is narrowed towards 120 um
+  otherwise.
+- The four rows take 4 x 191.34 + 4 x 30 (halos) = 885 um of height. Channel 2
+  takes about 600 um, and the north band, channel 1 and the south band share
+  the remaining 490 um.
+- Halos are 20 um in the gaps between macros and on the back edges, and 10 um
+  on the pin edges, so that the read-data registers and write-data delay cells
+  fit beside the pins.
+- The solver, smoother and offset port sit at the east end of channel 2,
+  beside Z1's pins and the offset pads. The core clock pad is at mid-east.
+
+The floorplan script finds the macros by instance name and holds the channel
+widths and row positions. The floorplan check holds the placed design to these
+rules: utilization, halos and the gap blockage, pad edges, macro orientation
+and rows, scan and routing layers.
+
+Power
+-----
+
+Core power enters at six VDD and six VSS pads: one pair each on the west and
+north edges, two pairs each on the east and south edges. Each edge also has
+one I/O supply pair. The core ring is on TopMetal1 and TopMetal2. Straps run
+vertically on TopMetal1 and horizontally on TopMetal2, and the Metal1
+followpins reach TopMetal1 through stacked vias. Each macro gets Metal5 straps
+across its Metal4 supply pins, joined to TopMetal1. Signals route on Metal1 to
+Metal5, with only Metal5 over the macros.
+
+IR drop
+~~~~~~~
+
+The requirement allows 2% of static drop at 1.25 times the power of the
+sustained workload. Static drop is proportional to current, so at the
+workload's own power the limit is 2 / 1.25 = 1.6%, or 19.2 mV at the nominal
+1.2 V. The chip is one level, so the whole 1.6% belongs to this grid, from the
+supply pads to the cell rails. The workload run of the testbench gives the
+activity.
+
+Note that BIST accesses all 12 macros in every cycle, far more often than the
+workload does, and its drop is not covered by this target.
+
+Decap and spares
+~~~~~~~~~~~~~~~~
+
+Decap fills at least half of the row area left free after placement, and is
+inserted before detailed routing.
+
+Spare groups (NAND2, NOR2, INV, MUX2 and a scan flop) make up 2% of the
+instances. At 33,000 cells that is 660 instances, about 130 groups of five.
+They sit on a grid of at most 200 um pitch, where no point is farther than
+200 / sqrt(2) = 141 um from a group. A group whose grid point falls on a macro
+moves to the nearest channel, and extra groups go in the spine, the gap's
+mouths and the margins, so every cell stays within the 250 um limit. Groups
+are placed after global placement with their inputs tied, and a script
+measures the worst cell-to-group distance.
+
+Test
+----
+
+Scan
+~~~~
+
+- Every flop becomes sg13g2_sdfrbp_1, in four chains balanced to within 1%
+  and ordered by placement.
+- A lockup latch goes wherever a chain passes between the functional clock
+  trees.
+- No chain ends on the first stage of a synchronizer.
+- Clock gates are in the RTL through ``c2c_clock_gate``, with ``scan_en`` as
+  the test enable.
+- Shift runs at 25 MHz on the ``clk_core`` pad, in through ``link_data[3:0]``
+  and out through ``ofs_data[3:0]``.
+
+Memory BIST
+~~~~~~~~~~~
+
+``c2c_mbist`` runs March C- on all 12 macros at once through their BIST ports.
+March C- is 10 operations a word, so 512 words take 5,120 cycles, or 42.7 us
+at 120 MHz. The sequencer broadcasts the address, controls and pattern, and
+each macro's comparator sits at its read-data register inside the wrapper.
+``bist_done`` rises at the end and ``bist_fail[i]`` holds macro i's result, as
+numbered in the memory table. Both stay static until the next start or reset,
+and the results are also in STATUS and BIST_FAIL.
+
+BIST is started over SPI and is accepted only while the chip is idle. While it
+runs, link words are dropped, no frame starts, ``ofs_strobe`` stays low, and
+LUT, configuration and ``enable`` accesses are refused. March C- leaves every
+macro at zero, so the LUT must be written again before ``enable`` is set.
+
+Verification
+------------
+
+The specification, the Python reference model and the testbench come before
+the RTL. The model follows the pipeline rules above and the Arithmetic section
+step by step, with round to nearest even and denormals flushed, so it is exact
+on the zone sums and matches every offset to the least significant bit. The
+self-checking testbench is written from the Ruffe-C2C interface, compares
+every frame byte with the model's, and checks the ports during and after every
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - full 2,048-pixel lines of a high-detail form with two-line bands, every
+       frame exact, no interlock, ``FIGURE mpixel_per_s``, activity for power
+   * - ``mbist``
+     - BIST start refused while streaming, LUT write and ``enable`` refused
+       during BIST, pass on all 12 macros in about 5,120 cycles, reload and
+       run again
+   * - ``reset_alone``
+     - ``rst_n``, ``link_reset`` and ``pipe_reset`` each alone in mid-traffic,
+       an access in the first cycle after each, then a clean case
+   * - ``reset_together``
+     - all resets together from a random state, ``rst_n`` falling in each
+       cycle of an SPI crossing and released at swept ``link_clk`` phases
+   * - ``spi``
+     - reset values, back-to-back writes with ``spi_cs_n`` rising 5 ns and
+       25 ns after the last edge, cut frames, sticky bits and ``irq``
+   * - ``pause``
+     - the pause rule against the FIFO fill with the core slower than the link
+   * - ``short``
+     - one zone and two-line bands, stray words before the first line start,
+       the bank interlock
+   * - ``edges``
+     - solid edges at the line ends, which must add nothing
+   * - ``offset_port``
+     - ``pipe_reset`` in mid-frame, the cut at a byte boundary, the band
+       number restarting
+   * - ``lut_refused``
+     - LUT and configuration accesses while running are refused and leave
+       the table unchanged
+   * - ``singular``
+     - failed pivots, with the other unknowns solved and the valid bits
+   * - ``pages``
+     - two pages of five lines, bands crossing the page boundary, written ink
+       matrix and solver settings
+
+The whole bench stays under 40 s. Sign-off uses the installed ``signoff``
+command with the locked limits, in the modes ``func``, ``bist``, ``shift`` and
+``capture`` at the slow and fast corners. The project's own scripts cover what
+the command does not measure: scan shift through every chain, a four-state
+reset simulation in which no control output is unknown, link clock insertion,
+utilization, decap share, spare coverage and distance, antennas on the final
+GDS, and the floorplan rules.
