@@ -1,0 +1,454 @@
+// Ruffe-C2C core: every unit of the estimator, without the pads.
+module c2c_core #(
+  parameter int LANES = 10
+) (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        link_clk,
+  input  logic [31:0] link_data,
+  input  logic [1:0]  link_frame,
+  output logic        link_pause,
+  output logic        ofs_clk,
+  output logic        ofs_strobe,
+  output logic [7:0]  ofs_data,
+  input  logic        spi_sclk,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        irq,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  output logic        bist_done,
+  output logic [11:0] bist_fail
+);
+
+  // CLOCKS AND RESETS
+  logic link_clock;
+  logic spi_clock;
+  logic scan_enable;
+  logic core_rst_n;
+  logic pipe_rst_n;
+  logic linkc_rst_n;
+  logic link_rst_n;
+  logic spi_rst_n;
+  logic [7:0] ofs_data_func;
+
+  // CONFIGURATION
+  logic        enable;
+  logic        link_reset;
+  logic        pipe_reset;
+  logic [3:0]  line_zones;
+  logic [6:0]  band_height;
+  logic [2:0]  smooth_shift;
+  logic [4:0]  pivot_shift;
+  logic [2:0][3:0][7:0] ink_matrix;
+
+  // HOST
+  logic        req_toggle;
+  logic        req_write;
+  logic [6:0]  req_addr;
+  logic [15:0] req_wdata;
+  logic        ack_toggle;
+  logic [15:0] rd_data;
+  logic        lut_req;
+  logic        lut_we;
+  logic [8:0]  lut_addr;
+  logic [29:0] lut_wdata;
+  logic [29:0] lut_rdata;
+  logic        lut_ack;
+
+  // BIST
+  logic        bist_start;
+  logic        bist_running;
+  logic        bist_en;
+  logic        bist_we;
+  logic        bist_re;
+  logic        bist_data;
+  logic        bist_check;
+  logic        bist_expect;
+  logic        bist_clear;
+  logic [8:0]  bist_addr;
+  logic [11:0] macro_fail;
+
+  // PIXELS
+  logic        drop;
+  logic        resync;
+  logic        pix_valid;
+  logic        pix_ready;
+  logic        pix_line_start;
+  logic        pix_page_start;
+  logic        pix_restart;
+  logic [29:0] pix_scan;
+  logic [31:0] pix_ref;
+  logic        link_overflow;
+  logic        link_frame_error;
+  logic        line_frame_error;
+  logic        front_idle;
+
+  // PROCESSED PIXEL STREAM
+  logic        proc_start;
+  logic [1:0]  proc_pos;
+  logic [3:0][31:0] line_ref;
+  logic [2:0][31:0] back_ref;
+  logic [1:0][63:0] line_scan;
+  logic [23:0] next_ref;
+
+  // OPERAND BUS
+  logic        op_valid;
+  logic        op_acc;
+  logic [2:0]  op_zone;
+  logic        op_zone_end;
+  logic        op_line_end;
+  logic signed [5:0][8:0]  op_grad;
+  logic signed [2:0][15:0] op_res;
+  logic        band_discard;
+  logic        line_hold;
+
+  // BANDS AND RESULTS
+  logic        interlock;
+  logic        band_dropped;
+  logic        mac_idle;
+  logic        band_ready;
+  logic        band_bank;
+  logic [3:0]  band_zones;
+  logic        solver_done;
+  logic        sol_req;
+  logic        sol_we;
+  logic [8:0]  sol_addr;
+  logic [63:0] sol_wdata;
+  logic [63:0] sol_rdata;
+  logic        res_valid;
+  logic [2:0]  res_zone;
+  logic [5:0]  res_ok;
+  logic signed [5:0][15:0] res_offset;
+  logic        res_band_end;
+  logic        pivot_failed;
+  logic        solver_idle;
+
+  // OFFSET FRAMES
+  logic        frame_ready;
+  logic [3:0]  frame_zones;
+  logic [5:0]  frame_valid;
+  logic [15:0] frame_offset;
+  logic        frame_step;
+  logic        frame_done;
+  logic        smoother_idle;
+  logic        band_sent;
+  logic [7:0]  band_count;
+  logic        tx_idle;
+  logic        pipe_idle;
+
+  // CLOCK, RESET AND TEST CONTROL
+  c2c_clkrst u_clkrst (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .link_clk      (link_clk),
+    .spi_sclk      (spi_sclk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .link_reset    (link_reset),
+    .pipe_reset    (pipe_reset),
+    .ofs_data_func (ofs_data_func[3:0]),
+    .link_clock    (link_clock),
+    .spi_clock     (spi_clock),
+    .scan_enable   (scan_enable),
+    .core_rst_n    (core_rst_n),
+    .pipe_rst_n    (pipe_rst_n),
+    .linkc_rst_n   (linkc_rst_n),
+    .link_rst_n    (link_rst_n),
+    .spi_rst_n     (spi_rst_n),
+    .ofs_data_pin  (ofs_data[3:0])
+  );
+
+  assign ofs_data[7:4] = ofs_data_func[7:4];
+
+  // HOST INTERFACE
+  c2c_spi u_spi (
+    .spi_sclk   (spi_clock),
+    .spi_rst_n  (spi_rst_n),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .req_toggle (req_toggle),
+    .req_write  (req_write),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .ack_toggle (ack_toggle),
+    .rd_data    (rd_data)
+  );
+
+  c2c_regs u_regs (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .req_toggle       (req_toggle),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .ack_toggle       (ack_toggle),
+    .rd_data          (rd_data),
+    .enable           (enable),
+    .link_reset       (link_reset),
+    .pipe_reset       (pipe_reset),
+    .line_zones       (line_zones),
+    .band_height      (band_height),
+    .smooth_shift     (smooth_shift),
+    .pivot_shift      (pivot_shift),
+    .ink_matrix       (ink_matrix),
+    .lut_req          (lut_req),
+    .lut_we           (lut_we),
+    .lut_addr         (lut_addr),
+    .lut_wdata        (lut_wdata),
+    .lut_rdata        (lut_rdata),
+    .lut_ack          (lut_ack),
+    .bist_start       (bist_start),
+    .bist_running     (bist_running),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail),
+    .pipe_idle        (pipe_idle),
+    .ev_band_sent     (band_sent),
+    .ev_band_dropped  (band_dropped),
+    .ev_pivot_failed  (pivot_failed),
+    .ev_interlock     (interlock),
+    .ev_link_overflow (link_overflow),
+    .ev_frame_error   (link_frame_error || line_frame_error),
+    .band_count       (band_count),
+    .irq              (irq)
+  );
+
+  // PIPELINE STATE
+  assign pipe_idle = front_idle && mac_idle && solver_idle && smoother_idle && tx_idle && !enable;
+
+  // Link words are discarded while the pipeline is off, under BIST or in reset.
+  assign drop = !enable || bist_running || !pipe_rst_n;
+
+  // MEMORY BIST
+  c2c_mbist u_mbist (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .start       (bist_start),
+    .running     (bist_running),
+    .done        (bist_done),
+    .fail        (bist_fail),
+    .bist_en     (bist_en),
+    .bist_we     (bist_we),
+    .bist_re     (bist_re),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_clear  (bist_clear),
+    .bist_addr   (bist_addr),
+    .macro_fail  (macro_fail)
+  );
+
+  // LINK RECEIVER
+  c2c_link_rx u_link_rx (
+    .link_clk       (link_clock),
+    .link_rst_n     (link_rst_n),
+    .link_data      (link_data),
+    .link_frame     (link_frame),
+    .link_pause     (link_pause),
+    .clk            (clk_core),
+    .rst_n          (linkc_rst_n),
+    .scan_en        (scan_enable),
+    .drop           (drop),
+    .resync         (resync),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_line_start (pix_line_start),
+    .pix_page_start (pix_page_start),
+    .pix_restart    (pix_restart),
+    .pix_scan       (pix_scan),
+    .pix_ref        (pix_ref),
+    .overflow       (link_overflow),
+    .frame_error    (link_frame_error)
+  );
+
+  // FRONT END
+  c2c_linebuf #(
+    .LANES (LANES)
+  ) u_linebuf (
+    .clk            (clk_core),
+    .rst_n          (pipe_rst_n),
+    .scan_en        (scan_enable),
+    .enable         (enable),
+    .line_zones     (line_zones),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_line_start (pix_line_start),
+    .pix_page_start (pix_page_start),
+    .pix_restart    (pix_restart),
+    .pix_scan       (pix_scan),
+    .pix_ref        (pix_ref),
+    .resync         (resync),
+    .frame_error    (line_frame_error),
+    .line_hold      (line_hold),
+    .front_idle     (front_idle),
+    .op_valid       (op_valid),
+    .op_acc         (op_acc),
+    .op_zone        (op_zone),
+    .op_zone_end    (op_zone_end),
+    .op_line_end    (op_line_end),
+    .band_discard   (band_discard),
+    .proc_start     (proc_start),
+    .proc_pos       (proc_pos),
+    .line_ref       (line_ref),
+    .back_ref       (back_ref),
+    .line_scan      (line_scan),
+    .next_ref       (next_ref),
+    .bist_en        (bist_en),
+    .bist_we        (bist_we),
+    .bist_re        (bist_re),
+    .bist_data      (bist_data),
+    .bist_check     (bist_check),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_addr      (bist_addr),
+    .bist_fail      (macro_fail[8:0])
+  );
+
+  c2c_gradient u_gradient (
+    .clk        (clk_core),
+    .rst_n      (pipe_rst_n),
+    .scan_en    (scan_enable),
+    .proc_start (proc_start),
+    .proc_pos   (proc_pos),
+    .line_ref   (line_ref),
+    .back_ref   (back_ref),
+    .next_ref   (next_ref),
+    .op_grad    (op_grad)
+  );
+
+  c2c_density u_density (
+    .clk         (clk_core),
+    .rst_n       (pipe_rst_n),
+    .core_rst_n  (core_rst_n),
+    .scan_en     (scan_enable),
+    .ink_matrix  (ink_matrix),
+    .lut_req     (lut_req),
+    .lut_we      (lut_we),
+    .lut_addr    (lut_addr),
+    .lut_wdata   (lut_wdata),
+    .lut_rdata   (lut_rdata),
+    .lut_ack     (lut_ack),
+    .proc_start  (proc_start),
+    .proc_pos    (proc_pos),
+    .line_scan   (line_scan),
+    .line_ref    (line_ref),
+    .op_res      (op_res),
+    .bist_en     (bist_en),
+    .bist_we     (bist_we),
+    .bist_re     (bist_re),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_clear  (bist_clear),
+    .bist_addr   (bist_addr),
+    .bist_fail   (macro_fail[9])
+  );
+
+  // MAC ARRAY
+  c2c_mac_array #(
+    .LANES (LANES)
+  ) u_mac_array (
+    .clk          (clk_core),
+    .rst_n        (pipe_rst_n),
+    .scan_en      (scan_enable),
+    .band_height  (band_height),
+    .line_zones   (line_zones),
+    .op_valid     (op_valid),
+    .op_acc       (op_acc),
+    .op_zone      (op_zone),
+    .op_zone_end  (op_zone_end),
+    .op_line_end  (op_line_end),
+    .op_grad      (op_grad),
+    .op_res       (op_res),
+    .band_discard (band_discard),
+    .line_hold    (line_hold),
+    .interlock    (interlock),
+    .band_dropped (band_dropped),
+    .mac_idle     (mac_idle),
+    .band_ready   (band_ready),
+    .band_bank    (band_bank),
+    .band_zones   (band_zones),
+    .solver_done  (solver_done),
+    .sol_req      (sol_req),
+    .sol_we       (sol_we),
+    .sol_addr     (sol_addr),
+    .sol_wdata    (sol_wdata),
+    .sol_rdata    (sol_rdata),
+    .bist_en      (bist_en),
+    .bist_we      (bist_we),
+    .bist_re      (bist_re),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_addr    (bist_addr),
+    .bist_fail    (macro_fail[11:10])
+  );
+
+  // SOLVER
+  c2c_solver u_solver (
+    .clk          (clk_core),
+    .rst_n        (pipe_rst_n),
+    .scan_en      (scan_enable),
+    .ink_matrix   (ink_matrix),
+    .pivot_shift  (pivot_shift),
+    .band_ready   (band_ready),
+    .band_bank    (band_bank),
+    .band_zones   (band_zones),
+    .solver_done  (solver_done),
+    .sol_req      (sol_req),
+    .sol_we       (sol_we),
+    .sol_addr     (sol_addr),
+    .sol_wdata    (sol_wdata),
+    .sol_rdata    (sol_rdata),
+    .res_valid    (res_valid),
+    .res_zone     (res_zone),
+    .res_ok       (res_ok),
+    .res_offset   (res_offset),
+    .res_band_end (res_band_end),
+    .pivot_failed (pivot_failed),
+    .solver_idle  (solver_idle)
+  );
+
+  // SMOOTHER AND OFFSET PORT
+  c2c_smoother u_smoother (
+    .clk           (clk_core),
+    .rst_n         (pipe_rst_n),
+    .smooth_shift  (smooth_shift),
+    .scan_en       (scan_enable),
+    .res_valid     (res_valid),
+    .res_zone      (res_zone),
+    .res_ok        (res_ok),
+    .res_offset    (res_offset),
+    .res_band_end  (res_band_end),
+    .frame_ready   (frame_ready),
+    .frame_zones   (frame_zones),
+    .frame_valid   (frame_valid),
+    .frame_offset  (frame_offset),
+    .frame_step    (frame_step),
+    .frame_done    (frame_done),
+    .smoother_idle (smoother_idle)
+  );
+
+  c2c_offset_tx u_offset_tx (
+    .clk          (clk_core),
+    .core_rst_n   (core_rst_n),
+    .pipe_rst_n   (pipe_rst_n),
+    .bist_running (bist_running),
+    .ofs_clk      (ofs_clk),
+    .ofs_strobe   (ofs_strobe),
+    .ofs_data     (ofs_data_func),
+    .band_sent    (band_sent),
+    .band_count   (band_count),
+    .tx_idle      (tx_idle),
+    .frame_ready  (frame_ready),
+    .frame_zones  (frame_zones),
+    .frame_valid  (frame_valid),
+    .frame_offset (frame_offset),
+    .frame_step   (frame_step),
+    .frame_done   (frame_done)
+  );
+
+endmodule
