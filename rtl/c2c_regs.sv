@@ -101,6 +101,7 @@ module c2c_regs (
   logic lut_access;
   logic refused;
   logic bist_refused;
+  logic out_of_range;
 
   // REQUEST CAPTURE
   c2c_sync u_req_sync (
@@ -141,6 +142,10 @@ module c2c_regs (
 
   assign lut_access    = write_lut_hi || read_lut;
   assign config_access = write_line_zones || write_band_height || write_solver || write_ink || lut_access;
+
+  // Geometry outside its range is refused like a busy write
+  assign out_of_range = (write_line_zones && ((cmd_data[3:0] == 4'd0) || (cmd_data[3:0] > 4'd8)))
+                     || (write_band_height && ((cmd_data[6:0] < 7'd2) || (cmd_data[6:0] > 7'd64)));
 
   assign idle    = pipe_idle;
   assign allowed = idle && !bist_running;
@@ -201,13 +206,13 @@ module c2c_regs (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       line_zones <= 4'd8;
-    else if ((state == EXECUTE) && write_line_zones && allowed)
+    else if ((state == EXECUTE) && write_line_zones && allowed && !out_of_range)
       line_zones <= cmd_data[3:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       band_height <= 7'd64;
-    else if ((state == EXECUTE) && write_band_height && allowed)
+    else if ((state == EXECUTE) && write_band_height && allowed && !out_of_range)
       band_height <= cmd_data[6:0];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -265,7 +270,7 @@ module c2c_regs (
   assign lut_wdata = {cmd_data[13:0], lut_low};
 
   // STATUS AND INTERRUPT
-  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || (write_control && cmd_data[0] && bist_running));
+  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || out_of_range || (write_control && cmd_data[0] && bist_running));
   assign bist_refused = (state == EXECUTE) && write_command && cmd_data[0] && !allowed;
 
   assign events = {ev_frame_error, ev_link_overflow, bist_refused, refused,

@@ -977,6 +977,18 @@ module ruffe_c2c_tb;
     reg_write(REG_STATUS, 16'h000F);
     reg_expect(REG_STATUS, 16'h0001, "write of 1 to STATUS[3:0]");
 
+    // Geometry outside its range is refused
+    reg_write(REG_LINE_ZONES, 16'h0000);
+    reg_write(REG_LINE_ZONES, 16'h0009);
+    reg_write(REG_BAND_HEIGHT, 16'h0001);
+    reg_write(REG_BAND_HEIGHT, 16'h0041);
+    reg_expect(REG_LINE_ZONES, written[1] & mask[1], "LINE_ZONES out of range");
+    reg_expect(REG_BAND_HEIGHT, written[2] & mask[2], "BAND_HEIGHT out of range");
+    read_status(status);
+    if (!status[8])
+      fail("STATUS.refused not set by an out-of-range write");
+    reg_write(REG_STATUS, 16'h0100);
+
     // LUT write with address increment, and read back
     reg_write(REG_LUT_ADDR, 16'h0123);
     reg_write(REG_LUT_WDATA_LO, 16'hA5C3);
