@@ -13,7 +13,12 @@ FP32 rules
 - A rounded magnitude below 2^-126 becomes +0. A rounded magnitude of 2^128 or
   more becomes infinity with the result's sign. Subnormal inputs are read as
   zero. No NaN can arise from the inputs below, and none is handled.
-- ``a - b`` is ``a + (-b)``. ``+0 + -0`` is ``+0``.
+- ``a - b`` is ``a + (-b)``. Every zero result is +0.
+- Infinity can only arise from degenerate sums with an extreme PIVOT_SHIFT. It
+  follows fixed rules so that no NaN is formed: zero times any value, infinity
+  included, is +0; a sum with an infinite operand is that operand, and the
+  first one where both are infinite; the reciprocal of infinity is +0; an
+  infinite offset saturates.
 
 Inputs for one zone
 ~~~~~~~~~~~~~~~~~~~

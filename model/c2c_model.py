@@ -54,6 +54,11 @@ def fp32_from_int(number):
 
 
 def fp32_add(a, b):
+    # an infinite operand wins, the first one if both are
+    if math.isinf(a):
+        return a
+    if math.isinf(b):
+        return b
     return round24(a + b)
 
 
@@ -62,6 +67,8 @@ def fp32_sub(a, b):
 
 
 def fp32_mul(a, b):
+    if a == 0.0 or b == 0.0:
+        return 0.0
     return round24(a * b)
 
 

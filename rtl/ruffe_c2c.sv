@@ -1,44 +1,44 @@
 // Ruffe-C2C chip: pad ring around the estimator core.
 module ruffe_c2c #(
-  parameter int LANES = 10
+  parameter int LANES = 13
 ) (
-  input  logic clk_core,
-  input  logic rst_n,
-  input  logic link_clk,
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        link_clk,
   input  logic [31:0] link_data,
-  input  logic [1:0] link_frame,
-  output logic link_pause,
-  output logic ofs_clk,
-  output logic ofs_strobe,
-  output logic [7:0] ofs_data,
-  input  logic spi_sclk,
-  input  logic spi_cs_n,
-  input  logic spi_mosi,
-  output logic spi_miso,
-  output logic irq,
-  input  logic test_mode,
-  input  logic scan_en,
-  output logic bist_done,
+  input  logic [1:0]  link_frame,
+  output logic        link_pause,
+  output logic        ofs_clk,
+  output logic        ofs_strobe,
+  output logic [7:0]  ofs_data,
+  input  logic        spi_sclk,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        irq,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  output logic        bist_done,
   output logic [11:0] bist_fail
 );
 
-  logic pad_clk_core;
-  logic pad_rst_n;
-  logic pad_link_clk;
+  logic        pad_clk_core;
+  logic        pad_rst_n;
+  logic        pad_link_clk;
   logic [31:0] pad_link_data;
-  logic [1:0] pad_link_frame;
-  logic pad_link_pause;
-  logic pad_ofs_clk;
-  logic pad_ofs_strobe;
-  logic [7:0] pad_ofs_data;
-  logic pad_spi_sclk;
-  logic pad_spi_cs_n;
-  logic pad_spi_mosi;
-  logic pad_spi_miso;
-  logic pad_irq;
-  logic pad_test_mode;
-  logic pad_scan_en;
-  logic pad_bist_done;
+  logic [1:0]  pad_link_frame;
+  logic        pad_link_pause;
+  logic        pad_ofs_clk;
+  logic        pad_ofs_strobe;
+  logic [7:0]  pad_ofs_data;
+  logic        pad_spi_sclk;
+  logic        pad_spi_cs_n;
+  logic        pad_spi_mosi;
+  logic        pad_spi_miso;
+  logic        pad_irq;
+  logic        pad_test_mode;
+  logic        pad_scan_en;
+  logic        pad_bist_done;
   logic [11:0] pad_bist_fail;
 
   // INPUT PADS

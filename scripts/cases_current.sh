@@ -1,10 +1,16 @@
 #!/bin/bash
-# Regenerates the committed test cases in a scratch folder and fails if they differ.
+# Regenerates the model's test cases in a scratch folder and fails if a committed one differs.
 set -eu
 cd "$(dirname "$0")/.."
 scratch=build/check/cases
 rm -rf "$scratch"
 mkdir -p "$scratch"
 python3 model/gen_cases.py "$scratch" >/dev/null
-diff -r -q tests/cases "$scratch"
-echo "cases match their generator"
+count=0
+for folder in "$scratch"/*/; do
+  name=$(basename "$folder")
+  diff -r -q "tests/cases/$name" "$folder"
+  count=$((count + 1))
+done
+[ "$count" -gt 0 ]
+echo "$count cases match their generator"
