@@ -22,6 +22,22 @@ module c2c_fp_add (
     return (x ^ z) ^ {generate_bits[26:0], carry_in};
   endfunction
 
+  // Magnitude order from the prefix carry of a - b, clear when b is larger.
+  function automatic logic no_borrow(input logic [30:0] x, input logic [30:0] z);
+    logic [30:0] generate_bits;
+    logic [30:0] propagate_bits;
+    generate_bits = x & ~z;
+    propagate_bits = x ^ ~z;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int span = 1; span < 31; span = span * 2) begin
+      for (int i = 30; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return generate_bits[30];
+  endfunction
+
   // STAGE 1: ORDER BY MAGNITUDE
   logic [30:0] mag_a;
   logic [30:0] mag_b;
@@ -34,7 +50,7 @@ module c2c_fp_add (
 
   assign mag_a = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
   assign mag_b = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
-  assign swap = mag_b > mag_a;
+  assign swap = !no_borrow(mag_a, mag_b);
   assign mag_big = swap ? mag_b : mag_a;
   assign mag_small = swap ? mag_a : mag_b;
   assign exp_diff = swap ? (mag_b[30:23] - mag_a[30:23]) : (mag_a[30:23] - mag_b[30:23]);

@@ -11,8 +11,20 @@ module c2c_fp_from_int (
   logic [39:0] magnitude;
   logic [5:0]  lead_zeros;
 
+  logic [39:0] lower_ones;
+
+  // Negation flips every bit above the lowest one, found by a prefix OR.
+  always_comb begin
+    lower_ones = {value[38:0], 1'b0};
+    for (int span = 1; span < 40; span = span * 2) begin
+      for (int i = 39; i >= span; i--) begin
+        lower_ones[i] = lower_ones[i] | lower_ones[i - span];
+      end
+    end
+  end
+
   assign negative = value[39] && !pass;
-  assign magnitude = negative ? (~value + 40'd1) : value;
+  assign magnitude = value ^ (lower_ones & {40{negative}});
 
   always_comb begin
     lead_zeros = 6'd40;

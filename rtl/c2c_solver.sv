@@ -510,21 +510,29 @@ module c2c_solver (
   assign sol_wdata = {32'd0, wdata};
 
   // OPERAND CONVERSION
-  // Read data of the fetch made in slot s of a frame returns in slot s of the next.
+  // Read data of the fetch made in slot s of a frame returns in slot s of the
+  // next. The source of each returning word is registered a cycle ahead.
   logic [1:0]  fetch_src;
   logic [3:0]  fetch_ink;
   logic [39:0] fetch_value;
   logic [31:0] operand;
 
-  always_comb begin
-    fetch_src = SRC_FP;
-    fetch_ink = stage[1].a_ink;
-    if (slot == 2'd0) begin
-      fetch_src = stage[1].a_src;
-    end else if (slot == 2'd1) begin
-      fetch_src = stage[1].b_src;
-      fetch_ink = stage[1].b_ink;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_src <= SRC_FP;
+      fetch_ink <= 4'd0;
+    end else if (slot == 2'd2) begin
+      fetch_src <= stage[0].a_src;
+      fetch_ink <= stage[0].a_ink;
+    end else if (slot == 2'd0) begin
+      fetch_src <= stage[1].b_src;
+      fetch_ink <= stage[1].b_ink;
+    end else begin
+      fetch_src <= SRC_FP;
     end
+  end
+
+  always_comb begin
     case (fetch_src)
       SRC_INT: fetch_value = sol_rdata[39:0];
       SRC_INK: fetch_value = {32'd0, ink_matrix[fetch_ink[3:2]][fetch_ink[1:0]]};
