@@ -48,7 +48,8 @@ class InkLayer:
     screen_tone: tuple = (0.0, 0.0)  # base and swing of the dot area
     screen_weight: float = 0.0
     tone_frequency: tuple = (0.011, 0.023)
-    stripe_period: float = 0.0       # nonzero: diagonal stripes only, a function of x + y
+    stripe_period: float = 0.0       # nonzero: stripes only, a function of x + slope * y
+    stripe_slope: float = 1.0
 
 
 def random_segments(rng, count, width, top, bottom, length, half_width):
@@ -106,9 +107,9 @@ def render(layer, columns, rows):
     columns = np.asarray(columns, dtype=np.float64)
     rows = np.asarray(rows, dtype=np.float64)
 
-    # Diagonal stripes
+    # Stripes
     if layer.stripe_period > 0.0:
-        position = (columns[None, :] + rows[:, None]) / layer.stripe_period
+        position = (columns[None, :] + layer.stripe_slope * rows[:, None]) / layer.stripe_period
         distance = np.abs(position - np.floor(position) - 0.5) * layer.stripe_period
         return smoothstep((layer.stripe_period * 0.25 - distance) / SOFTNESS + 0.5)
 
@@ -186,7 +187,7 @@ def ladder_density():
     return np.array(levels, dtype=np.int64), table
 
 
-def scan_lines(rng, layers, ink, columns, rows, shifts, clear_masks=(), replace=()):
+def scan_lines(rng, layers, ink, columns, rows, shifts, clear_masks=(), replace=(), scale_masks=()):
     """Scan reflectance (rows, W, 3) of the form seen with per-zone ink shifts.
 
     shifts[zone][2 * i] is the in-track and shifts[zone][2 * i + 1] the
@@ -212,6 +213,8 @@ def scan_lines(rng, layers, ink, columns, rows, shifts, clear_masks=(), replace=
                 coverage[i, :, part] = render(layer, columns[part] + cross_track, rows + in_track)
     for i, mask in clear_masks:
         coverage[i][mask] = 0.0
+    for i, mask, factor in scale_masks:
+        coverage[i][mask] *= factor
     return reflectance_from_coverage(rng, coverage, ink)
 
 
@@ -280,7 +283,7 @@ def shift_table(rng, zones, low, high):
 
 
 def render_page(rng, layers, config, row_start, line_count, shifts, reference_override=None,
-                clear=(), replace=()):
+                clear=(), replace=(), scale=()):
     """Lines (scan, reference) of one page built from rows row_start onwards."""
     columns = np.arange(config.width, dtype=np.float64)
     rows = np.arange(row_start, row_start + line_count, dtype=np.float64)
@@ -293,10 +296,16 @@ def render_page(rng, layers, config, row_start, line_count, shifts, reference_ov
         mask[row_slice, column_slice] = True
         coverage[ink][mask] = 0.0
         masks.append((ink, mask))
+    scale_masks = []
+    for ink, row, column, factor in scale:
+        mask = np.zeros((line_count, config.width), dtype=bool)
+        mask[row, column] = True
+        coverage[ink][mask] *= factor
+        scale_masks.append((ink, mask, factor))
     if reference_override is not None:
         reference_override(coverage)
         overridden = coverage.copy()
-    scan = scan_lines(rng, layers, config.ink, columns, rows, shifts, masks, replace)
+    scan = scan_lines(rng, layers, config.ink, columns, rows, shifts, masks, replace, scale_masks)
     if reference_override is not None:
         # Solid areas are solid in the scan too
         solid_scan = reflectance_from_coverage(rng, overridden, config.ink)
@@ -394,6 +403,82 @@ def build_small():
                 note="short generic case")
 
 
+def band_sums(page, config, lut):
+    """Zone sums of one band made of every line of the page but the first and last."""
+    table = np.full(512, -1, dtype=np.int64)
+    for index, word in lut.items():
+        table[index] = word
+    total = np.zeros((config.line_zones, model.PRODUCTS), dtype=np.int64)
+    for n in range(1, len(page) - 1):
+        total += model.line_sums(page[n - 1][1], page[n][1], page[n + 1][1], page[n][0],
+                                 config.ink, table, config.line_zones)
+    return total
+
+
+def even_tie(value):
+    """True if rounding |value| to 24 bits is a tie whose lower neighbour is even."""
+    magnitude = abs(int(value))
+    dropped = magnitude.bit_length() - 24
+    return dropped > 0 and magnitude % (1 << (dropped + 1)) == 1 << (dropped - 1)
+
+
+def tie_level(page, total, weight):
+    """First blue level change in zone 0 after which weight * T[17] is an even tie.
+
+    T[17] sums g[5] * res[B], so moving the blue level of one pixel adds its
+    cross-track yellow gradient times the change in blue density. The product
+    must also carry into the top bit of the multiplier's significand product.
+    """
+    levels, table = ladder_density()
+    for n in range(1, len(page) - 1):
+        scan, reference = page[n]
+        for x in range(1, model.ZONE_WIDTH - 1):
+            level = int(np.searchsorted(-levels, -(scan[x, 2] & ~1)))
+            gradient = int(reference[x + 1, 2] - reference[x - 1, 2])
+            for other in (level - 1, level + 1):
+                if not 0 <= other < len(levels):
+                    continue
+                value = abs(total + gradient * int(table[other, 2] - table[level, 2]))
+                product = weight * value
+                if even_tie(product) and product.bit_length() == weight.bit_length() + value.bit_length():
+                    return n, x, int(levels[other])
+    raise AssertionError("no blue level makes the product a tie")
+
+
+def build_conditioning():
+    rng = np.random.default_rng(20417)
+    ink = [[64, 8, 0, 64], [0, 64, 16, 64], [0, 10, 48, 64]]
+    config = model.Config(line_zones=3, band_height=4, smooth_shift=0, pivot_shift=24, ink=ink)
+    layers = high_detail_form(rng, config.width, -4.0, 10.0)
+    shifts = shift_table(rng, config.line_zones, 0.2, 0.8)
+
+    # Yellow in zone 0 and magenta in zone 2 vary along x + y only, so each ink's
+    # in-track and cross-track gradients are equal but for one dented pixel.
+    # The dent leaves the second pivot of the pair 17 exponents under its
+    # diagonal, so the pair's offsets carry the last bits of every solver step.
+    diagonal = InkLayer(segments=np.zeros((0, 5)), stripe_period=9.0)
+    vertical = InkLayer(segments=np.zeros((0, 5)), stripe_period=7.0, stripe_slope=0.0)
+    replace = [(2, slice(0, 257), diagonal), (0, slice(255, 513), vertical),
+               (1, slice(511, 768), diagonal)]
+    dents = [(2, 2, 100, 0.97), (1, 3, 603, 0.97)]
+    page = render_page(rng, layers, config, 0, 6, shifts, replace=replace, scale=dents)
+
+    # Cyan in zone 1 has no in-track gradient but for four steps of 128 into the
+    # last line, so S[0] is 2^16 and the first pivot is 4096 * 2^16 = 2^28.
+    last = page[-1][1]
+    steps = [x for x in range(300, 500, 8) if last[x, 0] == 0][:4]
+    assert len(steps) == 4
+    last[steps, 0] = 128
+
+    # One blue level in zone 0 makes Mx[B][Y] * T[17] a rounding tie
+    sums = band_sums(page, config, case_lut([s for s, _ in page]))
+    n, x, level = tie_level(page, int(sums[0][model.S_COUNT + 17]), ink[2][2])
+    page[n][0][x, 2] = level | (page[n][0][x, 2] & 1)
+
+    return Case("conditioning", config, [page], case_lut([s for s, _ in page]), shifts=shifts,
+                note="yellow pair in zone 0 and magenta pair in zone 2 nearly collinear, "
+                     "cyan pivot 2^28 in zone 1, one product tie, PIVOT_SHIFT 24")
+
 BUILDERS = {
     "workload": build_workload,
     "short": build_short,
@@ -401,6 +486,7 @@ BUILDERS = {
     "singular": build_singular,
     "pages": build_pages,
     "small": build_small,
+    "conditioning": build_conditioning,
 }
 
 

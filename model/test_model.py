@@ -221,6 +221,128 @@ def test_planted_solver_error_changes_results():
     assert any(changed)
 
 
+# PLANTED SOLVER FAULTS
+# Each fault changes one FP32 step only in its last bits, at ties or on a special
+# path, so well-conditioned zones rarely show it.
+
+def unit_exponent(value):
+    return math.frexp(value)[1] - 1
+
+
+def even_tie(value):
+    """True if |value| lies exactly halfway between FP32 neighbours and rounds down to even."""
+    scaled = math.ldexp(math.frexp(abs(value))[0], 25)
+    return scaled == math.floor(scaled) and int(scaled) % 4 == 1
+
+
+def away_from_zero(value):
+    mantissa, exponent = math.frexp(abs(value))
+    rounded = math.ldexp(math.floor(math.ldexp(mantissa, 24)) + 1, exponent - 24)
+    return model.round24(math.copysign(rounded, value))
+
+
+def short_normalizing_add(a, b):
+    """A cancellation of 15 or more places, by an odd count, is normalized one place short."""
+    if math.isinf(a) or math.isinf(b):
+        return a if math.isinf(a) else b
+    total = a + b
+    if a == 0.0 or b == 0.0 or total == 0.0:
+        return model.round24(total)
+    top = unit_exponent(max(abs(a), abs(b)))
+    shift = top - unit_exponent(abs(total))
+    if shift < 15 or shift % 2 == 0:
+        return model.round24(total)
+    units = int(math.ldexp(abs(total), 26 - top))
+    fraction = ((units << (shift - 1)) >> 3) & ((1 << 23) - 1)
+    biased = top + 128 - shift
+    if biased <= 0:
+        return 0.0
+    return math.copysign(math.ldexp(1.0 + math.ldexp(fraction, -23), biased - 127), total)
+
+
+def sticky_multiply(a, b):
+    """A product whose significands carry into the top bit rounds every tie away from zero."""
+    if a == 0.0 or b == 0.0:
+        return 0.0
+    carry = math.frexp(abs(a))[0] * math.frexp(abs(b))[0] >= 0.5
+    if carry and not math.isinf(a * b) and even_tie(a * b):
+        return away_from_zero(a * b)
+    return model.round24(a * b)
+
+
+def tie_up_conversion(number):
+    if even_tie(float(number)):
+        return away_from_zero(float(number))
+    return model.round24(float(number))
+
+
+def power_reciprocal(a, b):
+    """The reciprocal of a power of two loses bit 1 of its exponent field."""
+    field = model.exponent_field(b)
+    if a == 1.0 and math.frexp(b)[0] == 0.5 and field <= 253:
+        power = (254 - field) & ~2
+        return math.ldexp(1.0, power - 127) if power else 0.0
+    return model.round24(a / b)
+
+
+PLANTED_FAULTS = {
+    "fp32_add": short_normalizing_add,
+    "fp32_mul": sticky_multiply,
+    "fp32_from_int": tie_up_conversion,
+    "fp32_div": power_reciprocal,
+}
+
+
+def frames_with_fault(name, writes, words):
+    original = getattr(model, name)
+    setattr(model, name, PLANTED_FAULTS[name])
+    try:
+        return model.run(writes, words).frames
+    finally:
+        setattr(model, name, original)
+
+
+def test_planted_faults_are_faults():
+    assert short_normalizing_add(1.0 + 2.0 ** -23, -1.0) == 3.0 * 2.0 ** -23
+    assert short_normalizing_add(1.0 + 2.0 ** -22, -1.0) == 2.0 ** -22
+    assert sticky_multiply(3.0, 5592407.0) == 16777222.0
+    assert model.fp32_mul(3.0, 5592407.0) == 16777220.0
+    assert sticky_multiply(3.0, 5592405.0) == model.fp32_mul(3.0, 5592405.0)
+    assert tie_up_conversion(2 ** 25 + 2) == 2.0 ** 25 + 4 and model.fp32_from_int(2 ** 25 + 2) == 2.0 ** 25
+    assert power_reciprocal(1.0, 2.0 ** 28) == 2.0 ** -30
+    assert power_reciprocal(1.0, 3.0) == model.fp32_div(1.0, 3.0)
+
+
+def test_conditioning_case_shows_every_planted_fault():
+    case = gen_cases.build_conditioning()
+    writes, words = case.writes(), case.words()
+    reference = model.run(writes, words).frames
+    for name in PLANTED_FAULTS:
+        assert frames_with_fault(name, writes, words) != reference, name
+
+
+def test_conditioning_case_design():
+    case = gen_cases.build_conditioning()
+    chip = model.run(case.writes(), case.words())
+    assert len(chip.bands) == 1
+    results = chip.bands[0].results
+    assert all(all(result.valid) for result in results)
+    assert all(abs(offset) < 32767 for result in results for offset in result.offsets)
+
+    # Nearly collinear pairs keep their second pivot
+    for zone, unknown in ((0, 5), (2, 3)):
+        margin = (model.exponent_field(results[zone].a_diagonal[unknown])
+                  - model.exponent_field(results[zone].diagonal[unknown]))
+        assert 15 <= margin <= case.config.pivot_shift
+    assert results[1].diagonal[0] == 2.0 ** 28
+
+    # The conditions that the faults need
+    sums = chip.bands[0].sums
+    assert any(even_tie(float(value)) for value in sums[2][:model.S_COUNT])
+    product = case.config.ink[2][2] * float(sums[0][model.S_COUNT + 17])
+    assert even_tie(product)
+
+
 # SMOOTHER AND FRAME
 
 def test_smoother_floor_shift():

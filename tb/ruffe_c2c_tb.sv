@@ -87,6 +87,9 @@ module ruffe_c2c_tb;
     .bist_fail  (bist_fail)
   );
 
+  // The scan outputs share ofs_data[3:0] in test mode, so the port monitors leave them out there
+  wire  [7:0]  ofs_byte = {ofs_data[7:4], test_mode ? 4'h0 : ofs_data[3:0]};
+
   // RUN SETTINGS
   string test_name = "";
   string case_name = "";
@@ -137,8 +140,10 @@ module ruffe_c2c_tb;
   // CLOCKS
   // Each clock starts at a random phase, so the crossings see a new alignment in every run.
   // core_hold stops clk_core low, which the pause run uses to fill the FIFO with no reads.
+  // link_hold stops link_clk low, so that only clk_core can clock the link domain in test mode.
 
   bit core_hold = 1'b0;
+  bit link_hold = 1'b0;
 
   initial begin
     wait (setup_done);
@@ -161,6 +166,8 @@ module ruffe_c2c_tb;
       #(link_period / 2.0);
       link_clk = 1'b0;
       #(link_period / 2.0);
+      if (link_hold)
+        wait (!link_hold);
     end
   end
 
@@ -278,23 +285,26 @@ module ruffe_c2c_tb;
   int          mismatches = 0;
   logic [7:0]  run_first_byte = 8'h00;
   logic [7:0]  last_run_first_byte = 8'h00;
+  realtime     run_start_time = 0.0;
 
   always @(posedge ofs_clk) begin
-    if (port_quiet && (ofs_strobe || ofs_data != 8'h00))
-      fail($sformatf("offset port active (strobe %b, data %02h) while it must be quiet", ofs_strobe, ofs_data));
-    if (!ofs_strobe && ofs_data != 8'h00)
-      fail($sformatf("ofs_data %02h with ofs_strobe low", ofs_data));
+    if (port_quiet && (ofs_strobe || ofs_byte != 8'h00))
+      fail($sformatf("offset port active (strobe %b, data %02h) while it must be quiet", ofs_strobe, ofs_byte));
+    if (!ofs_strobe && ofs_byte != 8'h00)
+      fail($sformatf("ofs_data %02h with ofs_strobe low", ofs_byte));
     if (ofs_strobe) begin
-      if (run_bytes == 0)
-        run_first_byte = ofs_data;
+      if (run_bytes == 0) begin
+        run_first_byte = ofs_byte;
+        run_start_time = $realtime;
+      end
       if (compare_on) begin
         if (expect_index >= byte_count) begin
-          fail($sformatf("offset byte %02h beyond the %0d expected frames", ofs_data, frame_count));
-        end else if (ofs_data != case_frames[expect_index][7:0]) begin
+          fail($sformatf("offset byte %02h beyond the %0d expected frames", ofs_byte, frame_count));
+        end else if (ofs_byte != case_frames[expect_index][7:0]) begin
           mismatches++;
           if (mismatches <= 8)
             fail($sformatf("frame %0d byte %0d is %02h, expected %02h", expect_index / frame_bytes,
-                           expect_index % frame_bytes, ofs_data, case_frames[expect_index][7:0]));
+                           expect_index % frame_bytes, ofs_byte, case_frames[expect_index][7:0]));
         end
         expect_index++;
         if (frame_bytes > 0 && expect_index % frame_bytes == 0)
@@ -337,24 +347,24 @@ module ruffe_c2c_tb;
       ofs_port_before = 9'h000;
       if (reset_samples >= 2) begin
         reset_seen = 1'b1;
-        if (link_pause !== 1'b1 || ofs_clk !== 1'b0 || ofs_strobe !== 1'b0 || ofs_data !== 8'h00 ||
+        if (link_pause !== 1'b1 || ofs_clk !== 1'b0 || ofs_strobe !== 1'b0 || ofs_byte !== 8'h00 ||
             spi_miso !== 1'b0 || irq !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 12'h000)
           fail($sformatf("ports during rst_n: pause %b ofs_clk %b strobe %b data %02h miso %b irq %b bist %b/%03h",
-                         link_pause, ofs_clk, ofs_strobe, ofs_data, spi_miso, irq, bist_done, bist_fail));
+                         link_pause, ofs_clk, ofs_strobe, ofs_byte, spi_miso, irq, bist_done, bist_fail));
       end
     end else if (reset_seen) begin
       reset_samples = 0;
       ofs_clk_history = {ofs_clk_history[1:0], ofs_clk};
       if (cycles_out_of_reset >= 2) begin
-        if ({ofs_strobe, ofs_data} != ofs_port_before && !(ofs_clk_history[1] && !ofs_clk_history[2]))
+        if ({ofs_strobe, ofs_byte} != ofs_port_before && !(ofs_clk_history[1] && !ofs_clk_history[2]))
           fail($sformatf("offset port changed from %03h to %03h outside its window", ofs_port_before,
-                         {ofs_strobe, ofs_data}));
+                         {ofs_strobe, ofs_byte}));
         if (ofs_clk_history[0] && !ofs_clk_history[1])
           ofs_clk_running = 1'b1;
         else if (ofs_clk_running && ofs_clk_history[0] == ofs_clk_history[2])
           fail("ofs_clk is not clk_core divided by 4");
       end
-      ofs_port_before = {ofs_strobe, ofs_data};
+      ofs_port_before = {ofs_strobe, ofs_byte};
       cycles_out_of_reset++;
     end
   end
@@ -640,6 +650,8 @@ module ruffe_c2c_tb;
       fail("STATUS.band_sent not set");
     if (expect_pivot_failed && !status[PIVOT_FAILED])
       fail("STATUS.pivot_failed not set");
+    if (!expect_pivot_failed && status[PIVOT_FAILED])
+      fail("STATUS.pivot_failed set, but no pivot of the case fails");
     $display("case %s: %0d frames exact, STATUS %04h, interlock %0d, link_pause high %0d link cycles",
              case_name, frames_received, status, status[INTERLOCK], pause_cycles);
   endtask
@@ -690,6 +702,61 @@ module ruffe_c2c_tb;
     finish_case(expect_pivot_failed);
   endtask
 
+  // Resets the pipeline at swept points between the end of the stream and the frame, which is
+  // while the last band is being solved. Its frame must never appear, and a rerun must be exact.
+  task automatic reset_while_solving();
+    logic [15:0] status;
+    realtime solve_window;
+    realtime target;
+    solve_window = run_start_time - stream_end_time;
+    $display("frame %0.0f ns after the last link word", solve_window);
+    if (solve_window < 5.0e3)
+      fail_now("no solve window between the last link word and the frame");
+    for (int position = 0; position < 4; position++) begin
+      reg_write(REG_STATUS, STICKY);
+      runs_seen = 0;
+      stream_case();
+      wait (words_launched > stream_last);
+      target = stream_end_time + solve_window * (0.2 + 0.25 * position);
+      spi_gate = 1'b0;
+      fork
+        reg_write(REG_CONTROL, ENABLE | PIPE_RESET, 25.0, 1'b1);
+        begin
+          wait (spi_edges == 31);
+          if ($realtime < target)
+            #(target - $realtime);
+          spi_gate = 1'b1;
+        end
+      join
+      spi_gate = 1'b0;
+      port_quiet = 1'b1;
+      reg_write(REG_CONTROL, ENABLE);
+      #(solve_window * 1.5);
+      port_quiet = 1'b0;
+      if (runs_seen != 0)
+        fail($sformatf("frame sent of a band that pipe_reset cut %0.0f ns after the last link word",
+                       target - stream_end_time));
+      read_status(status);
+      if (status[BAND_SENT] || status[PIVOT_FAILED])
+        fail($sformatf("STATUS %04h after pipe_reset while solving", status));
+    end
+
+    // The pipeline starts again from band 0
+    reg_write(REG_STATUS, STICKY);
+    monitor_start(1'b0);
+    stream_case();
+    finish_case();
+  endtask
+
+  task automatic run_singular();
+    run_plain(1'b1);
+    clean_restart();
+    case_name = "conditioning";
+    load_case(case_name);
+    run_plain(1'b0);
+    reset_while_solving();
+  endtask
+
   task automatic run_workload();
     real mpixel_per_s;
     logic [15:0] status;
@@ -721,7 +788,15 @@ module ruffe_c2c_tb;
       fail($sformatf("BIST start while streaming not refused (STATUS %04h)", status));
     finish_case();
 
-    // BIST on all macros
+    // BIST on all macros, refused while a reset bit is held
+    reg_write(REG_CONTROL, 16'h0000);
+    wait_idle(300.0e3);
+    reg_write(REG_CONTROL, PIPE_RESET);
+    reg_write(REG_STATUS, STICKY);
+    reg_write(REG_COMMAND, 16'h0001);
+    read_status(status);
+    if (!status[BIST_REFUSED] || status[BIST_RUNNING])
+      fail($sformatf("BIST start with pipe_reset held not refused (STATUS %04h)", status));
     reg_write(REG_CONTROL, 16'h0000);
     wait_idle(300.0e3);
     reg_write(REG_STATUS, STICKY);
@@ -744,6 +819,12 @@ module ruffe_c2c_tb;
     if (!status[REFUSED])
       fail($sformatf("LUT write and enable during BIST not refused (STATUS %04h)", status));
     reg_expect(REG_CONTROL, 16'h0000, "enable set during BIST");
+    reg_write(REG_STATUS, STICKY);
+    reg_write(REG_CONTROL, PIPE_RESET | LINK_RESET);
+    read_status(status);
+    if (!status[REFUSED])
+      fail($sformatf("reset bits set during BIST not refused (STATUS %04h)", status));
+    reg_expect(REG_CONTROL, 16'h0000, "reset bits set during BIST");
     if (bist_done)
       fail("bist_done high while BIST is running");
     wait (bist_done || core_cycles > start_cycle + 20000);
@@ -1064,6 +1145,39 @@ module ruffe_c2c_tb;
     #(200.0);
     if (irq)
       fail("irq high after band_sent was cleared");
+
+    test_mode_clocks();
+  endtask
+
+  // In test mode the link domain runs on clk_core with its reset synchronizer bypassed, so with
+  // link_clk stopped the pause flop must still leave its reset value once rst_n is released.
+  task automatic test_mode_clocks();
+    stop_stream();
+    rst_n = 1'b0;
+    #(100.0);
+    link_hold = 1'b1;
+    #(2.0 * link_period);
+    test_mode = 1'b1;
+    #(100.0);
+    if (link_pause !== 1'b1)
+      fail("link_pause not high during rst_n in test mode");
+    rst_n = 1'b1;
+    repeat (8)
+      @(posedge clk_core);
+    #(1.0);
+    if (link_pause !== 1'b0)
+      fail("link_pause still high 8 clk_core cycles after rst_n in test mode with link_clk stopped");
+
+    // Back to the functional mode through a chip reset
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    link_hold = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    irq_mask_written = 16'h0000;
+    #(100.0);
+    reg_expect(REG_ID, 16'hC2C1, "first SPI frame after test mode");
   endtask
 
   task automatic run_pause();
@@ -1215,7 +1329,7 @@ module ruffe_c2c_tb;
     // About three times the time of the case streams and setups that a run makes
     case_ns = word_count * link_period + write_count * 1.8e3;
     watchdog_ns = 0.5e6 + 6.0 * case_ns;
-    if (test_name == "reset_alone")
+    if (test_name == "reset_alone" || test_name == "singular")
       watchdog_ns = 0.5e6 + 15.0 * case_ns;
     if (test_name == "reset_together")
       watchdog_ns = 0.5e6 + 3.0 * SWEEP_POSITIONS * case_ns;
@@ -1240,7 +1354,7 @@ module ruffe_c2c_tb;
       "edges":          run_plain(1'b0);
       "offset_port":    run_offset_port();
       "lut_refused":    run_lut_refused();
-      "singular":       run_plain(1'b1);
+      "singular":       run_singular();
       "pages":          run_plain(1'b0);
       default:          fail_now("no run");
     endcase
