@@ -92,7 +92,10 @@ Ports
      - memory BIST result, one bit a macro, valid while ``bist_done`` is 1
 
 The three input clocks are asynchronous to each other. Every output drives
-5 pF.
+5 pF. In test mode (``test_mode`` 1) the ``link_clk`` and ``spi_sclk`` logic
+runs on ``clk_core``, the reset synchronizers are bypassed, and every port
+keeps its function apart from the scan pins, so ``link_pause`` follows its
+FIFO rule on ``clk_core``.
 
 Pixel link
 ----------
@@ -461,16 +464,21 @@ Where two requests meet on one register or resource, the outcome is fixed:
   a refused LUT read returns 0, and ``refused`` is set. A write of
   LINE_ZONES outside 1 to 8 or of BAND_HEIGHT outside 2 to 64 is refused
   the same way.
-- Setting ``enable`` while BIST runs is refused the same way. Clearing it is
-  always accepted and discards the open band at once. Frames of bands that
-  were already complete are still sent.
-- ``bist_start`` is accepted only while ``idle`` is 1 and BIST is not running.
-  Otherwise it is refused and ``bist_refused`` is set. A started BIST clears
+- Setting ``enable``, ``link_reset`` or ``pipe_reset`` while BIST runs is
+  refused the same way, because most of the macros' read-data and compare
+  flops are in the ``pipe_reset`` domain. Clearing a bit is always accepted.
+  Clearing ``enable`` discards the open band at once, and frames of bands
+  that were already complete are still sent.
+- ``bist_start`` is accepted only while ``idle`` is 1, BIST is not running
+  and neither ``link_reset`` nor ``pipe_reset`` is set. Otherwise it is
+  refused and ``bist_refused`` is set. A started BIST clears
   ``bist_done`` and ``bist_fail`` and runs March C- on all 12 macros, 5,120
   cycles of ``clk_core``. While it runs, link words are dropped, no frame is
   sent and ``ofs_strobe`` stays low. It leaves every macro at zero, so the LUT
   must be written again before ``enable`` is set.
-- ``link_reset`` and ``pipe_reset`` can be written at any time. A register read
+- ``link_reset`` and ``pipe_reset`` can be written at any time outside BIST.
+  A band that is being solved when ``pipe_reset`` is set is not sent. A
+  register read
   returns the value before any write that the same access makes, and a read of
   STATUS during an update returns either the old or the new value of each bit.
 - Two SPI frames never overlap, so register writes are applied in their SPI

@@ -178,7 +178,9 @@ module c2c_regs (
       ack_toggle <= ~ack_toggle;
 
   // CONTROL
-  // Setting enable is refused while BIST runs, and clearing it is always taken.
+  // Setting enable or a reset bit is refused while BIST runs, because most of
+  // the macro wrappers' read and compare flops sit in the pipe reset domain.
+  // Clearing a bit is always taken.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       enable     <= 1'b0;
@@ -186,15 +188,15 @@ module c2c_regs (
       pipe_reset <= 1'b0;
     end else if ((state == EXECUTE) && write_control) begin
       enable     <= cmd_data[0] && !bist_running;
-      link_reset <= cmd_data[1];
-      pipe_reset <= cmd_data[2];
+      link_reset <= cmd_data[1] && !bist_running;
+      pipe_reset <= cmd_data[2] && !bist_running;
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       bist_start <= 1'b0;
     else
-      bist_start <= (state == EXECUTE) && write_command && cmd_data[0] && allowed;
+      bist_start <= (state == EXECUTE) && write_command && cmd_data[0] && allowed && !link_reset && !pipe_reset;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -270,8 +272,8 @@ module c2c_regs (
   assign lut_wdata = {cmd_data[13:0], lut_low};
 
   // STATUS AND INTERRUPT
-  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || out_of_range || (write_control && cmd_data[0] && bist_running));
-  assign bist_refused = (state == EXECUTE) && write_command && cmd_data[0] && !allowed;
+  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || out_of_range || (write_control && (cmd_data[2:0] != 3'b000) && bist_running));
+  assign bist_refused = (state == EXECUTE) && write_command && cmd_data[0] && (!allowed || link_reset || pipe_reset);
 
   assign events = {ev_frame_error, ev_link_overflow, bist_refused, refused,
                    ev_interlock, ev_pivot_failed, ev_band_dropped, ev_band_sent};
