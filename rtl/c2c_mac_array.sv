@@ -129,7 +129,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
   // after the pixel was taken and is accumulated two cycles later.
   logic [PHASES-1:0] operand_sel;
   logic [PHASES+1:1] valid_pipe;
-  logic [PHASES+1:1] keep_pipe;
+  logic [PHASES:1]   keep_pipe;
   logic [PHASES+2:1] end_pipe;
   logic              handover_copy;
 
@@ -142,7 +142,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
     end else begin
       operand_sel <= {operand_sel[PHASES-2:0], op_valid & op_acc};
       valid_pipe <= {valid_pipe[PHASES:1], pixel_valid};
-      keep_pipe <= {keep_pipe[PHASES:1], pixel_valid & ~pixel_first};
+      keep_pipe <= {keep_pipe[PHASES-1:1], pixel_valid & ~pixel_first};
       end_pipe <= {end_pipe[PHASES+1:1], pixel_valid & pixel_zone_end};
     end
 
@@ -180,7 +180,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
       .grad        (grad),
       .res         (res),
       .operand_sel (operand_sel),
-      .acc_keep    (keep_pipe[PHASES+1:2]),
+      .acc_keep    (keep_pipe[PHASES:1]),
       .shadow_sum  (lane_sum[l])
     );
     for (genvar k = 0; k < PHASES; k++) begin : g_word

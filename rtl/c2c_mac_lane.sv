@@ -10,7 +10,7 @@ module c2c_mac_lane #(
   input  logic signed [5:0][8:0]         grad,
   input  logic signed [2:0][15:0]        res,
   input  logic [PHASES-1:0]              operand_sel,   // one-hot, none for a pixel that adds nothing
-  input  logic [PHASES-1:0]              acc_keep,      // one-hot, none for the first pixel of a zone
+  input  logic [PHASES-1:0]              acc_keep,      // one-hot a cycle ahead of the add, none for a zone's first pixel
   output logic signed [PHASES-1:0][32:0] shadow_sum
 );
 
@@ -121,16 +121,23 @@ module c2c_mac_lane #(
     product <= partial_sum + partial_carry;
 
   // ACCUMULATE
+  // The old sum is picked and registered a cycle ahead of the add, so the
+  // phase select and the 33-bit adder do not share a cycle. This is safe
+  // because a phase's accumulator is written at most once every PHASES cycles.
   logic signed [PHASES-1:0][32:0] acc_value;
+  logic signed [32:0] acc_pick;
   logic signed [32:0] acc_old;
   logic signed [32:0] acc_new;
 
   always_comb begin
-    acc_old = '0;
+    acc_pick = '0;
     for (int k = 0; k < PHASES; k++)
       if (acc_keep[k])
-        acc_old = acc_old | acc_value[k];
+        acc_pick = acc_pick | acc_value[k];
   end
+
+  always_ff @(posedge clk)
+    acc_old <= acc_pick;
 
   assign acc_new = acc_old + 33'(product);
 
