@@ -1,6 +1,6 @@
 // Ruffe-C2C core: every unit of the estimator, without the pads.
 module c2c_core #(
-  parameter int LANES = 13
+  parameter int LANES = 10
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

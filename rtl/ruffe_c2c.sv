@@ -1,6 +1,6 @@
 // Ruffe-C2C chip: pad ring around the estimator core.
 module ruffe_c2c #(
-  parameter int LANES = 13
+  parameter int LANES = 10
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
