@@ -1,0 +1,9 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,68 @@
+export DESIGN_NAME = ruffe_c2c
+export DESIGN_NICKNAME = ruffe_c2c
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_GENERATED ?= $(WORK_HOME)/generated
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+# Pads are placed by the floorplan only. ABC would otherwise use input pads as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# The die, the pad ring and the macro rows come from flow/floorplan.py, which
+# runs on the synthesized netlist.
+-include $(FLOW_GENERATED)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOW_GENERATED)/pads.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_keep.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# Global routing here serves the congestion map. Repair waits for the
+# routed stages.
+export SKIP_INCREMENTAL_REPAIR = 1

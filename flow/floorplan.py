@@ -1,0 +1,278 @@
+import json
+import math
+import os
+
+import odb
+
+# UTILIZATION AND RING
+TARGET_UTILIZATION = 0.53
+SEAL_RING = 70.0            # die edge to bond pad
+BOND_PAD = 70.0
+PAD_DEPTH = 180.0           # IO_LENGTH
+PAD_WIDTH = 80.0
+PAD_SITES = 22
+CORE_MARGIN = 40.0          # pad inner edge to core, room for the supply ring
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# MACRO ROWS
+SPINE = 150.0               # core west edge to the first macro column
+GAP = 120.0                 # aligned gap through rows B and C, between halos
+HALO_BACK = 20.0            # back edges, ends and gap sides
+HALO_PIN = 10.0             # pin edges, where read-data registers sit
+NORTH_BAND = 150.0          # core top to row A
+CHANNEL_1 = 300.0           # row A pins to row B pins
+SOUTH_BAND = 150.0          # row D to core bottom
+
+ROW_A = ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"]
+ROW_B_WEST = ["u_ref_b0", "u_ref_b1"]
+ROW_B_EAST = ["u_ref_b2", "u_lut"]
+ROW_C = ["u_scan0", "u_scan1"]
+ROW_D = ["u_zone0", "u_zone1"]
+
+MACRO_PATH = {
+    "u_ref_a0": "u_core.u_linebuf.u_ref_a0.u_macro",
+    "u_ref_a1": "u_core.u_linebuf.u_ref_a1.u_macro",
+    "u_ref_a2": "u_core.u_linebuf.u_ref_a2.u_macro",
+    "u_ref_a3": "u_core.u_linebuf.u_ref_a3.u_macro",
+    "u_ref_b0": "u_core.u_linebuf.u_ref_b0.u_macro",
+    "u_ref_b1": "u_core.u_linebuf.u_ref_b1.u_macro",
+    "u_ref_b2": "u_core.u_linebuf.u_ref_b2.u_macro",
+    "u_scan0": "u_core.u_linebuf.u_scan0.u_macro",
+    "u_scan1": "u_core.u_linebuf.u_scan1.u_macro",
+    "u_lut": "u_core.u_density.u_lut.u_macro",
+    "u_zone0": "u_core.u_mac_array.u_zone0.u_macro",
+    "u_zone1": "u_core.u_mac_array.u_zone1.u_macro",
+}
+
+# PADS
+# West and east are listed from south to north, north and south from west
+# to east. link_clk and link_pause take the two north sites next to the
+# north-west corner, and clk_core the middle of the east edge.
+def bits(name, first, last):
+    return [f"{name}_{bit}" for bit in range(first, last + 1)]
+
+PADS = {
+    "west": bits("link_data", 0, 5) + ["vdd_w0", "vss_w0"]
+    + bits("link_data", 6, 11) + ["iovdd_w", "iovss_w"]
+    + bits("link_data", 12, 17),
+    "north": ["link_clk", "link_pause", "link_frame_0", "link_frame_1"]
+    + bits("link_data", 18, 21) + ["vdd_n0", "vss_n0"]
+    + bits("link_data", 22, 27) + ["iovdd_n", "iovss_n"]
+    + bits("link_data", 28, 31),
+    "east": bits("ofs_data", 0, 3) + ["vdd_e0", "vss_e0"]
+    + bits("ofs_data", 4, 7) + ["ofs_strobe", "clk_core", "ofs_clk"]
+    + ["iovdd_e", "iovss_e", "irq", "vdd_e1", "vss_e1"]
+    + ["spi_miso", "spi_mosi", "spi_cs_n", "spi_sclk"],
+    "south": ["test_mode", "scan_en", "rst_n", "bist_done", "vdd_s0", "vss_s0"]
+    + bits("bist_fail", 0, 3) + ["iovdd_s", "iovss_s"]
+    + bits("bist_fail", 4, 7) + ["vdd_s1", "vss_s1"]
+    + bits("bist_fail", 8, 11),
+}
+PAD_ROW = {"west": "IO_WEST", "north": "IO_NORTH", "east": "IO_EAST", "south": "IO_SOUTH"}
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def netlist_areas(block):
+    """Standard-cell area with every flop as its scan twin, and macro area."""
+    db = block.getDataBase()
+    scan_twin = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+                 "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
+    cells = 0.0
+    macros = 0.0
+    count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isPad() or master.getName().startswith("sg13g2_IOPad"):
+            continue
+        # Synthesis buffers are removed at the floorplan.
+        if master.getName().startswith("sg13g2_buf_"):
+            continue
+        name = scan_twin.get(master.getName())
+        if name is not None:
+            twin = db.findMaster(name)
+            if twin is not None:
+                master = twin
+        area = master.getWidth() * master.getHeight() / 1e6
+        if master.isBlock():
+            macros += area
+        else:
+            cells += area
+            count += 1
+    return cells, macros, count
+
+
+def macro_size(db, instance):
+    inst = db.getChip().getBlock().findInst(MACRO_PATH[instance])
+    if inst is None:
+        raise SystemExit(f"floorplan: macro {MACRO_PATH[instance]} is not in the netlist")
+    master = inst.getMaster()
+    return master.getWidth() / 1000.0, master.getHeight() / 1000.0
+
+
+def main():
+    db = odb.dbDatabase.create()
+    odb.read_db(db, os.environ["SYNTH_ODB"])
+    out = os.environ["FLOORPLAN_OUT"]
+    os.makedirs(out, exist_ok=True)
+    block = db.getChip().getBlock()
+
+    # CORE SIZE
+    cells, macros, count = netlist_areas(block)
+    side_for_utilization = math.sqrt((cells + macros) / TARGET_UTILIZATION)
+    width = {name: macro_size(db, name)[0] for name in MACRO_PATH}
+    height = macro_size(db, "u_ref_a0")[1]
+    row_b = sum(width[name] for name in ROW_B_WEST + ROW_B_EAST) + GAP + 2 * HALO_BACK
+    side_for_rows = SPINE + row_b + HALO_BACK
+    ring_offset = SEAL_RING + BOND_PAD + PAD_DEPTH + CORE_MARGIN
+    side_for_pads = PAD_SITES * PAD_WIDTH + 2 * (SEAL_RING + BOND_PAD + PAD_DEPTH) - 2 * ring_offset
+    core_width = snap_up(max(side_for_utilization, side_for_rows, side_for_pads), SITE_WIDTH)
+    core_height = snap_up(core_width, ROW_HEIGHT)
+    core_x = snap_up(ring_offset, SITE_WIDTH)
+    core_y = snap_up(ring_offset, ROW_HEIGHT)
+    die = snap_up(max(core_x + core_width, core_y + core_height) + ring_offset, 1.0)
+    core = (core_x, core_y, core_x + core_width, core_y + core_height)
+    utilization = (cells + macros) / (core_width * core_height)
+
+    # ROW POSITIONS
+    top = core[3]
+    row_a_y = snap(top - NORTH_BAND - height, ROW_HEIGHT)
+    row_b_y = snap(row_a_y - CHANNEL_1 - height, ROW_HEIGHT)
+    row_c_y = snap(row_b_y - 2 * HALO_BACK - height, ROW_HEIGHT)
+    row_d_y = snap(core[1] + SOUTH_BAND, ROW_HEIGHT)
+    channel_2 = row_c_y - (row_d_y + height)
+
+    west = snap(core[0] + SPINE, SITE_WIDTH)
+    gap_west = west + width["u_ref_b0"] + width["u_ref_b1"]
+    gap_east = snap_up(gap_west + 2 * HALO_BACK + GAP, SITE_WIDTH)
+    placement = {}
+    x = west
+    for name in ROW_B_WEST:
+        placement[name] = (x, row_b_y, "MX")
+        x += width[name]
+    x = gap_east
+    for name in ROW_B_EAST:
+        placement[name] = (x, row_b_y, "MX")
+        x += width[name]
+    placement["u_ref_a0"] = (west, row_a_y, "R0")
+    placement["u_ref_a1"] = (west + width["u_ref_a0"], row_a_y, "R0")
+    placement["u_ref_a2"] = (gap_east, row_a_y, "R0")
+    placement["u_ref_a3"] = (gap_east + width["u_ref_a2"], row_a_y, "R0")
+    placement["u_scan0"] = (snap(gap_west - width["u_scan0"], SITE_WIDTH), row_c_y, "R0")
+    placement["u_scan1"] = (gap_east, row_c_y, "R0")
+    placement["u_zone0"] = (snap(gap_west - width["u_zone0"], SITE_WIDTH), row_d_y, "MX")
+    placement["u_zone1"] = (gap_east, row_d_y, "MX")
+    for name, (x, y, orient) in placement.items():
+        if x + width[name] + HALO_BACK > core[2] + 1e-6:
+            raise SystemExit(f"floorplan: {name} does not fit the core width")
+
+    # HALOS
+    # Pins face down in R0 and up in MX. The pin edge keeps 10 um, every
+    # other edge 20 um, and macros that abut in a row share their edge.
+    # Each halo is a hard placement blockage over the macro and its margins,
+    # because a halo box in the database cannot keep a left margin wider than
+    # the right one.
+    halos = {}
+    for name, (x, y, orient) in placement.items():
+        left = right = HALO_BACK
+        bottom, top_halo = (HALO_PIN, HALO_BACK) if orient == "R0" else (HALO_BACK, HALO_PIN)
+        for other, (ox, oy, _) in placement.items():
+            if other != name and abs(oy - y) < 1e-6:
+                if abs(ox + width[other] - x) < 1e-6:
+                    left = 0.0
+                if abs(x + width[name] - ox) < 1e-6:
+                    right = 0.0
+        halos[name] = (left, bottom, right, top_halo)
+    gap_blockage = (gap_west + HALO_BACK, row_c_y - HALO_PIN,
+                    gap_east - HALO_BACK, row_b_y + height + HALO_PIN)
+
+    # OUTPUTS
+    with open(os.path.join(out, "floorplan.mk"), "w") as file:
+        file.write(f"export DIE_AREA = 0 0 {die:.2f} {die:.2f}\n")
+        file.write("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core) + "\n")
+
+    with open(os.path.join(out, "pads.tcl"), "w") as file:
+        file.write(PADS_TCL_HEAD)
+        for edge in ("north", "east", "south", "west"):
+            names = " ".join(f"u_pad_{pad}" for pad in PADS[edge])
+            file.write(f"place_pads -row {PAD_ROW[edge]} {names}\n")
+        file.write(PADS_TCL_TAIL)
+
+    with open(os.path.join(out, "macros.tcl"), "w") as file:
+        for name, (x, y, orient) in placement.items():
+            file.write(f"place_macro -macro_name {MACRO_PATH[name]} -location {{{x:.2f} {y:.2f}}} "
+                       f"-orientation {orient} -exact\n")
+        file.write("\nset block [ord::get_db_block]\n")
+        for name, (x, y, orient) in placement.items():
+            left, bottom, right, top_halo = halos[name]
+            x1 = round((x - left) * 1000)
+            y1 = round((y - bottom) * 1000)
+            x2 = round((x + width[name] + right) * 1000)
+            y2 = round((y + height + top_halo) * 1000)
+            file.write(f"set inst [$block findInst {MACRO_PATH[name]}]\n")
+            file.write("$inst setPlacementStatus FIRM\n")
+            file.write(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
+        x1, y1, x2, y2 = (round(value * 1000) for value in gap_blockage)
+        file.write("\n# The aligned gap between rows B and C carries buses only.\n")
+        file.write(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
+
+    plan = {
+        "die": die,
+        "core": core,
+        "cells_area_um2": cells,
+        "macros_area_um2": macros,
+        "cells": count,
+        "planned_utilization": utilization,
+        "target_utilization": TARGET_UTILIZATION,
+        "channel_2_um": channel_2,
+        "macros": {name: {"instance": MACRO_PATH[name], "x": x, "y": y, "orient": orient,
+                          "halo": halos[name]}
+                   for name, (x, y, orient) in placement.items()},
+        "rows": {"A": ROW_A, "B": ROW_B_WEST + ROW_B_EAST, "C": ROW_C, "D": ROW_D},
+        "gap": gap_blockage,
+        "pads": PADS,
+    }
+    with open(os.path.join(out, "plan.json"), "w") as file:
+        json.dump(plan, file, indent=2)
+
+    print(f"floorplan: {count} cells, {cells:.0f} um2 of cells, {macros:.0f} um2 of macros")
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um (utilization {side_for_utilization:.0f}, "
+          f"rows {side_for_rows:.0f}, pads {side_for_pads:.0f}), die {die:.0f} um, "
+          f"utilization {100 * utilization:.1f}%, channel 2 {channel_2:.0f} um")
+
+
+PADS_TCL_HEAD = """\
+set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name IOLibSite -width 1 -height $::env(IO_LENGTH)
+make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+"""
+
+PADS_TCL_TAIL = """
+place_corners sg13g2_Corner
+set io_fill [regexp -all -inline {\\S+} $::env(IO_FILLER_CELLS)]
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fill
+}
+connect_by_abutment
+place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]]
+remove_io_rows
+global_connect
+"""
+
+
+main()

@@ -1,0 +1,77 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/base
+FLOW_GENERATED = $(FLOW_WORK)/generated
+ORFS = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_GENERATED=$(FLOW_GENERATED) \
+  NUM_CORES=$(NUM_CORES)
+FLOW_ENV = cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+  FLOW_GENERATED=$(FLOW_GENERATED) FLOW_CONFIG=$(FLOW_DIR)/config.mk
+OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place place-timing grt check-floorplan check-flow check-negative flow-images
+
+# SYNTHESIS
+synth:
+	$(ORFS) synth
+
+$(FLOW_GENERATED)/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.py
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_OUT=$(FLOW_GENERATED) \
+	  $(OPENROAD) -python -exit $(FLOW_DIR)/floorplan.py
+
+# FLOORPLAN, SCAN AND POWER GRID
+floorplan: synth
+	$(MAKE) -f $(FLOW_DIR)/flow.mk $(FLOW_GENERATED)/floorplan.mk
+	$(ORFS) floorplan
+
+# PLACEMENT AND REPAIR
+place: floorplan
+	$(ORFS) place
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-flow place-timing
+
+# Placed timing in the functional mode, setup at slow and hold at fast.
+place-timing:
+	$(FLOW_ENV) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/place_timing.tcl
+	python3 $(FLOW_DIR)/timing_triage.py $(FLOW_REPORTS)/place_timing_func.txt
+
+# CHECKS
+# The placed design must be legal and fully supplied, and every SDC must
+# match the design and leave no endpoint unconstrained.
+check-flow:
+	$(FLOW_ENV) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_RUN) $(FLOW_DIR)/check_flow.tcl
+	for sdc in flow func bist; do \
+	  $(FLOW_ENV) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=constraints/$$sdc.sdc \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/check_sdc.tcl || exit 1; \
+	done
+	for mode in shift capture; do \
+	  $(FLOW_ENV) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=constraints/test.sdc SIGNOFF_MODE=$$mode \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/check_sdc.tcl || exit 1; \
+	done
+
+check-floorplan:
+	$(FLOW_ENV) $(OPENROAD) -python -exit $(FLOW_DIR)/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+
+# Each case damages a copy of the placed design or its constraints, and the
+# matching check must fail on it.
+check-negative:
+	$(FLOW_ENV) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_OPENROAD="$(OPENROAD_RUN)" \
+	  FLOW_NEGATIVE_WORK=$(FLOW_WORK)/negative sh $(PROJECT_ROOT)/tests/cases/flow_checks/run.sh
+
+# GLOBAL ROUTE AND CONGESTION
+grt: place
+	$(ORFS) grt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-images
+
+# Placed layout from a DEF through KLayout, and the global-route heat map.
+flow-images:
+	$(FLOW_ENV) FLOW_DIR=$(FLOW_DIR) FLOW_ODB=$(FLOW_RESULTS)/5_1_grt.odb FLOW_IMAGES=$(FLOW_WORK)/images \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(NUM_CORES) -gui -exit $(FLOW_DIR)/images.tcl
+	$(FLOW_ENV) FLOW_IMAGES=$(FLOW_WORK)/images $(PYTHON_EXE) $(FLOW_DIR)/images.py $(FLOW_GENERATED)/plan.json
+	grep -A10 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log

@@ -1,0 +1,2 @@
+source constraints/clocks.sdc
+source constraints/board.sdc
