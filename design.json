@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

@@ -79,8 +79,10 @@ fixed plan. The last column shows whether the covering run has landed.
      - The timer pairs a ``clk_core`` launch at 25 ns with the ``ofs_clk``
        capture at 33.3 ns, about -8 ns of slack against the 15 ns budget.
      - serious
-     - A multicycle of 3 for setup and 2 for hold in ``clk_core`` cycles,
-       with its written reason.
+     - A multicycle of 3 for setup in ``clk_core`` cycles, with its written
+       reason. The hold multiplier is 3, not the planned 2, because the data
+       must hold only against the ``ofs_clk`` rise one core cycle before its
+       launch.
      - run ``offset_port`` and the port-window assertion in every run,
        sign-off timing of the port
      - planned

@@ -605,8 +605,12 @@ largely cancel.
 The timer would pair a launch at the core edge just before the capture edge
 with that capture, which leaves 8.3 ns against the 15 ns budget. The path from
 the port registers to ``ofs_clk`` therefore carries a multicycle of 3 for setup
-and 2 for hold, in ``clk_core`` cycles, with that reason written at the
-exception. The testbench asserts in every run that the port changes only in
+in ``clk_core`` cycles, with that reason written at the exception. The hold
+multiplier is also 3, so that hold is checked against the ``ofs_clk`` rise one
+core cycle before the launch, which is the edge the receiver samples last
+before the data change. The conventional hold multiplier of 2 would check
+against a rise at the launch edge itself, which the port registers never use,
+and would ask for about 0.7 ns of needless delay at the fast corner. The testbench asserts in every run that the port changes only in
 the core cycle after ``ofs_clk`` rises.
 
 SPI

@@ -35,12 +35,14 @@ step cases_current bash scripts/cases_current.sh
 # FUNCTION
 step signoff_function signoff_step signoff/ruffe_c2c.toml --only lock,design,bench,mutants
 
-# PHYSICAL FLOW THROUGH GLOBAL PLACEMENT
+# PHYSICAL FLOW THROUGH PLACEMENT
+# make place ends with the flow checks (legal macros, supplied cells, every
+# SDC matching the design with no unconstrained endpoint) and placed timing.
+placed=build/flow/results/ihp-sg13g2/ruffe_c2c/base/3_place.odb
 step flow_place make place
-step flow_checks make flow-checks
-step signoff_early bash -c 'signoff run signoff/ruffe_c2c.toml --early "$(make -s placed-db)" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
+step signoff_early signoff_step signoff/ruffe_c2c.toml --early "$placed"
 step check_floorplan make check-floorplan
-step check_floorplan_negative make check-floorplan-negative
+step check_negative make check-negative
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -42,9 +42,7 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/test.sdc"]
-vars = { TEST_MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/test.sdc"]
-vars = { TEST_MODE = "capture" }
