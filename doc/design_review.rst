@@ -27,7 +27,7 @@ fixed plan. The last column shows whether the covering run has landed.
        is accumulated until two lines are buffered.
      - runs ``edges``, ``pages`` and ``reset_together``, gate-level runs from
        random memory contents
-     - planned
+     - RTL runs pass; gate-level runs not yet made
    * - R2
      - The last zone-7 update of a band runs about 80 cycles past the band
        edge, while the solver starts on the same single-port bank.
@@ -37,7 +37,7 @@ fixed plan. The last column shows whether the covering run has landed.
        start.
      - runs ``workload`` and ``short`` with every frame exact, the MAC array's
        bank assertions
-     - planned
+     - passes on RTL (workload exact, bank assertion in every run)
    * - R3
      - ``spi_cs_n`` rising 5 to 25 ns after the last edge of a write clears
        the request toggle before the core has seen it, and the core takes the
@@ -47,7 +47,7 @@ fixed plan. The last column shows whether the covering run has landed.
        and held data reset on ``rst_n`` alone, relying on an idle
        ``spi_sclk``.
      - runs ``spi`` and ``reset_together``
-     - planned
+     - passes on RTL
    * - R4
      - 8 or 9 lanes give 24 Mpixel/s, 11 or 12 add idle lanes, and 13 gives
        40 Mpixel/s that the link cannot deliver.
@@ -56,7 +56,7 @@ fixed plan. The last column shows whether the covering run has landed.
        synthesis. The goal stays at 30 Mpixel/s.
      - first synthesis cell count and lane choice, ``FIGURE mpixel_per_s`` of
        run ``workload``
-     - planned
+     - done, see the first-synthesis record
    * - R5
      - A test clock multiplexer in the south band puts about 4 mm of wire and
        1.5 to 2 ns into ``link_clk``, where the pause path has about 1.1 ns
@@ -65,7 +65,7 @@ fixed plan. The last column shows whether the covering run has landed.
      - Each clock multiplexer and reset synchronizer is placed beside its
        clock's pad, the link ones in the north-west cluster.
      - placed timing of ``link_pause`` at slow, link clock insertion script
-     - planned
+     - open: needs the built clock tree
    * - R6
      - A 40 um pin-edge halo leaves no room for 64 read-data registers within
        50 um, and the fanout limit of 8 rules out one clock leaf for a macro
@@ -74,7 +74,7 @@ fixed plan. The last column shows whether the covering run has landed.
      - Registers within 150 um of the pins, 10 um pin-edge halo, a local
        clock subtree for each macro with at most 0.3 ns of skew.
      - placed timing of the SRAM reads at slow, floorplan check
-     - planned
+     - open: needs the built clock tree
    * - R7
      - The timer pairs a ``clk_core`` launch at 25 ns with the ``ofs_clk``
        capture at 33.3 ns, about -8 ns of slack against the 15 ns budget.
@@ -85,7 +85,7 @@ fixed plan. The last column shows whether the covering run has landed.
        launch.
      - run ``offset_port`` and the port-window assertion in every run,
        sign-off timing of the port
-     - planned
+     - bench passes on RTL; sign-off timing open
    * - R8
      - A 350 um spare grid leaves 247.5 um at the centre of a square, so a
        group moved off a macro or a cell in the gap exceeds 250 um.
@@ -93,7 +93,7 @@ fixed plan. The last column shows whether the covering run has landed.
      - A grid of at most 200 um with extra groups in the spine, the gap's
        mouths and the margins, about 130 groups.
      - spare script (worst distance and share of instances)
-     - planned
+     - open: spares not yet placed
    * - R9
      - With 256-pixel lines and two-line bands the bank is needed again
        before an eight-zone solve ends, and a 1,800-pixel line leaves an
@@ -102,7 +102,7 @@ fixed plan. The last column shows whether the covering run has landed.
      - Line length a multiple of 256, the solver handles only the zones
        present, and a bank interlock holds the pipeline with pause.
      - runs ``short`` and ``pause``
-     - planned
+     - passes on RTL; the hold itself is not reached at any legal geometry
    * - R10
      - A BIST start in mid-line overwrites the line buffers and both banks,
        the port sends offsets solved from BIST data, and the LUT is left at
@@ -112,7 +112,7 @@ fixed plan. The last column shows whether the covering run has landed.
        otherwise. ``ofs_strobe`` stays low during BIST, and the LUT must be
        reloaded after it.
      - run ``mbist``
-     - planned
+     - passes on RTL
    * - R11
      - A 60 um gap offers about 150 derated vertical tracks on Metal2 and
        Metal4, against about 200 wires.
@@ -121,7 +121,7 @@ fixed plan. The last column shows whether the covering run has landed.
        mouths, BIST and other wires down the west spine.
      - global-route congestion map of the first placed run, with its
        overflow figure
-     - planned
+     - no overflow; the gap reads 85.6% mean and 94.1% peak usage at 18db136
    * - R12
      - LUT writes pass through ``c2c_density``, which ``pipe_reset`` holds,
        and at 13 lanes the LUT is read in every cycle.
@@ -129,14 +129,14 @@ fixed plan. The last column shows whether the covering run has landed.
      - The LUT port multiplexer and write path are outside the
        ``pipe_reset`` domain, and LUT accesses are refused unless idle.
      - run ``lut_refused``
-     - planned
+     - passes on RTL
    * - R13
      - DIN hold of about 1.05 ns at slow against 0.45 ns of clock-to-Q needs
        about 600 delay cells that no budget held.
      - minor
      - Budgeted in the line-buffer estimate and placed beside the pin edges.
      - routed hold timing at slow on the macro inputs
-     - planned
+     - open: needs routed timing
    * - R14
      - When a pivot fails, the results of the whole zone are undefined, and
        the head controller applies them.
@@ -145,7 +145,7 @@ fixed plan. The last column shows whether the covering run has landed.
        smoother holds the removed offset, and the frame carries a valid bit
        for every offset.
      - run ``singular``
-     - planned
+     - passes on RTL
    * - R15
      - A page code dropped the first line of the page, and a band open at a
        page boundary was neither closed nor continued by any rule.
@@ -153,7 +153,7 @@ fixed plan. The last column shows whether the covering run has landed.
      - Code 11 is also a line start. A band counts accumulated lines only,
        and an unfinished band continues into the next page.
      - run ``pages``
-     - planned
+     - passes on RTL
    * - R16
      - LUT writes and the setting of ``enable`` were accepted while BIST
        owned the macros, and a BIST start could overwrite an open band.
@@ -162,7 +162,7 @@ fixed plan. The last column shows whether the covering run has landed.
        ``enable`` are refused with ``refused``. BIST starts only when idle,
        so no band is open.
      - run ``mbist``
-     - planned
+     - passes on RTL
    * - R17
      - ``pipe_reset`` reset the ``ofs_clk`` divider and the port registers, so
        the offset outputs could change outside their multicycle window.
@@ -171,7 +171,7 @@ fixed plan. The last column shows whether the covering run has landed.
        ``pipe_reset`` clears strobe and data only through the port's phase
        enable, at a byte boundary.
      - run ``offset_port`` and the port-window assertion
-     - planned
+     - passes on RTL
 
 R11 is covered only by layout. The congestion map is kept as a picture with
 its overflow figure in the record of the first placed run.

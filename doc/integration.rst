@@ -13,66 +13,37 @@ Pinout
 
 Every input uses sg13g2_IOPadIn, and every output uses sg13g2_IOPadOut16mA.
 The pad instance is ``u_pad_<port>`` for a single-bit port and
-``u_pad_<port>_<bit>`` for a bus bit.
+``u_pad_<port>_<bit>`` for a bus bit. Each edge has 22 pad sites between two
+corner cells. The order below is the one that the pad-ring script
+(``flow/floorplan.py``) places. West and east are listed from south to north,
+north and south from west to east.
 
 .. list-table::
    :header-rows: 1
 
-   * - pad
-     - edge
-     - order
-     - dir
-     - pad cell
-   * - ``link_clk``
-     - north, first site from the north-west corner
-     - 1
-     - in
-     - sg13g2_IOPadIn
-   * - ``link_pause``
-     - north, next to ``link_clk``
-     - 2
-     - out
-     - sg13g2_IOPadOut16mA
-   * - ``link_data[31:0]``, ``link_frame[1:0]``
-     - west (18 signals) and north (16 signals)
-     - to be filled
-     - in
-     - sg13g2_IOPadIn
-   * - ``clk_core``
-     - east, middle
-     - to be filled
-     - in
-     - sg13g2_IOPadIn
-   * - ``ofs_clk``, ``ofs_strobe``, ``ofs_data[7:0]``
-     - east
-     - to be filled
-     - out
-     - sg13g2_IOPadOut16mA
-   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
-     - east
-     - to be filled
-     - in
-     - sg13g2_IOPadIn
-   * - ``spi_miso``, ``irq``
-     - east
-     - to be filled
-     - out
-     - sg13g2_IOPadOut16mA
-   * - ``rst_n``, ``test_mode``, ``scan_en``
-     - south
-     - to be filled
-     - in
-     - sg13g2_IOPadIn
-   * - ``bist_done``, ``bist_fail[11:0]``
-     - south
-     - to be filled
-     - out
-     - sg13g2_IOPadOut16mA
+   * - edge
+     - sites in order
+   * - west
+     - ``link_data[0]`` to ``[5]``, VDD, VSS, ``link_data[6]`` to ``[11]``,
+       IOVDD, IOVSS, ``link_data[12]`` to ``[17]``
+   * - north
+     - ``link_clk``, ``link_pause``, ``link_frame[0]``, ``link_frame[1]``,
+       ``link_data[18]`` to ``[21]``, VDD, VSS, ``link_data[22]`` to ``[27]``,
+       IOVDD, IOVSS, ``link_data[28]`` to ``[31]``
+   * - east
+     - ``ofs_data[0]`` to ``[3]``, VDD, VSS, ``ofs_data[4]`` to ``[7]``,
+       ``ofs_strobe``, ``clk_core``, ``ofs_clk``, IOVDD, IOVSS, ``irq``, VDD,
+       VSS, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``
+   * - south
+     - ``test_mode``, ``scan_en``, ``rst_n``, ``bist_done``, VDD, VSS,
+       ``bist_fail[0]`` to ``[3]``, IOVDD, IOVSS, ``bist_fail[4]`` to ``[7]``,
+       VDD, VSS, ``bist_fail[8]`` to ``[11]``
 
-Only the two link pads at the north-west corner have a fixed place so far.
-The order of the other pads on each edge, and the split of the link bits
-between west and north, come from the pad-ring script and will be filled in
-from it when the first pad ring is placed.
+``link_clk`` and ``link_pause`` take the two north sites next to the
+north-west corner, because the pause budget leaves about 1 ns for the link
+clock tree. ``clk_core`` is at the middle of the east edge. In test mode
+``link_data[3:0]`` are the scan inputs and ``ofs_data[3:0]`` the scan
+outputs.
 
 Supplies
 --------

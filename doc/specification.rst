@@ -834,7 +834,8 @@ reset.
        frame exact, no interlock, ``FIGURE mpixel_per_s``, activity for power
    * - ``mbist``
      - BIST start refused while streaming, LUT write and ``enable`` refused
-       during BIST, pass on all 12 macros in about 5,120 cycles, reload and
+       during BIST, reset bits refused during BIST and a start refused while
+       one is held, pass on all 12 macros in about 5,120 cycles, reload and
        run again
    * - ``reset_alone``
      - ``rst_n``, ``link_reset`` and ``pipe_reset`` each alone in mid-traffic,
@@ -844,12 +845,15 @@ reset.
        cycle of an SPI crossing and released at swept ``link_clk`` phases
    * - ``spi``
      - reset values, back-to-back writes with ``spi_cs_n`` rising 5 ns and
-       25 ns after the last edge, cut frames, sticky bits and ``irq``
+       25 ns after the last edge, out-of-range geometry refused, cut frames,
+       sticky bits and ``irq``, and the link logic on ``clk_core`` in test
+       mode
    * - ``pause``
      - the pause rule against the FIFO fill with the core slower than the link
    * - ``short``
-     - one zone and two-line bands, stray words before the first line start,
-       the bank interlock
+     - one zone and two-line bands, stray words before the first line start;
+       the bank interlock cannot occur here, since a zone solves in under
+       1,024 cycles
    * - ``edges``
      - solid edges at the line ends, which must add nothing
    * - ``offset_port``
@@ -859,7 +863,10 @@ reset.
      - LUT and configuration accesses while running are refused and leave
        the table unchanged
    * - ``singular``
-     - failed pivots, with the other unknowns solved and the valid bits
+     - failed pivots, with the other unknowns solved and the valid bits; then
+       the ``conditioning`` case, whose badly conditioned zones, power-of-two
+       pivot and exact conversion ties carry last-bit FP32 faults into the
+       frame bytes; then ``pipe_reset`` at four points of a solve
    * - ``pages``
      - two pages of five lines, bands crossing the page boundary, written ink
        matrix and solver settings
