@@ -255,5 +255,8 @@ Scan test
 For scan test the tester sets ``test_mode`` to 1 and drives ``clk_core`` at
 25 MHz. ``scan_en`` selects shift. The four chains enter on ``link_data[3:0]``
 and leave on ``ofs_data[3:0]``. Inputs are timed at 2.0 to 10.0 ns and outputs
-at 10.0 ns against ``clk_core`` at its pad. In the application ``test_mode``
-and ``scan_en`` must be tied low.
+at 10.0 ns against ``clk_core`` at its pad. ``spi_cs_n`` must be held low
+during scan test, because its high level clears the SPI bit counter and shift
+register at once and test mode does not bypass that clear. ``rst_n`` stays
+high while shifting. In the application ``test_mode`` and ``scan_en`` must be
+tied low.

@@ -132,7 +132,8 @@ within their accuracy. The MAC array dominates and moves with ``LANES``.
 Every kit cell that the RTL names sits behind a wrapper:
 
 - ``c2c_sram_512x32`` and ``c2c_sram_512x64`` hold the macro as ``u_macro``
-  with its read-data register, BIST port and comparator.
+  with its read-data register, BIST port and comparator, all three on a
+  clock gate of their own.
 - ``c2c_clock_gate`` holds sg13g2_slgcp_1, with ``scan_en`` as its test
   enable.
 - ``c2c_sync`` is the two-flop synchronizer, and ``c2c_clock_mux`` the test
@@ -327,6 +328,14 @@ wire. One shared leaf is not possible because the fanout limit of 8 is far
 below a macro and its 32 or 64 registers. The pin-edge halo is 10 um so that
 these registers fit beside the pins.
 
+The subtree hangs below a clock gate in the wrapper (``u_clock_gate``), since
+the tree builder gives a gated net a tree of its own and would otherwise put
+all twelve macros on one macro tree, about 0.8 ns ahead of their registers.
+The gate opens in the request cycle, in the cycle after a read for the
+read-data register, and whenever BIST is enabled, checks or clears. So the
+read-data register holds the last read through idle and write cycles without
+relying on the macro output.
+
 Write hold
 ~~~~~~~~~~
 
@@ -482,8 +491,8 @@ In test mode ``c2c_clkrst`` switches the ``link_clk`` and ``spi_sclk`` trees
 to ``clk_core``, bypasses the reset synchronizers, and puts the scan chains on
 the pins. Each clock multiplexer and reset synchronizer is placed beside its
 clock's pad, the ``link_clk`` ones in the north-west cluster, because a detour
-through the south band would cost the pause path about 1.5 ns that it does not
-have.
+to the far side of the core would cost the pause path about 1.5 ns that it
+does not have.
 
 Port budgets
 ------------
@@ -700,15 +709,14 @@ pins face a shared channel.
 
     north edge: link pads, link_clk and link_pause at the west end
    +------+-----------------------------------------------------+
-   | NW   | north band: FIFO read side, SPI and registers (NE)  |
-   | link |   A0      A1      A2      A3     row A, R0, pins down
-   +------+=== channel 1: line-buffer control, gradient, density
+   | NW   |   A0      A1      A2      A3     row A, R0, pins down
+   | link |=== channel 1: FIFO read side, SPI and registers,
+   +------+    line-buffer control, gradient, density, MBIST
    |      |   B0      B1   |gap|  B2      LUT   row B, MX, pins up
    | west |   S0           |gap|  S1            row C, R0, pins down
    | spine|=== channel 2: MAC lanes and accumulators, then solver,
    |      |    smoother and offset port at the east end
    |      |   Z0                  Z1            row D, MX, pins up
-   |      | south band: MBIST sequencer, scan and test control  |
    +------+-----------------------------------------------------+
     west edge: link pads           east edge: ofs, SPI, clk_core
 
@@ -728,9 +736,10 @@ pins face a shared channel.
   150 um, against 1,973 um at 53%. The spine keeps 150 um only if the
   synthesized area gives that core, and is narrowed towards 120 um
   otherwise.
-- The four rows take 4 x 191.34 + 4 x 30 (halos) = 885 um of height. Channel 2
-  takes about 600 um, and the north band, channel 1 and the south band share
-  the remaining 490 um.
+- The four rows take 4 x 191.34 + 4 x 30 (halos) = 885 um of height. Rows A
+  and D keep only their 20 um back halo to the core edge, because a macro row
+  is a wall for north-south wires and logic beyond an outer row routes round
+  its ends. Channel 1 takes 300 um and channel 2 the remaining 856 um.
 - Halos are 20 um in the gaps between macros and on the back edges, and 10 um
   on the pin edges, so that the read-data registers and write-data delay cells
   fit beside the pins.

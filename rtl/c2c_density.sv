@@ -130,6 +130,7 @@ module c2c_density (
   c2c_sram_512x32 u_lut (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .en          (lut_en),
     .we          (lut_write),
     .addr        (lut_index),

@@ -314,6 +314,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_a0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_a_en[0]),
     .we          (ref_a_we),
     .addr        (buffer_addr),
@@ -333,6 +334,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_a1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_a_en[1]),
     .we          (ref_a_we),
     .addr        (buffer_addr),
@@ -352,6 +354,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_a2 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_a_en[2]),
     .we          (ref_a_we),
     .addr        (buffer_addr),
@@ -371,6 +374,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_a3 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_a_en[3]),
     .we          (ref_a_we),
     .addr        (buffer_addr),
@@ -391,6 +395,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_b0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_b_en[0]),
     .we          (ref_b_we),
     .addr        (buffer_addr),
@@ -410,6 +415,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_b1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_b_en[1]),
     .we          (ref_b_we),
     .addr        (buffer_addr),
@@ -429,6 +435,7 @@ module c2c_linebuf #(
   c2c_sram_512x32 u_ref_b2 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (ref_b_en[2]),
     .we          (ref_b_we),
     .addr        (buffer_addr),
@@ -449,6 +456,7 @@ module c2c_linebuf #(
   c2c_sram_512x64 u_scan0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (scan_req[0]),
     .we          (scan_we),
     .addr        (buffer_addr),
@@ -468,6 +476,7 @@ module c2c_linebuf #(
   c2c_sram_512x64 u_scan1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (scan_req[1]),
     .we          (scan_we),
     .addr        (buffer_addr),

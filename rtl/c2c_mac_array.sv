@@ -355,6 +355,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
   c2c_sram_512x64 u_zone0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (zone0_en),
     .we          (zone0_we),
     .addr        (zone0_addr),
@@ -374,6 +375,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
   c2c_sram_512x64 u_zone1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .en          (zone1_en),
     .we          (zone1_we),
     .addr        (zone1_addr),

@@ -2,6 +2,7 @@
 module c2c_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // FUNCTIONAL PORT
   input  logic        en,
   input  logic        we,
@@ -21,9 +22,32 @@ module c2c_sram_512x32 (
 );
 
   logic [31:0] macro_dout;
+  logic        read_pending;
+  logic        clock_enable;
+  logic        local_clk;
+
+  // LOCAL CLOCK
+  // The macro, its read-data register and the BIST flag share one gated
+  // clock, so the tree builder gives them a subtree of their own at the pin
+  // edge. The gate opens for a request, for the read-data load one cycle
+  // later, and for the BIST compare and clear.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= (en & ~we) | bist_re;
+
+  assign clock_enable = en | read_pending | bist_en | bist_check | bist_clear;
+
+  c2c_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (clock_enable),
+    .scan_en (scan_en),
+    .gclk    (local_clk)
+  );
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (local_clk),
     .A_MEN       (en),
     .A_WEN       (we),
     .A_REN       (en & ~we),
@@ -32,7 +56,7 @@ module c2c_sram_512x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (local_clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_we | bist_re),
     .A_BIST_WEN  (bist_we),
@@ -43,14 +67,14 @@ module c2c_sram_512x32 (
   );
 
   // READ-DATA REGISTER
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge local_clk or negedge rst_n)
     if (!rst_n)
       rdata <= '0;
     else
       rdata <= macro_dout;
 
   // BIST COMPARE
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge local_clk or negedge rst_n)
     if (!rst_n)
       bist_fail <= 1'b0;
     else if (bist_clear)
