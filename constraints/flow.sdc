@@ -5,9 +5,8 @@ source constraints/interfaces.sdc
 # TEST INPUTS
 # Left free instead of held by case analysis, so that placement and repair
 # also see the shift paths.
-set test_outside [at_mean_arrival clk_core]
-set_input_delay {*}$test_outside -max 10.0 [get_ports scan_en]
-set_input_delay {*}$test_outside -min 2.0 [get_ports scan_en]
+set_input_delay -clock clk_core -max 10.0 [get_ports scan_en]
+set_input_delay -clock clk_core -min 2.0 [get_ports scan_en]
 # scan_en has 10 ns of the 40 ns test period. The flow times it at the
 # functional period, so it gets four core cycles for setup.
 set_multicycle_path 4 -setup -from [get_ports scan_en]

@@ -1,12 +1,11 @@
-source /opt/signoff/sdc.tcl
-
 # PIXEL LINK
+# Port budgets count from the clock edge at its pin, so the clock tree's
+# insertion delay is part of every port path.
 set link_inputs [get_ports {link_data[*] link_frame[*]}]
-set link_outside [at_mean_arrival link_clk]
-set_input_delay {*}$link_outside -max 10.8 $link_inputs
-set_input_delay {*}$link_outside -min 2.0 $link_inputs
-set_output_delay {*}$link_outside -max 10.8 [get_ports link_pause]
-set_output_delay {*}$link_outside -min 0.0 [get_ports link_pause]
+set_input_delay -clock link_clk -max 10.8 $link_inputs
+set_input_delay -clock link_clk -min 2.0 $link_inputs
+set_output_delay -clock link_clk -max 10.8 [get_ports link_pause]
+set_output_delay -clock link_clk -min 0.0 [get_ports link_pause]
 
 # OFFSET PORT
 set offset_outputs [get_ports {ofs_data[*] ofs_strobe}]
@@ -23,12 +22,11 @@ set_multicycle_path 3 -setup -start -from [get_clocks clk_core] -to $offset_outp
 set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $offset_outputs
 
 # SPI
-set spi_outside [at_mean_arrival spi_sclk]
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -max 20.0 $spi_inputs
-set_input_delay {*}$spi_outside -min 0.0 $spi_inputs
-set_output_delay {*}$spi_outside -max 20.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # HOST AND BIST STATUS
 # irq is a level for a host on its own clock, and the BIST status is static

@@ -19,20 +19,18 @@ if {$test_mode_name eq "shift"} {
 }
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 
 # TESTER PORTS
 # The tester drives and samples every port against clk_core at its pad.
-set tester [at_mean_arrival clk_core]
 set test_inputs [get_ports {link_data[*] link_frame[*] spi_cs_n spi_mosi}]
 if {$test_mode_name eq "capture"} {
   lappend test_inputs {*}[get_ports scan_en]
 }
-set_input_delay {*}$tester -max 10.0 $test_inputs
-set_input_delay {*}$tester -min 2.0 $test_inputs
+set_input_delay -clock clk_core -max 10.0 $test_inputs
+set_input_delay -clock clk_core -min 2.0 $test_inputs
 set test_outputs [all_outputs]
-set_output_delay {*}$tester -max 10.0 $test_outputs
-set_output_delay {*}$tester -min 0.0 $test_outputs
+set_output_delay -clock clk_core -max 10.0 $test_outputs
+set_output_delay -clock clk_core -min 0.0 $test_outputs
 
 # RESET
 # In test mode rst_n bypasses the synchronizers and reaches the registers

@@ -2,10 +2,15 @@ include = "signoff/ruffe_c2c.limits.toml"
 design = "design.json"
 patience = 4
 
+# The eco variant is the routed database after the ECO stage. The base
+# variant serves the ECO's own extraction.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/ruffe_c2c/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ruffe_c2c/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ruffe_c2c/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/ruffe_c2c/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ruffe_c2c/$variant/6_final_filled.gds"
 
 # CORNERS
 [[corner]]
@@ -46,3 +51,71 @@ sdc = ["constraints/test.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/test.sdc"]
+
+# TIMING
+[[timing.macro_pin]]
+name = ["u_pad_link_pause/pad", "u_pad_ofs_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
+reason = "the board load of 5 pF lies above the output pads' Liberty capacitance limit (0.7 to 2.6 pF), though their delay tables reach it"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.write_ptr[5]", "u_core.u_link_rx.read_gray"]
+reason = "link FIFO pointers in Gray code, two stages each way; synthesis merges the top bit of the write pointer's Gray and binary counts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.overflow_toggle"]
+reason = "overflow event as a toggle into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req_toggle", "u_core.u_regs.ack_toggle"]
+reason = "SPI request and acknowledge toggles between spi_sclk and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx.g_entry[*].stored"]
+reason = "link FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_addr", "u_core.u_spi.req_wdata", "u_core.u_spi.req_write"]
+reason = "SPI request held from its toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.rd_data"]
+reason = "read data held from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.link_reset"]
+modes = ["func", "bist"]
+reason = "register reset of the link domain, through the link reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clkrst.u_core_rst_sync.*", "u_core.u_clkrst.u_pipe_rst_sync.*", "u_core.u_clkrst.u_linkc_rst_sync.*", "u_core.u_clkrst.u_link_rst_sync.*"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted at once and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI toggles and held data reset on rst_n alone; spi_sclk stays low and spi_cs_n high from 100 ns before the release of rst_n to 100 ns after, as the interface requires"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every reset from the pin between patterns"
