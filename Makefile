@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ruffe_c2c.toml
 CHECK_LOG := build/check
 
-.PHONY: check bench cases model-test early signoff-function clean-check
+.PHONY: check bench cases model-test early signoff-function signoff clean-check
 
 # TEST COMMAND
 check:
@@ -23,5 +23,14 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# PHYSICAL FLOW
+# SIGN-OFF
+# The whole chip from a clean checkout: layout, ECO, GDS, the sign-off command
+# and the project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	@bash scripts/signoff.sh
+
+# PHYSICAL FLOW AND OWN CHECKS
 include flow/flow.mk
+include flow/gds.mk
+include flow/checks.mk
+include tests/gate/gate.mk

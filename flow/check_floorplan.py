@@ -164,11 +164,12 @@ print(f"{sum(len(pads) for pads in edges.values())} pads on their edges")
 
 # SCAN
 # Once scan is swapped every flop is a scan flop with its scan pins
-# connected, and the chains end on the four scan output buffers.
+# connected, and the chains end on the four scan output buffers. Spare flops
+# stay outside the chains.
 flops = 0
 for inst in cells:
     name = inst.getMaster().getName()
-    if not re.match(r"sg13g2_s?df", name):
+    if not re.match(r"sg13g2_s?df", name) or inst.getName().startswith("spare_"):
         continue
     flops += 1
     if not name.startswith("sg13g2_sdf"):

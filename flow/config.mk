@@ -46,12 +46,13 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PROJECT_FLOW_DIR = $(PROJECT_ROOT)/flow
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # TIMING REPAIR
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -63,6 +64,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Global routing here serves the congestion map. Repair waits for the
-# routed stages.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Wires that go round a macro row are seen only from global routing on, so
+# timing is repaired again there. Diodes go beside the SRAM pins first, and
+# the ECO stage mends what detailed routing leaves.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_antenna.tcl
+
+# DETAILED ROUTE AND FILL
+# Decap is placed before detailed routing. Fill cells are plain, since the
+# kit's decap cells placed after routing break Metal1 spacing.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

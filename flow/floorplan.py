@@ -20,9 +20,13 @@ SPINE = 150.0               # core west edge to the first macro column
 GAP = 120.0                 # aligned gap through rows B and C, between halos
 HALO_BACK = 20.0            # back edges, ends and gap sides
 HALO_PIN = 10.0             # pin edges, where read-data registers sit
-NORTH_BAND = 150.0          # core top to row A
+# Rows A and D keep only their back-edge halo to the core edge. Metal5 runs
+# horizontally, so a macro row is a wall for north-south wires, and logic
+# placed beyond an outer row reached channel 2 only around the row's ends
+# (three to four times its distance in the first routed trial).
+NORTH_BAND = HALO_BACK      # core top to row A
 CHANNEL_1 = 300.0           # row A pins to row B pins
-SOUTH_BAND = 150.0          # row D to core bottom
+SOUTH_BAND = HALO_BACK      # row D to core bottom
 
 ROW_A = ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"]
 ROW_B_WEST = ["u_ref_b0", "u_ref_b1"]

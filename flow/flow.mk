@@ -15,7 +15,7 @@ FLOW_ENV = cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLO
   FLOW_GENERATED=$(FLOW_GENERATED) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-timing grt check-floorplan check-flow check-negative flow-images
+.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco gds check-floorplan check-flow check-negative flow-images
 
 # SYNTHESIS
 synth:
@@ -68,6 +68,40 @@ check-negative:
 grt: place
 	$(ORFS) grt
 	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-images
+
+# DETAILED ROUTE, FILL CELLS AND FINAL REPORT
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ECO ON THE ROUTED DATABASE
+# The sign-off extraction of the routed database feeds a setup and hold
+# repair with incremental routing. Its result is the eco variant, which gets
+# the flow's final report and GDS.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/eco
+ECO_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
+
+eco-parasitics: final
+	cd $(PROJECT_ROOT) && signoff run signoff/ruffe_c2c.toml -D variant=base --only parasitics \
+	  --out build/signoff/eco_input
+
+eco: eco-parasitics
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco
+	cd $(PROJECT_ROOT) && ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Fill and seal ring go into the GDS alone.
+gds: eco
+	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(ECO_RESULTS)/6_final.gds GDS_OUT=$(ECO_RESULTS)/6_final_filled.gds
 
 # Placed layout from a DEF through KLayout, and the global-route heat map.
 flow-images:

@@ -43,3 +43,29 @@ with no difference from the clean design:
 These are weaknesses of the bench's reach, not of the design: 20 and 22 in
 particular would need a macro model that can fail, which the gate-level runs
 of the next stage could add.
+
+Draw at 3bee67f
+---------------
+
+The macro clock gates changed the wrappers, so the draw changed too. ``signoff
+run --only mutants,coverage`` at 3bee67f catches 28 of 30 over all modules
+(93.3%) and 17 of 20 in control logic (85%, two others proved equivalent).
+Coverage is 98.7% of lines and 98.2% of branches. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no pin-level test catches it
+   * - 11, ``~update_bank`` stuck at 1 in ``zone0_en``
+     - as 11 above
+   * - 16, first stage of the pipe reset synchronizer not reset
+     - as 15 above
+   * - 95, solver ``stage`` not reset
+     - as above
+   * - 102, ``bist_clear`` inverted in a line-buffer wrapper's clock enable
+     - The inverted term keeps the gate open except in the clear cycle, so
+       only a BIST failure flag left set from an earlier run would show it.
+       The macro models never fail, as for 20 and 22 above.
+   * - 105, ``row != 5`` stuck at 1 in ``next_col``
+     - as 104 above

@@ -44,6 +44,12 @@ step signoff_early signoff_step signoff/ruffe_c2c.toml --early "$placed"
 step check_floorplan make check-floorplan
 step check_negative make check-negative
 
+# GATE-LEVEL SCAN AND RESET ON THE PLACED NETLIST
+placed_netlist=build/gate/3_place.v
+step gate_netlist make gate-stage-netlist GATE_STAGE=3_place
+step gate_placed make gate NETLIST="$placed_netlist"
+step gate_negative make gate-negative NETLIST="$placed_netlist"
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -29,4 +29,89 @@ if {$case eq "open_supply"} {
   }
 }
 
+# The lowest-numbered spare of a kind
+proc first_spare {block kind} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_$kind [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [$block findInst [lindex [lsort $names] 0]]
+}
+
+# DECAP REMOVED
+if {$case eq "no_decap"} {
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# CORE CROWDED WITH CELLS
+if {$case eq "crowded_core"} {
+  set master [[ord::get_db] findMaster sg13g2_dfrbp_1]
+  set core [$block getCoreArea]
+  for {set index 0} {$index < 12000} {incr index} {
+    set inst [odb::dbInst_create $block $master crowd_$index]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# SPARE GROUP WITHOUT ITS MUX
+if {$case eq "missing_spare_kind"} {
+  odb::dbInst_destroy [first_spare $block mux2]
+}
+
+# SPARE OUTPUT IN USE
+if {$case eq "driving_spare"} {
+  set net [odb::dbNet_create $block damage_spare_net]
+  [[first_spare $block inv] findITerm Y] connect $net
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_nand2_1" && ![string match spare_* [$inst getName]]} {
+      set iterm [$inst findITerm B]
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
+# SPARE GROUPS GATHERED IN THE MIDDLE
+if {$case eq "far_spares"} {
+  set core [$block getCoreArea]
+  set x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+}
+
+# LINK CLOCK THROUGH A DELAY CHAIN
+# Eight delay cells after the pad push the insertion past 3.5 ns at slow.
+if {$case eq "slow_link_clock"} {
+  set pad [$block findInst u_pad_link_clk]
+  set source [[$pad findITerm p2c] getNet]
+  set loads [lsearch -all -inline -not -exact [$source getITerms] [$pad findITerm p2c]]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  lassign [$pad getLocation] x y
+  set net $source
+  for {set index 0} {$index < 8} {incr index} {
+    set inst [odb::dbInst_create $block $master damage_delay_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block damage_delay_net_$index]
+    [$inst findITerm X] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 write_db $::env(DAMAGED_ODB)

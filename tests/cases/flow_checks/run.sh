@@ -2,6 +2,8 @@
 set -u
 cases=tests/cases/flow_checks
 work=${FLOW_NEGATIVE_WORK:-build/flow/negative}
+final=${LAYOUT_ODB:-build/flow/results/ihp-sg13g2/ruffe_c2c/base/6_final.odb}
+groups=${*:-placed}
 mkdir -p "$work"
 missed=0
 
@@ -20,26 +22,97 @@ expect_failure() {
   fi
 }
 
-damage() {
-  DAMAGE=$1 DAMAGED_ODB=$work/$1.odb $FLOW_OPENROAD $cases/damage.tcl > "$work/$1.damage.log" 2>&1
+expect_pass() {
+  name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "passed $name: $(tail -n 1 "$work/$name.log")"
+  else
+    echo "FAILED $name, which should pass (see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
 }
 
-# DATABASE CASES
-damage rotated_macro
-expect_failure rotated_macro "has orientation R180" \
-  openroad -python -exit flow/check_floorplan.py "$work/rotated_macro.odb"
-damage overlapping_macro
-expect_failure overlapping_macro "overlaps" \
-  env FLOW_ODB="$work/overlapping_macro.odb" $FLOW_OPENROAD flow/check_flow.tcl
-damage open_supply
-expect_failure open_supply "supply pins are not connected" \
-  env FLOW_ODB="$work/open_supply.odb" $FLOW_OPENROAD flow/check_flow.tcl
+# The damaged copy starts from FLOW_ODB unless a source is given.
+damage() {
+  FLOW_ODB=${2:-$FLOW_ODB} DAMAGE=$1 DAMAGED_ODB=$work/$1.odb $FLOW_OPENROAD $cases/damage.tcl > "$work/$1.damage.log" 2>&1
+}
 
-# CONSTRAINT CASES
-expect_failure unmatched_name "1 unmatched names" \
-  env CHECK_SDC=$cases/unmatched.sdc $FLOW_OPENROAD flow/check_sdc.tcl
-expect_failure unconstrained_endpoint "unconstrained endpoint" \
-  env CHECK_SDC=$cases/unconstrained.sdc $FLOW_OPENROAD flow/check_sdc.tcl
+for group in $groups; do
+  case $group in
+
+  placed)
+    # DATABASE CASES
+    damage rotated_macro
+    expect_failure rotated_macro "has orientation R180" \
+      openroad -python -exit flow/check_floorplan.py "$work/rotated_macro.odb"
+    damage overlapping_macro
+    expect_failure overlapping_macro "overlaps" \
+      env FLOW_ODB="$work/overlapping_macro.odb" $FLOW_OPENROAD flow/check_flow.tcl
+    damage open_supply
+    expect_failure open_supply "supply pins are not connected" \
+      env FLOW_ODB="$work/open_supply.odb" $FLOW_OPENROAD flow/check_flow.tcl
+
+    # CONSTRAINT CASES
+    expect_failure unmatched_name "1 unmatched names" \
+      env CHECK_SDC=$cases/unmatched.sdc $FLOW_OPENROAD flow/check_sdc.tcl
+    expect_failure unconstrained_endpoint "unconstrained endpoint" \
+      env CHECK_SDC=$cases/unconstrained.sdc $FLOW_OPENROAD flow/check_sdc.tcl
+    ;;
+
+  layout)
+    # FINAL DATABASE CASES
+    expect_failure missing_database "no database at" \
+      env LAYOUT_ODB="$work/none.odb" openroad -python -exit flow/check_layout.py
+    for name in no_decap crowded_core missing_spare_kind driving_spare far_spares slow_link_clock; do
+      damage $name "$final"
+    done
+    expect_failure no_decap "decap share 0.0% is under 50%" \
+      env LAYOUT_ODB="$work/no_decap.odb" openroad -python -exit flow/check_layout.py
+    expect_failure crowded_core "% is over 70%" \
+      env LAYOUT_ODB="$work/crowded_core.odb" openroad -python -exit flow/check_layout.py
+    expect_failure missing_spare_kind "group [0-9]* has no mux2" \
+      env LAYOUT_ODB="$work/missing_spare_kind.odb" openroad -python -exit flow/check_layout.py
+    expect_failure driving_spare "spare_[0-9]*_inv/Y drives 1 pins" \
+      env LAYOUT_ODB="$work/driving_spare.odb" openroad -python -exit flow/check_layout.py
+    expect_failure far_spares "from the nearest spare group" \
+      env LAYOUT_ODB="$work/far_spares.odb" openroad -python -exit flow/check_layout.py
+    expect_failure slow_link_clock "link_clk insertion .* is over 3.5 ns" \
+      env LAYOUT_ODB="$work/slow_link_clock.odb" LAYOUT_SPEF= CHECK_WORK="$work/slow_link_clock" \
+      $FLOW_OPENROAD flow/check_clock_insertion.tcl
+    ;;
+
+  antenna)
+    # GDS CASES
+    # The strict deck runs on small cells drawn here: one with a ratio of
+    # 210 that may stand, one over 220, one protected only through Metal2,
+    # which the kit's own deck passes, and one with too much field poly.
+    for variant in clean ratio upper poly; do
+      ${PYTHON_EXE:-python3} $cases/antenna_case.py $variant "$work/antenna_$variant.gds"
+    done
+    expect_pass antenna_clean \
+      env ANTENNA_GDS="$work/antenna_clean.gds" ANTENNA_TOPCELL=antenna_case ANTENNA_WORK="$work/antenna_clean" \
+      sh flow/check_antenna_strict.sh
+    expect_failure antenna_ratio "ratio 300.0 at (30.40, 0.00) is over 220" \
+      env ANTENNA_GDS="$work/antenna_ratio.gds" ANTENNA_TOPCELL=antenna_case ANTENNA_WORK="$work/antenna_ratio" \
+      sh flow/check_antenna_strict.sh
+    expect_failure antenna_upper "Ant.b_Metal1 ratio 500.0 at (30.40, 0.00) is over 220" \
+      env ANTENNA_GDS="$work/antenna_upper.gds" ANTENNA_TOPCELL=antenna_case ANTENNA_WORK="$work/antenna_upper" \
+      sh flow/check_antenna_strict.sh
+    expect_failure antenna_poly "Ant.a marker at .* gives no ratio" \
+      env ANTENNA_GDS="$work/antenna_poly.gds" ANTENNA_TOPCELL=antenna_case ANTENNA_WORK="$work/antenna_poly" \
+      sh flow/check_antenna_strict.sh
+    expect_failure antenna_timeout "timed out" \
+      env ANTENNA_GDS="$work/antenna_clean.gds" ANTENNA_TOPCELL=antenna_case ANTENNA_WORK="$work/antenna_timeout" \
+      ANTENNA_MINUTES=0.01 sh flow/check_antenna_strict.sh
+    ;;
+
+  *)
+    echo "unknown group $group (placed, layout or antenna)"
+    missed=$((missed + 1))
+    ;;
+  esac
+done
 
 if [ "$missed" -ne 0 ]; then
   echo "NEGATIVE CHECKS FAIL: $missed cases not caught"

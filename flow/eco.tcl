@@ -1,0 +1,121 @@
+# CORNERS AND DATABASE
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach sram {512x32 512x64} {
+  read_liberty -corner slow $sram_lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+read_db $::env(ECO_IN_ODB)
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# PARASITICS
+# The sign-off extraction of the routed database times the nets that the
+# ECO leaves alone. New and changed nets are estimated from global routes.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+puts "before the ECO"
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# FILL CELLS OUT
+# Only the plain fill cells are removed. Decap stays where it was routed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# STATE BEFORE
+# Place, master and the net on each pin, so that swapped pins count too.
+proc ::eco_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_state $inst]
+}
+
+# GLOBAL ROUTE AND REPAIR
+# The final database keeps no usable global route for a few nets (a pin that
+# the global router does not reach), and the resizer stops on them (RSZ-0074).
+# Such a net is kept from repair and the repair is started again.
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source [file dirname [info script]]/fastroute.tcl
+global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+global_route -start_incremental
+proc ::eco_repair {args} {
+  for {set attempt 0} {$attempt < 50} {incr attempt} {
+    if {![catch {repair_timing {*}$args -match_cell_footprint -verbose} message]} {
+      return
+    }
+    if {![regexp {RSZ-0074.*net '([^']+)'} $message -> net]} {
+      error $message
+    }
+    utl::warn FLW 932 "net $net has no global route and is kept from repair"
+    set_dont_touch [get_nets $net]
+  }
+  utl::error FLW 933 "repair stopped on 50 nets without global routes"
+}
+eco_repair -setup -setup_margin 0.02 -repair_tns 100
+eco_repair -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Nets of every new, moved or resized cell lose their wires, so the detailed
+# router takes them again from the new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [eco_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 931 "[dict size $touched] nets rerouted"
+
+global_route -end_incremental
+
+# DETAILED ROUTE AND ANTENNAS
+set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT_ODB)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT_ODB)].sdc

@@ -1,0 +1,198 @@
+# SPARE GROUPS
+# Groups start on a 200 um grid. A point that falls on a macro, the gap or the
+# pad ring moves to the nearest free row area, and groups are added at the
+# cells farthest from any group until every cell is within 225 um, leaving
+# 25 um for legalization against the 250 um limit.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pitch [expr {200.0 * $dbu}]
+set reach [expr {225.0 * $dbu}]
+set clearance [expr {15.0 * $dbu}]
+
+# OBSTACLES
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc ::spare_is_free {x y} {
+  if {$x < [$::spare_core xMin] + $::spare_clearance || $x > [$::spare_core xMax] - $::spare_clearance ||
+      $y < [$::spare_core yMin] + $::spare_clearance || $y > [$::spare_core yMax] - $::spare_clearance} {
+    return 0
+  }
+  foreach obstacle $::spare_obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x > $x0 - $::spare_clearance && $x < $x1 + $::spare_clearance &&
+        $y > $y0 - $::spare_clearance && $y < $y1 + $::spare_clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free point is searched on rings of 5 um steps.
+proc ::spare_free_point {x y} {
+  set step [expr {5.0 * $::spare_dbu}]
+  for {set ring 0} {$ring < 200} {incr ring} {
+    set radius [expr {$ring * $step}]
+    set count [expr {max(1, 8 * $ring)}]
+    for {set k 0} {$k < $count} {incr k} {
+      set angle [expr {6.283185307 * $k / $count}]
+      set nx [expr {int($x + $radius * cos($angle))}]
+      set ny [expr {int($y + $radius * sin($angle))}]
+      if {[::spare_is_free $nx $ny]} {
+        return [list $nx $ny]
+      }
+    }
+  }
+  utl::error FLW 921 "no free point for a spare group near [expr {$x / $::spare_dbu}] [expr {$y / $::spare_dbu}]"
+}
+set ::spare_core $core
+set ::spare_obstacles $obstacles
+set ::spare_clearance $clearance
+set ::spare_dbu $dbu
+
+# GRID POINTS
+set points {}
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
+    lappend points [spare_free_point $x $y]
+  }
+}
+
+# COVERAGE
+# Each standard cell keeps the squared distance to its nearest group, and
+# every new group updates only that.
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master isFiller] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cells [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc ::spare_cover {point} {
+  lassign $point px py
+  set index 0
+  foreach {x y} $::spare_cells {
+    set distance [expr {($x - $px) * ($x - $px) + ($y - $py) * ($y - $py)}]
+    if {$distance < [lindex $::spare_nearest $index]} {
+      lset ::spare_nearest $index $distance
+    }
+    incr index
+  }
+}
+set ::spare_cells $cells
+set ::spare_nearest [lrepeat [expr {[llength $cells] / 2}] 1e30]
+unset cells
+foreach point $points {
+  spare_cover $point
+}
+while {1} {
+  set worst 0
+  set worst_index 0
+  set index 0
+  foreach distance $::spare_nearest {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_index $index
+    }
+    incr index
+  }
+  if {sqrt($worst) <= $reach} {
+    break
+  }
+  if {[llength $points] >= 400} {
+    utl::error FLW 922 "spare groups do not cover the core after 400 groups"
+  }
+  set point [spare_free_point [lindex $::spare_cells [expr {2 * $worst_index}]] \
+    [lindex $::spare_cells [expr {2 * $worst_index + 1}]]]
+  lappend points $point
+  spare_cover $point
+}
+
+# GROUP CELLS
+# Inputs are tied low through tie cells of at most eight loads each, and the
+# flop's reset is tied high. The flop is clocked by clk_core, since a register
+# with a tied clock would stand unclocked in every mode, and it is left free
+# because a fixed flop stops the tree builder. The gates are kept from repair.
+set kinds {
+  inv sg13g2_inv_2 {A}
+  buf sg13g2_buf_4 {A}
+  nand2 sg13g2_nand2_1 {A B}
+  nor2 sg13g2_nor2_1 {A B}
+  aoi21 sg13g2_a21oi_1 {A1 A2 B1}
+  oai21 sg13g2_o21ai_1 {A1 A2 B1}
+  mux2 sg13g2_mux2_1 {A0 A1 S}
+  xor2 sg13g2_xor2_1 {A B}
+  flop sg13g2_dfrbp_1 {D}
+}
+# The global connection rules are not kept in the database at this stage, so
+# each new cell is joined to the supply nets as it is made.
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set clock_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+proc ::spare_cell {master name x y} {
+  set inst [odb::dbInst_create $::spare_block [$::spare_db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect $::spare_vdd
+  [$inst findITerm VSS] connect $::spare_vss
+  return $inst
+}
+set ::spare_block $block
+set ::spare_db $db
+set ::spare_vdd $vdd
+set ::spare_vss $vss
+set group 0
+foreach point $points {
+  lassign $point x y
+  set prefix [format "spare_%03d" $group]
+  set ties {}
+  set tie_loads 8
+  set offset 0
+  foreach {kind master_name pins} $kinds {
+    set inst [spare_cell $master_name ${prefix}_$kind [expr {$x + $offset}] $y]
+    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+    foreach pin $pins {
+      if {$tie_loads == 8} {
+        set tie_name ${prefix}_tielo[expr {[llength $ties] ? [llength $ties] + 1 : ""}]
+        set tie [spare_cell sg13g2_tielo $tie_name [expr {$x - 2 * $dbu * ([llength $ties] + 1)}] $y]
+        set tie_net [odb::dbNet_create $block ${tie_name}_net]
+        [$tie findITerm L_LO] connect $tie_net
+        $tie setDoNotTouch 1
+        lappend ties $tie
+        set tie_loads 0
+      }
+      [$inst findITerm $pin] connect $tie_net
+      incr tie_loads
+    }
+    if {$kind eq "flop"} {
+      set tie [spare_cell sg13g2_tiehi ${prefix}_tiehi [expr {$x + $offset}] $y]
+      set high_net [odb::dbNet_create $block ${prefix}_tiehi_net]
+      [$tie findITerm L_HI] connect $high_net
+      [$inst findITerm RESET_B] connect $high_net
+      [$inst findITerm CLK] connect $clock_net
+      $tie setDoNotTouch 1
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr group
+}
+foreach tie_net [$block getNets] {
+  if {[string match spare_*_net [$tie_net getName]]} {
+    $tie_net setDoNotTouch 1
+  }
+}
+puts "spare groups: $group, worst distance before legalization [format %.1f [expr {sqrt($worst) / $dbu}]] um"
