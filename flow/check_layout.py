@@ -272,4 +272,38 @@ else:
         if distance > SPARE_DISTANCE_MAX:
             fail(f"{inst.getName()} is {distance:.1f} um from the nearest spare group")
 
+# SIGNAL LAYERS
+# Signal and clock wires end at Metal5. The bond pads' own pins on TopMetal2
+# belong to the pad cells and are not wires, so they are not counted here.
+top_layer = block.getTech().findLayer("Metal5")
+high = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    layers = set()
+    wire = net.getWire()
+    if wire is not None:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                layers.add(decoder.getLayer())
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+                layers.add(via.getTopLayer())
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            layer = sbox.getTechLayer() if sbox.isVia() else sbox.getTechLayer()
+            if layer is not None:
+                layers.add(layer)
+    over = [layer.getName() for layer in layers if layer.getRoutingLevel() > top_layer.getRoutingLevel()]
+    if over:
+        high[net.getName()] = sorted(over)
+print(f"signal nets with wires above Metal5: {len(high)}")
+for name in sorted(high)[:5]:
+    fail(f"net {name} has wires on {', '.join(high[name])}")
+
 finish(database)

@@ -52,29 +52,17 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE AND REPAIR
-# The final database keeps no usable global route for a few nets (a pin that
-# the global router does not reach), and the resizer stops on them (RSZ-0074).
-# Such a net is kept from repair and the repair is started again.
+# Every net is routed globally again, because the final database keeps no
+# global route for the nets that antenna repair changed. On the current
+# database the resizer still stops on net18782, whose global route reaches
+# one of its four pins (RSZ-0074); keeping that net from repair does not help.
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file dirname [info script]]/fastroute.tcl
 global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
 global_route -start_incremental
-proc ::eco_repair {args} {
-  for {set attempt 0} {$attempt < 50} {incr attempt} {
-    if {![catch {repair_timing {*}$args -match_cell_footprint -verbose} message]} {
-      return
-    }
-    if {![regexp {RSZ-0074.*net '([^']+)'} $message -> net]} {
-      error $message
-    }
-    utl::warn FLW 932 "net $net has no global route and is kept from repair"
-    set_dont_touch [get_nets $net]
-  }
-  utl::error FLW 933 "repair stopped on 50 nets without global routes"
-}
-eco_repair -setup -setup_margin 0.02 -repair_tns 100
-eco_repair -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 

@@ -79,7 +79,8 @@ final: route
 # ECO ON THE ROUTED DATABASE
 # The sign-off extraction of the routed database feeds a setup and hold
 # repair with incremental routing. Its result is the eco variant, which gets
-# the flow's final report and GDS.
+# the flow's final report and GDS. On the current database the resizer stops
+# on a net whose global route misses a pin (RSZ-0074), so eco fails.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/eco
 ECO_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
@@ -99,9 +100,10 @@ eco: eco-parasitics
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Fill and seal ring go into the GDS alone.
-gds: eco
-	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(ECO_RESULTS)/6_final.gds GDS_OUT=$(ECO_RESULTS)/6_final_filled.gds
+# Fill and seal ring go into the GDS alone. The routed base variant is the
+# signed-off layout while the ECO stage stops on RSZ-0074.
+gds: final
+	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(FLOW_RESULTS)/6_final.gds GDS_OUT=$(FLOW_RESULTS)/6_final_filled.gds
 
 # Placed layout from a DEF through KLayout, and the global-route heat map.
 flow-images:

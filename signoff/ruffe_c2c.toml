@@ -2,10 +2,10 @@ include = "signoff/ruffe_c2c.limits.toml"
 design = "design.json"
 patience = 4
 
-# The eco variant is the routed database after the ECO stage. The base
-# variant serves the ECO's own extraction.
+# The base variant is the routed database from the flow. The eco variant,
+# after the ECO stage, replaces it once that stage runs through.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ruffe_c2c/base/1_2_yosys.v"
@@ -51,6 +51,13 @@ sdc = ["constraints/test.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/test.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted in the floorplan and global placement stages; in the functional mode scan_en and test_mode are low"
 
 # TIMING
 [[timing.macro_pin]]

@@ -61,14 +61,31 @@ if {$case eq "crowded_core"} {
 }
 
 # SPARE GROUP WITHOUT ITS MUX
+# Spare gates are dont_touch in the flow, so the damage lifts that first.
 if {$case eq "missing_spare_kind"} {
-  odb::dbInst_destroy [first_spare $block mux2]
+  set spare [first_spare $block mux2]
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  odb::dbInst_destroy $spare
+}
+
+# SIGNAL WIRE ABOVE METAL5
+if {$case eq "high_signal_wire"} {
+  set net [$block findNet rst_n]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [[$block getTech] findLayer TopMetal1] 1000000 1000000 1010000 1002000 STRIPE
 }
 
 # SPARE OUTPUT IN USE
 if {$case eq "driving_spare"} {
   set net [odb::dbNet_create $block damage_spare_net]
-  [[first_spare $block inv] findITerm Y] connect $net
+  set spare [first_spare $block inv]
+  $spare setDoNotTouch 0
+  [$spare findITerm Y] connect $net
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_nand2_1" && ![string match spare_* [$inst getName]]} {
       set iterm [$inst findITerm B]

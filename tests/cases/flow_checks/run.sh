@@ -64,7 +64,7 @@ for group in $groups; do
     # FINAL DATABASE CASES
     expect_failure missing_database "no database at" \
       env LAYOUT_ODB="$work/none.odb" openroad -python -exit flow/check_layout.py
-    for name in no_decap crowded_core missing_spare_kind driving_spare far_spares slow_link_clock; do
+    for name in no_decap crowded_core missing_spare_kind driving_spare far_spares high_signal_wire slow_link_clock; do
       damage $name "$final"
     done
     expect_failure no_decap "decap share 0.0% is under 50%" \
@@ -77,6 +77,8 @@ for group in $groups; do
       env LAYOUT_ODB="$work/driving_spare.odb" openroad -python -exit flow/check_layout.py
     expect_failure far_spares "from the nearest spare group" \
       env LAYOUT_ODB="$work/far_spares.odb" openroad -python -exit flow/check_layout.py
+    expect_failure high_signal_wire "net rst_n has wires on TopMetal1" \
+      env LAYOUT_ODB="$work/high_signal_wire.odb" openroad -python -exit flow/check_layout.py
     expect_failure slow_link_clock "link_clk insertion .* is over 3.5 ns" \
       env LAYOUT_ODB="$work/slow_link_clock.odb" LAYOUT_SPEF= CHECK_WORK="$work/slow_link_clock" \
       $FLOW_OPENROAD flow/check_clock_insertion.tcl
