@@ -27,7 +27,8 @@ fixed plan. The last column shows whether the covering run has landed.
        is accumulated until two lines are buffered.
      - runs ``edges``, ``pages`` and ``reset_together``, gate-level runs from
        random memory contents
-     - RTL runs pass; gate-level runs not yet made
+     - RTL runs pass; gate-level runs pass (sign-off gatesim, layout of
+       aa2082c)
    * - R2
      - The last zone-7 update of a band runs about 80 cycles past the band
        edge, while the solver starts on the same single-port bank.
@@ -37,7 +38,8 @@ fixed plan. The last column shows whether the covering run has landed.
        start.
      - runs ``workload`` and ``short`` with every frame exact, the MAC array's
        bank assertions
-     - passes on RTL (workload exact, bank assertion in every run)
+     - passes on RTL and on the synthesized and routed netlists from random
+       and all-ones starts (sign-off gatesim, 24 items, layout of aa2082c)
    * - R3
      - ``spi_cs_n`` rising 5 to 25 ns after the last edge of a write clears
        the request toggle before the core has seen it, and the core takes the
@@ -65,7 +67,9 @@ fixed plan. The last column shows whether the covering run has landed.
      - Each clock multiplexer and reset synchronizer is placed beside its
        clock's pad, the link ones in the north-west cluster.
      - placed timing of ``link_pause`` at slow, link clock insertion script
-     - open: needs the built clock tree
+     - open: insertion at the port registers is 1.02 to 1.97 ns at slow,
+       within 3.5 ns, but ``link_pause`` misses by 0.132 ns and its register
+       sits 1.20 ns from the port mean (layout of aa2082c)
    * - R6
      - A 40 um pin-edge halo leaves no room for 64 read-data registers within
        50 um, and the fanout limit of 8 rules out one clock leaf for a macro
@@ -74,7 +78,8 @@ fixed plan. The last column shows whether the covering run has landed.
      - Registers within 150 um of the pins, 10 um pin-edge halo, a local
        clock subtree for each macro with at most 0.3 ns of skew.
      - placed timing of the SRAM reads at slow, floorplan check
-     - open: needs the built clock tree
+     - read paths meet setup with 0.552 ns at slow on a clock gate per
+       macro; floorplan check passes (layout of aa2082c)
    * - R7
      - The timer pairs a ``clk_core`` launch at 25 ns with the ``ofs_clk``
        capture at 33.3 ns, about -8 ns of slack against the 15 ns budget.
@@ -85,7 +90,8 @@ fixed plan. The last column shows whether the covering run has landed.
        launch.
      - run ``offset_port`` and the port-window assertion in every run,
        sign-off timing of the port
-     - bench passes on RTL; sign-off timing open
+     - bench passes; sign-off setup slack 7.94 ns and hold slack 6.84 ns at
+       slow on the port (layout of aa2082c)
    * - R8
      - A 350 um spare grid leaves 247.5 um at the centre of a square, so a
        group moved off a macro or a cell in the gap exceeds 250 um.
@@ -93,7 +99,9 @@ fixed plan. The last column shows whether the covering run has landed.
      - A grid of at most 200 um with extra groups in the spine, the gap's
        mouths and the margins, about 130 groups.
      - spare script (worst distance and share of instances)
-     - open: spares not yet placed
+     - 100 groups on the 200 um grid, 2.30% of instances, worst distance
+       145.9 um (layout of aa2082c); fewer groups than the plan's 130, since
+       the macro rows moved to the core edges
    * - R9
      - With 256-pixel lines and two-line bands the bank is needed again
        before an eight-zone solve ends, and a 1,800-pixel line leaves an
@@ -121,7 +129,8 @@ fixed plan. The last column shows whether the covering run has landed.
        mouths, BIST and other wires down the west spine.
      - global-route congestion map of the first placed run, with its
        overflow figure
-     - no overflow; the gap reads 85.6% mean and 94.1% peak usage at 18db136
+     - no overflow; the gap reads 85.6% mean and 94.1% peak usage at 18db136;
+       detailed routing ends with no violation (layout of aa2082c)
    * - R12
      - LUT writes pass through ``c2c_density``, which ``pipe_reset`` holds,
        and at 13 lanes the LUT is read in every cycle.
@@ -136,7 +145,8 @@ fixed plan. The last column shows whether the covering run has landed.
      - minor
      - Budgeted in the line-buffer estimate and placed beside the pin edges.
      - routed hold timing at slow on the macro inputs
-     - open: needs routed timing
+     - macro inputs meet hold with 0.078 ns at slow and 0.011 ns at fast
+       (layout of aa2082c)
    * - R14
      - When a pivot fails, the results of the whole zone are undefined, and
        the head controller applies them.
@@ -174,7 +184,9 @@ fixed plan. The last column shows whether the covering run has landed.
      - passes on RTL
 
 R11 is covered only by layout. The congestion map is kept as a picture with
-its overflow figure in the record of the first placed run.
+its overflow figure in the record of the first placed run. The rows
+marked "layout of aa2082c" come from the first sign-off run, recorded in
+``runs/signoff.rst``.
 
 R4 depends on synthesis. The run that first synthesizes the full core records
 the cell count at 10 lanes and the lane choice.

@@ -779,16 +779,23 @@ Decap and spares
 ~~~~~~~~~~~~~~~~
 
 Decap fills at least half of the row area left free after placement, and is
-inserted before detailed routing.
+inserted before detailed routing. Rows under the macro halos and the gap take
+no cell, so they do not count as free. Decap goes into the middle of each
+free stretch of a row, three quarters of what lies beyond three sites at each
+end, which leaves the ends for antenna diodes and ECO cells.
 
-Spare groups (NAND2, NOR2, INV, MUX2 and a scan flop) make up 2% of the
-instances. At 33,000 cells that is 660 instances, about 130 groups of five.
-They sit on a grid of at most 200 um pitch, where no point is farther than
-200 / sqrt(2) = 141 um from a group. A group whose grid point falls on a macro
-moves to the nearest channel, and extra groups go in the spine, the gap's
-mouths and the margins, so every cell stays within the 250 um limit. Groups
-are placed after global placement with their inputs tied, and a script
-measures the worst cell-to-group distance.
+A spare group holds INV, BUF, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and a
+flop, with tie cells of at most eight loads each. The flop is a plain
+resettable flop on ``clk_core``, since a tied clock would leave it unclocked
+in every mode and a scan flop outside the chains gains nothing. At about
+56,000 placed instances, 2% is about 1,130 instances, so 100 groups of
+thirteen cover it. They sit on a 200 um grid, where no point is farther than
+200 / sqrt(2) = 141 um from a group. A group whose grid point falls on a
+macro, a halo or the gap moves to the nearest free point, and groups are
+added at the farthest cell until every cell is within 225 um, which leaves
+25 um for legalization against the 250 um limit. Groups are placed after
+global placement with their inputs tied, and a script measures the worst
+cell-to-group distance.
 
 Test
 ----

@@ -5,7 +5,9 @@ One row per run that reached a stage. Slack is setup at the slow corner in
 the functional mode, with scan flops, clock gates, 5% OCV derates and the
 specification's uncertainty, and ideal clocks before the tree. Hold before the
 tree is not meaningful and is not listed. Cell counts leave out macros and
-pads. No run has reached detailed routing, so there is no DRC count yet.
+pads. From detailed routing on, slack and hold are the sign-off extraction's
+at the slow and fast corners in the functional mode, and DRC counts the
+router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,28 @@ pads. No run has reached detailed routing, so there is no DRC count yet.
      -
      - 49,359 placed, 37,079 logic at synthesis
      - 53.3%
+   * - routed trial, outer bands kept, no repair at global route
+     - 18db136
+     - GDS
+     - -3.896
+     - -446.1
+     - -0.184
+     - 0
+     - 0
+     - not recorded
+     -
+   * - routed base, rows at the core edges, repair at global route
+     - aa2082c
+     - GDS, sign-off
+     - -1.150
+     - -10.35
+     - -0.016
+     - 0
+     - 0
+     - 56,602 placed
+     - 58.0%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
-(the mutant draws and their survivors).
+(the mutant draws and their survivors), ``signoff.rst`` (the first whole
+sign-off run and its misses).

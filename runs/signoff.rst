@@ -1,0 +1,145 @@
+First sign-off run
+=================
+
+The first whole ``signoff run`` was made on the routed base variant of the
+layout built from commit aa2082c (RTL of 3bee67f): synthesis to detailed
+routing with spares, decap and macro diodes, the flow's final report, and the
+GDS with seal ring and fill from ``gds_finish.py``. It ran every check in the
+four modes func, bist, shift and capture at the slow, typical and fast
+corners. The configuration then gained the scan entry under ``[[inserted]]``
+and lost a crossing name that the new netlist no longer has, and ``equiv``,
+``rtl`` and ``crossings`` were run again with it (all three pass, compared in
+the functional mode with ``scan_en`` and ``test_mode`` low). The verdict is OPEN: every
+miss stands in ``signoff/pending``.
+
+Routed trial
+------------
+
+A first detailed route of the placed run of 18db136 (46 minutes on 8
+threads, no violation left) read -3.90 ns of setup at slow in the sign-off
+run, against 0.000 at placement. Its worst nets were routed three to four
+times their half-perimeter: a two-pin net of 262 um ran 970 um round the
+zone macros. The placer had put 5,063 cells, solver registers among them,
+in the south band below row D, and a macro row is a wall for north-south
+wires because Metal5 runs horizontally. So rows A and D moved to the core
+edges, the freed height went to channel 2 (now 856 um), and timing is
+repaired again at global route, where the detours show.
+
+::
+
+    place22411  net22410  pins 8  hpwl 458.7 um  wire 1137.9 um
+    _45343_     exp_diff[0]  pins 3  hpwl 425.1 um  wire 1022.7 um
+    _45639_     _10478_   pins 2  hpwl 261.9 um  wire 970.4 um
+
+What passed
+-----------
+
+The figures in ``runs/signoff.csv`` come from a ``--record`` run of the
+timing, placement, power, IR, bench, coverage and size checks on the same
+layout: setup slack -1.150 ns, hold slack -0.497 ns, 53.7 mW on the workload,
+cell area 1.093 mm2 in a core of 3.993 mm2 and a die of 7.415 mm2.
+
+lock, design, bench (17 items), coverage (98.7% lines, 98.2% branches),
+mutants (28 of 30, 17 of 20 in control), gatesim (24 items, the bench on the
+synthesized and final netlists from three random starts and all ones), size,
+structure, crossings, equiv, rtl, placement, macros, grid, antenna, power,
+ir, parasitics, corners, sdc, constrained and exceptions.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - worst (ns)
+     - endpoints
+     - where
+   * - func and bist, slow
+     - setup
+     - -1.150
+     - 21
+     - SPI read-data multiplexer in ``c2c_regs``
+   * - func and bist, slow
+     - output setup
+     - -0.132
+     - 1
+     - ``link_pause``
+   * - func and bist, fast
+     - hold
+     - -0.016
+     - 6
+     - solver operand registers
+   * - shift and capture, slow
+     - hold
+     - -0.497
+     - 61
+     - ``link_data`` inputs into the link capture registers
+   * - shift and capture, fast
+     - hold
+     - -0.287
+     - 33
+     - SPI request toggle into its synchronizer, both on ``clk_core``
+
+The read-data multiplexer path crosses from channel 1 to the registers it
+reads in channel 2. Its two long nets (372 fF and 281 fF) hang on a
+``buf_1`` and a ``nand2_1``, which take 1.8 ns and 3.5 ns at the slow corner.
+Repair at global route saw them with global-route parasitics and left them.
+
+``link_pause`` leaves through the 16 mA pad, which takes 3.6 ns into the 5 pF
+board load at the slow corner. The tree builder balances its register with
+the link FIFO's gated subtrees at about 2 ns, so the flow clocks that register
+straight from the test clock multiplexer (0.99 ns). That leaves 0.13 ns
+missing, and it puts the register 1.20 ns ahead of the mean of the link port
+registers, against 0.5 ns in ``clocks``. The fix is a small tree for all 35
+port registers from the multiplexer, which the plan asked for.
+
+In test mode the link registers run on ``clk_core`` through the multiplexer
+at the north-west corner, far from the ``clk_core`` pad at mid-east. Their
+clock arrives later than in the functional mode, and the flow's constraints
+do not time the test configuration, so hold repair never saw these paths.
+
+The SRAM read paths meet setup with 0.552 ns at slow, and the macro inputs
+meet hold with 0.011 ns at fast. The offset port meets its window with
+7.94 ns of setup and 6.84 ns of hold slack at slow.
+
+Electrical and clocks
+---------------------
+
+- 60 pins over their slew limit at slow (worst 3.69 ns on a placement buffer)
+  and 67 drivers over their capacitance limit (worst 567 fF against 300 fF).
+  Four SRAM control pins are over the macro's slew limit at typical (worst
+  ``A_WEN`` 0.638 ns against 0.476 ns).
+- Clock slew at typical reaches 387 ps on 34 pins, the clock pins of spare
+  flops that the tree builder reached with long wires.
+
+Layout
+------
+
+- The router's checker finds no violation; the top_layer item fails on the
+  68 signal bond pads (see below).
+- Decap fills 55.6% of the free row area outside hard blockages, 100 spare
+  groups are 2.30% of the instances with every cell within 146 um, and the
+  utilization is 58.0% (``make check-layout``).
+- Link clock insertion at the port registers is 1.02 to 1.97 ns at slow,
+  mean 1.92 ns, within 3.5 ns (``make check-clock-insertion``).
+
+The routing check counts each signal pad's bond pad pin on TopMetal2 as a net
+above Metal5. No signal wire is routed above Metal5, which ``check_layout.py``
+counts from the database (0 nets) and is shown failing on a TopMetal1 stripe
+added to ``rst_n``. That item stands as a ``tool:`` row.
+
+ECO stage
+---------
+
+``make eco`` reads the sign-off extraction of the routed database and repairs
+setup and hold with incremental routing. On this database it stops at the
+first repair move with RSZ-0074: the global route of ``net18782`` reaches one
+of its four pins, the far one being a clock gate's enable in the line
+buffer. The final database keeps no global routes, and routing every net
+globally again in the ECO session gives the same net the same fault.
+Placement-based estimates together with the extraction stop with EST-0104,
+and without a global route the resizer crashes in the router's net
+callbacks. So no eco variant exists, and the misses above are those of the
+routed base variant.
