@@ -65,8 +65,9 @@ Global route ends with no overflow on any layer::
 The aligned gap through rows B and C is the busiest area. Over its 1,054
 global-route tiles the heat map reads 85.6% usage on average and 94.1% at
 most, with 336 tiles at 90% or more. It routes, but with little margin, so
-any later bus added through the gap needs a wider gap. The picture is
-``doc/images/congestion.png`` (the gap is the outlined box).
+any later bus added through the gap needs a wider gap. The picture of that
+run is ``doc/images/congestion.png`` at 18db136 (the gap is the outlined
+box); the file now holds the map of the routed base of aa2082c.
 
 Not checked here
 ----------------
