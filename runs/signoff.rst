@@ -124,6 +124,14 @@ Layout
   utilization is 58.0% (``make check-layout``).
 - Link clock insertion at the port registers is 1.02 to 1.97 ns at slow,
   mean 1.92 ns, within 3.5 ns (``make check-clock-insertion``).
+- The strict copy of the kit's antenna deck finds 10 markers on the filled
+  GDS, all at ratio 202.4 against 200 on two gates at (1853, 1377), which may
+  stand (``make check-antenna-strict``, about 45 minutes on a loaded
+  machine). The routed trial without macro diodes had 48, up to 225.8.
+- Scan shift finds chains of 2119, 2119, 2119 and 2120 flops with every bit
+  out, and the four-state reset run finds all 26 outputs known
+  (``make gate`` on the final netlist). The damaged inputs of every own check
+  are caught (``make check-final-negative``, ``make gate-negative``).
 
 The routing check counts each signal pad's bond pad pin on TopMetal2 as a net
 above Metal5. No signal wire is routed above Metal5, which ``check_layout.py``

@@ -43,6 +43,7 @@ figure. Each figure below names the commit whose layout or run made it;
 | utilization | 53% sizes the die | 58.0% placed, die 2,723 um | `make check-layout`, aa2082c |
 | scan shift | four chains within 1% | 2119, 2119, 2119, 2120 flops, all bits out | `make gate`, aa2082c netlist |
 | reset, four-state | no unknown control output | 26 outputs known | `make gate`, aa2082c netlist |
+| strict antenna deck | no ratio over 220 | 10 markers, all at 202.4 | `make check-antenna-strict`, aa2082c GDS |
 
 ## RTL freeze
 
