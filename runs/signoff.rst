@@ -117,6 +117,15 @@ Electrical and clocks
 Layout
 ------
 
+- DRC on the filled GDS: the front-end, density and five of the six extra
+  rule tiles find nothing. The back-end rules find 804 M1.b markers and the
+  well rules 8 NW.b1 markers, all on the seams where two SRAM macros abut in
+  rows A and B (x = 926.4 and 1920.0 um). The macros' edge Metal1 and n-well
+  need a gap between neighbours, which the floorplan script does not leave.
+  The bond pads' Pad.fR markers are the kit's and are not counted. The last
+  extra-rule tile had not ended after an hour when this was written.
+- LVS passes all 22 items.
+
 - The router's checker finds no violation; the top_layer item fails on the
   68 signal bond pads (see below).
 - Decap fills 55.6% of the free row area outside hard blockages, 100 spare

@@ -37,6 +37,8 @@ figure. Each figure below names the commit whose layout or run made it;
 | hold, shift and capture | 0 ns or better | -0.497 ns at slow, 61 endpoints | sign-off run, aa2082c layout |
 | static IR drop | 1.6% at the workload power | passes | sign-off run, aa2082c layout |
 | routing | no violation | 0 router violations | sign-off run, aa2082c layout |
+| DRC on the GDS | no marker | 812 markers at abutted SRAM seams (M1.b, NW.b1) | sign-off run, aa2082c layout |
+| LVS | clean | 22 of 22 items | sign-off run, aa2082c layout |
 | link clock insertion | 3.5 ns at most | 1.02 to 1.97 ns at slow | `make check-clock-insertion`, aa2082c |
 | decap | half the free row area | 55.6% | `make check-layout`, aa2082c |
 | spares | 2% within 250 um | 2.30%, worst 145.9 um | `make check-layout`, aa2082c |
@@ -61,6 +63,8 @@ message.
   register sits 1.20 ns from the port registers' mean arrival.
 - The flow's constraints do not time the test configuration, so hold in
   shift and capture is not repaired.
+- SRAM macros that abut in rows A and B break M1.b and NW.b1 at their seams;
+  the floorplan must leave a gap between them.
 - Drivers over their slew and capacitance limits at slow, four SRAM pins over
   the macro's slew limit, and spare flop clock pins over 150 ps of slew.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
