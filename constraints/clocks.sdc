@@ -16,6 +16,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
 # OFFSET PORT CLOCK
 # Forwarded clk_core/4, defined on the output port so that the offset data is
 # timed against the clock as it leaves the chip.
-create_generated_clock -name ofs_clk -source [get_ports clk_core] -divide_by 4 [get_ports ofs_clk]
+# Its master is named, since the flow adds a test clock on the same pin.
+create_generated_clock -name ofs_clk -source [get_ports clk_core] -master_clock [get_clocks clk_core] \
+  -divide_by 4 [get_ports ofs_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks ofs_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ofs_clk]

@@ -28,3 +28,25 @@ set_false_path -from [get_ports test_mode]
 # clk_core instead.
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
   [get_pins {u_core.u_clkrst.u_link_clk_mux.u_cell/A1 u_core.u_clkrst.u_spi_clk_mux.u_cell/A1}]
+
+# TEST CLOCK FOR HOLD
+# Once the trees are built, a second clock on the clk_core pin stands for the
+# tester clock of the shift and capture modes. Unlike clk_core it passes the
+# test clock multiplexers into the link and SPI trees, so that hold repair
+# sees what the test SDC times there and the functional constraints do not:
+# paths between the trees, which are crossings in the functional modes, and
+# the tester's inputs, 2.0 ns after clk_core at its pin. The clock carries
+# hold only. Its setup paths are false, since the 40 ns test period leaves
+# them slack, and it has no paths to or from the functional clocks.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_clock -add -name clk_test -period 40.0 [get_ports clk_core]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
+  set_input_delay -add_delay -clock clk_test -min 2.0 \
+    [get_ports {link_data[*] link_frame[*] spi_cs_n spi_mosi}]
+  set_false_path -setup -from [get_clocks clk_test]
+  set_false_path -setup -to [get_clocks clk_test]
+  set functional_clocks [get_clocks {clk_core link_clk spi_sclk ofs_clk}]
+  set_false_path -from [get_clocks clk_test] -to $functional_clocks
+  set_false_path -from $functional_clocks -to [get_clocks clk_test]
+  set_propagated_clock [all_clocks]
+}

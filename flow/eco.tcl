@@ -51,20 +51,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_state $inst]
 }
 
-# GLOBAL ROUTE AND REPAIR
-# Every net is routed globally again, because the final database keeps no
-# global route for the nets that antenna repair changed. On the current
-# database the resizer still stops on net18782, whose global route reaches
-# one of its four pins (RSZ-0074); keeping that net from repair does not help.
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source [file dirname [info script]]/fastroute.tcl
-global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
-global_route -start_incremental
+# REPAIR
+# No global route is made before the repair. With one, the resizer stopped on
+# a net whose global route reached one of its four pins (RSZ-0074). Without
+# it, nets that keep their pins keep the extraction, and the resizer
+# estimates the nets that it makes or changes itself. Slew, capacitance and
+# fanout come first, then setup and hold, in the functional mode and, by the
+# test clock of the flow's SDC, hold in the test modes too.
+repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
+
+# Only new and resized cells move: the others are locked while the new ones
+# are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [eco_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+puts "after the repair, before routing"
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # TOUCHED NETS
 # Nets of every new, moved or resized cell lose their wires, so the detailed
@@ -91,7 +110,13 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 931 "[dict size $touched] nets rerouted"
 
-global_route -end_incremental
+# GLOBAL ROUTE
+# Every net gets a guide again. The detailed router keeps the wires of the
+# untouched nets and routes the rest.
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source [file dirname [info script]]/fastroute.tcl
+global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]

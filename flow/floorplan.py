@@ -20,6 +20,11 @@ SPINE = 150.0               # core west edge to the first macro column
 GAP = 120.0                 # aligned gap through rows B and C, between halos
 HALO_BACK = 20.0            # back edges, ends and gap sides
 HALO_PIN = 10.0             # pin edges, where read-data registers sit
+# Neighbours in rows A and B stand apart by this much. Abutted, the macros'
+# edge Metal1 and n-wells broke the kit's Metal1 spacing (M1.b) and its
+# n-well spacing across different nets (NW.b1, 1.80 um) on every seam in the
+# first sign-off run. The gap is a blockage, so no cell sits in it.
+MACRO_GAP = 4.80
 # Rows A and D keep only their back-edge halo to the core edge. Metal5 runs
 # horizontally, so a macro row is a wall for north-south wires, and logic
 # placed beyond an outer row reached channel 2 only around the row's ends
@@ -133,7 +138,8 @@ def main():
     side_for_utilization = math.sqrt((cells + macros) / TARGET_UTILIZATION)
     width = {name: macro_size(db, name)[0] for name in MACRO_PATH}
     height = macro_size(db, "u_ref_a0")[1]
-    row_b = sum(width[name] for name in ROW_B_WEST + ROW_B_EAST) + GAP + 2 * HALO_BACK
+    row_b = (sum(width[name] for name in ROW_B_WEST + ROW_B_EAST) + GAP + 2 * HALO_BACK
+             + (len(ROW_B_WEST) - 1 + len(ROW_B_EAST) - 1) * MACRO_GAP)
     side_for_rows = SPINE + row_b + HALO_BACK
     ring_offset = SEAL_RING + BOND_PAD + PAD_DEPTH + CORE_MARGIN
     side_for_pads = PAD_SITES * PAD_WIDTH + 2 * (SEAL_RING + BOND_PAD + PAD_DEPTH) - 2 * ring_offset
@@ -154,21 +160,21 @@ def main():
     channel_2 = row_c_y - (row_d_y + height)
 
     west = snap(core[0] + SPINE, SITE_WIDTH)
-    gap_west = west + width["u_ref_b0"] + width["u_ref_b1"]
+    gap_west = west + width["u_ref_b0"] + MACRO_GAP + width["u_ref_b1"]
     gap_east = snap_up(gap_west + 2 * HALO_BACK + GAP, SITE_WIDTH)
     placement = {}
     x = west
     for name in ROW_B_WEST:
         placement[name] = (x, row_b_y, "MX")
-        x += width[name]
+        x += width[name] + MACRO_GAP
     x = gap_east
     for name in ROW_B_EAST:
         placement[name] = (x, row_b_y, "MX")
-        x += width[name]
+        x += width[name] + MACRO_GAP
     placement["u_ref_a0"] = (west, row_a_y, "R0")
-    placement["u_ref_a1"] = (west + width["u_ref_a0"], row_a_y, "R0")
+    placement["u_ref_a1"] = (west + width["u_ref_a0"] + MACRO_GAP, row_a_y, "R0")
     placement["u_ref_a2"] = (gap_east, row_a_y, "R0")
-    placement["u_ref_a3"] = (gap_east + width["u_ref_a2"], row_a_y, "R0")
+    placement["u_ref_a3"] = (gap_east + width["u_ref_a2"] + MACRO_GAP, row_a_y, "R0")
     placement["u_scan0"] = (snap(gap_west - width["u_scan0"], SITE_WIDTH), row_c_y, "R0")
     placement["u_scan1"] = (gap_east, row_c_y, "R0")
     placement["u_zone0"] = (snap(gap_west - width["u_zone0"], SITE_WIDTH), row_d_y, "MX")
@@ -179,7 +185,8 @@ def main():
 
     # HALOS
     # Pins face down in R0 and up in MX. The pin edge keeps 10 um, every
-    # other edge 20 um, and macros that abut in a row share their edge.
+    # other edge 20 um, and neighbours in a row keep only the gap between
+    # them, which both halos cover.
     # Each halo is a hard placement blockage over the macro and its margins,
     # because a halo box in the database cannot keep a left margin wider than
     # the right one.
@@ -189,10 +196,10 @@ def main():
         bottom, top_halo = (HALO_PIN, HALO_BACK) if orient == "R0" else (HALO_BACK, HALO_PIN)
         for other, (ox, oy, _) in placement.items():
             if other != name and abs(oy - y) < 1e-6:
-                if abs(ox + width[other] - x) < 1e-6:
-                    left = 0.0
-                if abs(x + width[name] - ox) < 1e-6:
-                    right = 0.0
+                if abs(ox + width[other] + MACRO_GAP - x) < 1e-6:
+                    left = MACRO_GAP
+                if abs(x + width[name] + MACRO_GAP - ox) < 1e-6:
+                    right = MACRO_GAP
         halos[name] = (left, bottom, right, top_halo)
     gap_blockage = (gap_west + HALO_BACK, row_c_y - HALO_PIN,
                     gap_east - HALO_BACK, row_b_y + height + HALO_PIN)

@@ -77,10 +77,11 @@ final: route
 	$(ORFS) finish
 
 # ECO ON THE ROUTED DATABASE
-# The sign-off extraction of the routed database feeds a setup and hold
-# repair with incremental routing. Its result is the eco variant, which gets
-# the flow's final report and GDS. On the current database the resizer stops
-# on a net whose global route misses a pin (RSZ-0074), so eco fails.
+# The sign-off extraction of the routed database times the nets that the ECO
+# leaves alone, and the resizer mends slew, capacitance, setup and hold with
+# its own estimates for the nets it changes. Touched nets are routed again.
+# Its result is the eco variant, which gets the flow's final report, GDS,
+# fill and seal ring, and which the sign-off run reads.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/eco
 ECO_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
@@ -91,7 +92,7 @@ eco-parasitics: final
 
 eco: eco-parasitics
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco
-	cd $(PROJECT_ROOT) && ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	cd $(PROJECT_ROOT) && set -o pipefail && ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
@@ -99,9 +100,10 @@ eco: eco-parasitics
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(ECO_RESULTS)/6_final.gds GDS_OUT=$(ECO_RESULTS)/6_final_filled.gds
 
-# Fill and seal ring go into the GDS alone. The routed base variant is the
-# signed-off layout while the ECO stage stops on RSZ-0074.
+# Fill and seal ring go into the GDS alone. The base variant's GDS stands in
+# for the eco variant's only when the ECO stage fails.
 gds: final
 	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(FLOW_RESULTS)/6_final.gds GDS_OUT=$(FLOW_RESULTS)/6_final_filled.gds
 

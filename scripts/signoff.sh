@@ -6,7 +6,6 @@ mkdir -p build/signoff_log
 passed=0
 failed=0
 failures=()
-results=build/flow/results/ihp-sg13g2/ruffe_c2c/base
 
 step() {
   local name=$1
@@ -16,25 +15,32 @@ step() {
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    return 0
   fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+  tail -n 25 "$log" | sed 's/^/      /'
+  return 1
 }
 
 # LAYOUT
 # Synthesis to detailed routing, then fill and seal ring. The ECO stage runs
 # on the routed database and writes the eco variant, which the sign-off run
-# does not read while the stage stops on RSZ-0074.
+# and the own checks read. Should the ECO stage fail, they read the base
+# variant instead, and the run fails on the eco step.
 step layout make -f flow/flow.mk NUM_CORES="${NUM_CORES:-8}" gds
-step eco make -f flow/flow.mk NUM_CORES="${NUM_CORES:-8}" eco
+variant=base
+if step eco make -f flow/flow.mk NUM_CORES="${NUM_CORES:-8}" eco; then
+  variant=eco
+fi
+results=build/flow/results/ihp-sg13g2/ruffe_c2c/$variant
+echo "sign-off and own checks read the $variant variant"
 
 # SIGN-OFF COMMAND
 # The verdict is printed whatever it is. Only SIGNOFF PASS signs off, and an
 # OPEN verdict lists its misses in signoff/pending.
-step signoff_run bash -c "signoff run signoff/ruffe_c2c.toml ${SIGNOFF_ARGS:-} | tee build/signoff_log/verdict.txt; tail -n 1 build/signoff_log/verdict.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'"
+step signoff_run bash -c "signoff run signoff/ruffe_c2c.toml -D variant=$variant ${SIGNOFF_ARGS:-} | tee build/signoff_log/verdict.txt; tail -n 1 build/signoff_log/verdict.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'"
 
 # OWN CHECKS ON THE FINAL LAYOUT
 step gate_scan_reset make gate NETLIST="$results/6_final.v"
