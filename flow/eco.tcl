@@ -1,14 +1,19 @@
 # CORNERS AND DATABASE
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-define_corners slow fast
+# The typical corner is loaded too, since some SRAM pins' slew limits bind
+# there (A_WEN missed at typical in the first sign-off run).
+define_corners slow fast typ
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach sram {512x32 512x64} {
   read_liberty -corner slow $sram_lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty -corner typ $sram_lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_typ_1p20V_25C.lib
 }
 read_db $::env(ECO_IN_ODB)
 source $platform_dir/setRC.tcl
@@ -18,9 +23,10 @@ read_sdc $::env(ECO_SDC)
 
 # PARASITICS
 # The sign-off extraction of the routed database times the nets that the
-# ECO leaves alone. New and changed nets are estimated from global routes.
+# ECO leaves alone. The resizer estimates the nets that it makes or changes.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner typ $::env(ECO_SPEF_TYP)
 puts "before the ECO"
 report_tns -digits 3
 report_wns -digits 3

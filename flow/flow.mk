@@ -95,6 +95,7 @@ eco: eco-parasitics
 	cd $(PROJECT_ROOT) && set -o pipefail && ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	  ECO_SPEF_TYP=$(ECO_PARASITICS)/typ_1p20V_25C.spef \
 	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco.log

@@ -73,13 +73,30 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr 
 # Each standard cell keeps the squared distance to its nearest group, and
 # every new group updates only that.
 set cells {}
+set ::spare_skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match CORE* [$master getType]] || [$master isFiller] || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
-  lappend cells [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Global placement leaves some cells on a halo or in the slot between two
+  # macros. Legalization moves them out, so they are not counted here.
+  set inside 0
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    incr ::spare_skipped
+    continue
+  }
+  lappend cells $x $y
 }
 proc ::spare_cover {point} {
   lassign $point px py
@@ -119,7 +136,15 @@ while {1} {
     [lindex $::spare_cells [expr {2 * $worst_index + 1}]]]
   lappend points $point
   spare_cover $point
+  # A cell that even the free point nearest to it leaves out of reach stops
+  # the flow, since no further group can cover it.
+  if {sqrt([lindex $::spare_nearest $worst_index]) > $reach} {
+    utl::error FLW 923 "no spare group can reach the cell at\
+      [expr {[lindex $::spare_cells [expr {2 * $worst_index}]] / $dbu}]\
+      [expr {[lindex $::spare_cells [expr {2 * $worst_index + 1}]] / $dbu}] um"
+  }
 }
+utl::info FLW 924 "$::spare_skipped cells on halos or between macros left out of the coverage, as legalization moves them"
 
 # GROUP CELLS
 # Inputs are tied low through tie cells of at most eight loads each, and the
