@@ -117,6 +117,16 @@ for row, members in plan["rows"].items():
     row_y[row] = min(heights) if heights else 0.0
 if not row_y["A"] > row_y["B"] > row_y["C"] > row_y["D"]:
     fail(f"rows out of order from north to south: {row_y}")
+# Neighbours in a row stand apart: abutted, the macros' edge Metal1 and
+# n-wells break the kit's Metal1 spacing and its 1.80 um n-well spacing
+# between different nets (M1.b, NW.b1).
+MACRO_SPACING = 1.80
+for row, members in plan["rows"].items():
+    boxes = sorted(box_um(macros[name].getBBox()) + (name,) for name in members if name in macros)
+    for left, right in zip(boxes, boxes[1:]):
+        if right[0] - left[2] < MACRO_SPACING - 1e-6:
+            fail(f"{left[4]} and {right[4]} in row {row} stand {right[0] - left[2]:.2f} um apart, "
+                 f"under {MACRO_SPACING:.2f} um")
 
 # KEEP-OUTS
 # Each macro has a hard blockage over itself and its halo, and no standard

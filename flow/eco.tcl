@@ -123,14 +123,20 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file dirname [info script]]/fastroute.tcl
 global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+# Diodes go in on the global routes first, as in the flow's global route
+# stage: each later round costs another detailed route (about 25 minutes on
+# 6 threads in the first trial, which found 39 nets over the antenna ratio
+# after its detailed route).
+repair_antennas -iterations 3
 
 # DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

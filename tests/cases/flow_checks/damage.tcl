@@ -19,6 +19,15 @@ if {$case eq "overlapping_macro"} {
   $second setPlacementStatus FIRM
 }
 
+# MACRO ABUTTING ITS NEIGHBOUR
+if {$case eq "abutted_macro"} {
+  set first [$block findInst u_core.u_linebuf.u_ref_a0.u_macro]
+  set second [$block findInst u_core.u_linebuf.u_ref_a1.u_macro]
+  $second setPlacementStatus PLACED
+  $second setLocation [[$first getBBox] xMax] [lindex [$second getLocation] 1]
+  $second setPlacementStatus FIRM
+}
+
 # CELL WITHOUT ITS SUPPLY
 if {$case eq "open_supply"} {
   foreach inst [$block getInsts] {

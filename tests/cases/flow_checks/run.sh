@@ -46,6 +46,9 @@ for group in $groups; do
     damage rotated_macro
     expect_failure rotated_macro "has orientation R180" \
       openroad -python -exit flow/check_floorplan.py "$work/rotated_macro.odb"
+    damage abutted_macro
+    expect_failure abutted_macro "u_ref_a0 and u_ref_a1 in row A stand 0.00 um apart" \
+      openroad -python -exit flow/check_floorplan.py "$work/abutted_macro.odb"
     damage overlapping_macro
     expect_failure overlapping_macro "overlaps" \
       env FLOW_ODB="$work/overlapping_macro.odb" $FLOW_OPENROAD flow/check_flow.tcl
