@@ -589,6 +589,16 @@ clustered there. We aim at about 0.6 ns of insertion at the port registers,
 which leaves about 0.5 ns for the wire to the pause pad. The requirement's
 3.5 ns insertion limit is only a ceiling here.
 
+As built, the link port registers do not sit on the balanced link tree,
+which reached them about 1 ns after the test clock multiplexer. The
+multiplexer stands beside the pause flop and drives only that flop and one
+buffer beside it. That buffer drives one leaf buffer for each group of at
+most eight capture flops and a second buffer that takes the roots of the
+rest of the link tree. The capture flops are thus one buffer level behind
+the pause flop, which keeps the port skew under 0.5 ns while the pause path
+gets the shortest clock. The flow builds this after the tree and before the
+timing repair.
+
 Link inputs arrive at 10.8 ns plus 0.15 ns of pad and are captured at the next
 edge plus the same insertion, so even from the far ends of both edges they
 keep over 3 ns of setup slack. For hold at the fast corner, the 2.0 ns minimum
@@ -731,7 +741,12 @@ pins face a shared channel.
   and both buses are registered at its mouths.
 - The MAC lanes, the accumulators and the zone banks share channel 2, so the
   select network into the 39 accumulators crosses no macro.
-- Row B with the gap is the widest row: 4 x 416.64 + 120 + 2 x 20 = 1,827 um.
+- Neighbours in rows A and B stand 4.80 um apart, with the slot under a
+  blockage. Abutted, the macros' edge Metal1 and n-wells broke Metal1 spacing
+  (M1.b) and the 1.80 um n-well spacing between different nets (NW.b1) on
+  every seam in the first sign-off run.
+- Row B with the gap is the widest row: 4 x 416.64 + 2 x 4.80 + 120 + 2 x 20
+  = 1,837 um.
   It needs a core of at least 1,947 um with a 120 um spine, or 1,977 um with
   150 um, against 1,973 um at 53%. The spine keeps 150 um only if the
   synthesized area gives that core, and is narrowed towards 120 um
@@ -749,7 +764,7 @@ pins face a shared channel.
 The floorplan script finds the macros by instance name and holds the channel
 widths and row positions. The floorplan check holds the placed design to these
 rules: utilization, halos and the gap blockage, pad edges, macro orientation
-and rows, scan and routing layers.
+and rows, the spacing between neighbours in a row, scan and routing layers.
 
 Power
 -----
@@ -812,6 +827,14 @@ Scan
   the test enable.
 - Shift runs at 25 MHz on the ``clk_core`` pad, in through ``link_data[3:0]``
   and out through ``ofs_data[3:0]``.
+- In the test modes ``clk_core`` reaches the link and SPI trees through the
+  test multiplexers, so paths between those trees and the core tree, which
+  are crossings in the functional modes, need hold there. The flow's
+  constraints add a hold-only test clock on the ``clk_core`` pin, once the
+  tree is built, that passes the multiplexers, with the tester's 2.0 ns
+  minimum input delay. The repair after the tree, at global route and in the
+  ECO then mends those paths; the setup of the test modes is timed by the
+  sign-off test constraints at 40 ns.
 
 Memory BIST
 ~~~~~~~~~~~
