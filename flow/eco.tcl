@@ -93,14 +93,58 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # TOUCHED NETS
 # Nets of every new, moved or resized cell lose their wires, so the detailed
-# router takes them again from the new guides.
-set touched [dict create]
+# router takes them again from the new guides. So do the nets of the cells
+# beside them: in the first run on the routed database the router stopped on
+# an untouched clock buffer whose pin had lost its access point next to a
+# new cell (DRT-1231).
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [eco_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
+    lappend changed $inst
+  }
+}
+set reach_x [expr {10 * [$block getDbUnitsPerMicron]}]
+set reach_y [expr {4 * [$block getDbUnitsPerMicron]}]
+set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+set near [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $reach_x) / $bucket}]} {$bx <= ([$box xMax] + $reach_x) / $bucket} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach_y) / $bucket}]} {$by <= ([$box yMax] + $reach_y) / $bucket} {incr by} {
+      dict lappend near "$bx,$by" [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+  }
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master isFiller]} {
     continue
   }
+  set box [$inst getBBox]
+  set found 0
+  foreach bx [lsort -unique [list [expr {[$box xMin] / $bucket}] [expr {[$box xMax] / $bucket}]]] {
+    foreach by [lsort -unique [list [expr {[$box yMin] / $bucket}] [expr {[$box yMax] / $bucket}]]] {
+      if {$found || ![dict exists $near "$bx,$by"]} {
+        continue
+      }
+      foreach area [dict get $near "$bx,$by"] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set found 1
+          break
+        }
+      }
+    }
+  }
+  if {$found} {
+    lappend neighbours $inst
+  }
+}
+set touched [dict create]
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -108,6 +152,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 932 "[llength $changed] cells changed, [llength $neighbours] cells beside them"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -131,7 +176,17 @@ repair_antennas -iterations 3
 
 # DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# Should the router still find a pin without an access point, every signal
+# wire goes and all nets are routed again from their guides.
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 933 "detailed route stopped ($message): every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
