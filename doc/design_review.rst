@@ -67,9 +67,9 @@ fixed plan. The last column shows whether the covering run has landed.
      - Each clock multiplexer and reset synchronizer is placed beside its
        clock's pad, the link ones in the north-west cluster.
      - placed timing of ``link_pause`` at slow, link clock insertion script
-     - open: insertion at the port registers is 1.02 to 1.97 ns at slow,
-       within 3.5 ns, but ``link_pause`` misses by 0.132 ns and its register
-       sits 1.20 ns from the port mean (layout of aa2082c)
+     - partly: ``link_pause`` and link hold pass and insertion at the port
+       registers is 0.79 to 1.32 ns at slow, within 3.5 ns, but the port skew
+       is 1.45 ns against 0.5 ns (eco variant of fe049a4)
    * - R6
      - A 40 um pin-edge halo leaves no room for 64 read-data registers within
        50 um, and the fanout limit of 8 rules out one clock leaf for a macro
@@ -182,6 +182,10 @@ fixed plan. The last column shows whether the covering run has landed.
        enable, at a byte boundary.
      - run ``offset_port`` and the port-window assertion
      - passes on RTL
+
+The second sign-off run (eco variant of fe049a4) met hold in every mode and
+corner, which R13's macro inputs are part of, and routed with no overflow
+and no violation (R11).
 
 R11 is covered only by layout. The congestion map is kept as a picture with
 its overflow figure in the record of the first placed run. The rows

@@ -82,6 +82,16 @@ router's violations.
      - 0
      - 56,602 placed
      - 58.0%
+   * - eco variant, macro gaps, link subtree, test hold clock
+     - fe049a4
+     - GDS, sign-off
+     - -1.045
+     - -6.34
+     - 0.009
+     - 0
+     - 0
+     - 59,545 placed
+     - 57.8%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

@@ -1,5 +1,56 @@
+Sign-off runs
+=============
+
+Second sign-off run
+-------------------
+
+``make signoff`` in a fresh clone built the layout (3b8975a, resumed at
+6635c6d after the spare coverage fix), the ECO stage (fe049a4) and the eco
+variant's GDS with fill and seal ring, then ran the whole ``signoff run
+--record`` on the eco variant and the own checks. Every mode and corner was
+read. Changes against the first run: a 4.80 um gap between macro neighbours,
+a link port subtree from the test multiplexer, a hold-only test clock in the
+flow's SDC, buffers beside distant clock sinks, and an ECO stage that runs.
+
+Layout: 57.8% utilization, global route with no overflow (Metal2 30.8%,
+Metal3 26.8% usage), detailed route with no violation and no antenna
+violation (56 minutes). After the tree, 1,280 hold buffers went in for the
+functional and test clocks together.
+
+ECO stage::
+
+    before the ECO     wns max -2.504   worst slack min 0.004
+    after the repair   wns max -0.267   worst slack min 0.032
+    [INFO FLW-0932] 187 cells changed, 1934 cells beside them
+    [ERROR DRT-1231] Pin clkbuf_1_1__f_u_core.u_linebuf.u_scan1.local_clk/X does not have access point
+    [WARNING FLW-0933] detailed route stopped (DRT-1231): every signal net is routed again
+    [INFO ANT-0002] Found 0 net violations.
+
+The verdict was FAIL only on four pending rows with nothing left under them
+(``link_pause`` output, hold, M1.b, NW.b1), which were then removed. Passing:
+design, size, structure, antenna, bench (17), placement, equiv, coverage,
+parasitics, crossings, corners, grid, constrained, exceptions, sdc, gatesim
+(24), macros, mutants, power (54.2 mW), rtl, ir, lvs (23), goals; DRC clean on
+the main and density rules, with the extra rules left out.
+
+Misses, each in ``signoff/pending``:
+
+- setup -1.045 ns at slow, 16 endpoints, ``cmd_addr[2]`` to ``rd_data[6]``;
+- slew on 61 pins (worst 4.233 ns) and capacitance on 67 drivers (worst
+  592 fF on ``sticky[5]``) at slow, SRAM ``A_DIN[3]`` 0.573 ns at typical;
+- link port skew 1.452 ns at slow: ``link_pause`` register at 0.746 ns, the
+  capture registers' mean at 2.197 ns;
+- clock slew 165.8 ps on ``spare_045_flop/CLK`` at typical;
+- routing top_layer, the ``tool:`` row, unchanged at signoff 1.6d.
+
+Own checks on the eco variant: scan chains 2119, 2119, 2119, 2120 with every
+bit out; all 26 outputs known after reset; link insertion 0.79 to 1.32 ns at
+slow; decap 55.9%; spares 2.31%, worst 142.7 um; no signal wire above Metal5;
+strict antenna deck 0 markers; floorplan rules pass; every damaged input
+caught.
+
 First sign-off run
-=================
+------------------
 
 The first whole ``signoff run`` was made on the routed base variant of the
 layout built from commit aa2082c (RTL of 3bee67f): synthesis to detailed
@@ -13,7 +64,7 @@ the functional mode with ``scan_en`` and ``test_mode`` low). The verdict is OPEN
 miss stands in ``signoff/pending``.
 
 Routed trial
-------------
+~~~~~~~~~~~~
 
 A first detailed route of the placed run of 18db136 (46 minutes on 8
 threads, no violation left) read -3.90 ns of setup at slow in the sign-off
@@ -32,7 +83,7 @@ repaired again at global route, where the detours show.
     _45639_     _10478_   pins 2  hpwl 261.9 um  wire 970.4 um
 
 What passed
------------
+~~~~~~~~~~~
 
 The figures in ``runs/signoff.csv`` come from a ``--record`` run of the
 timing, placement, power, IR, bench, coverage and size checks on the same
@@ -46,7 +97,7 @@ structure, crossings, equiv, rtl, placement, macros, grid, antenna, power,
 ir, parasitics, corners, sdc, constrained and exceptions.
 
 Timing
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +156,7 @@ meet hold with 0.011 ns at fast. The offset port meets its window with
 7.94 ns of setup and 6.84 ns of hold slack at slow.
 
 Electrical and clocks
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - 60 pins over their slew limit at slow (worst 3.69 ns on a placement buffer)
   and 67 drivers over their capacitance limit (worst 567 fF against 300 fF).
@@ -115,7 +166,7 @@ Electrical and clocks
   flops that the tree builder reached with long wires.
 
 Layout
-------
+~~~~~~
 
 - DRC on the filled GDS: the front-end, density and five of the six extra
   rule tiles find nothing. The back-end rules find 804 M1.b markers and the
@@ -148,7 +199,7 @@ counts from the database (0 nets) and is shown failing on a TopMetal1 stripe
 added to ``rst_n``. That item stands as a ``tool:`` row.
 
 ECO stage
----------
+~~~~~~~~~
 
 ``make eco`` reads the sign-off extraction of the routed database and repairs
 setup and hold with incremental routing. On this database it stops at the
