@@ -595,9 +595,16 @@ multiplexer stands beside the pause flop and drives only that flop and one
 buffer beside it. That buffer drives one leaf buffer for each group of at
 most eight capture flops and a second buffer that takes the roots of the
 rest of the link tree. The capture flops are thus one buffer level behind
-the pause flop, which keeps the port skew under 0.5 ns while the pause path
-gets the shortest clock. The flow builds this after the tree and before the
-timing repair.
+the pause flop, and the pause path gets the shortest clock. The flow builds
+this after the tree and before the timing repair.
+
+The port budgets count from the clock at its pin (pin timing), so these 35
+registers are clocked apart from the rest of the link tree on purpose: at
+slow they arrive at 0.75 to 1.3 ns, while the FIFO's 1,088 registers set the
+tree's mean near 2.2 ns. The sign-off configuration lists them as registers
+clocked apart for pin timing, with that reason, and does not hold them to
+the 0.5 ns window round the tree's mean that applies to port registers
+timed against the mean arrival.
 
 Link inputs arrive at 10.8 ns plus 0.15 ns of pad and are captured at the next
 edge plus the same insertion, so even from the far ends of both edges they
@@ -720,11 +727,12 @@ pins face a shared channel.
     north edge: link pads, link_clk and link_pause at the west end
    +------+-----------------------------------------------------+
    | NW   |   A0      A1      A2      A3     row A, R0, pins down
-   | link |=== channel 1: FIFO read side, SPI and registers,
+   | link |=== channel 1: FIFO read side, SPI,
    +------+    line-buffer control, gradient, density, MBIST
    |      |   B0      B1   |gap|  B2      LUT   row B, MX, pins up
    | west |   S0           |gap|  S1            row C, R0, pins down
-   | spine|=== channel 2: MAC lanes and accumulators, then solver,
+   | spine|=== channel 2: register block beside the gap's mouth,
+   |      |    MAC lanes and accumulators, then solver,
    |      |    smoother and offset port at the east end
    |      |   Z0                  Z1            row D, MX, pins up
    +------+-----------------------------------------------------+
@@ -760,6 +768,20 @@ pins face a shared channel.
   fit beside the pins.
 - The solver, smoother and offset port sit at the east end of channel 2,
   beside Z1's pins and the offset pads. The core clock pad is at mid-east.
+- The register block (its 213 registers and the 789 cells that feed nothing
+  but them) takes a 300 x 200 um box in channel 2, 12 um east of the gap and
+  one row below row C's halo. Left free, global placement split it between
+  the SPI end of channel 1 and the configuration readers in channel 2, and
+  the read and write paths crossed rows B and C round the gap: nets of 530 fF
+  and a 1.0 ns setup miss at slow in the second sign-off run, where the
+  placement estimate, blind to the detour, had 3.7 ns of slack. The box
+  holds the block's own paths; the configuration outputs and the SPI
+  crossing leave it, the latter through the gap. The block is laid out on a
+  grid in the box in the order of a walk over its nets and held fixed while
+  global placement places the rest round it, then freed for repair and
+  detailed placement. A fence region would be simpler, but global placement
+  counted the whole core's macros against the region's free area and
+  diverged.
 
 The floorplan script finds the macros by instance name and holds the channel
 widths and row positions. The floorplan check holds the placed design to these

@@ -150,6 +150,25 @@ for label, region in keep_outs:
         fail(f"{len(inside)} cells in the {label}, first {inside[0]}")
 print(f"{len(macros)} macros, {len(keep_outs)} keep-outs checked")
 
+# REGISTER BLOCK
+# Every register of u_core.u_regs stays within its box, with 20 um for
+# legalization and repair.
+if "regs_region" not in plan:
+    fail("the floorplan plan gives no register block box")
+else:
+    llx, lly, urx, ury = plan["regs_region"]
+    slack = 20.0
+    registers = [inst for inst in cells if inst.getName().startswith("u_core.u_regs.")
+                 and any(term.getName() == "CLK" for term in inst.getMaster().getMTerms())]
+    stray = [inst.getName() for inst in registers
+             if not covers((llx - slack, lly - slack, urx + slack, ury + slack), box_um(inst.getBBox()))]
+    if len(registers) < 100:
+        fail(f"only {len(registers)} registers of u_core.u_regs found")
+    if stray:
+        fail(f"{len(stray)} of {len(registers)} registers of u_core.u_regs outside their box "
+             f"({llx:.1f} {lly:.1f} {urx:.1f} {ury:.1f} um), first {stray[0]}")
+    print(f"{len(registers) - len(stray)} of {len(registers)} registers of u_core.u_regs in their box")
+
 # PAD SIDES
 edges = {}
 for edge, pads in plan["pads"].items():

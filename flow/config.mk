@@ -47,6 +47,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PROJECT_FLOW_DIR = $(PROJECT_ROOT)/flow
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/regs_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
@@ -54,6 +55,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+# Design repair aims 20% inside the slew and capacitance limits. The second
+# sign-off run measured up to 592 fF against 300 on nets that the
+# global-route estimate had passed, once detailed routing and extraction
+# had their say.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE

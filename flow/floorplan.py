@@ -32,6 +32,12 @@ MACRO_GAP = 4.80
 NORTH_BAND = HALO_BACK      # core top to row A
 CHANNEL_1 = 300.0           # row A pins to row B pins
 SOUTH_BAND = HALO_BACK      # row D to core bottom
+# The register block keeps to one box at the channel-2 end of the gap
+# (flow/regs_region.tcl), beside the gap rather than in its mouth, which
+# carries the buses. 1,002 cells of 20,350 um2 in the synthesized netlist
+# fill it to 34%, which leaves room for the cells placed round them.
+REGS_REGION_OFFSET = 12.0   # gap's east edge to the box
+REGS_REGION_SIZE = (300.0, 200.0)
 
 ROW_A = ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"]
 ROW_B_WEST = ["u_ref_b0", "u_ref_b1"]
@@ -203,11 +209,16 @@ def main():
         halos[name] = (left, bottom, right, top_halo)
     gap_blockage = (gap_west + HALO_BACK, row_c_y - HALO_PIN,
                     gap_east - HALO_BACK, row_b_y + height + HALO_PIN)
+    regs_x = snap(gap_blockage[2] + REGS_REGION_OFFSET, SITE_WIDTH)
+    regs_top = snap(row_c_y - HALO_PIN - ROW_HEIGHT, ROW_HEIGHT)
+    regs_region = (regs_x, snap(regs_top - REGS_REGION_SIZE[1], ROW_HEIGHT),
+                   snap(regs_x + REGS_REGION_SIZE[0], SITE_WIDTH), regs_top)
 
     # OUTPUTS
     with open(os.path.join(out, "floorplan.mk"), "w") as file:
         file.write(f"export DIE_AREA = 0 0 {die:.2f} {die:.2f}\n")
         file.write("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core) + "\n")
+        file.write("export REGS_REGION = " + " ".join(f"{value:.2f}" for value in regs_region) + "\n")
 
     with open(os.path.join(out, "pads.tcl"), "w") as file:
         file.write(PADS_TCL_HEAD)
@@ -248,6 +259,7 @@ def main():
                    for name, (x, y, orient) in placement.items()},
         "rows": {"A": ROW_A, "B": ROW_B_WEST + ROW_B_EAST, "C": ROW_C, "D": ROW_D},
         "gap": gap_blockage,
+        "regs_region": regs_region,
         "pads": PADS,
     }
     with open(os.path.join(out, "plan.json"), "w") as file:

@@ -55,19 +55,22 @@ foreach net [$block getNets] {
 #   capture registers (groups cut by halving the longer side of their box)
 #   and a second buffer, which takes over the roots of the balanced tree.
 # The capture registers are then one buffer behind the pause register.
-proc ::link_port_groups {points} {
-  if {[llength $points] <= 8} {
-    return [list $points]
-  }
+# A group wider or taller than span (in database units) is cut as well.
+proc ::link_port_groups {points {span 0}} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set wide [expr {$span > 0 && [llength $points] > 1
+                  && max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $span}]
+  if {[llength $points] <= 8 && !$wide} {
+    return [list $points]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set points [lsort -integer -index $index $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [::link_port_groups [lrange $points 0 [expr {$half - 1}]]] \
-                 [::link_port_groups [lrange $points $half end]]]
+  return [concat [::link_port_groups [lrange $points 0 [expr {$half - 1}]] $span] \
+                 [::link_port_groups [lrange $points $half end] $span]]
 }
 
 proc ::link_port_centre {points} {
@@ -196,8 +199,11 @@ utl::info FLW 943 "link_pause on [$link_root getName], 34 capture registers on [
 # macro row. After routing their clock pins were over the 150 ps slew limit
 # at typical (up to 387 ps). Register clock pins more than 150 um from their
 # driver get a buffer of their own beside them, one for each group of at
-# most eight (groups cut as for the link capture registers).
+# most eight (groups cut as for the link capture registers) that spans at
+# most 60 um. In the second sign-off run a group of two, one on each side
+# of macro rows B and C, left a spare flop at 166 ps.
 set far_limit 150000
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far_buffers 0
 set far_nets {}
 foreach net [$block getNets] {
@@ -230,16 +236,16 @@ foreach net $far_nets {
   if {[llength $far] == 0} {
     continue
   }
-  foreach group [::link_port_groups $far] {
-    set pins {}
+  # The buffers go in through the database, as for the link port subtree:
+  # the resizer's insert_buffer takes a group of one load another way and
+  # left the parasitics inconsistent (EST-0104).
+  foreach group [::link_port_groups $far 60000] {
+    set far_net [::link_port_buffer $block clkfar_$far_buffers $far_master $net [::link_port_centre $group]]
     foreach point $group {
       set iterm [lindex $point 2]
-      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      $iterm disconnect
+      $iterm connect $far_net
     }
-    lassign [::link_port_centre $group] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clkfar_$far_buffers -net_name clkfar_net_$far_buffers
     incr far_buffers
   }
 }

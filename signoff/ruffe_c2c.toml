@@ -72,6 +72,16 @@ reason = "scan flops, chains and lockup latches are inserted in the floorplan an
 name = ["u_pad_link_pause/pad", "u_pad_ofs_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
 reason = "the board load of 5 pF lies above the output pads' Liberty capacitance limit (0.7 to 2.6 pF), though their delay tables reach it"
 
+# The link ports are timed against the clock at its pin (constraints/
+# interfaces.sdc). The pause budget of the specification's link interface
+# leaves about 1 ns of clock insertion at slow, so the capture and pause
+# registers hang on a short subtree beside the link_clk pad (flow/post_cts.tcl)
+# and arrive more than 0.5 ns before the mean of the link_clk tree, which
+# the FIFO's 1,088 registers set.
+[[timing.offset]]
+name = ["u_core.u_link_rx.capture_data*", "u_core.u_link_rx.capture_frame*", "u_core.u_link_rx.link_pause*"]
+reason = "pin timing at the link pads: of the 5.9 ns that the board leaves the link_pause output (16.667 ns less 10.8 ns), the clock pad, the register and the 16 mA pad into 5 pF take all but about 1 ns, which is what the clock tree may use, so the 34 capture registers and the pause register are clocked from a short subtree at the link_clk pad, ahead of the FIFO registers that set the tree's mean arrival"
+
 # STRUCTURE
 [[allow]]
 what = "latch"

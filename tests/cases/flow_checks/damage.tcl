@@ -28,6 +28,13 @@ if {$case eq "abutted_macro"} {
   $second setPlacementStatus FIRM
 }
 
+# REGISTER OUT OF THE REGISTER BLOCK'S BOX
+# One read-data register moves to the middle of channel 2.
+if {$case eq "stray_register"} {
+  set inst [$block findInst {u_core.u_regs.rd_data\[0\]$_DFFE_PN0P_}]
+  $inst setLocation 1000000 900000
+}
+
 # CELL WITHOUT ITS SUPPLY
 if {$case eq "open_supply"} {
   foreach inst [$block getInsts] {

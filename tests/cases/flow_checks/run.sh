@@ -49,6 +49,9 @@ for group in $groups; do
     damage abutted_macro
     expect_failure abutted_macro "u_ref_a0 and u_ref_a1 in row A stand 0.00 um apart" \
       openroad -python -exit flow/check_floorplan.py "$work/abutted_macro.odb"
+    damage stray_register
+    expect_failure stray_register "1 of 213 registers of u_core.u_regs outside their box" \
+      openroad -python -exit flow/check_floorplan.py "$work/stray_register.odb"
     damage overlapping_macro
     expect_failure overlapping_macro "overlaps" \
       env FLOW_ODB="$work/overlapping_macro.odb" $FLOW_OPENROAD flow/check_flow.tcl
