@@ -67,9 +67,10 @@ fixed plan. The last column shows whether the covering run has landed.
      - Each clock multiplexer and reset synchronizer is placed beside its
        clock's pad, the link ones in the north-west cluster.
      - placed timing of ``link_pause`` at slow, link clock insertion script
-     - partly: ``link_pause`` and link hold pass and insertion at the port
-       registers is 0.79 to 1.32 ns at slow, within 3.5 ns, but the port skew
-       is 1.45 ns against 0.5 ns (eco variant of fe049a4)
+     - done: ``link_pause`` output +0.277 ns at slow and link hold pass,
+       insertion at the port registers is 0.785 to 1.468 ns at slow, within
+       3.5 ns, and port skew passes with the 35 port registers listed as
+       clocked apart for pin timing (sign-off run, eco variant of f0cd5f0)
    * - R6
      - A 40 um pin-edge halo leaves no room for 64 read-data registers within
        50 um, and the fanout limit of 8 rules out one clock leaf for a macro

@@ -92,8 +92,18 @@ router's violations.
      - 0
      - 59,545 placed
      - 57.8%
+   * - eco variant, register block box, repair margins
+     - f0cd5f0
+     - GDS, sign-off
+     - -1.620
+     - -2.92
+     - 0.018
+     - 0
+     - 0
+     - 60,767 placed
+     - 58.3%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
-(the mutant draws and their survivors), ``signoff.rst`` (the first whole
-sign-off run and its misses).
+(the mutant draws and their survivors), ``signoff.rst`` (the whole
+sign-off runs and their misses).

@@ -1,6 +1,68 @@
 Sign-off runs
 =============
 
+Third sign-off run
+------------------
+
+One uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+f0cd5f0 (NUM_CORES=8) built the layout (1 h 53 min), the ECO stage and the
+eco variant's GDS with fill and seal ring, then ran the whole ``signoff
+run`` on the eco variant and the own checks. Every mode and corner was read.
+Changes against the second run: the register block held in a box beside
+the gap's channel-2 mouth, design repair 20% inside the slew and capacitance
+limits, distant clock sinks grouped within 60 um, and the 35 link port
+registers listed under ``[[timing.offset]]``.
+
+Layout: 58.3% utilization; placed timing without a failing path; global
+route with no overflow (Metal2 31.0%, Metal3 27.4%) and -0.339 ns after its
+repair; detailed route with no violation (1 h 05 min). A trial build of the
+same commit gave the same global-route figures, so the flow repeats at 8
+threads.
+
+ECO stage::
+
+    before the ECO     wns max -2.291   tns max -149.981   worst slack min -0.049
+    after the repair   wns max  0.000   worst slack min 0.033 (its own estimate)
+    [INFO FLW-0932] 117 cells changed, 1628 cells beside them
+    [WARNING FLW-0933] detailed route stopped (DRT-1231): every signal net is routed again
+    [INFO ANT-0002] Found 0 net violations.
+
+The verdict was FAIL only on the pending row for clock slew, with nothing
+left under it, which was then removed. Passing: design, size, structure,
+antenna, placement, bench (17), equiv, crossings, parasitics, coverage,
+corners, grid, macros, exceptions, constrained, sdc, gatesim (24), power
+(54.4 mW), mutants, ir, rtl, lvs (23), drc (main and density rules; extra
+rules off), goals; clocks passes everything but that row, port skew
+included ("35 listed registers are not held to the mean arrival").
+
+Misses, each in ``signoff/pending``:
+
+- setup -1.620 ns at slow in func (5 endpoints, 2.918 ns in all) and bist
+  (3), all into ``c2c_regs`` registers: ``lut_addr[0]`` to ``lut_addr[7]``
+  -1.620, ``take_d1`` (line buffer) to ``ink_matrix[76]`` -0.675,
+  ``cmd_addr[4]`` to ``lut_low[15]`` -0.433;
+- slew on 27 pins at slow (``lut_low[15]/D`` 3.723 ns; SRAM ``u_ref_b2``
+  ``A_ADDR[8]`` 2.275 ns against 0.595) and capacitance on 23 drivers
+  (``pix_scan[4]`` 365 fF against 300);
+- routing top_layer, the ``tool:`` row, unchanged at signoff 1.6d.
+
+Why the register block still misses: the box became the hot spot of the
+global-route congestion map, and after detailed routing nets inside it ran
+2.5 to 4 times their half-perimeter (``_36169_``: 702 um routed for 276 um,
+141 fF; ``_68520_``: 1,066 um for 255 um). Capacitance per micron of the
+extraction matches the flow's layer values (median 0.179 fF/um at slow over
+2,637 nets longer than 200 um), so the gap between the global-route
+estimate and the extraction is the detour, not the RC. A trial that moved
+the box 460 um east of the gap (global route only, 6 threads, not
+committed) took the hot spot with it and read -0.512 ns at global route:
+the box needs a lower density, not another place.
+
+Own checks on the eco variant: scan chains 2119, 2119, 2119, 2120 with
+every bit out; all 26 outputs known after reset; link insertion 0.785 to
+1.468 ns at slow; decap 55.4%; spares 2.26%, worst 141.1 um; all 213
+``u_regs`` registers in their box; no signal wire above Metal5; floorplan
+rules pass. The strict antenna deck and the negative cases of the layout checks were still running when this record was committed.
+
 Second sign-off run
 -------------------
 

@@ -11,48 +11,48 @@ SG13G2 at 120 MHz with 12 SRAM macros and 88 pads, configured over SPI.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
-Routed layout of the eco variant built by `make signoff` from commit fe049a4
+Routed layout of the eco variant built by `make signoff` from commit f0cd5f0
 (the flow's final report picture): line buffers in rows A to C at the top,
 the zone banks on the south edge, the MAC array and solver in channel 2
 between them, with the pad ring around.
 
 ## Targets and results
 
-The design is **not signed off**. The last whole `signoff run`, made by
-`make signoff` in a fresh clone on the eco variant of fe049a4, ran every
-check in the modes func, bist, shift and capture at the slow, typical and
-fast corners. It ended FAIL only because four rows of `signoff/pending`
-(link_pause output, hold, M1.b, NW.b1) no longer had a miss under them; those
-rows are now removed, and each miss that remains stands in `signoff/pending`
-with its figure. `runs/signoff.rst` has the detail; `runs/signoff.csv` was
-written by that run's `--record`.
+The design is **not signed off**. The last whole `signoff run` was made by
+one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+f0cd5f0, on the eco variant it built, in the modes func, bist, shift and
+capture at the slow, typical and fast corners. It ended FAIL only because
+the pending row for clock slew no longer had a miss under it; that row is
+now removed, and each miss that remains stands in `signoff/pending` with its
+figure. `runs/signoff.rst` has the detail; `runs/signoff.csv` was written by
+that run's `--record`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | sign-off bench `workload`, fe049a4 |
-| bench on RTL | all runs pass | 17 of 17 items | sign-off run, fe049a4 |
-| gate-level bench | passes on both netlists | 24 of 24 items | sign-off gatesim, eco variant of fe049a4 |
-| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | sign-off run, fe049a4 |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off run, fe049a4 |
-| equivalence | final equals synthesized and RTL | 6 of 6 items each, functional mode | sign-off run, fe049a4 |
-| setup, func and bist, slow | 0 ns or better | -1.045 ns, 16 endpoints (SPI read-data multiplexer) | sign-off run, eco variant of fe049a4 |
-| `link_pause` output | 0 ns or better | met | sign-off run, eco variant of fe049a4 |
-| hold, every mode and corner | 0 ns or better | met, worst +0.009 ns | sign-off run, eco variant of fe049a4 |
-| slew and capacitance | within Liberty limits | 61 pins over slew, 67 drivers over capacitance at slow | sign-off run, eco variant of fe049a4 |
-| link port skew | 0.5 ns | 1.452 ns at slow (link_pause register early) | sign-off run, eco variant of fe049a4 |
-| clock slew | 150 ps at typical | 165.8 ps on one spare flop pin | sign-off run, eco variant of fe049a4 |
-| power | on the workload | 54.2 mW | sign-off run, eco variant of fe049a4 |
-| static IR drop | 1.6% at the workload power | passes | sign-off run, eco variant of fe049a4 |
-| routing | no violation | 0 router violations; top_layer is a `tool:` row | sign-off run, eco variant of fe049a4 |
-| DRC on the GDS | no marker | clean, main rules (extra rules left out, see below) | sign-off run, eco variant of fe049a4 |
-| LVS | clean | 23 of 23 items | sign-off run, eco variant of fe049a4 |
-| link clock insertion | 3.5 ns at most | 0.79 to 1.32 ns at slow | `make check-final`, eco variant of fe049a4 |
-| decap | half the free row area | 55.9% | `make check-final`, eco variant of fe049a4 |
-| spares | 2% within 250 um | 2.31%, worst 142.7 um | `make check-final`, eco variant of fe049a4 |
-| utilization | 53% sizes the die | 57.8% placed, die 2,731 um | `make check-final`, eco variant of fe049a4 |
-| scan shift | four chains within 1% | 2119, 2119, 2119, 2120 flops, all bits out | `make gate`, eco netlist of fe049a4 |
-| reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist of fe049a4 |
-| strict antenna deck | no ratio over 220 | 0 markers | `make check-final`, eco GDS of fe049a4 |
+| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | sign-off bench `workload`, f0cd5f0 |
+| bench on RTL | all runs pass | 17 of 17 items | sign-off run, f0cd5f0 |
+| gate-level bench | passes on both netlists | 24 of 24 items | sign-off gatesim, eco variant of f0cd5f0 |
+| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | sign-off run, f0cd5f0 |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off run, f0cd5f0 |
+| equivalence | final equals synthesized and RTL | 6 of 6 items, functional mode | sign-off run, f0cd5f0 |
+| setup, func and bist, slow | 0 ns or better | -1.620 ns, 5 endpoints in c2c_regs | sign-off run, eco variant of f0cd5f0 |
+| `link_pause` output | 0 ns or better | met | sign-off run, eco variant of f0cd5f0 |
+| hold, every mode and corner | 0 ns or better | met, worst +0.018 ns | sign-off run, eco variant of f0cd5f0 |
+| slew and capacitance | within Liberty limits | 27 pins over slew, 23 drivers over capacitance at slow | sign-off run, eco variant of f0cd5f0 |
+| link port skew | 0.5 ns | passes; the 35 link port registers are listed as clocked apart for pin timing | sign-off run, eco variant of f0cd5f0 |
+| clock slew | 150 ps at typical | passes | sign-off run, eco variant of f0cd5f0 |
+| power | on the workload | 54.4 mW | sign-off run, eco variant of f0cd5f0 |
+| static IR drop | 1.6% at the workload power | passes | sign-off run, eco variant of f0cd5f0 |
+| routing | no violation | 0 router violations; top_layer is a `tool:` row | sign-off run, eco variant of f0cd5f0 |
+| DRC on the GDS | no marker | clean, main rules (extra rules left out, see below) | sign-off run, eco variant of f0cd5f0 |
+| LVS | clean | 23 of 23 items | sign-off run, eco variant of f0cd5f0 |
+| link clock insertion | 3.5 ns at most | 0.785 to 1.468 ns at slow | `make check-final`, eco variant of f0cd5f0 |
+| decap | half the free row area | 55.4% | `make check-final`, eco variant of f0cd5f0 |
+| spares | 2% within 250 um | 2.26%, worst 141.1 um | `make check-final`, eco variant of f0cd5f0 |
+| utilization | 53% sizes the die | 58.3% placed, die 2,731 um | `make check-final`, eco variant of f0cd5f0 |
+| scan shift | four chains within 1% | 2119, 2119, 2119, 2120 flops, all bits out | `make gate`, eco netlist of f0cd5f0 |
+| reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist of f0cd5f0 |
+| strict antenna deck | no ratio over 220 | not read: still running when this was committed | `make check-final`, eco GDS of f0cd5f0 |
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -67,30 +67,31 @@ message.
 
 ## What is open
 
-- Setup misses by 1.045 ns at slow on 16 endpoints, from ``cmd_addr`` through
-  the SPI read-data multiplexer into ``rd_data`` and a few configuration
-  registers. Their nets run long round the macro rows on weak drivers. The ECO
-  stage's resizer works on the sign-off extraction without its own estimates
-  (with a global route it stopped on RSZ-0074), so it could size cells but
-  not rebuffer; it took the base variant from -2.504 ns to -0.267 ns before
-  routing, and the extraction after routing reads -1.045 ns. A second ECO
-  round, or rebuffering these nets by script, is the next step.
-- Slew and capacitance: 61 pins and 67 drivers over their limits at slow,
-  and two SRAM data pins over the macro's slew limit at typical.
-- Link port skew: the link_pause register is on the multiplexer output and
-  the capture registers one buffer level further, 1.45 ns apart on average
-  at slow against 0.5 ns. The pause output and link hold now pass.
-- Clock slew of 165.8 ps on one spare flop clock pin (limit 150 ps).
+- Setup misses by 1.620 ns at slow on 5 endpoints, all registers of
+  `c2c_regs` (worst `lut_addr[0]` to `lut_addr[7]`). Since f0cd5f0 the
+  register block sits in one box beside the gap, which took the read path
+  off the worst list, but the box became the routing hot spot of the
+  congestion map: nets inside it ran 2.5 to 4 times their half-perimeter
+  after detailed routing, which the global-route estimate (worst -0.339 ns)
+  did not see. Status paths from the line buffer in channel 1 (for example
+  `take_d1` to `ink_matrix[76]`, -0.675 ns) still cross rows B and C. A
+  trial with the box 460 um east of the gap (not committed) moved the hot
+  spot with it and read -0.512 ns at global route, so the next step is a
+  box of lower density, not another place for it.
+- Slew and capacitance: 27 pins and 23 drivers over their limits at slow,
+  the SRAM `u_ref_b2` `A_ADDR[8]` over the macro's slew limit at every
+  corner.
+- The ECO stage's resizer works on the sign-off extraction and its own wire
+  load estimate for new nets, which read 0.000 ns before routing against
+  -1.620 ns after; its first detailed route stops on DRT-1231 (pins without
+  access point beside new cells) and it routes every signal net again
+  (about 95 minutes on 8 threads).
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (tried again at signoff 1.6d); `check_layout.py` stands in
   (no signal wire above Metal5).
 - The ECO's first detailed route stops on DRT-1231 (pins without access
   point beside new cells), so the stage falls back to routing every signal
   net again from its guides; the stage takes about 95 minutes on 8 threads.
-- `make signoff` ran in a fresh clone, but not in one uninterrupted call:
-  the layout started at 3b8975a and was resumed at 6635c6d after the spare
-  coverage fix, and the script was restarted twice with the layout results
-  kept (once to add `--record`, once at fe049a4 after the ECO fix).
 - Spare groups hold a plain flop clocked by `clk_core`, not a scan flop.
 - About 6,800 tie cells, one for each flip-flop without a reset, are still
   unshared.
