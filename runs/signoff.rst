@@ -61,7 +61,9 @@ Own checks on the eco variant: scan chains 2119, 2119, 2119, 2120 with
 every bit out; all 26 outputs known after reset; link insertion 0.785 to
 1.468 ns at slow; decap 55.4%; spares 2.26%, worst 141.1 um; all 213
 ``u_regs`` registers in their box; no signal wire above Metal5; floorplan
-rules pass. The strict antenna deck and the negative cases of the layout checks were still running when this record was committed.
+rules pass; strict antenna deck on the filled GDS 0 markers; all 12
+damaged inputs of the layout checks caught. ``make signoff`` ended with 6
+steps passed and one failed, ``signoff_run``, for the FAIL verdict above.
 
 Second sign-off run
 -------------------

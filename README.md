@@ -52,7 +52,7 @@ that run's `--record`.
 | utilization | 53% sizes the die | 58.3% placed, die 2,731 um | `make check-final`, eco variant of f0cd5f0 |
 | scan shift | four chains within 1% | 2119, 2119, 2119, 2120 flops, all bits out | `make gate`, eco netlist of f0cd5f0 |
 | reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist of f0cd5f0 |
-| strict antenna deck | no ratio over 220 | not read: still running when this was committed | `make check-final`, eco GDS of f0cd5f0 |
+| strict antenna deck | no ratio over 220 | 0 markers | `make check-final`, eco GDS of f0cd5f0 |
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
