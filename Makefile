@@ -34,3 +34,4 @@ include flow/flow.mk
 include flow/gds.mk
 include flow/checks.mk
 include tests/gate/gate.mk
+include flow/handoff.mk

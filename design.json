@@ -7,6 +7,7 @@
     "rtl/c2c_sram_512x32.sv",
     "rtl/c2c_sram_512x64.sv",
     "rtl/c2c_link_rx.sv",
+    "rtl/c2c_config_slice.sv",
     "rtl/c2c_linebuf.sv",
     "rtl/c2c_gradient.sv",
     "rtl/c2c_density.sv",

@@ -45,6 +45,14 @@ clock tree. ``clk_core`` is at the middle of the east edge. In test mode
 ``link_data[3:0]`` are the scan inputs and ``ofs_data[3:0]`` the scan
 outputs.
 
+The Ruffe-C2C pinout lists all 88 pads with their numbers, bond pad
+positions, pad cells and functions in the functional, scan shift and BIST
+modes. It is written by ``make pinout`` from the final database, which also
+compares every pad with the port table of the Ruffe-C2C interface and with
+the order above, and fails on any difference. Pads are numbered clockwise
+seen from above, from pad 1 at the south end of the west edge to pad 88 at
+the west end of the south edge.
+
 Supplies
 --------
 
@@ -79,8 +87,7 @@ Supplies
      - ``u_pad_iovss_w``, ``_n``, ``_e``, ``_s``
 
 Every core supply pad must be bonded, because the static IR drop is signed off
-with all twelve feeding the core ring. Every output is designed for a load of
-up to 5 pF, board trace and receiver included.
+with all twelve feeding the core ring.
 
 Clocks
 ------
@@ -111,6 +118,68 @@ Clocks
 
 The three input clocks are asynchronous to each other, and no phase relation
 between them is assumed.
+
+Board loads and budgets
+-----------------------
+
+Sign-off times the pins against the board that the constraints assume. The
+board must stay within these figures, or the margins signed off do not
+hold.
+
+- Every output drives 5 pF, board trace and receiver included.
+- Every input is driven like the kit's sg13g2_buf_4 with an ideal edge at
+  its input, so the input pads see a strong driver.
+- Cell and wire delays carry 5% of on-chip variation, early and late.
+- Budgets count from the clock edge at its pin, so the clock pad and tree
+  are inside every port path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - reference
+     - budget at the pins
+     - uncertainty (setup)
+   * - pixel link
+     - ``link_data[31:0]``, ``link_frame[1:0]`` in
+     - ``link_clk``, 16.667 ns
+     - input delay 2.0 ns minimum, 10.8 ns maximum
+     - 0.5 ns
+   * -
+     - ``link_pause`` out
+     - ``link_clk``
+     - output delay 10.8 ns maximum, 0 ns minimum
+     - 0.5 ns
+   * - offset port
+     - ``ofs_data[7:0]``, ``ofs_strobe`` out
+     - ``ofs_clk`` at its pin, 33.333 ns
+     - output delay 15.0 ns maximum, 0 ns minimum
+     - 1.0 ns
+   * - SPI
+     - ``spi_cs_n``, ``spi_mosi`` in
+     - ``spi_sclk``, 50 ns
+     - input delay 0 to 20.0 ns
+     - 1.5 ns
+   * -
+     - ``spi_miso`` out
+     - ``spi_sclk``
+     - output delay 20.0 ns maximum, 0 ns minimum
+     - 1.5 ns
+   * - host and BIST status
+     - ``irq``, ``bist_done``, ``bist_fail[11:0]`` out
+     - none, asynchronous
+     - at most 8 ns from the launching register, no hold
+     -
+   * - reset
+     - ``rst_n`` in
+     - none, asynchronous
+     - at most 8 ns to every register it reaches
+     -
+
+``clk_core`` carries 0.25 ns of setup uncertainty at 120 MHz, and 1.2 ns
+at 25 MHz in scan test, where the tester budgets of the section Scan test
+apply. Hold uncertainty is 0.05 ns on every clock.
 
 Resets
 ------
@@ -177,6 +246,44 @@ already complete are still sent.
 
 ``irq`` is a level, active high, and stays high until the host clears the
 sticky STATUS bit that caused it.
+
+The frames of these sequences, as 32-bit words sent most significant bit
+first (bit 31 set for a write, the address in bits 30:24, the data in bits
+15:0), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - frame
+     - expected read data
+   * - read ID
+     - 0x00000000
+     - 0xC2C1
+   * - read STATUS
+     - 0x03000000
+     - 0x0001 after reset
+   * - write LUT_ADDR with 0
+     - 0x98000000
+     -
+   * - write LUT_WDATA_LO, then LUT_WDATA_HI
+     - 0x9900xxxx, then 0x9A00xxxx
+     -
+   * - clear the sticky bits
+     - 0x8300FFF0
+     -
+   * - set CONTROL.enable
+     - 0x81000001
+     -
+   * - clear CONTROL.enable
+     - 0x81000000
+     -
+   * - write COMMAND with ``bist_start``
+     - 0x82000001
+     -
+   * - read BIST_FAIL
+     - 0x05000000
+     - 0x0000 when every macro passed
 
 Memory BIST
 -----------
@@ -254,7 +361,39 @@ Scan test
 
 For scan test the tester sets ``test_mode`` to 1 and drives ``clk_core`` at
 25 MHz. ``scan_en`` selects shift. The four chains enter on ``link_data[3:0]``
-and leave on ``ofs_data[3:0]``. Inputs are timed at 2.0 to 10.0 ns and outputs
+and leave on ``ofs_data[3:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - pad
+     - scan output
+     - pad
+   * - 0
+     - ``link_data[0]``
+     - 1
+     - ``ofs_data[0]``
+     - 66
+   * - 1
+     - ``link_data[1]``
+     - 2
+     - ``ofs_data[1]``
+     - 65
+   * - 2
+     - ``link_data[2]``
+     - 3
+     - ``ofs_data[2]``
+     - 64
+   * - 3
+     - ``link_data[3]``
+     - 4
+     - ``ofs_data[3]``
+     - 63
+
+The scan clock is ``clk_core`` at pad 55, ``test_mode`` is pad 88 and
+``scan_en`` pad 87. Inputs are timed at 2.0 to 10.0 ns and outputs
 at 10.0 ns against ``clk_core`` at its pad. ``spi_cs_n`` must be held low
 during scan test, because its high level clears the SPI bit counter and shift
 register at once and test mode does not bypass that clear. ``rst_n`` stays

@@ -93,7 +93,8 @@ Units
      - 2,600
    * - Density unit
      - ``c2c_density``
-     - LUT port and lookups, ink-matrix prediction, three residuals
+     - LUT port and lookups, ink matrix and LUT registers, ink-matrix
+       prediction, three residuals
      - 2,000
    * - Gradient unit
      - ``c2c_gradient``
@@ -115,7 +116,8 @@ Units
      - 2,000
    * - SPI and registers
      - ``c2c_spi``, ``c2c_regs``
-     - SPI slave, register file, access rules, status and interrupt
+     - SPI slave, central register part (decode, access rules, status,
+       interrupt) and register bus
      - 1,500
    * - Memory BIST
      - ``c2c_mbist``
@@ -354,7 +356,175 @@ idle (``enable`` clear and nothing in flight) and BIST is not running. Every
 other LUT access, write of a configuration register or setting of ``enable``
 is refused with the ``refused`` status bit, and a BIST start outside idle is
 refused with ``bist_refused``. The full rules are in the Ruffe-C2C interface,
-section Access rules.
+section Access rules, and the section Registers below shows how the decode
+applies them.
+
+Registers
+---------
+
+The register file is split. The central part ``c2c_regs`` (``u_core/u_regs``)
+keeps the SPI handshake, the decode and the access rules, CONTROL, COMMAND,
+STATUS, IRQ_MASK and ``irq``, and returns the read data through ``rd_data``
+and ``ack_toggle``. Every configuration register sits in the unit that uses it,
+behind a register bus, so that no path between the central part and a unit in
+another region goes without a register at the unit's edge. As one block of 213
+registers with a read multiplexer wired to every region, the register file
+missed setup three times, by up to 1.62 ns, whether it was left scattered or
+held in a box, because its wires converged wherever it stood.
+
+Register structure
+~~~~~~~~~~~~~~~~~~
+
+- The central part broadcasts each accepted access to the units as
+  ``bus_valid``, ``bus_write``, ``bus_address[4:0]`` and ``bus_data[15:0]``,
+  all from registers. A refused access never reaches the bus.
+- Each unit takes the bus into input registers of its own
+  (``c2c_config_slice``), but only for its own addresses. This also keeps the
+  flat synthesis from merging the input registers of all units into one set.
+- Each unit answers through a reply register of its own (``reply_valid``,
+  ``reply_data``), which holds 0 when the unit does not answer. The replies
+  are ORed in ``c2c_core`` and registered again at the input of the central
+  part. The central part acknowledges a bus access only after its reply, so
+  accesses stay in SPI order.
+- The control outputs ``enable``, ``link_reset``, ``pipe_reset`` and
+  ``bist_start`` leave the central part from registers. Everything that it
+  reads from the units is registered at its input: the pipeline's idle terms,
+  the six events, ``band_count`` and the BIST status. Each idle term is itself
+  a register of its unit (the offset port's is registered in ``c2c_core``),
+  so their AND shows all units as they were in one cycle.
+- The bus registers and the units' settings are on ``core_rst_n``, with the
+  reset values of the register map, and ``pipe_reset`` keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+     - answers for
+   * - ``c2c_density``
+     - INK_RA to INK_BB, LUT_ADDR, LUT_WDATA_LO, the LUT host port
+     - the same, LUT_RDATA_LO and LUT_RDATA_HI, and a LUT_WDATA_HI write
+       once the word is written
+   * - ``c2c_linebuf``
+     - LINE_ZONES
+     - LINE_ZONES
+   * - ``c2c_mac_array``
+     - BAND_HEIGHT, a copy of LINE_ZONES
+     - BAND_HEIGHT
+   * - ``c2c_solver``
+     - PIVOT_SHIFT, a copy of the ink matrix
+     - SOLVER[12:8]
+   * - ``c2c_smoother``
+     - SMOOTH_SHIFT
+     - SOLVER[2:0], in the same cycle as the solver
+
+The line buffer and the MAC array both use LINE_ZONES, and the density unit
+and the solver both use the ink matrix. We give each user a copy of its own,
+written by the same bus access, rather than one owner and a registered copy.
+The copies then change in the same cycle and never differ, and no wire runs
+between the two units, which sit in different rows. The copies cost 100
+registers, as a registered copy would. A copy that answers no read is still
+checked by the frames, because the MAC array's LINE_ZONES sets the frame
+length and the solver's ink matrix sets the coupling weights.
+
+Cycle counts
+~~~~~~~~~~~~
+
+Edges are counted in ``clk_core`` from the first edge that samples the
+request toggle, which is the synchronizer's first stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - in effect at edge
+     - acknowledged at edge
+   * - write of CONTROL, COMMAND, STATUS or IRQ_MASK
+     - 4
+     - 4
+   * - read of a central register
+     -
+     - 4
+   * - write of a unit's register
+     - 6
+     - 8
+   * - read of a unit's register
+     -
+     - 8
+   * - LUT_WDATA_HI write
+     - 7, the LUT word
+     - 11
+   * - LUT read
+     -
+     - 11
+
+Edges 1 and 2 are the synchronizer and edge 3 captures the request. The bus
+registers load at edge 4, the unit's input registers at edge 5 and its reply
+register at edge 6 (edge 9 for the LUT, whose word is in the wrapper's
+read-data register from edge 8). The reply reaches the central part at edge
+7 (10), which writes ``rd_data`` and toggles ``ack_toggle`` at edge 8 (11).
+The bus adds two edges to a configuration write and three to a LUT read.
+
+Edge 1 comes at most 8 ns (the bound on every crossing) plus one period after
+the SPI edge, and one period later if the first stage resolves late, so edge
+n is at most 8 + (n + 1) x 8.333 ns after the SPI edge.
+
+- Write budget, 100 ns (12 core cycles) after the 32nd rising edge: a
+  setting is in place at edge 6, at most 66 ns, and a LUT word at edge 7, at
+  most 75 ns. A central register is written at edge 4, at most 50 ns, and
+  ``irq`` follows at edge 5.
+- Read budget: the request toggles at the 8th rising edge, and the SPI loads
+  bit 15 at the 16th only if its synchronized acknowledge matches. The
+  acknowledge synchronizer takes two of those eight periods, so ``ack_toggle``
+  must arrive before the 14th edge, 300 ns (36 core cycles) after the 8th. A
+  LUT read toggles it at edge 11, at most 108 ns, and ``rd_data`` is written
+  in the same edge and held until the next request.
+
+The testbench checks at the pins that ``irq`` follows an IRQ_MASK write and a
+STATUS clear, and ``link_pause`` a ``link_reset`` write, within 100 ns of the
+32nd edge, and every read it makes checks the read budget. A unit's setting
+shows at no pin within 100 ns, so its write budget rests on the count above.
+
+Access rules with late status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode applies the access rules one edge after it captures a request,
+from its own CONTROL bits and from the registered status. The pipeline status
+reaches it two cycles after the state that it shows, and ``bist_running`` one
+cycle after.
+
+- No accepted access reaches a busy unit. A C access is accepted only when
+  ``enable`` is clear now and every idle term was 1 two cycles ago. The units
+  leave idle only by taking link words, which the line buffer does only while
+  ``enable`` is set, and every hand-over between units is covered by the
+  sender's or the receiver's term (a bank stays in the MAC array's term until
+  the solver is done with it). So a pipeline that is idle with ``enable``
+  clear stays idle for as long as ``enable`` stays clear. ``enable`` was clear
+  two cycles earlier as well, because it changes only in the decode of a
+  CONTROL write, and two requests are at least eight ``spi_sclk`` periods
+  (48 core cycles) apart, since frames never overlap. The central part
+  handles one request at a time, so ``enable`` cannot be set before the
+  accepted write reaches the unit two edges later.
+- A BIST start is issued by the decode itself, and ``bist_running`` arrives
+  long before the next request can. No C access or setting of a CONTROL bit
+  is therefore accepted while BIST runs. The reset bits that refuse a BIST
+  start are the central part's own.
+- The late status can only refuse more. An access that arrived in the first
+  two cycles after the pipeline became idle, or the first cycle after BIST
+  ended, would be refused. STATUS shows the same late view of ``idle`` and
+  ``bist_running``, so a host that waits for them is never refused.
+- No refusal is lost. ``refused`` and ``bist_refused`` are set in the decode
+  cycle from the central part's own state, and a refused access never reaches
+  the bus. The unit events are one-cycle pulses that pass two registers at the
+  clock rate, so each one sets its sticky bit two cycles late but always. A
+  write of 1 to clear a bit in that cycle leaves the arriving event set.
+- The range checks of LINE_ZONES and BAND_HEIGHT are made in the decode,
+  before the bus.
+- A LUT_WDATA_HI write starts the host port in the density unit and steps
+  LUT_ADDR in the same edge. The unit answers a LUT write once the word is
+  written and a LUT read once the word is in the read-data register, so the
+  next frame sees the stepped address and the new word. A refused LUT read
+  and a read of LUT_WDATA_HI are answered with 0 by the central part.
 
 Clocks, resets and modes
 ------------------------
@@ -413,8 +583,8 @@ each reset one part of the core alone.
    * - ``core_rst_n``
      - ``rst_n``
      - ``clk_core``
-     - registers, LUT port, MBIST, ``ofs_clk`` divider and offset port
-       registers
+     - central register part, register bus and units' settings, LUT port,
+       MBIST, ``ofs_clk`` divider and offset port registers
    * - ``pipe_rst_n``
      - ``rst_n`` or ``pipe_reset``
      - ``clk_core``
@@ -686,6 +856,11 @@ platform's offsets of 70 um for the bond pads and 70 um for the seal ring, so
 Die at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~
 
+We sized the die before synthesis from 33,000 cells at 25 um2, which gave a
+core of 1,973 um. The outline was then fixed at RTL freeze from the areas of
+the third sign-off run, with every cell that the flow adds (scan flops, tie
+and spare cells, buffers, clock tree) counted.
+
 .. list-table::
    :header-rows: 1
 
@@ -695,24 +870,17 @@ Die at 53% utilization
      - 637,759
    * - 4 macros of 784.48 x 191.34 (150,102 each)
      - 600,410
-   * - 33,000 cells at 25 um2
-     - 825,000
+   * - standard cells of the third sign-off run
+     - 1,108,656
    * - cells and macros
-     - 2,063,169
+     - 2,346,825
    * - core at 53%
-     - 3,892,771
+     - 4,427,972
 
-The core edge is then 1,973 um, and the die edge 1,973 + 2 x 360 = 2,693 um,
-which we round to 2,700 um. Utilization, not the pad ring, sets the die,
-with 300 um of spare length on each pad edge for fillers.
-
-The average of 25 um2 a cell is an assumption, at the upper end of the usual
-20 to 25 um2 for scan-flop-heavy sg13g2 logic, because every flop becomes
-sg13g2_sdfrbp_1 (68.9 um2) and the multipliers are adder-heavy. The first
-synthesis replaces it with the synthesized cell area, and the outline is fixed
-from that figure at RTL freeze. Note that at 20 um2 the core at 53% would be
-1,892 um, smaller than row B needs (below), and the floorplan rather than
-utilization would then set the core.
+The core edge is then 2,104 um, and the die edge 2,104 + 2 x 362 = 2,829 um
+(8.00 mm2). The pad ring alone would allow a core of 1,680 um, so utilization
+sets the die. The floorplan script holds the die at 2,829 um and fits the
+rows into the largest core that the ring leaves, 2,108.64 x 2,105.46 um.
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
@@ -727,12 +895,11 @@ pins face a shared channel.
     north edge: link pads, link_clk and link_pause at the west end
    +------+-----------------------------------------------------+
    | NW   |   A0      A1      A2      A3     row A, R0, pins down
-   | link |=== channel 1: FIFO read side, SPI,
-   +------+    line-buffer control, gradient, density, MBIST
+   | link |=== channel 1: FIFO read side, line-buffer control,
+   +------+    gradient, density, MBIST, register box at the east end
    |      |   B0      B1   |gap|  B2      LUT   row B, MX, pins up
    | west |   S0           |gap|  S1            row C, R0, pins down
-   | spine|=== channel 2: register block beside the gap's mouth,
-   |      |    MAC lanes and accumulators, then solver,
+   | spine|=== channel 2: MAC lanes and accumulators, then solver,
    |      |    smoother and offset port at the east end
    |      |   Z0                  Z1            row D, MX, pins up
    +------+-----------------------------------------------------+
@@ -741,47 +908,48 @@ pins face a shared channel.
 - The west spine, about 150 um wide, carries the west link inputs to the
   north-west cluster, the FIFO output down to both channels, and the MBIST
   broadcast (about 16 wires).
-- One gap of about 120 um, aligned through rows B and C, carries the scan read
-  data north (60 bits) and the registered operand bus south (about 100 bits)
-  on Metal2 and Metal4, the only vertical signal layers. At a 0.42 um track
-  pitch that is about 570 tracks, or about 285 after the usual routing
-  derates, against about 200 wires. The gap holds a hard placement blockage,
-  and both buses are registered at its mouths.
+- One gap of 160 um, aligned through rows B and C, carries the scan read data
+  north (60 bits) and the registered operand bus south (about 100 bits) on
+  Metal2 and Metal4, the only vertical signal layers. At 120 um its global
+  route used 85.6% of the tracks on average and 94.1% at its peak in the
+  third sign-off run, so the larger outline widens it by a third. The gap
+  holds a hard placement blockage, and both buses are registered at its
+  mouths.
 - The MAC lanes, the accumulators and the zone banks share channel 2, so the
   select network into the 39 accumulators crosses no macro.
 - Neighbours in rows A and B stand 4.80 um apart, with the slot under a
   blockage. Abutted, the macros' edge Metal1 and n-wells broke Metal1 spacing
   (M1.b) and the 1.80 um n-well spacing between different nets (NW.b1) on
   every seam in the first sign-off run.
-- Row B with the gap is the widest row: 4 x 416.64 + 2 x 4.80 + 120 + 2 x 20
-  = 1,837 um.
-  It needs a core of at least 1,947 um with a 120 um spine, or 1,977 um with
-  150 um, against 1,973 um at 53%. The spine keeps 150 um only if the
-  synthesized area gives that core, and is narrowed towards 120 um
-  otherwise.
+- Row B with the gap is the widest row: 4 x 416.64 + 2 x 4.80 + 160 + 2 x 20
+  = 1,876 um, so with the spine and the east halo the rows need 2,046
+  um. The remaining 63 um of the core's width stays at the east end, where
+  the offset, SPI and clock pads enter.
 - The four rows take 4 x 191.34 + 4 x 30 (halos) = 885 um of height. Rows A
   and D keep only their 20 um back halo to the core edge, because a macro row
   is a wall for north-south wires and logic beyond an outer row routes round
-  its ends. Channel 1 takes 300 um and channel 2 the remaining 856 um.
+  its ends. Channel 1 holds the link FIFO and the line buffer's front end,
+  the densest region of every placement so far, with its congestion peak at
+  the west end beside the link pads. It grows from 300 um to 360 um, and
+  channel 2 takes the remaining 901 um.
 - Halos are 20 um in the gaps between macros and on the back edges, and 10 um
   on the pin edges, so that the read-data registers and write-data delay cells
   fit beside the pins.
 - The solver, smoother and offset port sit at the east end of channel 2,
   beside Z1's pins and the offset pads. The core clock pad is at mid-east.
-- The register block (its 213 registers and the 789 cells that feed nothing
-  but them) takes a 300 x 200 um box in channel 2, 12 um east of the gap and
-  one row below row C's halo. Left free, global placement split it between
-  the SPI end of channel 1 and the configuration readers in channel 2, and
-  the read and write paths crossed rows B and C round the gap: nets of 530 fF
-  and a 1.0 ns setup miss at slow in the second sign-off run, where the
-  placement estimate, blind to the detour, had 3.7 ns of slack. The box
-  holds the block's own paths; the configuration outputs and the SPI
-  crossing leave it, the latter through the gap. The block is laid out on a
-  grid in the box in the order of a walk over its nets and held fixed while
-  global placement places the rest round it, then freed for repair and
-  detailed placement. A fence region would be simpler, but global placement
-  counted the whole core's macros against the region's free area and
-  diverged.
+- The register block's central part (SPI handshake, decode, STATUS, IRQ and
+  the access rules) takes a 200 x 150 um box at the east end of channel 1,
+  20 um from the core edge and one row below row A's halo, beside the SPI
+  pads. Each unit keeps the configuration registers that it uses, so only
+  registered broadcast and return wires leave the box. In the third sign-off
+  run the whole block (213 registers and 789 cells) sat in a 300 x 200 um
+  box beside the gap, filled to 34%, and was still the routing hot spot:
+  nets inside it routed 2.5 to 4 times their half-perimeter and setup missed
+  by 1.620 ns at slow. The central part is laid out on a grid in its box in
+  the order of a walk over its nets and held fixed while global placement
+  places the rest round it, then freed for repair and detailed placement. A
+  fence region would be simpler, but global placement counted the whole
+  core's macros against the region's free area and diverged.
 
 The floorplan script finds the macros by instance name and holds the channel
 widths and row positions. The floorplan check holds the placed design to these
@@ -822,10 +990,12 @@ free stretch of a row, three quarters of what lies beyond three sites at each
 end, which leaves the ends for antenna diodes and ECO cells.
 
 A spare group holds INV, BUF, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and a
-flop, with tie cells of at most eight loads each. The flop is a plain
-resettable flop on ``clk_core``, since a tied clock would leave it unclocked
-in every mode and a scan flop outside the chains gains nothing. At about
-56,000 placed instances, 2% is about 1,130 instances, so 100 groups of
+scan flop (sg13g2_sdfrbp_1), with tie cells of at most eight loads each. The
+flop's D, SCD and SCE are tied low and its reset high, and it stays outside
+the chains. It is clocked by ``clk_core``, since a tied clock would leave it
+unclocked in every mode. The last sign-off run ended with about 57,500
+instances, and shared tie cells (below) take about 5,700 of them out, which
+leaves about 52,000. 2% of that is about 1,040 instances, so 100 groups of
 thirteen cover it. They sit on a 200 um grid, where no point is farther than
 200 / sqrt(2) = 141 um from a group. A group whose grid point falls on a
 macro, a halo or the gap moves to the nearest free point, and groups are
@@ -833,6 +1003,46 @@ added at the farthest cell until every cell is within 225 um, which leaves
 25 um for legalization against the 250 um limit. Groups are placed after
 global placement with their inputs tied, and a script measures the worst
 cell-to-group distance.
+
+Tied pins outside the spare groups are mostly the reset pins of flops that
+have no reset in the RTL (about 5,700) and tied SRAM inputs (1,046). The
+floorplan gives each its own tie cell, so that no constant net pulls cells
+together in global placement. After global placement the loads of each kind
+are shared out in groups of at most eight whose box spans at most 80 um in x
+plus y (60 um where a macro pin is among them, because that tie cell is
+pushed out of the halo), with one tie cell in the middle of each box. A tie
+cell holds its net through a single output transistor, so no gate is wired
+straight to a rail, and we keep that net small. Eight is the kit's default
+fanout limit, which STA does not apply to a tie output, so the layout check
+does. Every load must also lie within 80 um (x plus y) of its tie cell,
+which leaves room for legalization and later repair. Antenna diodes on a tie
+net are not counted as loads. A shared tie on a scan flop's reset is safe,
+because that pin is constant in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after placement
+     - one tie cell per pin
+     - shared tie cells
+   * - tie cells (spare groups included)
+     - 7,167
+     - 1,457
+   * - most loads on a tie cell
+     - 8
+     - 8
+   * - farthest tie load (x plus y)
+     - 1,157 um, an SRAM pin
+     - 57.9 um, an SRAM pin
+   * - standard cells
+     - 51,334
+     - 45,629
+   * - standard cell area
+     - 914,037 um2
+     - 874,278 um2
+   * - spare share, worst distance
+     - 2.53%, 141.6 um
+     - 2.85%, 141.1 um
 
 Test
 ----
@@ -874,6 +1084,14 @@ runs, link words are dropped, no frame starts, ``ofs_strobe`` stays low, and
 LUT, configuration and ``enable`` accesses are refused. March C- leaves every
 macro at zero, so the LUT must be written again before ``enable`` is set.
 
+The macro models never fail, so the failure flags are checked by a fault test
+of their own. It forces one read-data bit of one macro to a stuck 0 or 1 on its
+``A_DOUT`` pin for a whole BIST run, once for each of the 12 macros, and adds
+one run without a fault. Every run must end with ``bist_done`` high and with
+exactly the faulty macro's bit set on the ``bist_fail`` pins and in BIST_FAIL,
+so a lost, swapped or uncleared flag shows. The test runs on the RTL and on the
+final netlist with the kit's cell and SRAM models.
+
 Verification
 ------------
 
@@ -894,21 +1112,24 @@ reset.
      - full 2,048-pixel lines of a high-detail form with two-line bands, every
        frame exact, no interlock, ``FIGURE mpixel_per_s``, activity for power
    * - ``mbist``
-     - BIST start refused while streaming, LUT write and ``enable`` refused
-       during BIST, reset bits refused during BIST and a start refused while
-       one is held, pass on all 12 macros in about 5,120 cycles, reload and
-       run again
+     - BIST start refused while streaming and while the last band is solved
+       after ``enable`` is cleared, a start refused while a reset bit is held,
+       a start in the first frame after idle accepted, LUT write and
+       ``enable`` refused during BIST, reset bits refused during BIST, pass on
+       all 12 macros in about 5,120 cycles, reload and run again
    * - ``reset_alone``
      - ``rst_n``, ``link_reset`` and ``pipe_reset`` each alone in mid-traffic,
-       an access in the first cycle after each, then a clean case
+       an access in the first cycle after each, ``link_pause`` high within
+       100 ns of the write that sets ``link_reset``, then a clean case
    * - ``reset_together``
      - all resets together from a random state, ``rst_n`` falling in each
        cycle of an SPI crossing and released at swept ``link_clk`` phases
    * - ``spi``
      - reset values, back-to-back writes with ``spi_cs_n`` rising 5 ns and
-       25 ns after the last edge, out-of-range geometry refused, cut frames,
-       sticky bits and ``irq``, and the link logic on ``clk_core`` in test
-       mode
+       25 ns after the last edge, out-of-range geometry refused, LUT write and
+       read-back, a C write in the frame right after the one that sets
+       ``enable`` refused, cut frames, sticky bits, ``irq`` within 100 ns of
+       the 32nd edge, and the link logic on ``clk_core`` in test mode
    * - ``pause``
      - the pause rule against the FIFO fill with the core slower than the link
    * - ``short``
@@ -921,8 +1142,10 @@ reset.
      - ``pipe_reset`` in mid-frame, the cut at a byte boundary, the band
        number restarting
    * - ``lut_refused``
-     - LUT and configuration accesses while running are refused and leave
-       the table unchanged
+     - LUT and configuration accesses while running, and a C write while the
+       last band is solved after ``enable`` is cleared, are refused and leave
+       the table and the frames unchanged; a C write in the first frame after
+       idle is accepted; LUT write and read-back while idle
    * - ``singular``
      - failed pivots, with the other unknowns solved and the valid bits; then
        the ``conditioning`` case, whose badly conditioned zones, power-of-two

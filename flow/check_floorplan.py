@@ -162,7 +162,7 @@ else:
                  and any(term.getName() == "CLK" for term in inst.getMaster().getMTerms())]
     stray = [inst.getName() for inst in registers
              if not covers((llx - slack, lly - slack, urx + slack, ury + slack), box_um(inst.getBBox()))]
-    if len(registers) < 100:
+    if len(registers) < 50:
         fail(f"only {len(registers)} registers of u_core.u_regs found")
     if stray:
         fail(f"{len(stray)} of {len(registers)} registers of u_core.u_regs outside their box "

@@ -20,15 +20,14 @@ SPARE_MASTERS = {
     "oai21": "sg13g2_o21ai_1",
     "mux2": "sg13g2_mux2_1",
     "xor2": "sg13g2_xor2_1",
-    "flop": "sg13g2_dfrbp_1",
+    "flop": "sg13g2_sdfrbp_1",
     "tielo": "sg13g2_tielo",
     "tiehi": "sg13g2_tiehi",
 }
-# A scan flop is accepted as the spare flop too, because the requirements
-# ask for scan flops in the groups and the floorplan check takes every flop
-# for a scan flop.
-SCAN_SPARE_FLOP = "sg13g2_sdfrbp_1"
 TIE_KINDS = ("tielo", "tiehi")
+TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+TIE_LOADS_MAX = 8
+TIE_DISTANCE_MAX = 80.0
 
 failures = []
 
@@ -213,7 +212,8 @@ if spares < SPARE_SHARE_MIN * len(cells):
 
 # SPARE GROUPS
 # Every group holds each kind. Its own tie cells drive every spare input and
-# nothing else, and no spare output has a load.
+# nothing else, and no spare output has a load. The flop's clock pin is on
+# the clock tree instead.
 for group, kinds in sorted(spare_groups.items()):
     missing = [kind for kind in SPARE_MASTERS if kind not in kinds]
     if missing:
@@ -221,16 +221,19 @@ for group, kinds in sorted(spare_groups.items()):
     ties = {inst.getName() for kind in TIE_KINDS for inst in kinds.get(kind, [])}
     own = {inst.getName() for members in kinds.values() for inst in members}
     for kind, members in kinds.items():
-        masters = [SPARE_MASTERS[kind]] + ([SCAN_SPARE_FLOP] if kind == "flop" else [])
         for inst in members:
-            if inst.getMaster().getName() not in masters:
-                fail(f"{inst.getName()} is a {inst.getMaster().getName()}, not a {' or '.join(masters)}")
+            if inst.getMaster().getName() != SPARE_MASTERS[kind]:
+                fail(f"{inst.getName()} is a {inst.getMaster().getName()}, not a {SPARE_MASTERS[kind]}")
             for iterm in inst.getITerms():
-                if iterm.getMTerm().getSigType() != "SIGNAL":
+                if iterm.getMTerm().getSigType() not in ("SIGNAL", "CLOCK"):
                     continue
                 net = iterm.getNet()
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
-                if iterm.isInputSignal():
+                if kind == "flop" and iterm.getMTerm().getName() == "CLK":
+                    drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+                    if not drivers or any(driver.getMaster().getName() in TIE_MASTERS for driver in drivers):
+                        fail(f"{pin} is not clocked")
+                elif iterm.isInputSignal():
                     drivers = [other.getInst().getName() for other in net.getITerms()
                                if other.isOutputSignal()] if net else []
                     if len(drivers) != 1 or drivers[0] not in ties:
@@ -271,6 +274,52 @@ else:
               f"to group {nearest[0]} at ({nearest[1]:.1f}, {nearest[2]:.1f}) (limit {SPARE_DISTANCE_MAX:.0f} um)")
         if distance > SPARE_DISTANCE_MAX:
             fail(f"{inst.getName()} is {distance:.1f} um from the nearest spare group")
+
+# TIE CELLS
+# Every tie cell drives at least one and at most eight loads, each within
+# 80 um of it (x plus y, from the cell's middle to the pin). Antenna diodes
+# on a tie net are not counted as loads.
+antenna_names = {inst.getName() for inst in by_kind.get("antenna", [])}
+ties = [inst for inst in cells if inst.getMaster().getName() in TIE_MASTERS]
+most = (0, None)
+farthest = (-1.0, None, None)
+far_loads = []
+for tie in ties:
+    output = next((iterm for iterm in tie.getITerms() if iterm.isOutputSignal()), None)
+    net = output.getNet() if output else None
+    loads = [iterm for iterm in net.getITerms()
+             if iterm.getInst().getName() != tie.getName() and iterm.getInst().getName() not in antenna_names] \
+        if net else []
+    count = len(loads) + (len(net.getBTerms()) if net else 0)
+    if count > most[0]:
+        most = (count, tie)
+    if count == 0:
+        fail(f"tie cell {tie.getName()} drives nothing")
+    elif count > TIE_LOADS_MAX:
+        fail(f"tie cell {tie.getName()} drives {count} loads, over {TIE_LOADS_MAX}")
+    x, y = centre(tie)
+    for iterm in loads:
+        found, load_x, load_y = iterm.getAvgXY()
+        if not found:
+            load_x, load_y = (value * 1000 for value in centre(iterm.getInst()))
+        distance = abs(microns(load_x) - x) + abs(microns(load_y) - y)
+        if distance > farthest[0]:
+            farthest = (distance, tie, iterm)
+        if distance > TIE_DISTANCE_MAX:
+            far_loads.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} is {distance:.1f} um "
+                             f"from its tie cell {tie.getName()}")
+for message in far_loads[:5]:
+    fail(message)
+if len(far_loads) > 5:
+    fail(f"{len(far_loads)} tie loads in all are over {TIE_DISTANCE_MAX:.0f} um from their tie cells")
+print(f"tie cells {len(ties)}, {sum(1 for tie in ties if tie.getName().startswith('spare_'))} of them "
+      f"in spare groups")
+if most[1] is not None:
+    print(f"most tie loads {most[0]} on {most[1].getName()} (limit {TIE_LOADS_MAX})")
+if farthest[1] is not None:
+    distance, tie, iterm = farthest
+    print(f"farthest tie load {distance:.1f} um, {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+          f"from {tie.getName()} (limit {TIE_DISTANCE_MAX:.0f} um)")
 
 # SIGNAL LAYERS
 # Signal and clock wires end at Metal5. The bond pads' own pins on TopMetal2

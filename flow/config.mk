@@ -34,6 +34,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export FOOTPRINT_TCL = $(FLOW_GENERATED)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
 export DONT_BUFFER_PORTS = 1
+# Every tied pin gets a tie cell of its own beside it, so that no constant
+# net pulls cells together in global placement. flow/ties.tcl shares them
+# out once cells are placed.
+export TIE_SEPARATION = 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_keep.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl

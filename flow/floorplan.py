@@ -4,7 +4,11 @@ import os
 
 import odb
 
-# UTILIZATION AND RING
+# OUTLINE AND RING
+# The die was set at RTL freeze by 53% utilization of the third sign-off
+# run's areas (1,108,656 um2 of cells and 1,238,169 um2 of macros need a core
+# of 2,104 um), and it does not move with later netlists.
+DIE_SIDE = 2829.0
 TARGET_UTILIZATION = 0.53
 SEAL_RING = 70.0            # die edge to bond pad
 BOND_PAD = 70.0
@@ -17,7 +21,9 @@ ROW_HEIGHT = 3.78
 
 # MACRO ROWS
 SPINE = 150.0               # core west edge to the first macro column
-GAP = 120.0                 # aligned gap through rows B and C, between halos
+# The gap carried 85.6% of its tracks on average and 94.1% at its peak at
+# global route with 120 um, so it is widened by a third.
+GAP = 160.0                 # aligned gap through rows B and C, between halos
 HALO_BACK = 20.0            # back edges, ends and gap sides
 HALO_PIN = 10.0             # pin edges, where read-data registers sit
 # Neighbours in rows A and B stand apart by this much. Abutted, the macros'
@@ -29,15 +35,17 @@ MACRO_GAP = 4.80
 # horizontally, so a macro row is a wall for north-south wires, and logic
 # placed beyond an outer row reached channel 2 only around the row's ends
 # (three to four times its distance in the first routed trial).
+# Channel 1 holds the link FIFO and the line buffer's front end, the densest
+# region of every placement so far, with its hot spot at the west end beside
+# the link pads. It takes 60 um of the larger outline and channel 2 the rest.
 NORTH_BAND = HALO_BACK      # core top to row A
-CHANNEL_1 = 300.0           # row A pins to row B pins
+CHANNEL_1 = 360.0           # row A pins to row B pins
 SOUTH_BAND = HALO_BACK      # row D to core bottom
-# The register block keeps to one box at the channel-2 end of the gap
-# (flow/regs_region.tcl), beside the gap rather than in its mouth, which
-# carries the buses. 1,002 cells of 20,350 um2 in the synthesized netlist
-# fill it to 34%, which leaves room for the cells placed round them.
-REGS_REGION_OFFSET = 12.0   # gap's east edge to the box
-REGS_REGION_SIZE = (300.0, 200.0)
+# The register block's central part (SPI handshake, decode, status and
+# access rules) keeps to one box at the east end of channel 1, beside the SPI
+# pads. Its wires to the units are registered at both ends.
+REGS_REGION_SIZE = (200.0, 150.0)
+REGS_REGION_MARGIN = 20.0   # east core edge to the box
 
 ROW_A = ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"]
 ROW_B_WEST = ["u_ref_b0", "u_ref_b1"]
@@ -149,11 +157,15 @@ def main():
     side_for_rows = SPINE + row_b + HALO_BACK
     ring_offset = SEAL_RING + BOND_PAD + PAD_DEPTH + CORE_MARGIN
     side_for_pads = PAD_SITES * PAD_WIDTH + 2 * (SEAL_RING + BOND_PAD + PAD_DEPTH) - 2 * ring_offset
-    core_width = snap_up(max(side_for_utilization, side_for_rows, side_for_pads), SITE_WIDTH)
-    core_height = snap_up(core_width, ROW_HEIGHT)
+    die = DIE_SIDE
     core_x = snap_up(ring_offset, SITE_WIDTH)
     core_y = snap_up(ring_offset, ROW_HEIGHT)
-    die = snap_up(max(core_x + core_width, core_y + core_height) + ring_offset, 1.0)
+    core_width = math.floor((die - ring_offset - core_x) / SITE_WIDTH + 1e-9) * SITE_WIDTH
+    core_height = math.floor((die - ring_offset - core_y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+    need = max(side_for_utilization, side_for_rows, side_for_pads)
+    if min(core_width, core_height) + 1e-6 < need:
+        raise SystemExit(f"floorplan: the {die:.0f} um die leaves a core of {core_width:.2f} um, "
+                         f"below the {need:.2f} um needed")
     core = (core_x, core_y, core_x + core_width, core_y + core_height)
     utilization = (cells + macros) / (core_width * core_height)
 
@@ -209,16 +221,24 @@ def main():
         halos[name] = (left, bottom, right, top_halo)
     gap_blockage = (gap_west + HALO_BACK, row_c_y - HALO_PIN,
                     gap_east - HALO_BACK, row_b_y + height + HALO_PIN)
-    regs_x = snap(gap_blockage[2] + REGS_REGION_OFFSET, SITE_WIDTH)
-    regs_top = snap(row_c_y - HALO_PIN - ROW_HEIGHT, ROW_HEIGHT)
-    regs_region = (regs_x, snap(regs_top - REGS_REGION_SIZE[1], ROW_HEIGHT),
-                   snap(regs_x + REGS_REGION_SIZE[0], SITE_WIDTH), regs_top)
+    # Rows B and C with their halos stand between the channels as one wall,
+    # open at the gap and round both ends.
+    wall_names = ROW_B_WEST + ROW_B_EAST + ROW_C
+    wall = (min(placement[name][0] - halos[name][0] for name in wall_names), row_c_y - HALO_PIN,
+            max(placement[name][0] + width[name] + halos[name][2] for name in wall_names),
+            row_b_y + height + HALO_PIN)
+    regs_east = snap(core[2] - REGS_REGION_MARGIN, SITE_WIDTH)
+    regs_top = snap(row_a_y - HALO_PIN - ROW_HEIGHT, ROW_HEIGHT)
+    regs_region = (snap(regs_east - REGS_REGION_SIZE[0], SITE_WIDTH),
+                   snap(regs_top - REGS_REGION_SIZE[1], ROW_HEIGHT), regs_east, regs_top)
 
     # OUTPUTS
     with open(os.path.join(out, "floorplan.mk"), "w") as file:
         file.write(f"export DIE_AREA = 0 0 {die:.2f} {die:.2f}\n")
         file.write("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core) + "\n")
         file.write("export REGS_REGION = " + " ".join(f"{value:.2f}" for value in regs_region) + "\n")
+        file.write("export WALL_BOX = " + " ".join(f"{value:.2f}" for value in wall) + "\n")
+        file.write("export GAP_BOX = " + " ".join(f"{value:.2f}" for value in gap_blockage) + "\n")
 
     with open(os.path.join(out, "pads.tcl"), "w") as file:
         file.write(PADS_TCL_HEAD)
@@ -253,12 +273,14 @@ def main():
         "cells": count,
         "planned_utilization": utilization,
         "target_utilization": TARGET_UTILIZATION,
+        "channel_1_um": CHANNEL_1,
         "channel_2_um": channel_2,
         "macros": {name: {"instance": MACRO_PATH[name], "x": x, "y": y, "orient": orient,
                           "halo": halos[name]}
                    for name, (x, y, orient) in placement.items()},
         "rows": {"A": ROW_A, "B": ROW_B_WEST + ROW_B_EAST, "C": ROW_C, "D": ROW_D},
         "gap": gap_blockage,
+        "wall": wall,
         "regs_region": regs_region,
         "pads": PADS,
     }

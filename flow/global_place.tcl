@@ -16,8 +16,12 @@ if {[info exists ::regs_region_members]} {
   utl::error FLW 944 "register block members unknown: flow/regs_region.tcl did not run before global placement"
 }
 
-# SCAN CHAINS AND SPARE GROUPS
-# Both follow the global placement, so that chains are ordered by location
-# and spare groups avoid the macros.
+# SCAN CHAINS, TIES, WALL BUFFERS AND SPARE GROUPS
+# All follow the global placement, so that chains are ordered by location,
+# tie cells are shared among near loads, nets across rows B and C are
+# buffered at their passage, and spare groups avoid the macros. Ties are
+# shared before the spare groups, which bring tie cells of their own.
 source $::env(PROJECT_FLOW_DIR)/scan_stitch.tcl
+source $::env(PROJECT_FLOW_DIR)/ties.tcl
+source $::env(PROJECT_FLOW_DIR)/wall_buffers.tcl
 source $::env(PROJECT_FLOW_DIR)/spares.tcl

@@ -259,7 +259,14 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
+# In the first trial on the 2,829 um die the repair strung 225 chained
+# rebuffer cells, 60 of them on one MAC lane path, so chains are removed and
+# the repair runs once more without them.
+source $::env(PROJECT_FLOW_DIR)/rebuffer_chains.tcl
 repair_timing_helper
+::remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing_helper -skip_buffering
 detailed_placement
 global_connect
 check_placement -verbose

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 set registers [dict size $member]
-if {$registers < 100} {
+if {$registers < 50} {
   utl::error FLW 941 "only $registers instances of u_core.u_regs found"
 }
 

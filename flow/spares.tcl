@@ -147,10 +147,12 @@ while {1} {
 utl::info FLW 924 "$::spare_skipped cells on halos or between macros left out of the coverage, as legalization moves them"
 
 # GROUP CELLS
-# Inputs are tied low through tie cells of at most eight loads each, and the
-# flop's reset is tied high. The flop is clocked by clk_core, since a register
-# with a tied clock would stand unclocked in every mode, and it is left free
-# because a fixed flop stops the tree builder. The gates are kept from repair.
+# Inputs are tied low through tie cells of at most eight loads each, placed
+# in the row just after the cell that first needs them. The flop is a scan
+# flop with D, SCD and SCE tied low and its reset tied high. It is clocked by
+# clk_core, since a register with a tied clock would stand unclocked in every
+# mode, and it is left free because a fixed flop stops the tree builder. The
+# gates are kept from repair.
 set kinds {
   inv sg13g2_inv_2 {A}
   buf sg13g2_buf_4 {A}
@@ -160,7 +162,7 @@ set kinds {
   oai21 sg13g2_o21ai_1 {A1 A2 B1}
   mux2 sg13g2_mux2_1 {A0 A1 S}
   xor2 sg13g2_xor2_1 {A B}
-  flop sg13g2_dfrbp_1 {D}
+  flop sg13g2_sdfrbp_1 {D SCD SCE}
 }
 # The global connection rules are not kept in the database at this stage, so
 # each new cell is joined to the supply nets as it is made.
@@ -192,7 +194,8 @@ foreach point $points {
     foreach pin $pins {
       if {$tie_loads == 8} {
         set tie_name ${prefix}_tielo[expr {[llength $ties] ? [llength $ties] + 1 : ""}]
-        set tie [spare_cell sg13g2_tielo $tie_name [expr {$x - 2 * $dbu * ([llength $ties] + 1)}] $y]
+        set tie [spare_cell sg13g2_tielo $tie_name [expr {$x + $offset}] $y]
+        set offset [expr {$offset + [[$tie getMaster] getWidth]}]
         set tie_net [odb::dbNet_create $block ${tie_name}_net]
         [$tie findITerm L_LO] connect $tie_net
         $tie setDoNotTouch 1

@@ -33,15 +33,10 @@ module c2c_core #(
   logic spi_rst_n;
   logic [7:0] ofs_data_func;
 
-  // CONFIGURATION
+  // CONTROL
   logic        enable;
   logic        link_reset;
   logic        pipe_reset;
-  logic [3:0]  line_zones;
-  logic [6:0]  band_height;
-  logic [2:0]  smooth_shift;
-  logic [4:0]  pivot_shift;
-  logic [2:0][3:0][7:0] ink_matrix;
 
   // HOST
   logic        req_toggle;
@@ -50,12 +45,24 @@ module c2c_core #(
   logic [15:0] req_wdata;
   logic        ack_toggle;
   logic [15:0] rd_data;
-  logic        lut_req;
-  logic        lut_we;
-  logic [8:0]  lut_addr;
-  logic [29:0] lut_wdata;
-  logic [29:0] lut_rdata;
-  logic        lut_ack;
+
+  // REGISTER BUS
+  logic        bus_valid;
+  logic        bus_write;
+  logic [4:0]  bus_address;
+  logic [15:0] bus_data;
+  logic        reply_valid;
+  logic [15:0] reply_data;
+  logic        density_reply_valid;
+  logic [15:0] density_reply_data;
+  logic        linebuf_reply_valid;
+  logic [15:0] linebuf_reply_data;
+  logic        mac_reply_valid;
+  logic [15:0] mac_reply_data;
+  logic        solver_reply_valid;
+  logic [15:0] solver_reply_data;
+  logic        smoother_reply_valid;
+  logic [15:0] smoother_reply_data;
 
   // BIST
   logic        bist_start;
@@ -136,6 +143,7 @@ module c2c_core #(
   logic        band_sent;
   logic [7:0]  band_count;
   logic        tx_idle;
+  logic        port_idle;
   logic        pipe_idle;
 
   // CLOCK, RESET AND TEST CONTROL
@@ -189,17 +197,12 @@ module c2c_core #(
     .enable           (enable),
     .link_reset       (link_reset),
     .pipe_reset       (pipe_reset),
-    .line_zones       (line_zones),
-    .band_height      (band_height),
-    .smooth_shift     (smooth_shift),
-    .pivot_shift      (pivot_shift),
-    .ink_matrix       (ink_matrix),
-    .lut_req          (lut_req),
-    .lut_we           (lut_we),
-    .lut_addr         (lut_addr),
-    .lut_wdata        (lut_wdata),
-    .lut_rdata        (lut_rdata),
-    .lut_ack          (lut_ack),
+    .bus_valid        (bus_valid),
+    .bus_write        (bus_write),
+    .bus_address      (bus_address),
+    .bus_data         (bus_data),
+    .reply_valid      (reply_valid),
+    .reply_data       (reply_data),
     .bist_start       (bist_start),
     .bist_running     (bist_running),
     .bist_done        (bist_done),
@@ -215,8 +218,22 @@ module c2c_core #(
     .irq              (irq)
   );
 
+  // Each unit's reply is 0 unless it answers, and the units that share SOLVER answer together.
+  assign reply_valid = density_reply_valid | linebuf_reply_valid | mac_reply_valid
+                     | solver_reply_valid | smoother_reply_valid;
+  assign reply_data  = density_reply_data | linebuf_reply_data | mac_reply_data
+                     | solver_reply_data | smoother_reply_data;
+
   // PIPELINE STATE
-  assign pipe_idle = front_idle && mac_idle && solver_idle && smoother_idle && tx_idle && !enable;
+  // Every idle term is a register of its unit, so the register part sees all of them from
+  // the same cycle. The offset port's term is registered here.
+  always_ff @(posedge clk_core or negedge core_rst_n)
+    if (!core_rst_n)
+      port_idle <= 1'b1;
+    else
+      port_idle <= tx_idle;
+
+  assign pipe_idle = front_idle && mac_idle && solver_idle && smoother_idle && port_idle;
 
   // Link words are discarded while the pipeline is off, under BIST or in reset.
   assign drop = !enable || bist_running || !pipe_rst_n;
@@ -269,9 +286,15 @@ module c2c_core #(
   ) u_linebuf (
     .clk            (clk_core),
     .rst_n          (pipe_rst_n),
+    .core_rst_n     (core_rst_n),
     .scan_en        (scan_enable),
     .enable         (enable),
-    .line_zones     (line_zones),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .reply_valid    (linebuf_reply_valid),
+    .reply_data     (linebuf_reply_data),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_line_start (pix_line_start),
@@ -323,13 +346,12 @@ module c2c_core #(
     .rst_n       (pipe_rst_n),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_enable),
-    .ink_matrix  (ink_matrix),
-    .lut_req     (lut_req),
-    .lut_we      (lut_we),
-    .lut_addr    (lut_addr),
-    .lut_wdata   (lut_wdata),
-    .lut_rdata   (lut_rdata),
-    .lut_ack     (lut_ack),
+    .bus_valid   (bus_valid),
+    .bus_write   (bus_write),
+    .bus_address (bus_address),
+    .bus_data    (bus_data),
+    .reply_valid (density_reply_valid),
+    .reply_data  (density_reply_data),
     .proc_start  (proc_start),
     .proc_pos    (proc_pos),
     .line_scan   (line_scan),
@@ -352,9 +374,14 @@ module c2c_core #(
   ) u_mac_array (
     .clk          (clk_core),
     .rst_n        (pipe_rst_n),
+    .core_rst_n   (core_rst_n),
     .scan_en      (scan_enable),
-    .band_height  (band_height),
-    .line_zones   (line_zones),
+    .bus_valid    (bus_valid),
+    .bus_write    (bus_write),
+    .bus_address  (bus_address),
+    .bus_data     (bus_data),
+    .reply_valid  (mac_reply_valid),
+    .reply_data   (mac_reply_data),
     .op_valid     (op_valid),
     .op_acc       (op_acc),
     .op_zone      (op_zone),
@@ -391,9 +418,14 @@ module c2c_core #(
   c2c_solver u_solver (
     .clk          (clk_core),
     .rst_n        (pipe_rst_n),
+    .core_rst_n   (core_rst_n),
     .scan_en      (scan_enable),
-    .ink_matrix   (ink_matrix),
-    .pivot_shift  (pivot_shift),
+    .bus_valid    (bus_valid),
+    .bus_write    (bus_write),
+    .bus_address  (bus_address),
+    .bus_data     (bus_data),
+    .reply_valid  (solver_reply_valid),
+    .reply_data   (solver_reply_data),
     .band_ready   (band_ready),
     .band_bank    (band_bank),
     .band_zones   (band_zones),
@@ -416,8 +448,14 @@ module c2c_core #(
   c2c_smoother u_smoother (
     .clk           (clk_core),
     .rst_n         (pipe_rst_n),
-    .smooth_shift  (smooth_shift),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_enable),
+    .bus_valid     (bus_valid),
+    .bus_write     (bus_write),
+    .bus_address   (bus_address),
+    .bus_data      (bus_data),
+    .reply_valid   (smoother_reply_valid),
+    .reply_data    (smoother_reply_data),
     .res_valid     (res_valid),
     .res_zone      (res_zone),
     .res_ok        (res_ok),

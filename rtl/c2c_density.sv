@@ -4,14 +4,13 @@ module c2c_density (
   input  logic                    rst_n,
   input  logic                    core_rst_n,
   input  logic                    scan_en,
-  input  logic [2:0][3:0][7:0]    ink_matrix,
-  // HOST PORT
-  input  logic                    lut_req,
-  input  logic                    lut_we,
-  input  logic [8:0]              lut_addr,
-  input  logic [29:0]             lut_wdata,
-  output logic [29:0]             lut_rdata,
-  output logic                    lut_ack,
+  // REGISTER BUS
+  input  logic                    bus_valid,
+  input  logic                    bus_write,
+  input  logic [4:0]              bus_address,
+  input  logic [15:0]             bus_data,
+  output logic                    reply_valid,
+  output logic [15:0]             reply_data,
   // PIXEL STREAM
   input  logic                    proc_start,
   input  logic [1:0]              proc_pos,
@@ -77,6 +76,105 @@ module c2c_density (
         pipe_index <= scan_pixel[9:1];
     end
 
+  // SETTINGS
+  // The ink matrix and the LUT port registers live here, on the chip reset, behind the unit's
+  // end of the register bus.
+  localparam logic [4:0] ADDR_LUT_ADDR  = 5'h18;
+  localparam logic [4:0] ADDR_LUT_LO    = 5'h19;
+  localparam logic [4:0] ADDR_LUT_HI    = 5'h1A;
+  localparam logic [4:0] ADDR_LUT_RD_LO = 5'h1B;
+  localparam logic [4:0] ADDR_LUT_RD_HI = 5'h1C;
+
+  logic                 access;
+  logic                 access_write;
+  logic [4:0]           access_address;
+  logic [15:0]          access_data;
+  logic                 select;
+  logic                 ink_hit;
+  logic                 setting_hit;
+  logic                 answer;
+  logic [15:0]          answer_data;
+  logic [15:0]          setting;
+  logic [15:0]          ink_word [6];
+  logic [2:0][3:0][7:0] ink_matrix;
+  logic [8:0]           lut_addr;
+  logic [15:0]          lut_low;
+  logic                 lut_start;
+  logic                 lut_ack;
+
+  // INK_RA to INK_BB and LUT_ADDR to LUT_RDATA_HI
+  assign select = ((bus_address[4:3] == 2'b10) && (bus_address[2:1] != 2'b11))
+               || ((bus_address[4:3] == 2'b11) && (bus_address[2:0] <= 3'd4));
+
+  c2c_config_slice u_config (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .select         (select),
+    .access         (access),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .answer         (answer),
+    .answer_data    (answer_data),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data)
+  );
+
+  assign ink_hit = (access_address[4:3] == 2'b10) && (access_address[2:1] != 2'b11);
+  assign setting_hit = ink_hit || (access_address == ADDR_LUT_ADDR) || (access_address == ADDR_LUT_LO);
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      ink_word[0] <= 16'h0840;
+      ink_word[1] <= 16'h4002;
+      ink_word[2] <= 16'h400A;
+      ink_word[3] <= 16'h4008;
+      ink_word[4] <= 16'h0C02;
+      ink_word[5] <= 16'h4040;
+    end else if (access && access_write && ink_hit)
+      ink_word[access_address[2:0]] <= access_data;
+
+  // Channel c uses the word pair 2c (C, M) and 2c+1 (Y, K).
+  always_comb
+    for (int c = 0; c < 3; c++) begin
+      ink_matrix[c][0] = ink_word[2 * c][7:0];
+      ink_matrix[c][1] = ink_word[2 * c][15:8];
+      ink_matrix[c][2] = ink_word[2 * c + 1][7:0];
+      ink_matrix[c][3] = ink_word[2 * c + 1][15:8];
+    end
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      lut_low <= '0;
+    else if (access && access_write && (access_address == ADDR_LUT_LO))
+      lut_low <= access_data;
+
+  // The high half write stores the word and steps the address in the same edge.
+  assign lut_start = access && (access_write ? (access_address == ADDR_LUT_HI)
+                                             : ((access_address == ADDR_LUT_RD_LO) || (access_address == ADDR_LUT_RD_HI)));
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      lut_addr <= '0;
+    else if (access && access_write && (access_address == ADDR_LUT_ADDR))
+      lut_addr <= access_data[8:0];
+    else if (lut_start && access_write)
+      lut_addr <= lut_addr + 9'd1;
+
+  always_comb begin
+    setting = 16'h0000;
+    if (ink_hit)
+      setting = ink_word[access_address[2:0]];
+    else if (access_address == ADDR_LUT_ADDR)
+      setting = {7'h00, lut_addr};
+    else if (access_address == ADDR_LUT_LO)
+      setting = lut_low;
+  end
+
   // HOST REQUEST
   // The host port and the LUT address multiplexer stay out of the pipe_reset domain. Requests
   // come only while the pipeline is idle, so the host wins the port without waiting.
@@ -84,12 +182,13 @@ module c2c_density (
   logic        host_active;
   logic        host_wait;
   logic        host_we;
+  logic        host_high;
   logic [8:0]  host_addr;
   logic [29:0] host_wdata;
 
   c2c_clock_gate u_host_gate (
     .clk     (clk),
-    .enable  (lut_req),
+    .enable  (lut_start),
     .scan_en (scan_en),
     .gclk    (host_clk)
   );
@@ -97,12 +196,14 @@ module c2c_density (
   always_ff @(posedge host_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       host_we <= 1'b0;
+      host_high <= 1'b0;
       host_addr <= '0;
       host_wdata <= '0;
     end else begin
-      host_we <= lut_we;
+      host_we <= access_write;
+      host_high <= access_address == ADDR_LUT_RD_HI;
       host_addr <= lut_addr;
-      host_wdata <= lut_wdata;
+      host_wdata <= {access_data[13:0], lut_low};
     end
 
   always_ff @(posedge clk or negedge core_rst_n)
@@ -111,7 +212,7 @@ module c2c_density (
       host_wait <= 1'b0;
       lut_ack <= 1'b0;
     end else begin
-      host_active <= lut_req;
+      host_active <= lut_start;
       host_wait <= host_active;
       lut_ack <= host_wait;
     end
@@ -125,7 +226,6 @@ module c2c_density (
   assign lut_en = host_active | pipe_read;
   assign lut_write = host_active & host_we;
   assign lut_index = host_active ? host_addr : pipe_index;
-  assign lut_rdata = lut_word[29:0];
 
   c2c_sram_512x32 u_lut (
     .clk         (clk),
@@ -146,6 +246,11 @@ module c2c_density (
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail)
   );
+
+  // REPLY
+  // A LUT access answers once the word is read or written, every other access at once.
+  assign answer = (access && setting_hit) || lut_ack;
+  assign answer_data = lut_ack ? (host_high ? {2'b00, lut_word[29:16]} : lut_word[15:0]) : setting;
 
   // PREDICTION
   // Stage one forms the four products of one channel, stage two adds and rounds them.

@@ -4,9 +4,16 @@ module c2c_linebuf #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic [3:0]  line_zones,
+  // REGISTER BUS
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [4:0]  bus_address,
+  input  logic [15:0] bus_data,
+  output logic        reply_valid,
+  output logic [15:0] reply_data,
   // PIXELS FROM THE RECEIVER
   input  logic        pix_valid,
   output logic        pix_ready,
@@ -47,6 +54,40 @@ module c2c_linebuf #(
 
   localparam int PIXEL_CYCLES = (39 + LANES - 1) / LANES;
   localparam logic [1:0] SLOT_RELOAD = 2'(PIXEL_CYCLES - 1);
+
+  // SETTINGS
+  // This unit keeps its own copy of LINE_ZONES and answers for it.
+  localparam logic [4:0] ADDR_LINE_ZONES = 5'h06;
+
+  logic        access;
+  logic        access_write;
+  logic [4:0]  access_address;
+  logic [15:0] access_data;
+  logic [3:0]  line_zones;
+
+  c2c_config_slice u_config (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .select         (bus_address == ADDR_LINE_ZONES),
+    .access         (access),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .answer         (access),
+    .answer_data    ({12'h000, line_zones}),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      line_zones <= 4'd8;
+    else if (access && access_write)
+      line_zones <= access_data[3:0];
 
   // SLOT TIMER
   // A pixel is taken at most once per slot of PIXEL_CYCLES cycles. The timer restarts at every
@@ -494,7 +535,12 @@ module c2c_linebuf #(
   );
 
   // IDLE
-  assign front_idle = ~(take_d1 | take_d2 | (|ref_a_en) | (|ref_b_en) | (|scan_req) | end_pending
-                        | (|event_pipe) | op_valid | (|discard_pipe) | band_discard);
+  // Registered at the unit's edge like every status that goes to the register part.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      front_idle <= 1'b1;
+    else
+      front_idle <= ~(take_d1 | take_d2 | (|ref_a_en) | (|ref_b_en) | (|scan_req) | end_pending
+                      | (|event_pipe) | op_valid | (|discard_pipe) | band_discard);
 
 endmodule

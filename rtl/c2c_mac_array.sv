@@ -2,9 +2,14 @@
 module c2c_mac_array #(parameter int LANES = 10) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    core_rst_n,
   input  logic                    scan_en,
-  input  logic [6:0]              band_height,
-  input  logic [3:0]              line_zones,
+  input  logic                    bus_valid,
+  input  logic                    bus_write,
+  input  logic [4:0]              bus_address,
+  input  logic [15:0]             bus_data,
+  output logic                    reply_valid,
+  output logic [15:0]             reply_data,
   input  logic                    op_valid,
   input  logic                    op_acc,
   input  logic [2:0]              op_zone,
@@ -38,6 +43,48 @@ module c2c_mac_array #(parameter int LANES = 10) (
 );
 
   localparam int PHASES = (39 + LANES - 1) / LANES;
+
+  // SETTINGS
+  // BAND_HEIGHT lives here. The copy of LINE_ZONES only follows the writes, since the line
+  // buffer answers for it.
+  localparam logic [4:0] ADDR_LINE_ZONES  = 5'h06;
+  localparam logic [4:0] ADDR_BAND_HEIGHT = 5'h07;
+
+  logic        access;
+  logic        access_write;
+  logic [4:0]  access_address;
+  logic [15:0] access_data;
+  logic [6:0]  band_height;
+  logic [3:0]  line_zones;
+
+  c2c_config_slice u_config (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .select         ((bus_address == ADDR_LINE_ZONES) || (bus_address == ADDR_BAND_HEIGHT)),
+    .access         (access),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .answer         (access && (access_address == ADDR_BAND_HEIGHT)),
+    .answer_data    ({9'h000, band_height}),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      band_height <= 7'd64;
+      line_zones  <= 4'd8;
+    end else if (access && access_write) begin
+      if (access_address == ADDR_BAND_HEIGHT)
+        band_height <= access_data[6:0];
+      if (access_address == ADDR_LINE_ZONES)
+        line_zones <= access_data[3:0];
+    end
 
   // OPERAND REGISTER
   // The bus is registered again on this side of the floorplan gap.

@@ -1,4 +1,4 @@
-// Register file, status, interrupt and access rules on the core clock.
+// Central register part: SPI handshake, decode, access rules, status, interrupt and the register bus.
 module c2c_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,17 +11,14 @@ module c2c_regs (
   output logic        enable,
   output logic        link_reset,
   output logic        pipe_reset,
-  output logic [3:0]  line_zones,
-  output logic [6:0]  band_height,
-  output logic [2:0]  smooth_shift,
-  output logic [4:0]  pivot_shift,
-  output logic [2:0][3:0][7:0] ink_matrix,
-  output logic        lut_req,
-  output logic        lut_we,
-  output logic [8:0]  lut_addr,
-  output logic [29:0] lut_wdata,
-  input  logic [29:0] lut_rdata,
-  input  logic        lut_ack,
+  // REGISTER BUS TO THE UNITS
+  output logic        bus_valid,
+  output logic        bus_write,
+  output logic [4:0]  bus_address,
+  output logic [15:0] bus_data,
+  input  logic        reply_valid,
+  input  logic [15:0] reply_data,
+  // UNIT STATUS
   output logic        bist_start,
   input  logic        bist_running,
   input  logic        bist_done,
@@ -47,12 +44,6 @@ module c2c_regs (
   localparam logic [6:0] ADDR_BAND_HEIGHT = 7'h07;
   localparam logic [6:0] ADDR_SOLVER      = 7'h08;
   localparam logic [6:0] ADDR_BAND_COUNT  = 7'h09;
-  localparam logic [6:0] ADDR_INK_RA      = 7'h10;
-  localparam logic [6:0] ADDR_INK_RB      = 7'h11;
-  localparam logic [6:0] ADDR_INK_GA      = 7'h12;
-  localparam logic [6:0] ADDR_INK_GB      = 7'h13;
-  localparam logic [6:0] ADDR_INK_BA      = 7'h14;
-  localparam logic [6:0] ADDR_INK_BB      = 7'h15;
   localparam logic [6:0] ADDR_LUT_ADDR    = 7'h18;
   localparam logic [6:0] ADDR_LUT_LO      = 7'h19;
   localparam logic [6:0] ADDR_LUT_HI      = 7'h1A;
@@ -64,7 +55,7 @@ module c2c_regs (
   typedef enum logic [1:0] {
     WAIT_REQUEST,
     EXECUTE,
-    WAIT_LUT
+    WAIT_UNIT
   } state_t;
 
   state_t      state;
@@ -76,32 +67,65 @@ module c2c_regs (
   logic [15:0] cmd_data;
   logic        idle;
   logic        allowed;
-  logic [15:0] ink_word [6];
   logic [15:4] irq_mask;
   logic [11:4] sticky;
   logic [11:4] events;
   logic [11:4] clear_bits;
   logic        bist_pass;
   logic [15:0] read_value;
-  logic [15:0] lut_low;
 
-  logic write_control;
-  logic write_command;
-  logic write_status;
-  logic write_irq_mask;
-  logic write_line_zones;
-  logic write_band_height;
-  logic write_solver;
-  logic write_lut_addr;
-  logic write_lut_lo;
-  logic write_lut_hi;
-  logic write_ink;
-  logic read_lut;
-  logic config_access;
-  logic lut_access;
-  logic refused;
-  logic bist_refused;
-  logic out_of_range;
+  logic        write_control;
+  logic        write_command;
+  logic        write_status;
+  logic        write_irq_mask;
+  logic        write_line_zones;
+  logic        write_band_height;
+  logic        write_solver;
+  logic        write_lut_hi;
+  logic        write_ink;
+  logic        ink_address;
+  logic        read_lut;
+  logic        unit_address;
+  logic        config_access;
+  logic        lut_access;
+  logic        dispatch;
+  logic        refused;
+  logic        bist_refused;
+  logic        out_of_range;
+
+  // UNIT STATUS INPUTS
+  // Registered here as they arrive, so no path from a unit enters the decode or the read
+  // multiplexer in the same cycle.
+  logic        idle_seen;
+  logic        running_seen;
+  logic        done_seen;
+  logic [11:0] fail_seen;
+  logic [7:0]  count_seen;
+  logic [5:0]  unit_events;
+  logic        reply_seen;
+  logic [15:0] reply_data_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      idle_seen       <= 1'b1;
+      running_seen    <= 1'b0;
+      done_seen       <= 1'b0;
+      fail_seen       <= '0;
+      count_seen      <= '0;
+      unit_events     <= '0;
+      reply_seen      <= 1'b0;
+      reply_data_seen <= '0;
+    end else begin
+      idle_seen       <= pipe_idle;
+      running_seen    <= bist_running;
+      done_seen       <= bist_done;
+      fail_seen       <= bist_fail;
+      count_seen      <= band_count;
+      unit_events     <= {ev_frame_error, ev_link_overflow, ev_interlock, ev_pivot_failed,
+                          ev_band_dropped, ev_band_sent};
+      reply_seen      <= reply_valid;
+      reply_data_seen <= reply_data;
+    end
 
   // REQUEST CAPTURE
   c2c_sync u_req_sync (
@@ -127,6 +151,7 @@ module c2c_regs (
     end
 
   // DECODE
+  assign ink_address       = (cmd_addr[6:3] == 4'b0010) && (cmd_addr[2:1] != 2'b11);
   assign write_control     = cmd_write && (cmd_addr == ADDR_CONTROL);
   assign write_command     = cmd_write && (cmd_addr == ADDR_COMMAND);
   assign write_status      = cmd_write && (cmd_addr == ADDR_STATUS);
@@ -134,21 +159,30 @@ module c2c_regs (
   assign write_line_zones  = cmd_write && (cmd_addr == ADDR_LINE_ZONES);
   assign write_band_height = cmd_write && (cmd_addr == ADDR_BAND_HEIGHT);
   assign write_solver      = cmd_write && (cmd_addr == ADDR_SOLVER);
-  assign write_lut_addr    = cmd_write && (cmd_addr == ADDR_LUT_ADDR);
-  assign write_lut_lo      = cmd_write && (cmd_addr == ADDR_LUT_LO);
   assign write_lut_hi      = cmd_write && (cmd_addr == ADDR_LUT_HI);
-  assign write_ink         = cmd_write && (cmd_addr[6:3] == 4'b0010) && (cmd_addr[2:1] != 2'b11);
+  assign write_ink         = cmd_write && ink_address;
   assign read_lut          = !cmd_write && ((cmd_addr == ADDR_LUT_RD_LO) || (cmd_addr == ADDR_LUT_RD_HI));
 
   assign lut_access    = write_lut_hi || read_lut;
   assign config_access = write_line_zones || write_band_height || write_solver || write_ink || lut_access;
 
+  // Registers that a unit holds. LUT_WDATA_HI is only written there, and reads 0 here.
+  assign unit_address = (cmd_addr == ADDR_LINE_ZONES) || (cmd_addr == ADDR_BAND_HEIGHT)
+                     || (cmd_addr == ADDR_SOLVER) || ink_address
+                     || (cmd_addr == ADDR_LUT_ADDR) || (cmd_addr == ADDR_LUT_LO)
+                     || write_lut_hi || read_lut;
+
   // Geometry outside its range is refused like a busy write
   assign out_of_range = (write_line_zones && ((cmd_data[3:0] == 4'd0) || (cmd_data[3:0] > 4'd8)))
                      || (write_band_height && ((cmd_data[6:0] < 7'd2) || (cmd_data[6:0] > 7'd64)));
 
-  assign idle    = pipe_idle;
-  assign allowed = idle && !bist_running;
+  // The pipeline status arrives two cycles late and the BIST status one. Two requests are at
+  // least eight spi_sclk periods apart, and an idle pipeline with enable clear stays idle, so
+  // the late view never lets an access through to a busy unit.
+  assign idle    = idle_seen && !enable;
+  assign allowed = idle && !running_seen;
+
+  assign dispatch = unit_address && !(config_access && !allowed) && !out_of_range;
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n)
@@ -160,12 +194,12 @@ module c2c_regs (
           if (req_new)
             state <= EXECUTE;
         EXECUTE:
-          if (lut_access && allowed)
-            state <= WAIT_LUT;
+          if (dispatch)
+            state <= WAIT_UNIT;
           else
             state <= WAIT_REQUEST;
-        WAIT_LUT:
-          if (lut_ack)
+        WAIT_UNIT:
+          if (reply_seen)
             state <= WAIT_REQUEST;
         default:
           state <= WAIT_REQUEST;
@@ -174,8 +208,23 @@ module c2c_regs (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       ack_toggle <= 1'b0;
-    else if (((state == EXECUTE) && !(lut_access && allowed)) || ((state == WAIT_LUT) && lut_ack))
+    else if (((state == EXECUTE) && !dispatch) || ((state == WAIT_UNIT) && reply_seen))
       ack_toggle <= ~ack_toggle;
+
+  // REGISTER BUS
+  // Address and data follow the held request, and bus_valid marks the one cycle of an access.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bus_valid   <= 1'b0;
+      bus_write   <= 1'b0;
+      bus_address <= '0;
+      bus_data    <= '0;
+    end else begin
+      bus_valid   <= (state == EXECUTE) && dispatch;
+      bus_write   <= cmd_write;
+      bus_address <= cmd_addr[4:0];
+      bus_data    <= cmd_data;
+    end
 
   // CONTROL
   // Setting enable or a reset bit is refused while BIST runs, because most of
@@ -187,9 +236,9 @@ module c2c_regs (
       link_reset <= 1'b0;
       pipe_reset <= 1'b0;
     end else if ((state == EXECUTE) && write_control) begin
-      enable     <= cmd_data[0] && !bist_running;
-      link_reset <= cmd_data[1] && !bist_running;
-      pipe_reset <= cmd_data[2] && !bist_running;
+      enable     <= cmd_data[0] && !running_seen;
+      link_reset <= cmd_data[1] && !running_seen;
+      pipe_reset <= cmd_data[2] && !running_seen;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -204,79 +253,11 @@ module c2c_regs (
     else if ((state == EXECUTE) && write_irq_mask)
       irq_mask <= cmd_data[15:4];
 
-  // CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      line_zones <= 4'd8;
-    else if ((state == EXECUTE) && write_line_zones && allowed && !out_of_range)
-      line_zones <= cmd_data[3:0];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      band_height <= 7'd64;
-    else if ((state == EXECUTE) && write_band_height && allowed && !out_of_range)
-      band_height <= cmd_data[6:0];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      smooth_shift <= 3'd2;
-      pivot_shift  <= 5'd20;
-    end else if ((state == EXECUTE) && write_solver && allowed) begin
-      smooth_shift <= cmd_data[2:0];
-      pivot_shift  <= cmd_data[12:8];
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ink_word[0] <= 16'h0840;
-      ink_word[1] <= 16'h4002;
-      ink_word[2] <= 16'h400A;
-      ink_word[3] <= 16'h4008;
-      ink_word[4] <= 16'h0C02;
-      ink_word[5] <= 16'h4040;
-    end else if ((state == EXECUTE) && write_ink && allowed)
-      ink_word[cmd_addr[2:0]] <= cmd_data;
-
-  // Channel c uses the word pair 2c (C, M) and 2c+1 (Y, K).
-  always_comb
-    for (int c = 0; c < 3; c++) begin
-      ink_matrix[c][0] = ink_word[2 * c][7:0];
-      ink_matrix[c][1] = ink_word[2 * c][15:8];
-      ink_matrix[c][2] = ink_word[2 * c + 1][7:0];
-      ink_matrix[c][3] = ink_word[2 * c + 1][15:8];
-    end
-
-  // LUT PORT
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      lut_low <= '0;
-    else if ((state == EXECUTE) && write_lut_lo)
-      lut_low <= cmd_data;
-
-  // The high half write stores the word and then steps the address.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      lut_addr <= '0;
-    else if ((state == EXECUTE) && write_lut_addr)
-      lut_addr <= cmd_data[8:0];
-    else if ((state == WAIT_LUT) && lut_ack && cmd_write)
-      lut_addr <= lut_addr + 9'd1;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      lut_req <= 1'b0;
-    else
-      lut_req <= (state == EXECUTE) && lut_access && allowed;
-
-  assign lut_we    = cmd_write;
-  assign lut_wdata = {cmd_data[13:0], lut_low};
-
   // STATUS AND INTERRUPT
-  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || out_of_range || (write_control && (cmd_data[2:0] != 3'b000) && bist_running));
+  assign refused      = (state == EXECUTE) && ((config_access && !allowed) || out_of_range || (write_control && (cmd_data[2:0] != 3'b000) && running_seen));
   assign bist_refused = (state == EXECUTE) && write_command && cmd_data[0] && (!allowed || link_reset || pipe_reset);
 
-  assign events = {ev_frame_error, ev_link_overflow, bist_refused, refused,
-                   ev_interlock, ev_pivot_failed, ev_band_dropped, ev_band_sent};
+  assign events = {unit_events[5:4], bist_refused, refused, unit_events[3:0]};
 
   assign clear_bits = ((state == EXECUTE) && write_status) ? cmd_data[11:4] : '0;
 
@@ -292,7 +273,7 @@ module c2c_regs (
     else
       irq <= |(sticky & irq_mask[11:4]);
 
-  assign bist_pass = bist_done && (bist_fail == 12'h000);
+  assign bist_pass = done_seen && (fail_seen == 12'h000);
 
   // READ DATA
   always_comb begin
@@ -300,32 +281,21 @@ module c2c_regs (
     case (cmd_addr)
       ADDR_ID:          read_value = DESIGN_ID;
       ADDR_CONTROL:     read_value = {13'h0000, pipe_reset, link_reset, enable};
-      ADDR_STATUS:      read_value = {4'h0, sticky, bist_pass, bist_done, bist_running, idle};
+      ADDR_STATUS:      read_value = {4'h0, sticky, bist_pass, done_seen, running_seen, idle};
       ADDR_IRQ_MASK:    read_value = {irq_mask, 4'h0};
-      ADDR_BIST_FAIL:   read_value = {4'h0, bist_fail};
-      ADDR_LINE_ZONES:  read_value = {12'h000, line_zones};
-      ADDR_BAND_HEIGHT: read_value = {9'h000, band_height};
-      ADDR_SOLVER:      read_value = {3'h0, pivot_shift, 5'h00, smooth_shift};
-      ADDR_BAND_COUNT:  read_value = {8'h00, band_count};
-      ADDR_INK_RA:      read_value = ink_word[0];
-      ADDR_INK_RB:      read_value = ink_word[1];
-      ADDR_INK_GA:      read_value = ink_word[2];
-      ADDR_INK_GB:      read_value = ink_word[3];
-      ADDR_INK_BA:      read_value = ink_word[4];
-      ADDR_INK_BB:      read_value = ink_word[5];
-      ADDR_LUT_ADDR:    read_value = {7'h00, lut_addr};
-      ADDR_LUT_LO:      read_value = lut_low;
+      ADDR_BIST_FAIL:   read_value = {4'h0, fail_seen};
+      ADDR_BAND_COUNT:  read_value = {8'h00, count_seen};
       default:          read_value = 16'h0000;
     endcase
   end
 
-  // A refused LUT read answers 0.
+  // A refused LUT read and a read of LUT_WDATA_HI answer 0 without a bus access.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       rd_data <= '0;
-    else if ((state == EXECUTE) && !cmd_write)
-      rd_data <= read_lut ? 16'h0000 : read_value;
-    else if ((state == WAIT_LUT) && lut_ack && !cmd_write)
-      rd_data <= (cmd_addr == ADDR_LUT_RD_LO) ? lut_rdata[15:0] : {2'b00, lut_rdata[29:16]};
+    else if ((state == EXECUTE) && !cmd_write && !dispatch)
+      rd_data <= read_value;
+    else if ((state == WAIT_UNIT) && reply_seen && !cmd_write)
+      rd_data <= reply_data_seen;
 
 endmodule

@@ -2,8 +2,15 @@
 module c2c_smoother (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [2:0]  smooth_shift,
+  input  logic        core_rst_n,
   input  logic        scan_en,
+  // register bus
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [4:0]  bus_address,
+  input  logic [15:0] bus_data,
+  output logic        reply_valid,
+  output logic [15:0] reply_data,
   // solver results
   input  logic        res_valid,
   input  logic [2:0]  res_zone,
@@ -60,6 +67,40 @@ module c2c_smoother (
   logic        tail_loaded;
   logic        tail_valid;
   logic        offset_ok;
+
+  // SETTINGS
+  // SMOOTH_SHIFT lives here, and the solver answers for the other half of SOLVER.
+  localparam logic [4:0] ADDR_SOLVER = 5'h08;
+
+  logic        access;
+  logic        access_write;
+  logic [4:0]  access_address;
+  logic [15:0] access_data;
+  logic [2:0]  smooth_shift;
+
+  c2c_config_slice u_config (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .select         (bus_address == ADDR_SOLVER),
+    .access         (access),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .answer         (access),
+    .answer_data    ({13'h0000, smooth_shift}),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      smooth_shift <= 3'd2;
+    else if (access && access_write)
+      smooth_shift <= access_data[2:0];
 
   // PENDING RESULT
   // One result waits here while the ring is busy. A result of the next band
@@ -159,7 +200,11 @@ module c2c_smoother (
     else if (frame_done)
       frame_ready <= 1'b0;
 
-  assign smoother_idle = !pend_full && !closing && !frame_ready && !updating;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      smoother_idle <= 1'b1;
+    else
+      smoother_idle <= !pend_full && !closing && !frame_ready && !updating;
 
   // FILTER
   // Two cycles an offset: the difference is registered, then the sum goes to the tail.

@@ -2,9 +2,14 @@
 module c2c_solver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
-  input  logic [2:0][3:0][7:0] ink_matrix,
-  input  logic [4:0]  pivot_shift,
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [4:0]  bus_address,
+  input  logic [15:0] bus_data,
+  output logic        reply_valid,
+  output logic [15:0] reply_data,
   input  logic        band_ready,
   input  logic        band_bank,
   input  logic [3:0]  band_zones,
@@ -64,6 +69,66 @@ module c2c_solver (
     s = {row, col};
     return {1'b0, s[5:4], 2'b11, s[3:0]};
   endfunction
+
+  // SETTINGS
+  // PIVOT_SHIFT lives here, and the smoother answers for the other half of SOLVER. The ink
+  // matrix is a copy of the density unit's, kept by the same writes.
+  localparam logic [4:0] ADDR_SOLVER = 5'h08;
+
+  logic                 access;
+  logic                 access_write;
+  logic [4:0]           access_address;
+  logic [15:0]          access_data;
+  logic                 ink_hit;
+  logic [4:0]           pivot_shift;
+  logic [15:0]          ink_word [6];
+  logic [2:0][3:0][7:0] ink_matrix;
+
+  c2c_config_slice u_config (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bus_valid      (bus_valid),
+    .bus_write      (bus_write),
+    .bus_address    (bus_address),
+    .bus_data       (bus_data),
+    .select         ((bus_address == ADDR_SOLVER) || ((bus_address[4:3] == 2'b10) && (bus_address[2:1] != 2'b11))),
+    .access         (access),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .answer         (access && (access_address == ADDR_SOLVER)),
+    .answer_data    ({3'h0, pivot_shift, 8'h00}),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data)
+  );
+
+  assign ink_hit = (access_address[4:3] == 2'b10) && (access_address[2:1] != 2'b11);
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      pivot_shift <= 5'd20;
+    else if (access && access_write && (access_address == ADDR_SOLVER))
+      pivot_shift <= access_data[12:8];
+
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      ink_word[0] <= 16'h0840;
+      ink_word[1] <= 16'h4002;
+      ink_word[2] <= 16'h400A;
+      ink_word[3] <= 16'h4008;
+      ink_word[4] <= 16'h0C02;
+      ink_word[5] <= 16'h4040;
+    end else if (access && access_write && ink_hit)
+      ink_word[access_address[2:0]] <= access_data;
+
+  // Channel c uses the word pair 2c (C, M) and 2c+1 (Y, K).
+  always_comb
+    for (int c = 0; c < 3; c++) begin
+      ink_matrix[c][0] = ink_word[2 * c][7:0];
+      ink_matrix[c][1] = ink_word[2 * c][15:8];
+      ink_matrix[c][2] = ink_word[2 * c + 1][7:0];
+      ink_matrix[c][3] = ink_word[2 * c + 1][15:8];
+    end
 
   // FRAME SLOTS
   logic [1:0] slot;
@@ -457,7 +522,12 @@ module c2c_solver (
   end
 
   assign res_zone = zone;
-  assign solver_idle = (phase == IDLE) && !pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      solver_idle <= 1'b1;
+    else
+      solver_idle <= (phase == IDLE) && !pending;
 
   // BANK PORT
   logic [31:0] wdata;

@@ -69,3 +69,87 @@ Coverage is 98.7% of lines and 98.2% of branches. The survivors:
        The macro models never fail, as for 20 and 22 above.
    * - 105, ``row != 5`` stuck at 1 in ``next_col``
      - as 104 above
+
+BIST fault runs
+---------------
+
+The failure flags show only when a macro fails, so we test them outside the
+sign-off bench, in a test that may reach inside the chip. For each of the 12
+macros in turn it forces one bit of the macro's ``A_DOUT`` pin for a whole
+BIST run (stuck at 1 for even macro numbers and at 0 for odd ones, on a
+different bit for every macro), and it adds one run without a fault. The chip
+is driven through its pins with the sign-off bench's reset and SPI frames, at
+``clk_core`` 8.333 ns and ``spi_sclk`` 50 ns. A run passes when ``bist_done``
+rises 5,100 to 5,300 cycles after the start, the ``bist_fail`` pins and
+BIST_FAIL hold exactly the faulty macro's bit (none in the clean run) and
+STATUS.bist_pass agrees. The runs follow each other without a reset, so a flag
+that a start leaves set shows in the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - build
+     - result
+   * - ``make bist-faults-rtl``
+     - RTL, Verilator, kit cell and SRAM models
+     - 13 runs pass, 36 to 64 s to compile on the shared machine, 1 s to
+       simulate
+   * - ``make gate-bist-faults NETLIST=...``
+     - netlist, Icarus, two jobs
+     - 13 runs pass on the routed eco netlist of the previous RTL, 9 s to
+       compile, 413 s to simulate
+   * - ``make gate-bist-faults-negative NETLIST=...``
+     - damaged netlists and RTL
+     - 5 of 5 caught: the u_zone1 flag tied low, the ``bist_fail[4]`` and
+       ``[5]`` pads swapped, a renamed macro, a time-out, and the 512x64
+       wrapper writing 0 into its flag
+
+Against the survivors above:
+
+- 20 and 22 (a wrapper's failure flag set to 0) are caught. With the flag's
+  set written as 0 in either wrapper, every fault run through that wrapper
+  fails with ``bist_fail 000``.
+- 102 (``bist_clear`` inverted in the wrapper's clock enable) is not caught.
+  The RTL run with this change passes, because ``bist_en`` rises in the same
+  cycle as ``bist_clear`` and keeps the gate open for the clear. It looks
+  equivalent, which is not proved.
+- 11, 15/16, 95 and 104/105 lie outside the BIST path and are not touched.
+
+The sign-off mutant check does not read this test, so its counts above are
+unchanged.
+
+Draw at the register restructure
+--------------------------------
+
+The register file moved into the units behind a register bus, so the draw
+changed where it falls on the new code. ``signoff run
+signoff/ruffe_c2c.toml --only lock,design,bench,mutants,coverage``, on the
+restructured RTL and bench over 7fb1f50, catches 28 of 30 over all modules
+(93.3%) and 17 of 20 in control logic (85%, two others proved equivalent).
+Coverage is 98.8% of lines and 98.2% of branches.
+
+Eight mutants fell on the new register logic. Seven were caught (a stuck
+reply bit, two stuck reply valids, a stuck unit access, a stuck LUT read
+decode, a stuck MAC array answer and ``config_access`` stuck at 0), by
+``lut_refused`` and ``short``. The eighth, ``state == EXECUTE`` stuck at 1
+in the IRQ_MASK enable, was proved equivalent, since the held request writes
+the same mask in every cycle.
+
+The survivors are the five of the previous draw, renumbered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no pin-level test catches it
+   * - 13, ``~update_bank`` stuck at 1 in ``zone0_en``
+     - as 11 above
+   * - 18, first stage of the pipe reset synchronizer not reset
+     - as 15 above
+   * - 95, solver ``stage`` not reset
+     - as above
+   * - 104, ``bist_clear`` inverted in a line-buffer wrapper's clock enable
+     - as 102 above
+   * - 106, ``row != 5`` stuck at 1 in ``next_col``
+     - as 104 of the first draw

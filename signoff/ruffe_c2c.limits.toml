@@ -95,3 +95,13 @@ load_ff = 5000
 [[goal]]
 figure = "bench_mpixel_per_s"    # 30 Mpixel/s less 0.3% for the edges of the measured window
 min = 29.9
+
+# OUTLINE
+# Set at RTL freeze by 53% utilization: 1,108,656 um2 of cells and
+# 1,238,169 um2 of macros need a core of 2,104 um, which with the pad ring
+# and seal ring makes a square die of about 2,829 um. The pad ring alone
+# would need less.
+[[goal]]
+figure = "die_area_um2"
+min = 7980000
+max = 8010000

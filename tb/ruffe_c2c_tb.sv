@@ -681,7 +681,15 @@ module ruffe_c2c_tb;
   // Pulses a CONTROL reset bit with the two closest SPI writes. The ports are checked from 100 ns
   // after the first write has taken effect until the 32nd edge of the second.
   task automatic control_reset_pulse(input logic [15:0] reset_bit, input logic [15:0] control_after);
-    reg_write(REG_CONTROL, control_after | reset_bit);
+    fork
+      reg_write(REG_CONTROL, control_after | reset_bit);
+      begin
+        wait (spi_edges == 32);
+        #(100.0);
+        if (reset_bit == LINK_RESET && link_pause !== 1'b1)
+          fail("link_pause low 100 ns after the 32nd edge of the write that sets link_reset");
+      end
+    join
     #(100.0);
     pause_expected = (reset_bit == LINK_RESET);
     port_quiet = (reset_bit == PIPE_RESET);
@@ -786,10 +794,18 @@ module ruffe_c2c_tb;
     read_status(status);
     if (!status[BIST_REFUSED] || status[BIST_RUNNING] || status[BIST_DONE] || bist_done)
       fail($sformatf("BIST start while streaming not refused (STATUS %04h)", status));
+
+    // Refused after enable is cleared, while the last band is still solved
+    reg_write(REG_STATUS, STICKY);
+    wait (words_launched > stream_last);
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_write(REG_COMMAND, 16'h0001);
+    read_status(status);
+    if (!status[BIST_REFUSED] || status[BIST_RUNNING] || status[IDLE])
+      fail_now($sformatf("BIST start while the last band solves not refused (STATUS %04h)", status));
     finish_case();
 
     // BIST on all macros, refused while a reset bit is held
-    reg_write(REG_CONTROL, 16'h0000);
     wait_idle(300.0e3);
     reg_write(REG_CONTROL, PIPE_RESET);
     reg_write(REG_STATUS, STICKY);
@@ -797,9 +813,11 @@ module ruffe_c2c_tb;
     read_status(status);
     if (!status[BIST_REFUSED] || status[BIST_RUNNING])
       fail($sformatf("BIST start with pipe_reset held not refused (STATUS %04h)", status));
+
+    // Accepted in the first frame after STATUS shows idle again
     reg_write(REG_CONTROL, 16'h0000);
-    wait_idle(300.0e3);
     reg_write(REG_STATUS, STICKY);
+    wait_idle(300.0e3);
     fork
       reg_write(REG_COMMAND, 16'h0001);
       begin
@@ -809,7 +827,7 @@ module ruffe_c2c_tb;
     join
     port_quiet = 1'b1;
     read_status(status);
-    if (!status[BIST_RUNNING] || status[BIST_DONE])
+    if (!status[BIST_RUNNING] || status[BIST_DONE] || status[BIST_REFUSED])
       fail($sformatf("BIST not running after its start (STATUS %04h)", status));
     reg_write(REG_LUT_ADDR, 16'h0000);
     reg_write(REG_LUT_WDATA_LO, 16'h1234);
@@ -1070,7 +1088,8 @@ module ruffe_c2c_tb;
       fail("STATUS.refused not set by an out-of-range write");
     reg_write(REG_STATUS, 16'h0100);
 
-    // LUT write with address increment, and read back
+    // LUT write with address increment, and read back. A LUT read is the longest read path, and
+    // every read checks the read budget, since the master samples bit 15 after the 16th edge.
     reg_write(REG_LUT_ADDR, 16'h0123);
     reg_write(REG_LUT_WDATA_LO, 16'hA5C3);
     reg_write(REG_LUT_WDATA_HI, 16'hF21E);
@@ -1084,9 +1103,19 @@ module ruffe_c2c_tb;
     reg_expect(REG_LUT_RDATA_LO, 16'h5A3C, "LUT read");
     reg_expect(REG_LUT_RDATA_HI, 16'h0DE1, "LUT read");
 
-    // Sticky bits: refused, bist_refused and frame_error
+    // A C write in the frame right after the one that sets enable is refused. Frames never
+    // overlap, so this is as close as the pins allow: the write reaches the core about 200 core
+    // cycles after enable, and is refused on enable itself, which unlike the pipeline status
+    // is not delayed on its way to the decode.
     reg_write(REG_LINE_ZONES, 16'h0002);
-    reg_write(REG_CONTROL, ENABLE);
+    reg_write(REG_CONTROL, ENABLE, 5.0);
+    reg_write(REG_SOLVER, ~written[3]);
+    read_status(status);
+    if (!status[REFUSED] || status[IDLE])
+      fail($sformatf("SOLVER write right after enable not refused (STATUS %04h)", status));
+    reg_expect(REG_SOLVER, written[3] & mask[3], "SOLVER written in the frame after enable was set");
+
+    // Sticky bits: refused, bist_refused and frame_error
     reg_write(REG_LINE_ZONES, 16'h0003);
     reg_write(REG_COMMAND, 16'h0001);
     link_queue.push_back({2'b10, 32'h0011_2233});
@@ -1105,14 +1134,25 @@ module ruffe_c2c_tb;
       fail("irq high with IRQ_MASK 0");
 
     // irq follows IRQ_MASK, and write-1-to-clear leaves the other bits
-    reg_write(REG_IRQ_MASK, 16'h0200);
-    #(200.0);
-    if (!irq)
-      fail("irq low with bist_refused set and enabled");
-    reg_write(REG_STATUS, 16'h0200);
-    #(200.0);
-    if (irq)
-      fail("irq high after bist_refused was cleared");
+    // Both writes must take effect at the pin within the 100 ns write budget
+    fork
+      reg_write(REG_IRQ_MASK, 16'h0200);
+      begin
+        wait (spi_edges == 32);
+        #(100.0);
+        if (!irq)
+          fail("irq low 100 ns after the 32nd edge of an IRQ_MASK write that enables bist_refused");
+      end
+    join
+    fork
+      reg_write(REG_STATUS, 16'h0200);
+      begin
+        wait (spi_edges == 32);
+        #(100.0);
+        if (irq)
+          fail("irq high 100 ns after the 32nd edge of the write that clears bist_refused");
+      end
+    join
     read_status(status);
     if (status[BIST_REFUSED] || !status[REFUSED] || !status[FRAME_ERROR])
       fail($sformatf("STATUS %04h after clearing bist_refused", status));
@@ -1259,6 +1299,7 @@ module ruffe_c2c_tb;
   task automatic run_lut_refused();
     logic [15:0] status;
     logic [15:0] value;
+    logic [15:0] height;
     logic [6:0]  ink_address;
     if (first_lut_index < 0)
       fail_now("case writes no LUT entry");
@@ -1280,7 +1321,30 @@ module ruffe_c2c_tb;
     read_status(status);
     if (!status[REFUSED])
       fail($sformatf("LUT access while running not refused (STATUS %04h)", status));
+
+    // Once enable is cleared after the stream, the last band is still solved. A C write in that
+    // time is refused, because the pipeline is not idle, and must leave the frame exact.
+    reg_write(REG_STATUS, 16'h0100);
+    wait (words_launched > stream_last);
+    reg_write(REG_CONTROL, 16'h0000);
+    read_status(status);
+    if (status[IDLE])
+      fail_now($sformatf("pipeline idle right after the stream (STATUS %04h), nothing to refuse against", status));
+    reg_write(REG_SOLVER, ~case_registers[REG_SOLVER]);
+    read_status(status);
+    if (!status[REFUSED] || status[IDLE])
+      fail($sformatf("SOLVER write while the last band solves not refused (STATUS %04h)", status));
+    reg_write(REG_STATUS, 16'h0100);
+
+    // The pipeline becomes idle once the last frame is out. A C write in the next frame is accepted.
+    height = (case_registers[REG_BAND_HEIGHT] == 16'h0002) ? 16'h0003 : 16'h0002;
+    wait_idle(300.0e3);
+    reg_write(REG_BAND_HEIGHT, height);
     finish_case();
+    reg_expect(REG_BAND_HEIGHT, height, "BAND_HEIGHT written in the first frame after idle");
+    read_status(status);
+    if (status[REFUSED])
+      fail($sformatf("C write in the first frame after idle refused (STATUS %04h)", status));
 
     // Table and settings unchanged
     reg_write(REG_CONTROL, 16'h0000);
@@ -1290,6 +1354,16 @@ module ruffe_c2c_tb;
     reg_expect(REG_LUT_RDATA_HI, {2'b00, case_lut[first_lut_index][29:16]}, "LUT word after refused writes");
     reg_expect(ink_address, case_registers[ink_address], "ink matrix after a refused write");
     reg_expect(REG_LINE_ZONES, case_registers[REG_LINE_ZONES] & 16'h000F, "LINE_ZONES after a refused write");
+    reg_expect(REG_SOLVER, case_registers[REG_SOLVER] & 16'h1F07, "SOLVER after a refused write");
+
+    // LUT write and read back while idle
+    reg_write(REG_LUT_ADDR, 16'(first_lut_index));
+    reg_write(REG_LUT_WDATA_LO, ~case_lut[first_lut_index][15:0]);
+    reg_write(REG_LUT_WDATA_HI, {2'b00, ~case_lut[first_lut_index][29:16]});
+    reg_expect(REG_LUT_ADDR, 16'(first_lut_index + 1) & 16'h01FF, "LUT_ADDR after a LUT write");
+    reg_write(REG_LUT_ADDR, 16'(first_lut_index));
+    reg_expect(REG_LUT_RDATA_LO, ~case_lut[first_lut_index][15:0], "LUT word written while idle");
+    reg_expect(REG_LUT_RDATA_HI, {2'b00, ~case_lut[first_lut_index][29:16]}, "LUT word written while idle");
   endtask
 
   // MAIN

@@ -7,6 +7,7 @@ GATE_WORK ?= $(GATE_ROOT)/build/gate
 GATE_SIM = cd $(GATE_ROOT) && $(PYTHON) tests/gate/gate_sim.py
 
 .PHONY: gate gate-scan gate-reset gate-negative gate-stage-netlist
+.PHONY: bist-faults-rtl gate-bist-faults gate-bist-faults-negative
 
 # GATE-LEVEL CHECKS
 gate: gate-scan gate-reset
@@ -21,6 +22,22 @@ gate-reset:
 gate-negative:
 	cd $(GATE_ROOT) && GATE_PYTHON=$(PYTHON) GATE_NETLIST=$(abspath $(NETLIST)) \
 	  GATE_NEGATIVE_WORK=$(GATE_WORK)/negative sh tests/cases/gate_checks/run.sh
+
+# BIST FAULT RUNS
+# Every macro in turn gets a stuck read-data bit while BIST runs, and only its
+# own bist_fail bit may set. The RTL build uses Verilator, the netlist Icarus.
+BIST_FAULTS = cd $(GATE_ROOT) && $(PYTHON) tests/gate/bist_faults.py
+BIST_JOBS ?= 2
+
+bist-faults-rtl:
+	$(BIST_FAULTS) rtl --work $(GATE_WORK)/bist_rtl --jobs $(BIST_JOBS)
+
+gate-bist-faults:
+	$(BIST_FAULTS) gate --netlist $(abspath $(NETLIST)) --work $(GATE_WORK)/bist --jobs $(BIST_JOBS)
+
+gate-bist-faults-negative:
+	cd $(GATE_ROOT) && GATE_PYTHON=$(PYTHON) GATE_NETLIST=$(abspath $(NETLIST)) \
+	  GATE_NEGATIVE_WORK=$(GATE_WORK)/bist_negative sh tests/cases/gate_checks/bist_faults.sh
 
 # NETLIST OF AN EARLIER STAGE
 # The placed database already holds the stitched chains, so the landing

@@ -124,6 +124,46 @@ if {$case eq "far_spares"} {
   }
 }
 
+# Tie cells outside the spare groups, by name
+proc shared_ties {block} {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![string match spare_* [$inst getName]]} {
+      lappend ties [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -index 0 $ties] {lindex $entry 1}]
+}
+
+# TIE CELL WITH TOO MANY LOADS
+# The loads of the next tie cells move onto the first one until it drives
+# nine or more.
+if {$case eq "overloaded_tie"} {
+  set ties [shared_ties $block]
+  set net [[[lindex $ties 0] findITerm L_HI] getNet]
+  foreach tie [lrange $ties 1 end] {
+    if {[llength [$net getITerms]] > 9} {
+      break
+    }
+    foreach iterm [[[$tie findITerm L_HI] getNet] getITerms] {
+      if {[$iterm getInst] ne $tie} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+}
+
+# TIE CELL FAR FROM ITS LOADS
+# The first tie cell moves 200 um towards the middle of the core.
+if {$case eq "far_tie"} {
+  set tie [lindex [shared_ties $block] 0]
+  set core [$block getCoreArea]
+  lassign [$tie getLocation] x y
+  set step [expr {200 * [$block getDbUnitsPerMicron]}]
+  $tie setLocation [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $x + $step : $x - $step}] $y
+}
+
 # LINK CLOCK THROUGH A DELAY CHAIN
 # Eight delay cells after the pad push the insertion past 3.5 ns at slow.
 if {$case eq "slow_link_clock"} {

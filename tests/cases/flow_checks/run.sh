@@ -50,7 +50,7 @@ for group in $groups; do
     expect_failure abutted_macro "u_ref_a0 and u_ref_a1 in row A stand 0.00 um apart" \
       openroad -python -exit flow/check_floorplan.py "$work/abutted_macro.odb"
     damage stray_register
-    expect_failure stray_register "1 of 213 registers of u_core.u_regs outside their box" \
+    expect_failure stray_register "registers of u_core.u_regs outside their box" \
       openroad -python -exit flow/check_floorplan.py "$work/stray_register.odb"
     damage overlapping_macro
     expect_failure overlapping_macro "overlaps" \
@@ -70,7 +70,8 @@ for group in $groups; do
     # FINAL DATABASE CASES
     expect_failure missing_database "no database at" \
       env LAYOUT_ODB="$work/none.odb" openroad -python -exit flow/check_layout.py
-    for name in no_decap crowded_core missing_spare_kind driving_spare far_spares high_signal_wire slow_link_clock; do
+    for name in no_decap crowded_core missing_spare_kind driving_spare far_spares overloaded_tie far_tie high_signal_wire \
+        slow_link_clock; do
       damage $name "$final"
     done
     expect_failure no_decap "decap share 0.0% is under 50%" \
@@ -83,6 +84,10 @@ for group in $groups; do
       env LAYOUT_ODB="$work/driving_spare.odb" openroad -python -exit flow/check_layout.py
     expect_failure far_spares "from the nearest spare group" \
       env LAYOUT_ODB="$work/far_spares.odb" openroad -python -exit flow/check_layout.py
+    expect_failure overloaded_tie "tie cell .* drives [0-9]* loads, over 8" \
+      env LAYOUT_ODB="$work/overloaded_tie.odb" openroad -python -exit flow/check_layout.py
+    expect_failure far_tie "um from its tie cell" \
+      env LAYOUT_ODB="$work/far_tie.odb" openroad -python -exit flow/check_layout.py
     expect_failure high_signal_wire "net rst_n has wires on TopMetal1" \
       env LAYOUT_ODB="$work/high_signal_wire.odb" openroad -python -exit flow/check_layout.py
     expect_failure slow_link_clock "link_clk insertion .* is over 3.5 ns" \

@@ -1,0 +1,72 @@
+#!/bin/sh
+set -u
+out=${HANDOFF_OUT:-build/handoff}
+build=${HANDOFF_BUILD:-build}
+work=${HANDOFF_NEGATIVE_WORK:-build/handoff/negative}
+rm -rf "$work"
+mkdir -p "$work"
+missed=0
+
+expect_failure() {
+  name=$1
+  message=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "NOT CAUGHT $name: the check passed"
+    missed=$((missed + 1))
+  elif grep -q "$message" "$work/$name.log"; then
+    echo "caught $name: $(grep -m1 "$message" "$work/$name.log")"
+  else
+    echo "NOT CAUGHT $name: the check failed without '$message' (see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# DAMAGED VIEWS
+# A copy of the hand-off folder by links, with the LEF emptied and the SDC
+# of the bist mode taken away. The read-back logs stay as they were.
+views=$work/views
+mkdir -p "$views"
+for file in "$out"/ruffe_c2c*; do
+  ln -s "$(realpath "$file")" "$views/$(basename "$file")"
+done
+ln -s "$(realpath "$out/work")" "$views/work"
+rm "$views/ruffe_c2c.lef" "$views/ruffe_c2c_bist.sdc"
+: > "$views/ruffe_c2c.lef"
+expect_failure empty_lef "ruffe_c2c.lef: empty" \
+  python3 flow/handoff/summary.py --out "$views" --top ruffe_c2c \
+    --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture"
+if grep -q "ruffe_c2c_bist.sdc: missing" "$work/empty_lef.log"; then
+  echo "caught missing_sdc: $(grep -m1 "ruffe_c2c_bist.sdc: missing" "$work/empty_lef.log")"
+else
+  echo "NOT CAUGHT missing_sdc: the summary did not name the missing SDC (see $work/empty_lef.log)"
+  missed=$((missed + 1))
+fi
+
+# REPORT WITHOUT ITS IR SECTION
+report=$work/build/signoff/ruffe_c2c
+results=flow/results/ihp-sg13g2/ruffe_c2c/eco
+mkdir -p "$report" "$work/build/$results"
+python3 - "$build/signoff/ruffe_c2c/report.json" "$report/report.json" <<'PYTHON'
+import json
+import sys
+
+with open(sys.argv[1]) as file:
+    report = json.load(file)
+del report["checks"]["ir"]
+report["figures"] = {name: value for name, value in report["figures"].items() if not name.startswith("ir_")}
+with open(sys.argv[2], "w") as file:
+    json.dump(report, file)
+PYTHON
+ln -s "$(realpath "$build/signoff_log")" "$work/build/signoff_log"
+for file in 6_final.odb 6_final_filled.gds; do
+  ln -s "$(realpath "$build/$results/$file")" "$work/build/$results/$file"
+done
+expect_failure no_ir_section "MISSING IR drop" \
+  python3 scripts/checklist.py --build "$work/build" --commit negative-case --out -
+
+if [ "$missed" -gt 0 ]; then
+  echo "HANDOFF NEGATIVE FAIL: $missed cases not caught"
+  exit 1
+fi
+echo "HANDOFF NEGATIVE PASS: 3 cases caught"
