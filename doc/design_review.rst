@@ -195,3 +195,89 @@ marked "layout of aa2082c" come from the first sign-off run, recorded in
 
 R4 depends on synthesis. The run that first synthesizes the full core records
 the cell count at 10 lanes and the lane choice.
+
+Register restructure
+--------------------
+
+The split of the register block into a central part and unit slices
+(commit cad149d) changed the architecture, so it was read for faults by a
+reviewer who had only the requirements, the specification and the change.
+No fault was found that shows at the pins. The findings and what covers
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R18
+     - ``enable`` reaches the line buffer and, through ``drop``, the link
+       receiver's FIFO read side without a register at their edge, about
+       1.9 mm from the register box, and ``bist_start`` reaches the MBIST
+       controller the same way. Only the sign-off timing of the layout holds
+       these paths.
+     - risk
+     - Not changed in this RTL. A register at each unit's edge costs one
+       cycle, which the 48-cycle gap between requests covers, and is the
+       next RTL change. ``link_reset`` and ``pipe_reset`` drive only the
+       reset synchronizers' asynchronous clears and need no register.
+     - sign-off setup in func and bist on the layout
+     - open
+   * - R19
+     - Clearing ``enable`` makes the line buffer busy for about 8 cycles
+       (the discard of the open band), and in the cycle of the fall its idle
+       term does not yet show it. The access rules' argument claimed that
+       units leave idle only by taking link words.
+     - note
+     - The specification now states the bound: the next decode comes at
+       least 48 cycles after the CONTROL write, against about 8 cycles of
+       discard.
+     - run ``lut_refused`` (a write in the first frame after idle is
+       accepted and the frames stay exact); a property
+       ``idle_seen && !enable`` implies no unit activity would prove it
+     - the run passes; no proof
+   * - R20
+     - The hand-over argument holds only because every idle term reaches
+       the central part through the same number of registers. One more
+       register on a single term opens a one-cycle hole.
+     - note
+     - The specification states the equal-depth condition.
+     - traced by hand through every hand-over; no proof
+     - open
+   * - R21
+     - The cycle counts start at the SPI flop's clock and leave out the
+       clock insertion delays and the ``ack_toggle`` return crossing.
+     - note
+     - With about 3 ns of insertion and 8 ns of crossing the unit write
+       takes about 69 ns and a LUT word about 78 ns against 100 ns, and the
+       LUT read acknowledge about 119 ns against 300 ns. The specification
+       gives these figures.
+     - runs ``spi`` and ``lut_refused`` (central writes and every read
+       checked at the pins)
+     - unit writes are not visible at a pin within 100 ns
+   * - R22
+     - A CONTROL write that sets ``enable``, decoded in the cycle after
+       ``bist_done`` rises, is refused, because the central part still sees
+       BIST running.
+     - note
+     - This matches STATUS, so a host that polls STATUS is never refused.
+       The interface now leaves the outcome free within 3 core cycles of the
+       rise of ``bist_done``.
+     - no run; the boundary cannot be hit from the pins without sweeping
+       the frame timing
+     - open
+   * - R23
+     - A read frame cut short after its 8th edge still performs its access,
+       so a LUT read while busy sets ``refused``. The interface said that a
+       frame cut short before the 32nd edge does nothing.
+     - note
+     - A read must start after the address to return data from the 16th
+       edge, so this is kept. The interface now says that a read acts from
+       its 8th edge.
+     - no run yet
+     - open

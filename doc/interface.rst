@@ -278,9 +278,11 @@ it on the next rising edge.
 Read data bit 15 is driven after the 16th rising edge. A write takes effect in
 the core within 100 ns after the 32nd rising edge. Raising ``spi_cs_n`` resets
 only the bit counter and the shift register, so a write survives a rise of
-``spi_cs_n`` at any time after the 32nd edge, and a frame cut short before it
-does nothing. Frames may follow each other with ``spi_cs_n`` high for one
-``spi_sclk`` period.
+``spi_cs_n`` at any time after the 32nd edge, and a write frame cut short
+before it does nothing. A read acts from its 8th edge, when its address is
+complete, so a read of LUT_RD_LO or LUT_RD_HI cut short after that edge is
+still refused and sets ``refused`` while the LUT is busy. Frames may follow
+each other with ``spi_cs_n`` high for one ``spi_sclk`` period.
 
 Registers
 ---------
@@ -467,6 +469,9 @@ Where two requests meet on one register or resource, the outcome is fixed:
 - Setting ``enable``, ``link_reset`` or ``pipe_reset`` while BIST runs is
   refused the same way, because most of the macros' read-data and compare
   flops are in the ``pipe_reset`` domain. Clearing a bit is always accepted.
+  A write whose decode falls within 3 core cycles after the rise of
+  ``bist_done`` may still find BIST running and be refused, as STATUS shows
+  at that time.
   Clearing ``enable`` discards the open band at once, and frames of bands
   that were already complete are still sent.
 - ``bist_start`` is accepted only while ``idle`` is 1, BIST is not running

@@ -480,6 +480,11 @@ n is at most 8 + (n + 1) x 8.333 ns after the SPI edge.
   LUT read toggles it at edge 11, at most 108 ns, and ``rd_data`` is written
   in the same edge and held until the next request.
 
+These bounds start at the SPI flop's clock. With about 3 ns of clock
+insertion and the 8 ns bound on the acknowledge's return crossing, a unit's
+setting is in place after about 69 ns and a LUT word after about 78 ns, and
+a LUT read is acknowledged after about 119 ns against the 300 ns budget.
+
 The testbench checks at the pins that ``irq`` follows an IRQ_MASK write and a
 STATUS clear, and ``link_pause`` a ``link_reset`` write, within 100 ns of the
 32nd edge, and every read it makes checks the read budget. A unit's setting
@@ -498,7 +503,10 @@ cycle after.
   leave idle only by taking link words, which the line buffer does only while
   ``enable`` is set, and every hand-over between units is covered by the
   sender's or the receiver's term (a bank stays in the MAC array's term until
-  the solver is done with it). So a pipeline that is idle with ``enable``
+  the solver is done with it). This holds only because every idle term
+  reaches the central part through the same number of registers (one in
+  its unit, one in the central part); a register added to one term alone
+  would open a one-cycle hole at a hand-over. So a pipeline that is idle with ``enable``
   clear stays idle for as long as ``enable`` stays clear. ``enable`` was clear
   two cycles earlier as well, because it changes only in the decode of a
   CONTROL write, and two requests are at least eight ``spi_sclk`` periods

@@ -205,12 +205,16 @@ def best_delay(scan_in, scan_out, limit):
 def scan_check(args):
     netlist = read_netlist(args.netlist)
     masters = netlist[1]
-    scan_flops = sum(count for master, count in masters.items() if SCAN_FLOP.fullmatch(master))
+    # Spare flops are scan flops outside every chain.
+    spares = sum(1 for master, name in INSTANCE.findall(netlist[0])
+                 if SCAN_FLOP.fullmatch(master) and name.lstrip("\\").startswith("spare_"))
+    scan_flops = sum(count for master, count in masters.items() if SCAN_FLOP.fullmatch(master)) - spares
     latches = masters.get("sg13g2_dllrq_1", 0)
     if scan_flops == 0:
         raise CheckFailed("no scan flops (sg13g2_sdf*) in the netlist")
     cycles = scan_flops // 4 + scan_flops // 50 + MIN_CHECKED_BITS
-    log(f"netlist: {scan_flops} scan flops, {latches} lockup latches, shifting {cycles} cycles")
+    log(f"netlist: {scan_flops} scan flops in chains, {spares} spare scan flops, {latches} lockup latches, "
+        f"shifting {cycles} cycles")
 
     lines = simulate(args, netlist, "scan_shift_tb.sv", "scan_shift_tb", [f"+cycles={cycles}"])
     records = [line.split() for line in lines if line.startswith("SHIFT ")]

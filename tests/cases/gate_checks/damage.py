@@ -29,8 +29,10 @@ def set_pin(text, match, pin, net):
     return text[:match.start()] + body + text[match.end():]
 
 
+# Spare flops are scan flops outside the chains, so no case damages them.
 def scan_flops(text):
-    return [(match, pins) for match, pins in instances(text) if match.group(1).startswith("sg13g2_sdf")]
+    return [(match, pins) for match, pins in instances(text)
+            if match.group(1).startswith("sg13g2_sdf") and not match.group(2).lstrip("\\").startswith("spare_")]
 
 
 def cut_chain(text):
