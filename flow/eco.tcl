@@ -22,16 +22,26 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
 # PARASITICS
-# The sign-off extraction of the routed database times the nets that the
-# ECO leaves alone. The resizer estimates the nets that it makes or changes.
+# The sign-off extraction of the routed database times the nets that the ECO
+# leaves alone, and the resizer estimates the nets that it makes or changes.
+# Placement estimates set up before the extraction is read made the repair
+# stop on an inconsistent parasitics state (EST-0104).
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typ $::env(ECO_SPEF_TYP)
-puts "before the ECO"
+
+proc ::eco_slack {label} {
+  set line "$label:"
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set slack [sta::worst_slack_scene [sta::find_scene $corner] $check]
+      lappend line "$corner [dict get {max setup min hold} $check] [format %.3f [sta::time_sta_ui $slack]]"
+    }
+  }
+  puts [join $line "  "]
+}
+eco_slack "before the ECO"
 report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # FILL CELLS OUT
 # Only the plain fill cells are removed. Decap stays where it was routed.
@@ -42,156 +52,184 @@ foreach inst [$block getInsts] {
   }
 }
 
-# STATE BEFORE
-# Place, master and the net on each pin, so that swapped pins count too.
-proc ::eco_state {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+# STATE OF CELLS AND NETS
+proc ::eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_state $inst]
+proc ::eco_snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [eco_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# LEGALIZATION AND INCREMENTAL ROUTE
+# Only new, moved and resized cells are legalized, with every other cell
+# locked. A net is routed again when it is new, when its pins changed, or when
+# one of its cells moved or changed master. All other nets keep their wires,
+# so that the detailed router routes only the touched nets in its first
+# iterations. Nets of unchanged cells beside changed ones are left alone: in
+# the third sign-off run their rip-up (3,120 nets) made the router stop on
+# DRT-1231 at 11 pins of removed nets, clock leaves among them.
+proc ::eco_route {snapshot pass} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set moved [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $place} {
+      dict set moved $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      dict set moved $name 1
+    }
+  }
+  eco_slack "pass $pass, estimate before routing"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set hit [expr {![dict exists $nets $name] || [dict get $nets $name] ne [eco_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$hit} {
+        break
+      }
+      set hit [dict exists $moved [[$iterm getInst] getName]]
+    }
+    if {$hit} {
+      lappend touched $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::info FLW 932 "pass $pass: [dict size $moved] cells new, moved or resized"
+  utl::info FLW 931 "pass $pass: [llength $touched] nets rerouted"
+
+  # Global route of the touched nets only, since the global router skips
+  # every net that keeps its detailed wires.
+  set ::env(MIN_ROUTING_LAYER) Metal2
+  set ::env(MAX_ROUTING_LAYER) Metal5
+  source [file dirname [info script]]/fastroute.tcl
+  global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_$pass.rpt -verbose
+
+  set drc_report $::env(ECO_REPORTS)/eco_route_drc_$pass.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![info exists ::env(ECO_FULL_REROUTE)] || !$::env(ECO_FULL_REROUTE)} {
+      utl::error FLW 934 "incremental detailed route stopped ($message)"
+    }
+    utl::warn FLW 933 "incremental detailed route stopped ($message): FALLBACK, every signal net is routed again (ECO_FULL_REROUTE)"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+  # Diodes go in only for nets that the routed check finds. Every other cell
+  # is locked, since a cell that the diode legalization shifted would keep
+  # wires that no longer reach its pins.
+  if {[check_antennas]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna_$pass.rpt
+
+  # The stage fails on any router violation and on any net left without wires.
+  set violations [drt::detailed_route_num_drvs]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  utl::info FLW 935 "pass $pass: $violations router violations, [llength $unrouted] unrouted nets"
+  if {$violations > 0 || [llength $unrouted] > 0} {
+    utl::error FLW 936 "pass $pass left $violations violations ($drc_report) and unrouted nets [lrange $unrouted 0 9]"
+  }
+  return $touched
+}
+
+# EXTRACTION OF THE ROUTED RESULT
+# The flow's own extraction (OpenRCX with the kit's rules, as in the final
+# report) times the routed result. It cannot be laid over the sign-off
+# extraction for the rerouted nets alone, because read_spef replaces every
+# net of a corner. Note that on the routed database of the base variant
+# OpenRCX read 0.77 ns less setup loss at slow than the sign-off extraction.
+define_process_corner -ext_model_index 0 X
+proc ::eco_extract {pass} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set spef $::env(ECO_REPORTS)/eco_rcx_$pass.spef
+  write_spef $spef
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner $spef
+  }
+  eco_slack "pass $pass, extracted after routing"
 }
 
 # REPAIR
-# No global route is made before the repair. With one, the resizer stopped on
-# a net whose global route reached one of its four pins (RSZ-0074). Without
-# it, nets that keep their pins keep the extraction, and the resizer
-# estimates the nets that it makes or changes itself. Slew, capacitance and
-# fanout come first, then setup and hold, in the functional mode and, by the
-# test clock of the flow's SDC, hold in the test modes too.
+# Slew, capacitance and fanout come first, then setup and hold, in the
+# functional mode and, by the test clock of the flow's SDC, hold in the test
+# modes too. A second pass repairs on the extracted parasitics of the first,
+# only when those still miss.
+set snapshot [eco_snapshot]
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
+eco_route $snapshot 1
+eco_extract 1
 
-# Only new and resized cells move: the others are locked while the new ones
-# are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [eco_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+for {set pass 2} {$pass <= $passes && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {incr pass} {
+  set snapshot [eco_snapshot]
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
+  eco_route $snapshot $pass
+  eco_extract $pass
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "after the repair, before routing"
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# TOUCHED NETS
-# Nets of every new, moved or resized cell lose their wires, so the detailed
-# router takes them again from the new guides. So do the nets of the cells
-# beside them: in the first run on the routed database the router stopped on
-# an untouched clock buffer whose pin had lost its access point next to a
-# new cell (DRT-1231).
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
-    lappend changed $inst
-  }
-}
-set reach_x [expr {10 * [$block getDbUnitsPerMicron]}]
-set reach_y [expr {4 * [$block getDbUnitsPerMicron]}]
-set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
-set near [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  for {set bx [expr {([$box xMin] - $reach_x) / $bucket}]} {$bx <= ([$box xMax] + $reach_x) / $bucket} {incr bx} {
-    for {set by [expr {([$box yMin] - $reach_y) / $bucket}]} {$by <= ([$box yMax] + $reach_y) / $bucket} {incr by} {
-      dict lappend near "$bx,$by" [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    }
-  }
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$master isFiller]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set found 0
-  foreach bx [lsort -unique [list [expr {[$box xMin] / $bucket}] [expr {[$box xMax] / $bucket}]]] {
-    foreach by [lsort -unique [list [expr {[$box yMin] / $bucket}] [expr {[$box yMax] / $bucket}]]] {
-      if {$found || ![dict exists $near "$bx,$by"]} {
-        continue
-      }
-      foreach area [dict get $near "$bx,$by"] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set found 1
-          break
-        }
-      }
-    }
-  }
-  if {$found} {
-    lappend neighbours $inst
-  }
-}
-set touched [dict create]
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 932 "[llength $changed] cells changed, [llength $neighbours] cells beside them"
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 931 "[dict size $touched] nets rerouted"
-
-# GLOBAL ROUTE
-# Every net gets a guide again. The detailed router keeps the wires of the
-# untouched nets and routes the rest.
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source [file dirname [info script]]/fastroute.tcl
-global_route -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
-# Diodes go in on the global routes first, as in the flow's global route
-# stage: each later round costs another detailed route (about 25 minutes on
-# 6 threads in the first trial, which found 39 nets over the antenna ratio
-# after its detailed route).
-repair_antennas -iterations 3
-
-# DETAILED ROUTE AND ANTENNAS
-set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
-# Should the router still find a pin without an access point, every signal
-# wire goes and all nets are routed again from their guides.
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 933 "detailed route stopped ($message): every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
@@ -199,3 +237,4 @@ global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT_ODB)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT_ODB)].sdc
+

@@ -1,0 +1,133 @@
+ECO stage on the routed database
+================================
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) reads the routed database of
+the base variant with the sign-off extraction at slow, typical and fast,
+mends slew, capacitance, setup and hold with the resizer, legalizes the
+changed cells and routes the touched nets again. We ran it on copies of the
+routed database of the third sign-off run (commit f0cd5f0), 4 threads, in a
+work folder outside the build.
+
+Cause of DRT-1231
+-----------------
+
+In the third sign-off run the first detailed route stopped at 20% of its
+first iteration, and the stage then routed every signal net again::
+
+    [INFO FLW-0932] 117 cells changed, 1628 cells beside them
+    [INFO FLW-0931] 3120 nets rerouted
+    [ERROR DRT-1231] Pin clkbuf_leaf_275_pad_clk_core_regs/X does not have access point
+    [ERROR DRT-1231] Pin _43948_/Y does not have access point
+    [WARNING FLW-0933] detailed route stopped (DRT-1231): every signal net is routed again
+
+The repair alone was repeated on the copy and gave the same 117 changed
+cells. We looked up 7 of the 11 pins (the other four have escaped names that
+our lookup missed). All 7 lie on nets whose wires the stage had removed, and
+none belongs to a changed cell. Three belong to cells beside a changed one
+(for example ``_43948_``, 0.48 um from a new buffer), and the others sit 11
+to 14 um from one, on nets that a changed cell shares. Five of the 11 pins
+are clock buffer outputs.
+The ``changed`` list was too wide as well. A cell counted as changed when the
+net on any of its pins changed, so two SRAM macros, 13 antenna diodes and 12
+scan flops whose D or Q net changed pulled in all of their nets, clock
+leaves among them. Pin access itself was clean (``#stdCellPinNoAp = 0``).
+The router failed while taking up the pins of nets that had lost their wires
+in an area where the wires of kept nets still stand. We did not trace it
+further inside the router. Legalization was not the cause, since only the
+changed cells moved.
+
+Fix
+---
+
+- A net is routed again only when it is new, when its pins changed, or when
+  one of its cells moved or changed master. Cells beside changed ones and
+  nets whose only change is on another pin of the same cell keep their
+  wires. On the copy this gives 703 nets (28 new, 46 with changed pins, 629
+  on moved or resized cells), against 3,120.
+- ``global_route`` routes only nets without detailed wires, so it routes
+  exactly the touched nets (``Routed nets: 703``, 5 s). The detailed router
+  runs its first three iterations in incremental mode on them.
+- No diodes go in before the detailed route. Diodes are added only for nets
+  that the routed antenna check finds, with every other cell locked, because
+  the diode legalization of the old stage moved 10 cells that kept their
+  wires.
+- The stage fails (FLW-0934, FLW-0936) when the incremental route stops,
+  leaves a router violation or leaves a net without wires. A full reroute
+  runs only with ``ECO_FULL_REROUTE=1`` and prints FLW-0933 saying so.
+- After the route the result is extracted with OpenRCX and the kit's rules,
+  as in the flow's final report, and the worst setup and hold slack at slow
+  and fast are printed next to the estimate from before the route. One more
+  repair pass on the extracted parasitics runs when those still miss
+  (``ECO_PASSES``, 2 by default).
+- The resizer gets placement estimates under the sign-off extraction, so
+  that it no longer times new nets by wire-load models (EST-0027).
+
+Results
+-------
+
+The route figures come from the new touched-net rule and the incremental
+route, run on the repaired database of the copy. The timing figures use the
+flow's SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third sign-off run
+     - copy, incremental route
+   * - nets rerouted
+     - 3,120, then all 56,464
+     - 703
+   * - DRT-1231 pins
+     - 11
+     - 0
+   * - router violations after iterations 0, 1, 2, 3, 4
+     - stopped in iteration 0, full reroute ended at 0
+     - 2,784, 663, 588, 1, 0
+   * - detailed route time
+     - about 95 min at 8 threads
+     - 41.7 min at 4 threads (pin access 7.7, iteration 0 13.6, iteration 1 14.6)
+   * - antenna nets after the route
+     - 0 (after two diode rounds)
+     - 5 (no diode round run)
+   * - slow setup slack, estimate before the route (ns)
+     - 0.025 (wire-load models for new nets)
+     - -0.253 (sign-off extraction and placement estimates)
+   * - slow setup slack, extracted after the route (ns)
+     - -1.620 (sign-off extraction)
+     - 0.295 (OpenRCX)
+   * - slow hold slack, extracted after the route (ns)
+     - 0.075 (sign-off extraction)
+     - 0.108 (OpenRCX)
+   * - fast setup and hold slack, extracted after the route (ns)
+     - 3.254 and 0.018 (sign-off extraction)
+     - 3.240 and 0.029 (OpenRCX)
+
+On the routed database of the base variant in the functional mode, OpenRCX
+gives -1.240 ns of slow setup slack where the sign-off extraction gives
+-2.010 ns. The extracted figure of the stage is therefore 0.77 ns optimistic
+at slow, and a positive OpenRCX slack does not mean a passing sign-off.
+
+Open items
+----------
+
+- The new ``flow/eco.tcl`` has not been run end to end. The figures above
+  come from the same commands run in steps on the copy (repair, touched nets
+  and route, then extraction in a separate session). The diode round, the
+  second repair pass, the fill and the failure checks FLW-0934 and FLW-0936
+  have not been exercised, and no negative case exists for them yet.
+- The stage misses the 25 min target. The detailed route alone took 41.7 min
+  at 4 threads, because every iteration sweeps the whole die even when only
+  703 nets are open. The global router does not count the wires of kept nets
+  (0.58% demand), so the guides of the touched nets run into them and
+  iteration 0 ends with 2,784 violations. ``read_guides`` with
+  ``global_route -start_incremental`` rerouted 0 nets on the copy and did not
+  help.
+- Laying OpenRCX values over the sign-off extraction for the rerouted nets
+  alone does not work, because ``read_spef`` replaces every net of a corner
+  (57,607 drivers were left unannotated). The stage therefore times its
+  result on OpenRCX for all nets.
+- Reading the functional SDC over the flow's SDC in the same session gave
+  exactly the flow-SDC figures, so that report was dropped. The
+  functional-mode slack of the result is left to the sign-off run.
+- ``write_spef -nets`` stopped on signal 11 with the 703 net names.
