@@ -213,28 +213,23 @@ proc ::eco_extract {pass} {
 # REPAIR
 # Slew, capacitance and fanout come first, then setup and hold, in the
 # functional mode and, by the test clock of the flow's SDC, hold in the test
-# modes too. A second pass repairs on the extracted parasitics of the first,
-# only when those still miss.
+# modes too.
 set snapshot [eco_snapshot]
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
 eco_route $snapshot 1
-eco_extract 1
 
-set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
-for {set pass 2} {$pass <= $passes && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {incr pass} {
-  set snapshot [eco_snapshot]
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
-  repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
-  eco_route $snapshot $pass
-  eco_extract $pass
-}
-
-# FILL AND SUPPLIES
+# FILL, SUPPLIES AND DATABASE
+# The database is written before the extraction, because extract_parasitics
+# drops the router's patches: in the fourth sign-off run the eco variant
+# written after it had 9,565 Min_Area markers and two Metal2 width errors.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT_ODB)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT_ODB)].sdc
 
+# EXTRACTION FOR THE RECORD
+# The extracted slack is printed beside the estimate and changes nothing.
+eco_extract 1

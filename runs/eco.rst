@@ -56,9 +56,10 @@ Fix
   runs only with ``ECO_FULL_REROUTE=1`` and prints FLW-0933 saying so.
 - After the route the result is extracted with OpenRCX and the kit's rules,
   as in the flow's final report, and the worst setup and hold slack at slow
-  and fast are printed next to the estimate from before the route. One more
-  repair pass on the extracted parasitics runs when those still miss
-  (``ECO_PASSES``, 2 by default).
+  and fast are printed next to the estimate from before the route. The
+  fourth sign-off run showed that ``extract_parasitics`` drops the router's
+  patches, so the database is now written before the extraction and the
+  stage makes one pass.
 - The resizer gets placement estimates under the sign-off extraction, so
   that it no longer times new nets by wire-load models (EST-0027).
 

@@ -102,8 +102,19 @@ router's violations.
      - 0
      - 60,767 placed
      - 58.3%
+   * - eco variant, register split, 2,829 um die, wall buffers
+     - cad149d, ECO of 7fad7b9
+     - GDS, sign-off
+     - -0.058
+     - -0.058
+     - 0.033
+     - 0
+     - 0 (router); 9,565 Min_Area after the ECO
+     - 52,595 placed
+     - 52.1%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
 (the mutant draws and their survivors), ``signoff.rst`` (the whole
-sign-off runs and their misses).
+sign-off runs and their misses), ``closure.rst`` (the classes of misses on
+the 2,829 um outline) and ``eco.rst`` (the ECO stage).

@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+Fourth sign-off run
+-------------------
+
+One uninterrupted ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a
+fresh clone of cad149d, pulled to 7fad7b9 while detailed routing ran, so
+that the ECO stage and the own checks are those of 7fad7b9. Changes against
+the third run: the register block split into a central part and unit
+slices, the 2,829 um outline, wall buffers, shared tie cells, scan spare
+flops and the incremental ECO stage (``runs/closure.rst``).
+
+Layout (1 h 51 min): global route with no overflow (Metal2 28.1%, Metal3
+25.0%) and -0.156 ns after its repair, detailed route with no violation.
+The base variant read -0.246 ns at slow in the sign-off extraction, against
+-2.291 ns in the third run. ECO stage (48 min): 23 cells changed, 54 nets
+rerouted, 0 router violations.
+
+The verdict was SIGNOFF FAIL, 23 checks passed; failed: gatesim (12 of 24,
+every run on the final netlist from the first random start), routing (9,565
+Min_Area markers that the ECO's extraction left, and the ``tool:`` top_layer
+row), drc (two M2.a); open: slack (-0.058 ns, one endpoint) and electrical
+(11 SRAM input pins of ``u_scan0`` over slew at slow, one SRAM output at
+65.3 fF). Passing among others: bench (17), coverage, mutants, equiv,
+crossings, clocks (32, port skew included), power (58.0 mW), ir (0.49%),
+antenna, lvs (24), goals (die 8,003,241 um2).
+
+Own checks beside it: scan chains 2190, 2190, 2190, 2191 with every bit out,
+26 outputs known after reset, 12 of 12 BIST fault runs and the clean run on
+the final netlist, their negative cases caught. ``check_layout.py`` failed
+on 20 spare tie loads beyond 80 um (decap 60.8%, spares 2.99% within
+141.3 um, utilization 52.1%), so the link clock insertion, final floorplan
+and strict antenna checks did not run; 2 of 15 layout negative cases were
+not caught. ``make handoff`` built and read back every view, the pinout
+table and its negative cases passed, and the checklist script exited
+non-zero (one figure read wrongly).
+
 Third sign-off run
 ------------------
 

@@ -1,0 +1,185 @@
+Closure on the 2,829 um outline
+===============================
+
+The fourth sign-off run is one uninterrupted ``make signoff
+SIGNOFF_ARGS=--record`` (8 threads) in a fresh clone of cad149d, pulled to
+7fad7b9 while detailed routing ran, so that its ECO stage and own checks are
+those of 7fad7b9. The pull changed no input of the layout stages. This note
+records each class of miss of the third sign-off run (eco variant of
+f0cd5f0), its cause, the fix and the figures before and after.
+
+Outline
+-------
+
+The locked limits now hold the die at 7,980,000 to 8,010,000 um2, set at RTL
+freeze by 53% utilization of the third run's areas. ``flow/floorplan.py``
+holds the die at 2,829 um (8,003,241 um2) and fits the rows into the largest
+core that the ring leaves, 2,108.64 x 2,105.46 um. The extra width and
+height were not spread evenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third run
+     - fourth run
+     - reason
+   * - die
+     - 2,731 um
+     - 2,829 um
+     - locked outline
+   * - gap through rows B and C
+     - 120 um
+     - 160 um
+     - 85.6% mean, 94.1% peak track usage at global route
+   * - channel 1
+     - 300 um
+     - 360 um
+     - densest region, congestion peak at its west end
+   * - channel 2
+     - 863 um
+     - 901 um
+     - the rest
+   * - east strip beside rows A and B
+     - 20 um
+     - 83 um
+     - the rest of the width, where the east pads enter
+   * - register box
+     - 300 x 200 um beside the gap, whole block
+     - 200 x 150 um beside the SPI pads, central part
+     - structure, below
+
+A first trial on the new outline with the old register block (not
+committed, placement to global route, 4 threads) put the block's box at the
+east end of channel 1 and read -1.899 ns at global route. The worst path ran
+from the solver's ink fetch, which global placement had drawn up to the
+block's ink registers in channel 1, round the east end of the rows and down
+to the solver in channel 2. The post-CTS repair of that trial strung 225
+chained rebuffer cells, 61 of them on one MAC lane path.
+
+Class 1: setup into the register block
+--------------------------------------
+
+Three placements of the single block had missed (scattered -1.150 ns,
+-1.045 ns, boxed -1.620 ns), and a box 460 um further east took the hot spot
+with it. The block's 213 registers and read multiplexer were wired to every
+region, so its wires converged wherever it stood.
+
+The fix is structural (cad149d): the central part keeps the SPI handshake,
+decode, access rules, STATUS and IRQ, and each unit keeps the settings that
+it uses behind a bus registered at both ends, with its replies, idle terms
+and events registered at its edge. The specification's register structure,
+cycle counts and access rules sections give the argument, and the
+testbench's ``spi``, ``mbist``, ``reset_alone`` and ``lut_refused`` runs the
+directed cases. An independent reading of the change found no fault at the
+pins (findings R18 to R23 of the design review). ``enable`` and
+``bist_start`` still reach their units without a register there (R18).
+
+::
+
+    [INFO FLW-0942] register block box 2248.3 2090.3 2448.5 2241.5 um: 141 registers and 320 logic cells on 39 rows of 12, 11728 of 30264 um2 (39%), fixed for global placement
+    [INFO FLW-0952] wall buffers: 266 nets cross rows B and C, 193 through the gap, 7 round the west end, 66 round the east end
+    [INFO FLW-0904] 0 chained rebuffer cells removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - third run (f0cd5f0)
+     - fourth run
+   * - after the clock tree
+     - not recorded
+     - -0.045 ns, ``link_pause`` output only
+   * - global route, after repair
+     - -0.339 ns, 50 endpoints
+     - -0.156 ns, 20 endpoints (MAC lanes)
+   * - sign-off, func and bist
+     - -1.620 ns, 5 endpoints, all in ``c2c_regs``
+     - -0.058 ns, 1 endpoint, ``enable`` to ``u_density.pipe_index[0]`` (R18)
+
+Class 2: slew and capacitance
+-----------------------------
+
+``u_ref_b2`` ``A_ADDR[8]`` read 2.275 ns against the macro's 0.595 ns. Its
+driver in the routed database was a ``sg13g2_buf_8`` (``wire26808``); the ECO
+stage put a new ``sg13g2_buf_1`` (``wire27463``) 100 um up the net and left
+it driving about 600 um through the gap to the macro, because it timed its
+new nets by wire-load models. ``u_link_rx.pix_scan[4]`` drove 365 fF: it
+runs from channel 1 to registers below row C, and its placement estimate
+drew it straight across the wall of rows B and C, where the route must take
+the gap. The ECO's own report still showed the ``pix_scan`` drivers over
+their limit after its repair, and its full reroute lengthened them.
+
+Fixes: every net across rows B and C gets a buffer at the far mouth of its
+passage after global placement (``flow/wall_buffers.tcl``), so both halves
+are estimated along their real route, and the ECO stage reroutes only the
+nets that it touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - third run
+     - fourth run
+   * - pins over slew
+     - 27 (worst ``A_ADDR[8]`` 2.275 ns)
+     - 11, all inputs of ``u_scan0`` (worst ``A_BIST_ADDR[1]`` 1.081 ns)
+   * - drivers over capacitance
+     - 23 (worst ``pix_scan[4]`` 365 fF)
+     - 1 (``u_scan1`` ``A_DOUT[53]`` 65.3 fF against 64)
+
+Class 3: the ECO stage
+----------------------
+
+``runs/eco.rst`` has the cause of DRT-1231 and the fix. In the end-to-end
+trial of the new stage on a copy of the third run's routed database (4
+threads) the repair changed 69 cells, 178 nets were rerouted, and the router
+went 1,616, 568, 559, 5, 0 violations with no DRT-1231. The routed antenna
+check then found 5 nets, and the diode round routed once more (148, 2, 1, 0
+violations); OpenRCX read +0.293 ns of setup slack at slow, and the stage
+took 80 minutes on 4 threads. In the fourth run (8 threads, 48 minutes)::
+
+    before  the  ECO:  slow setup -0.246  slow hold 0.071  fast setup 3.230  fast hold 0.006
+    [INFO FLW-0932] pass 1: 23 cells new, moved or resized
+    [INFO FLW-0931] pass 1: 54 nets rerouted
+    [INFO FLW-0935] pass 1: 0 router violations, 0 unrouted nets
+    pass  1,  extracted  after  routing:  slow setup 0.276  slow hold 0.137  fast setup 3.213  fast hold 0.028
+
+The sign-off extraction of its result read -0.058 ns, so OpenRCX was again
+optimistic, by 0.33 ns. The stage wrote the database after its own
+extraction, which drops the router's patches: the sign-off routing check
+found 9,565 Min_Area markers and DRC two M2.a markers on the eco variant.
+``flow/eco.tcl`` now writes the database before it extracts and makes one
+pass; that order has not been run yet.
+
+Class 4: spare flops and tie cells
+----------------------------------
+
+The spare flop is a ``sg13g2_sdfrbp_1`` with D, SCD and SCE tied low and its
+reset tied high, still clocked by ``clk_core``. Tie loads are shared after
+global placement, at most 8 per tie cell within a box of 80 um
+(``flow/ties.tcl``)::
+
+    [INFO FLW-0951] tie cells: 6767 replaced by 1092 shared ones (6756 high and 10 low loads), 0 kept, widest group 79.0 um
+
+At placement in a trial on the old RTL this took the standard cells from
+51,334 to 45,629 and their area from 914,037 to 874,278 um2. The scan-shift
+check now leaves the 121 spare scan flops out of its chain count.
+
+What failed or went unchecked
+-----------------------------
+
+- The fourth run ended SIGNOFF FAIL on gatesim (every run on the final
+  netlist fails at 0.0 ns from the first random start, not traced), routing
+  and DRC (the ECO's lost patches), with setup and electrical open.
+- ``check_layout.py`` failed on 20 spare tie loads beyond 80 um, so
+  ``make check-final`` stopped before the link clock insertion, final
+  floorplan and strict antenna checks. Two layout negative cases are no
+  longer caught on the larger core.
+
+- The CI dry run of cad149d failed ``gate_placed`` and the ``cut_chain``
+  negative case, because the spare scan flops counted as missing from the
+  chains. Fixed in b10e424 and rerun on that dry run's placed netlist.
+- The first end-to-end trial of the new ECO stage stopped on EST-0104 with
+  placement estimates set up under the sign-off extraction; they were
+  dropped.
