@@ -24,7 +24,59 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# ROWS
+# A group stands in one row, from its point eastwards, so the point must lie in
+# a row segment that holds the whole group. Rows are cut round the macros, so
+# each row index keeps its x intervals.
+set ::spare_span [expr {60.0 * $dbu}]
+set ::spare_row_height 0
+set ::spare_row_y0 [$core yMin]
+array unset ::spare_rows
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set ::spare_row_height [expr {[$box yMax] - [$box yMin]}]
+  lappend ::spare_rows([$box yMin]) [list [$box xMin] [$box xMax] $row]
+}
+proc ::spare_row_at {x y {span ""}} {
+  if {$span eq ""} {
+    set span $::spare_span
+  }
+  set index [expr {int(floor(($y - $::spare_row_y0) / double($::spare_row_height)))}]
+  set row_y [expr {$::spare_row_y0 + $index * $::spare_row_height}]
+  if {![info exists ::spare_rows($row_y)]} {
+    return ""
+  }
+  foreach segment $::spare_rows($row_y) {
+    lassign $segment x0 x1 row
+    if {$x >= $x0 && $x + $span <= $x1} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set ::spare_taken {}
 proc ::spare_is_free {x y} {
+  set row [::spare_row_at $x $y]
+  if {$row eq ""} {
+    return 0
+  }
+  set row_y [lindex [$row getOrigin] 1]
+  foreach taken $::spare_taken {
+    lassign $taken taken_x taken_y
+    if {$taken_y == $row_y && abs($taken_x - $x) < $::spare_span + 5 * $::spare_dbu} {
+      return 0
+    }
+  }
+  foreach probe_x [list $x [expr {$x + $::spare_span}]] {
+    if {![::spare_probe_free $probe_x $y]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::spare_probe_free {x y} {
   if {$x < [$::spare_core xMin] + $::spare_clearance || $x > [$::spare_core xMax] - $::spare_clearance ||
       $y < [$::spare_core yMin] + $::spare_clearance || $y > [$::spare_core yMax] - $::spare_clearance} {
     return 0
@@ -50,6 +102,7 @@ proc ::spare_free_point {x y} {
       set nx [expr {int($x + $radius * cos($angle))}]
       set ny [expr {int($y + $radius * sin($angle))}]
       if {[::spare_is_free $nx $ny]} {
+        lappend ::spare_taken [list $nx [lindex [[::spare_row_at $nx $ny] getOrigin] 1]]
         return [list $nx $ny]
       }
     }
@@ -144,11 +197,30 @@ while {1} {
       [expr {[lindex $::spare_cells [expr {2 * $worst_index + 1}]] / $dbu}] um"
   }
 }
+# Two groups in one row must not overlap, since firm cells cannot be moved
+# apart by legalization.
+set taken {}
+foreach point $points {
+  lassign $point x y
+  set row [::spare_row_at $x $y]
+  set row_y [lindex [$row getOrigin] 1]
+  foreach other $taken {
+    lassign $other other_x other_y
+    if {$other_y == $row_y && abs($other_x - $x) < $::spare_span} {
+      utl::error FLW 926 "spare groups at [expr {$x / $dbu}] and [expr {$other_x / $dbu}] um overlap in the row at [expr {$row_y / $dbu}] um"
+    }
+  }
+  lappend taken [list $x $row_y]
+}
 utl::info FLW 924 "$::spare_skipped cells on halos or between macros left out of the coverage, as legalization moves them"
 
 # GROUP CELLS
 # Inputs are tied low through tie cells of at most eight loads each, placed
-# in the row just after the cell that first needs them. The flop is a scan
+# in the row just after the cell that first needs them. The group is snapped
+# to the sites of its row and, but for the flop, made firm, so that
+# legalization moves the logic round it and not the group apart: in the
+# fourth sign-off run, with the group legalized like any cell, 20 tie loads
+# ended 80 to 128 um from their tie cell. The flop is a scan
 # flop with D, SCD and SCE tied low and its reset tied high. It is clocked by
 # clk_core, since a register with a tied clock would stand unclocked in every
 # mode, and it is left free because a fixed flop stops the tree builder. The
@@ -171,8 +243,16 @@ set vss [$block findNet VSS]
 set clock_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 proc ::spare_cell {master name x y} {
   set inst [odb::dbInst_create $::spare_block [$::spare_db findMaster $master] $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
+  set row [::spare_row_at $x $y [expr {[[$inst getMaster] getWidth] + 1000}]]
+  if {$row eq ""} {
+    utl::error FLW 925 "spare cell $name at [expr {$x / $::spare_dbu}] [expr {$y / $::spare_dbu}] um lies in no row"
+  }
+  set origin [$row getOrigin]
+  set site_width [[$row getSite] getWidth]
+  set site_x [expr {[lindex $origin 0] + int(ceil(($x - [lindex $origin 0]) / double($site_width))) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x [lindex $origin 1]
+  $inst setPlacementStatus FIRM
   [$inst findITerm VDD] connect $::spare_vdd
   [$inst findITerm VSS] connect $::spare_vss
   return $inst
@@ -190,12 +270,12 @@ foreach point $points {
   set offset 0
   foreach {kind master_name pins} $kinds {
     set inst [spare_cell $master_name ${prefix}_$kind [expr {$x + $offset}] $y]
-    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+    set offset [expr {[[$inst getBBox] xMax] - $x}]
     foreach pin $pins {
       if {$tie_loads == 8} {
         set tie_name ${prefix}_tielo[expr {[llength $ties] ? [llength $ties] + 1 : ""}]
         set tie [spare_cell sg13g2_tielo $tie_name [expr {$x + $offset}] $y]
-        set offset [expr {$offset + [[$tie getMaster] getWidth]}]
+        set offset [expr {[[$tie getBBox] xMax] - $x}]
         set tie_net [odb::dbNet_create $block ${tie_name}_net]
         [$tie findITerm L_LO] connect $tie_net
         $tie setDoNotTouch 1
@@ -212,6 +292,7 @@ foreach point $points {
       [$inst findITerm RESET_B] connect $high_net
       [$inst findITerm CLK] connect $clock_net
       $tie setDoNotTouch 1
+      $inst setPlacementStatus PLACED
     } else {
       $inst setDoNotTouch 1
     }

@@ -26,6 +26,15 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 951 "sg13g2_buf_2 not found"
 }
+# A buffer whose far loads include an SRAM pin starts strong. In the fourth
+# sign-off run eleven u_scan0 address and BIST pins, each driven alone by a
+# sg13g2_buf_2 from the gap mouth 530 um away, read 1.0 to 1.1 ns of slew
+# at slow against the macro's 0.595 ns, while placement had estimated
+# 0.455 ns, inside the repair margin, so design repair never sized them.
+set macro_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+if {$macro_buffer_master eq "NULL"} {
+  utl::error FLW 951 "sg13g2_buf_8 not found"
+}
 
 # PASSAGES
 # x of the gap's middle and of the two ends, where a buffer row starts
@@ -91,6 +100,7 @@ foreach net [$block getNets] {
 # the passage's width, and detailed placement legalizes them.
 set placed [dict create gap 0 west 0 east 0]
 set index 0
+set macro_buffers 0
 foreach crossing $crossings {
   lassign $crossing net driver_x side far_x far
   set best ""
@@ -116,7 +126,16 @@ foreach crossing $crossings {
   }
 
   set name "wallbuf_$index"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set master $buffer_master
+  foreach iterm $far {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master $macro_buffer_master
+    }
+  }
+  if {$master eq $macro_buffer_master} {
+    incr macro_buffers
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out_net
@@ -128,5 +147,5 @@ foreach crossing $crossings {
   $buffer setPlacementStatus PLACED
   incr index
 }
-utl::info FLW 952 [format "wall buffers: %d nets cross rows B and C, %d through the gap, %d round the west end, %d round the east end" \
-  [llength $crossings] [dict get $placed gap] [dict get $placed west] [dict get $placed east]]
+utl::info FLW 952 [format "wall buffers: %d nets cross rows B and C, %d through the gap, %d round the west end, %d round the east end, %d of them sg13g2_buf_8 for SRAM pins" \
+  [llength $crossings] [dict get $placed gap] [dict get $placed west] [dict get $placed east] $macro_buffers]

@@ -78,7 +78,8 @@ module c2c_core #(
   logic [11:0] macro_fail;
 
   // PIXELS
-  logic        drop;
+  logic        stop;
+  logic        pipe_off;
   logic        resync;
   logic        pix_valid;
   logic        pix_ready;
@@ -235,8 +236,10 @@ module c2c_core #(
 
   assign pipe_idle = front_idle && mac_idle && solver_idle && smoother_idle && port_idle;
 
-  // Link words are discarded while the pipeline is off, under BIST or in reset.
-  assign drop = !enable || bist_running || !pipe_rst_n;
+  // Link words are discarded while the pipeline is off, under BIST or in reset; the link
+  // receiver registers the first two terms at its edge.
+  assign stop     = !enable || bist_running;
+  assign pipe_off = !pipe_rst_n;
 
   // MEMORY BIST
   c2c_mbist u_mbist (
@@ -267,7 +270,8 @@ module c2c_core #(
     .clk            (clk_core),
     .rst_n          (linkc_rst_n),
     .scan_en        (scan_enable),
-    .drop           (drop),
+    .stop           (stop),
+    .pipe_off       (pipe_off),
     .resync         (resync),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),

@@ -97,6 +97,7 @@ module c2c_linebuf #(
   logic       pop;
   logic       end_issue;
   logic       hold;
+  logic       enable_unit;
 
   // line_hold comes across the floorplan gap from the MAC array, so it is registered here. It
   // rises during the last line of a band, long before the next line start.
@@ -106,8 +107,17 @@ module c2c_linebuf #(
     else
       hold <= line_hold;
 
+  // enable comes from the register part beside the SPI pads, so it is registered here at the
+  // unit's edge. The link receiver registers its drop term from the same enable in the same
+  // cycle, so both units see it change together (design review R18).
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      enable_unit <= 1'b0;
+    else
+      enable_unit <= enable;
+
   assign slot_free = gap == 2'd0;
-  assign pix_ready = slot_free & enable & ~(pix_line_start & hold);
+  assign pix_ready = slot_free & enable_unit & ~(pix_line_start & hold);
   assign pop = pix_valid & pix_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -145,10 +155,10 @@ module c2c_linebuf #(
   assign broken = take_start & line_part;
   assign fresh = broken | pix_page_start | pix_restart;
   assign last_pixel = take_pixel & ~pix_line_start & (x_count == width - 12'd1);
-  assign enable_fall = enable_seen & ~enable;
+  assign enable_fall = enable_seen & ~enable_unit;
   assign discard_event = enable_fall | (take_start & (broken | pix_restart));
   assign x_index = pix_line_start ? 11'd0 : x_count[10:0];
-  assign end_issue = end_pending & slot_free & enable & ~discard_event;
+  assign end_issue = end_pending & slot_free & enable_unit & ~discard_event;
   assign resync = excess;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -156,7 +166,7 @@ module c2c_linebuf #(
       enable_seen <= 1'b0;
       frame_error <= 1'b0;
     end else begin
-      enable_seen <= enable;
+      enable_seen <= enable_unit;
       frame_error <= broken | (excess & in_line) | (enable_fall & line_part);
     end
 
@@ -167,7 +177,7 @@ module c2c_linebuf #(
       history <= '0;
       proc_line <= 1'b0;
       end_pending <= 1'b0;
-    end else if (!enable) begin
+    end else if (!enable_unit) begin
       x_count <= '0;
       in_line <= 1'b0;
       history <= '0;

@@ -10,7 +10,8 @@ module c2c_link_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        drop,
+  input  logic        stop,               // enable clear or BIST running, from the register part
+  input  logic        pipe_off,           // pipe reset held, from the reset synchronizer
   input  logic        resync,             // comes with a pop
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -145,6 +146,21 @@ module c2c_link_rx (
 
   assign word_line = word[33];
   assign word_page = word[33] & word[32];
+
+  // Link words are discarded while the pipeline is off, under BIST or in reset. stop comes
+  // from the register part beside the SPI pads, so it is registered here at the unit's edge,
+  // in the same cycle as the line buffer's copy of enable (design review R18); the pipe reset
+  // term is the synchronizer's output and acts at once.
+  logic stop_seen;
+  logic drop;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      stop_seen <= 1'b1;
+    else
+      stop_seen <= stop;
+
+  assign drop = stop_seen | pipe_off;
 
   // A word is taken when the pixel register is free or is popped in this cycle.
   assign take = ~empty & (drop | ~pix_valid | pix_ready);

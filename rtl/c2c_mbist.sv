@@ -34,6 +34,18 @@ module c2c_mbist (
   logic       read_delayed;
   logic       expect_delayed;
 
+  // START
+  // start comes from the register part beside the SPI pads, so it is registered here at the
+  // unit's edge (design review R18). The pulse is one cycle long; a start while running is
+  // ignored as before.
+  logic       start_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      start_seen <= 1'b0;
+    else
+      start_seen <= start;
+
   // SEQUENCE
   // Elements 1 to 4 read and then write each address, the others take one operation.
   assign paired   = (element != 3'd0) && (element != LAST_ELEMENT);
@@ -48,7 +60,7 @@ module c2c_mbist (
       element    <= '0;
       index      <= '0;
       second_op  <= 1'b0;
-    end else if (start && !running) begin
+    end else if (start_seen && !running) begin
       sequencing <= 1'b1;
       element    <= '0;
       index      <= '0;
@@ -84,7 +96,7 @@ module c2c_mbist (
     if (!rst_n)
       bist_clear <= 1'b0;
     else
-      bist_clear <= start && !running;
+      bist_clear <= start_seen && !running;
 
   // Read data reach the wrapper comparators two cycles after the read request.
   always_ff @(posedge clk or negedge rst_n)
@@ -118,7 +130,7 @@ module c2c_mbist (
       bist_en <= 1'b0;
       done    <= 1'b0;
       fail    <= '0;
-    end else if (start && !running) begin
+    end else if (start_seen && !running) begin
       running <= 1'b1;
       bist_en <= 1'b1;
       done    <= 1'b0;

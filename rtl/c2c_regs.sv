@@ -176,9 +176,11 @@ module c2c_regs (
   assign out_of_range = (write_line_zones && ((cmd_data[3:0] == 4'd0) || (cmd_data[3:0] > 4'd8)))
                      || (write_band_height && ((cmd_data[6:0] < 7'd2) || (cmd_data[6:0] > 7'd64)));
 
-  // The pipeline status arrives two cycles late and the BIST status one. Two requests are at
-  // least eight spi_sclk periods apart, and an idle pipeline with enable clear stays idle, so
-  // the late view never lets an access through to a busy unit.
+  // The pipeline status arrives two cycles late, and BIST running shows three cycles after
+  // bist_start (the controller registers the start at its edge). enable reaches the line
+  // buffer and the link receiver one cycle after it is written. Two requests are at least
+  // eight spi_sclk periods (48 core cycles) apart, and an idle pipeline with enable clear
+  // stays idle, so the late view never lets an access through to a busy unit.
   assign idle    = idle_seen && !enable;
   assign allowed = idle && !running_seen;
 

@@ -218,7 +218,7 @@ else:
 decap = search(layout_log, r"^decap share ([\d.]+)% .*\(minimum (\d+)%\)")
 share = search(layout_log, r"^spare share ([\d.]+)% \((\d+) of (\d+) instances, minimum (\d+)%\)")
 distance = search(layout_log, r"^worst spare distance ([\d.]+) um .*\(limit (\d+) um\)")
-layout = search(layout_log, r"^LAYOUT CHECK (PASS|FAIL): (\S+)")
+layout = search(layout_log, r"^LAYOUT CHECK (PASS|FAIL): (?:\d+ failures? in )?(\S+)$")
 if layout and os.path.realpath(layout[1]) != os.path.realpath(os.path.join(results, "6_final.odb")):
     faults.append(f"the layout checks read {layout[1]}, not the eco variant of this build")
 row("decap share", "at least 50% of the free row area after placement",

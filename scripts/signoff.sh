@@ -26,12 +26,14 @@ echo "sign-off and own checks read the $variant variant"
 step_bg signoff_run bash -c "signoff run signoff/ruffe_c2c.toml -j $cores -D variant=$variant ${SIGNOFF_ARGS:-} | tee $STEP_LOG/verdict.txt; tail -n 1 $STEP_LOG/verdict.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'"
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# They read the layout only, so they run beside the sign-off command.
+# They read the layout only, so they run beside the sign-off command. The
+# layout checks run with -k, so that one failing check does not keep the
+# others from running; the step still fails.
 step_bg gate_scan_reset make gate NETLIST="$results/6_final.v"
 step_bg gate_negative make gate-negative NETLIST="$results/6_final.v"
 step_bg gate_bist_faults make gate-bist-faults NETLIST="$results/6_final.v"
 step_bg gate_bist_negative make gate-bist-faults-negative NETLIST="$results/6_final.v"
-step_bg layout_checks make check-final CHECKS_RESULTS="$PWD/$results" NUM_CORES=4
+step_bg layout_checks make -k check-final CHECKS_RESULTS="$PWD/$results" NUM_CORES=4
 step_bg layout_negative make check-final-negative CHECKS_RESULTS="$PWD/$results" NUM_CORES=4
 step_join
 

@@ -287,43 +287,52 @@ module ruffe_c2c_tb;
   logic [7:0]  last_run_first_byte = 8'h00;
   realtime     run_start_time = 0.0;
 
+  // The port is judged only once rst_n has been driven low: before that, the flops of a
+  // netlist hold whatever value the simulator started them with.
+  bit          port_reset_acted = 1'b0;
+
+  always @(negedge rst_n)
+    port_reset_acted = 1'b1;
+
   always @(posedge ofs_clk) begin
-    if (port_quiet && (ofs_strobe || ofs_byte != 8'h00))
-      fail($sformatf("offset port active (strobe %b, data %02h) while it must be quiet", ofs_strobe, ofs_byte));
-    if (!ofs_strobe && ofs_byte != 8'h00)
-      fail($sformatf("ofs_data %02h with ofs_strobe low", ofs_byte));
-    if (ofs_strobe) begin
-      if (run_bytes == 0) begin
-        run_first_byte = ofs_byte;
-        run_start_time = $realtime;
-      end
-      if (compare_on) begin
-        if (expect_index >= byte_count) begin
-          fail($sformatf("offset byte %02h beyond the %0d expected frames", ofs_byte, frame_count));
-        end else if (ofs_byte != case_frames[expect_index][7:0]) begin
-          mismatches++;
-          if (mismatches <= 8)
-            fail($sformatf("frame %0d byte %0d is %02h, expected %02h", expect_index / frame_bytes,
-                           expect_index % frame_bytes, ofs_byte, case_frames[expect_index][7:0]));
+    if (port_reset_acted) begin
+      if (port_quiet && (ofs_strobe || ofs_byte != 8'h00))
+        fail($sformatf("offset port active (strobe %b, data %02h) while it must be quiet", ofs_strobe, ofs_byte));
+      if (!ofs_strobe && ofs_byte != 8'h00)
+        fail($sformatf("ofs_data %02h with ofs_strobe low", ofs_byte));
+      if (ofs_strobe) begin
+        if (run_bytes == 0) begin
+          run_first_byte = ofs_byte;
+          run_start_time = $realtime;
         end
-        expect_index++;
-        if (frame_bytes > 0 && expect_index % frame_bytes == 0)
-          frames_received++;
-      end
-      run_bytes++;
-    end else if (run_bytes > 0) begin
-      if (compare_on && frame_bytes > 0 && run_bytes % frame_bytes != 0) begin
-        if (cut_allowed) begin
-          cut_length = run_bytes;
-          cut_allowed = 1'b0;
-          compare_on = 1'b0;
-        end else begin
-          fail($sformatf("offset frame of %0d bytes, expected %0d", run_bytes, frame_bytes));
+        if (compare_on) begin
+          if (expect_index >= byte_count) begin
+            fail($sformatf("offset byte %02h beyond the %0d expected frames", ofs_byte, frame_count));
+          end else if (ofs_byte != case_frames[expect_index][7:0]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("frame %0d byte %0d is %02h, expected %02h", expect_index / frame_bytes,
+                             expect_index % frame_bytes, ofs_byte, case_frames[expect_index][7:0]));
+          end
+          expect_index++;
+          if (frame_bytes > 0 && expect_index % frame_bytes == 0)
+            frames_received++;
         end
+        run_bytes++;
+      end else if (run_bytes > 0) begin
+        if (compare_on && frame_bytes > 0 && run_bytes % frame_bytes != 0) begin
+          if (cut_allowed) begin
+            cut_length = run_bytes;
+            cut_allowed = 1'b0;
+            compare_on = 1'b0;
+          end else begin
+            fail($sformatf("offset frame of %0d bytes, expected %0d", run_bytes, frame_bytes));
+          end
+        end
+        last_run_first_byte = run_first_byte;
+        runs_seen++;
+        run_bytes = 0;
       end
-      last_run_first_byte = run_first_byte;
-      runs_seen++;
-      run_bytes = 0;
     end
   end
 

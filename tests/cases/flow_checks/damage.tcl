@@ -66,10 +66,14 @@ if {$case eq "no_decap"} {
 }
 
 # CORE CROWDED WITH CELLS
+# Flops of 30% of the core area are added, which lifts the utilization of
+# any layout at the planned 53% well over the 70% limit.
 if {$case eq "crowded_core"} {
   set master [[ord::get_db] findMaster sg13g2_dfrbp_1]
   set core [$block getCoreArea]
-  for {set index 0} {$index < 12000} {incr index} {
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set count [expr {int(ceil(0.30 * $core_area / ([$master getWidth] * double([$master getHeight]))))}]
+  for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $master crowd_$index]
     $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
