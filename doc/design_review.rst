@@ -222,12 +222,23 @@ them:
        controller the same way. Only the sign-off timing of the layout holds
        these paths.
      - risk
-     - Not changed in this RTL. A register at each unit's edge costs one
-       cycle, which the 48-cycle gap between requests covers, and is the
-       next RTL change. ``link_reset`` and ``pipe_reset`` drive only the
-       reset synchronizers' asynchronous clears and need no register.
-     - sign-off setup in func and bist on the layout
-     - open
+     - Changed after the fourth sign-off run, whose one setup miss
+       (-0.058 ns, ``u_regs.enable`` to ``u_density.pipe_index[0]``) was
+       this path: the line buffer registers ``enable``, the link receiver
+       registers its discard term (``enable`` clear or BIST running) in the
+       same cycle, and the MBIST controller registers ``bist_start``. The
+       pipe reset term of the discard stays direct. The specification's
+       access rules are argued again for the added cycle. ``link_reset``
+       and ``pipe_reset`` drive only the reset synchronizers' asynchronous
+       clears and need no register.
+     - the bench's 17 runs (``lut_refused``: C writes refused while
+       running and while the last band solves, accepted in the first frame
+       after idle; ``mbist`` starts BIST; ``pause`` and ``offset_port``
+       stop and restart the stream); the RTL BIST fault runs (13 of 13);
+       sign-off setup in func and bist on the fifth run's layout. No pin
+       sequence can put a second request within 48 cycles of the CONTROL
+       write, so no run places one in the cycle of the change.
+     - fixed in RTL; the layout result is in the fifth run's record
    * - R19
      - Clearing ``enable`` makes the line buffer busy for about 8 cycles
        (the discard of the open band), and in the cycle of the fall its idle

@@ -387,7 +387,14 @@ Register structure
   part. The central part acknowledges a bus access only after its reply, so
   accesses stay in SPI order.
 - The control outputs ``enable``, ``link_reset``, ``pipe_reset`` and
-  ``bist_start`` leave the central part from registers. Everything that it
+  ``bist_start`` leave the central part from registers, and ``enable`` and
+  ``bist_start`` pass one more register at the edge of the units that use
+  them: the line buffer keeps its own copy of ``enable``, the link receiver
+  registers its discard term (``enable`` clear or BIST running) in the same
+  cycle, and the MBIST controller registers the start. So both units see
+  ``enable`` change in the same cycle, one cycle after the central part.
+  ``link_reset`` and ``pipe_reset`` drive only the reset synchronizers'
+  asynchronous clears. Everything that it
   reads from the units is registered at its input: the pipeline's idle terms,
   the six events, ``band_count`` and the BIST status. Each idle term is itself
   a register of its unit (the offset port's is registered in ``c2c_core``),
@@ -501,20 +508,24 @@ cycle after.
 - No accepted access reaches a busy unit. A C access is accepted only when
   ``enable`` is clear now and every idle term was 1 two cycles ago. The units
   leave idle only by taking link words, which the line buffer does only while
-  ``enable`` is set, and every hand-over between units is covered by the
+  its copy of ``enable`` is set, and every hand-over between units is covered by the
   sender's or the receiver's term (a bank stays in the MAC array's term until
   the solver is done with it). This holds only because every idle term
   reaches the central part through the same number of registers (one in
   its unit, one in the central part); a register added to one term alone
   would open a one-cycle hole at a hand-over. So a pipeline that is idle with ``enable``
   clear stays idle for as long as ``enable`` stays clear. ``enable`` was clear
-  two cycles earlier as well, because it changes only in the decode of a
+  three cycles earlier as well, so the line buffer's copy, one cycle behind,
+  was clear when the idle terms were sampled, because it changes only in the decode of a
   CONTROL write, and two requests are at least eight ``spi_sclk`` periods
-  (48 core cycles) apart, since frames never overlap. The central part
-  handles one request at a time, so ``enable`` cannot be set before the
+  (48 core cycles) apart, since frames never overlap. Clearing ``enable``
+  starts the line buffer's discard of the open band one cycle later, about
+  9 cycles after the write against the 48 to the next decode. The central
+  part handles one request at a time, so ``enable`` cannot be set before the
   accepted write reaches the unit two edges later.
-- A BIST start is issued by the decode itself, and ``bist_running`` arrives
-  long before the next request can. No C access or setting of a CONTROL bit
+- A BIST start is issued by the decode itself and registered again at the
+  controller, and ``bist_running`` shows in the central part three cycles
+  after the start pulse, long before the next request can. No C access or setting of a CONTROL bit
   is therefore accepted while BIST runs. The reset bits that refuse a BIST
   start are the central part's own.
 - The late status can only refuse more. An access that arrived in the first

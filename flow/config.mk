@@ -77,9 +77,13 @@ export FLOW_SDC = $(SDC_FILE)
 # GLOBAL ROUTE
 # Wires that go round a macro row are seen only from global routing on, so
 # timing is repaired again there. Diodes go beside the SRAM pins first, and
-# the ECO stage mends what detailed routing leaves.
-export SKIP_INCREMENTAL_REPAIR = 0
+# the ECO stage mends what detailed routing leaves. The repair is made by
+# flow/grt_repair.tcl, with a full global route after each round, instead
+# of the flow's incremental one, whose incremental route stopped on
+# GRT-0116 in the first attempt of the fifth sign-off run.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_repair.tcl
 
 # DETAILED ROUTE AND FILL
 # Decap is placed before detailed routing. Fill cells are plain, since the

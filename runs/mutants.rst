@@ -153,3 +153,39 @@ The survivors are the five of the previous draw, renumbered:
      - as 102 above
    * - 106, ``row != 5`` stuck at 1 in ``next_col``
      - as 104 of the first draw
+
+Draw at the unit-edge registers (10df6ca)
+-----------------------------------------
+
+The registers that R18 of the design review asked for (``enable`` in the line
+buffer, the discard term in the link receiver, ``bist_start`` in the MBIST
+controller) changed the draw again. ``signoff run signoff/ruffe_c2c.toml
+--only lock,design,bench,mutants,coverage`` at 10df6ca catches 28 of 30 over
+all modules (93.3%, bar 85%) and 16 of 20 in control logic (80%, bar 70%,
+one other proved equivalent). Coverage is 98.8% of lines and 98.3% of
+branches. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no pin-level test catches it
+   * - 13, ``~update_bank`` stuck at 1 in ``zone0_en``
+     - as 11 of the first draw
+   * - 18, first stage of the pipe reset synchronizer not reset
+     - as 15 of the first draw
+   * - 95, solver ``stage`` not reset
+     - as 95 of the first draw
+   * - 99, ``start_seen && !running`` stuck at 1 in ``bist_clear``
+     - The wrappers' failure flags are cleared in every cycle, so a failing
+       macro would never report. The macro models never fail, as for 20 and
+       22 of the first draw. The RTL BIST fault runs catch it: with the
+       mutation written into a copy of the RTL, ``make bist-faults-rtl``
+       fails all 12 fault runs (``bist_fail 000``) and passes the clean run.
+   * - 104, ``bist_clear`` inverted in a line-buffer wrapper's clock enable
+     - as 102 of the draw at 3bee67f
+   * - 106, ``row != 5`` stuck at 1 in ``next_col``
+     - as 104 of the first draw
+
+The sign-off mutant check does not read the BIST fault runs, so its counts
+above stand as they are.

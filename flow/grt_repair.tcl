@@ -1,0 +1,38 @@
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The flow's own incremental repair after global routing ends each round
+# with an incremental global route of the nets that the repair changed. In
+# the first attempt of the fifth sign-off run that route stopped the stage
+# on GRT-0116 after the timing repair (197 setup and 416 hold buffers),
+# while a full global route of the same repaired database found no
+# overflow on any layer. The incremental repair is therefore skipped
+# (SKIP_INCREMENTAL_REPAIR = 1) and made here in the same order, each round
+# followed by a full global route, which rips up and reroutes as it needs.
+# A full route that still leaves overflow stops the stage.
+proc ::grt_full_route {label} {
+  utl::info FLW 960 "full global route after $label"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+# Slew, capacitance and fanout on global-route parasitics
+repair_design_helper
+detailed_placement
+::grt_full_route repair_design
+
+# Setup and hold on global-route parasitics
+repair_timing_helper
+detailed_placement
+::grt_full_route repair_timing
+
+# Antenna diodes for the routes as they now stand
+set antenna_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
+if {[check_antennas]} {
+  repair_antennas -iterations $antenna_rounds
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
+utl::info FLW 961 "Placement violations after the global-route repair [check_placement -verbose]."
+estimate_parasitics -global_routing
+report_tns
+report_wns
+write_guides $::env(RESULTS_DIR)/route.guide
