@@ -82,6 +82,10 @@ export FLOW_SDC = $(SDC_FILE)
 # of the flow's incremental one, whose incremental route stopped on
 # GRT-0116 in the first attempt of the fifth sign-off run.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The antenna repair follows the timing repair in flow/grt_repair.tcl, as in
+# the flow's own order: run before it, on the first route, it left the
+# parasitics inconsistent for the repair (EST-0104).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/macro_antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_repair.tcl
 

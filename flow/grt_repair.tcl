@@ -16,6 +16,7 @@ proc ::grt_full_route {label} {
 }
 
 # Slew, capacitance and fanout on global-route parasitics
+estimate_parasitics -global_routing
 repair_design_helper
 detailed_placement
 ::grt_full_route repair_design
@@ -25,7 +26,8 @@ repair_timing_helper
 detailed_placement
 ::grt_full_route repair_timing
 
-# Antenna diodes for the routes as they now stand
+# Antenna diodes for the routes as they now stand (the flow's own antenna
+# repair is skipped, SKIP_ANTENNA_REPAIR = 1)
 set antenna_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
 if {[check_antennas]} {
   repair_antennas -iterations $antenna_rounds
