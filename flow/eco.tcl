@@ -1,3 +1,9 @@
+# PASS
+# The stage runs once on the routed database (pass 1) and, when the sign-off
+# extraction of its result still shows a miss (flow/eco_check.tcl), once more
+# on that result with that extraction (pass 2).
+set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+
 # CORNERS AND DATABASE
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -210,15 +216,108 @@ proc ::eco_extract {pass} {
   eco_slack "pass $pass, extracted after routing"
 }
 
+# ELECTRICAL REPAIR ON THE SIGN-OFF EXTRACTION
+# The resizer times every net that it makes by wire-load models here
+# (EST-0027), so its design repair mends a long net with a weak buffer: in
+# the fourth sign-off run it put sg13g2_buf_1 cells beside the drivers of
+# u_scan0's address pins, which still drove 530 um to the macro and read
+# 1.0 to 1.1 ns of slew at slow against 0.595. So every slew or capacitance
+# violator that the sign-off extraction shows is mended first without new
+# nets where it can be: a standard-cell driver takes the strongest drive of
+# its own function, which keeps the extracted wire and so is timed right.
+# An SRAM output, a hold delay cell (one drive only) or a cell already at
+# its strongest drive gets a sg13g2_buf_8 beside its pin, which then drives
+# the old net. Pins of pad cells are left out, as the sign-off leaves them.
+proc ::eco_electrical {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set report $::env(ECO_REPORTS)/eco_electrical_before_$::eco_pass.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set drivers [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]" $candidate
+      }
+    }
+  }
+  close $channel
+  set resized 0
+  set buffered 0
+  set buffer_master [$db findMaster sg13g2_buf_8]
+  foreach {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set best ""
+    if {![$master isBlock] && ![$inst isDoNotTouch] && [regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+      set best_size $size
+      foreach library [$db getLibs] {
+        foreach candidate [$library getMasters] {
+          set candidate_name [$candidate getName]
+          set candidate_size [string range $candidate_name [string length ${family}_] end]
+          if {[string equal -length [string length ${family}_] $candidate_name ${family}_]
+              && [string is digit -strict $candidate_size] && $candidate_size > $best_size
+              && $candidate_name ni $::env(DONT_USE_CELLS)} {
+            set best $candidate
+            set best_size $candidate_size
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      $inst swapMaster $best
+      incr resized
+      continue
+    }
+    # An SRAM output, a cell already at its strongest drive, or a hold delay
+    # cell, which has one drive only: a buffer beside the pin takes over the
+    # old net.
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block $buffer_master eco${::eco_pass}_drive_buffer_$buffered]
+    set short [odb::dbNet_create $block eco${::eco_pass}_drive_net_$buffered]
+    $driver disconnect
+    $driver connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  utl::info FLW 937 "electrical repair: [dict size $drivers] drivers of violators, $resized resized to their strongest drive, $buffered with a sg13g2_buf_8 beside them"
+}
+
 # REPAIR
 # Slew, capacitance and fanout come first, then setup and hold, in the
 # functional mode and, by the test clock of the flow's SDC, hold in the test
 # modes too.
 set snapshot [eco_snapshot]
+::eco_electrical
+report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_electrical_after_$::eco_pass.txt
 repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
+# Setup is mended by sizing and pin swaps only. A buffer that the repair
+# adds gets a net timed by wire-load models, as above, while a resized cell
+# keeps its extracted wires. The footprint is free, since legalization and
+# the incremental route follow: with -match_cell_footprint the fourth
+# sign-off run's ECO resized 3 cells only.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
-eco_route $snapshot 1
+eco_route $snapshot $::eco_pass
 
 # FILL, SUPPLIES AND DATABASE
 # The database is written before the extraction, because extract_parasitics
@@ -232,4 +331,4 @@ write_sdc -no_timestamp [file rootname $::env(ECO_OUT_ODB)].sdc
 
 # EXTRACTION FOR THE RECORD
 # The extracted slack is printed beside the estimate and changes nothing.
-eco_extract 1
+eco_extract $::eco_pass

@@ -15,7 +15,7 @@ FLOW_ENV = cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLO
   FLOW_GENERATED=$(FLOW_GENERATED) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco gds check-floorplan check-flow check-negative flow-images
+.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco eco-finish eco-check gds check-floorplan check-flow check-negative flow-images
 
 # SYNTHESIS
 synth:
@@ -90,18 +90,47 @@ eco-parasitics: final
 	cd $(PROJECT_ROOT) && signoff run signoff/ruffe_c2c.toml -D variant=base --only parasitics \
 	  --out build/signoff/eco_input
 
+ECO_CHECK_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_check/parasitics
+ECO_ENV = cd $(PROJECT_ROOT) && set -o pipefail && ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
+  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+ECO_SPEFS = ECO_SPEF_SLOW=$(1)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(1)/fast_1p32V_m40C.spef \
+  ECO_SPEF_TYP=$(1)/typ_1p20V_25C.spef
+
+# Pass 1 on the routed database, then the check of its result on its own
+# sign-off extraction, and pass 2 on that result when the check finds a miss.
+# The check is repeated after pass 2 for the record; what is left then is the
+# sign-off run's to judge.
 eco: eco-parasitics
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco
-	cd $(PROJECT_ROOT) && set -o pipefail && ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
-	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-	  ECO_SPEF_TYP=$(ECO_PARASITICS)/typ_1p20V_25C.spef \
-	  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
-	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	$(ECO_ENV) ECO_PASS=1 ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(call ECO_SPEFS,$(ECO_PARASITICS)) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco.log
+	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-finish
+	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-check ECO_CHECK_PASS=1
+	if grep -q "^ECO CHECK MISS" $(ECO_REPORTS)/eco_check_1.txt; then \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_pass1.odb && \
+	  $(ECO_ENV) ECO_PASS=2 ECO_IN_ODB=$(ECO_RESULTS)/6_pass1.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(call ECO_SPEFS,$(ECO_CHECK_PARASITICS)) \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_2.log && \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-finish && \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-check ECO_CHECK_PASS=2; \
+	else \
+	  echo "ECO pass 2 not needed: $$(cat $(ECO_REPORTS)/eco_check_1.txt)"; \
+	fi
+
+eco-finish:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(ECO_RESULTS)/6_final.gds GDS_OUT=$(ECO_RESULTS)/6_final_filled.gds
+
+# The eco variant on its own sign-off extraction (flow/eco_check.tcl)
+eco-check:
+	cd $(PROJECT_ROOT) && signoff run signoff/ruffe_c2c.toml -D variant=eco --only parasitics \
+	  --out build/signoff/eco_check
+	$(ECO_ENV) ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb $(call ECO_SPEFS,$(ECO_CHECK_PARASITICS)) \
+	  ECO_CHECK_OUT=$(ECO_REPORTS)/eco_check_$(ECO_CHECK_PASS).txt \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_check_$(ECO_CHECK_PASS).log
 
 # Fill and seal ring go into the GDS alone. The base variant's GDS stands in
 # for the eco variant's only when the ECO stage fails.

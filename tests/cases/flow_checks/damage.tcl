@@ -142,11 +142,22 @@ proc shared_ties {block} {
 # TIE CELL WITH TOO MANY LOADS
 # The loads of the next tie cells move onto the first one until it drives
 # nine or more.
+# Antenna diodes on the net are not loads (an SRAM pin's tie net carries
+# one per pin), so they are not counted here either.
+proc tie_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" && [$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 if {$case eq "overloaded_tie"} {
   set ties [shared_ties $block]
   set net [[[lindex $ties 0] findITerm L_HI] getNet]
   foreach tie [lrange $ties 1 end] {
-    if {[llength [$net getITerms]] > 9} {
+    if {[tie_loads $net] > 8} {
       break
     }
     foreach iterm [[[$tie findITerm L_HI] getNet] getITerms] {
