@@ -1021,7 +1021,13 @@ macro, a halo or the gap moves to the nearest free point, and groups are
 added at the farthest cell until every cell is within 225 um, which leaves
 25 um for legalization against the 250 um limit. Groups are placed after
 global placement with their inputs tied, and a script measures the worst
-cell-to-group distance.
+cell-to-group distance. Each group stands in one row, from its point
+eastwards over about 50 um, snapped to the row's sites, and all its cells but
+the flop are firm, so that legalization moves the logic round the group
+rather than the group apart; the point must lie in a row segment that holds
+60 um, clear of any other group. Legalized like any cell, 20 of the groups'
+tie loads had ended 80 to 128 um from their tie cell in the fourth sign-off
+run.
 
 Tied pins outside the spare groups are mostly the reset pins of flops that
 have no reset in the RTL (about 5,700) and tied SRAM inputs (1,046). The

@@ -132,3 +132,48 @@ Open items
   exactly the flow-SDC figures, so that report was dropped. The
   functional-mode slack of the result is left to the sign-off run.
 - ``write_spef -nets`` stopped on signal 11 with the 703 net names.
+
+Electrical repair, sizing-only setup repair and the second pass (be6842b)
+-------------------------------------------------------------------------
+
+The trace of the fourth run's electrical misses on the routed database of
+776b54d (the same layout, rebuilt in a trial at 6 threads, which gave the
+same ECO figures to the last digit: 23 cells, 54 nets, -0.246 ns before and
++0.276 ns extracted after) found the ECO itself at fault. Its design repair
+timed the nets that it made by wire-load models::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 21 slew violations.
+    [INFO RSZ-0038] Inserted 13 buffers in 24 nets.
+
+so ``u_scan0``'s ``A_BIST_ADDR[1]`` was driven by a new ``sg13g2_buf_1``
+(``wire26450``) placed beside the wall buffer, 528 um from the macro pin,
+routed 538 um on Metal2 to Metal5, 1.08 ns of slew at slow against 0.595.
+The routed base variant had a ``sg13g2_buf_2`` there, over 590 um.
+
+Changes to ``flow/eco.tcl``:
+
+- Before the design repair, every driver of a slew or capacitance violator
+  on the sign-off extraction (pad cells left out) takes the strongest drive
+  of its own function. That keeps the extracted wire, so the timing of the
+  result is the sign-off extraction's. An SRAM output, a hold delay cell
+  (which has one drive only) or a cell already at its strongest drive gets a
+  ``sg13g2_buf_8`` beside its pin that takes over the old net. On the 776b54d
+  database: 22 drivers, 12 resized, 10 buffered (9 of them hold delay cells
+  on ``A_DIN`` pins of ``u_scan0`` and ``u_scan1``), and no violator left in
+  the report that follows (``eco_electrical_after_1.txt``). The design repair
+  then found only 2 fanout violations.
+- The setup repair sizes and swaps pins only (``-skip_buffering
+  -skip_gate_cloning -skip_buffer_removal``), with a free footprint and a
+  0.05 ns margin, for the same reason: a resized cell keeps its extracted
+  wires, a new buffer would be timed by wire-load models.
+- ``flow/eco_check.tcl`` times the eco variant on the sign-off extraction of
+  itself (``signoff run -D variant=eco --only parasitics``) with the ECO's
+  corners and SDC. On the fourth run's eco variant it gives what the sign-off
+  gave: slow setup -0.058 ns, 11 slew violators and one capacitance violator
+  (``u_scan1`` ``A_DOUT[53]``). ``make eco`` runs it after pass 1 and, on a
+  miss, makes pass 2 on the result with that extraction, then checks again
+  for the record (``eco_check_1.txt``, ``eco_check_2.txt``).
+
+This closes the gap between the stage's estimate and the sign-off extraction
+for everything that the stage does not reroute, and measures what is left.
