@@ -6,7 +6,128 @@ SIGNOFF_ARGS=--record`` (8 threads) in a fresh clone of cad149d, pulled to
 7fad7b9 while detailed routing ran, so that its ECO stage and own checks are
 those of 7fad7b9. The pull changed no input of the layout stages. This note
 records each class of miss of the third sign-off run (eco variant of
-f0cd5f0), its cause, the fix and the figures before and after.
+f0cd5f0), its cause, the fix and the figures before and after, and, first,
+what the fifth sign-off run changed and found.
+
+Fifth sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (8 threads) in a fresh clone of
+10df6ca, brought to 585a3b4 in three invocations of the same command. The
+first stopped at global route and the second at the repair hook of the
+global route (both below). Each later invocation redid only the stages whose
+inputs had changed: synthesis to the clock tree are those of 10df6ca, whose
+inputs 585a3b4 leaves as they were; global route to the GDS are f3b04b8's,
+the ECO stage be6842b's, and the sign-off and own checks 585a3b4's
+(``runs/signoff.rst``).
+Global route to the finished GDS of the base variant took 65 min, the ECO
+stage with its check and second pass 70 min.
+
+Register ``enable`` and ``bist_start`` at their units (R18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line buffer registers ``enable``, the link receiver registers its discard
+term in the same cycle, and the MBIST controller registers the start
+(10df6ca, design review R18, the specification's access rules). The fourth
+run's one setup miss, ``u_regs.enable`` to ``u_density.pipe_index[0]``, is no
+longer among the fifth run's paths, but the worst path of the fifth run ends
+at the same register from the line buffer's gap counter (Setup, below): the
+register at the edge cut only the path from the register part. Bench 17 of 17, coverage 98.8% and
+98.3%, mutants 28 of 30 and 16 of 20 in control (``runs/mutants.rst``).
+
+The gate-level bench on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every final-netlist run of the fourth run failed at 0.0 ns with ``ofs_data
+c0 with ofs_strobe low``. The offset port monitor judged the port at every
+``ofs_clk`` edge, also at 0.0 ns, before ``rst_n`` had been driven low, when
+a netlist's flops hold the simulator's random start values. The sign-off's
+gate-level rules say that no output may be judged before reset has acted.
+The monitor now starts at the first fall of ``rst_n``. On the trial rebuild
+of 776b54d, ``signoff run --only gatesim`` passed all 24 runs on both
+netlists.
+
+Spare and shared tie cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are snapped to row sites and made firm, but for the flop
+(``flow/spares.tcl``). On the third-stage placement of 776b54d this took the
+worst spare tie load from 127.8 um to 12.1 um. In the fifth run every spare
+tie load is within bound (most loads 8 on ``spare_120_tielo2``), 121 groups,
+2.96% of the instances, worst cell 140.2 um from a group.
+
+The shared tie cells of the logic now miss instead: 7 loads of the link
+receiver's FIFO (``g_entry[*].stored[28]`` reset pins) end 86 to 116 um from
+``tie_hi_452`` and ``tie_hi_453``. Measured at each stage of the fifth run,
+the worst tie load was 60.5 um after placement, 94.4 um after the clock tree
+and 115.7 um after the global-route repair, so legalization round the
+clock tree's and the repair's new buffers moved the registers. Sharing the
+ties again at its end left the worst at 69.6 um with none over 80 um when
+tried on the run's global-route database; that is not part of this run's
+flow.
+
+SRAM slew and the ECO's electrical repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace is in ``runs/eco.rst``: the fourth run's SRAM slew misses were
+made by the ECO's own design repair, which timed its new buffers by
+wire-load models. Wall buffers that drive an SRAM pin now start at
+``sg13g2_buf_8`` (43 of 261), and the ECO mends the violators of the
+sign-off extraction by resizing or a buffer beside the pin. In the fifth
+run the routed base variant had 4 violators; the ECO buffered all 4 and its
+check after pass 2 found no slew, capacitance or fanout violator.
+
+Global route
+~~~~~~~~~~~~
+
+The first invocation stopped on GRT-0116 in the flow's incremental route
+after the timing repair (197 setup and 416 hold buffers). A full global
+route of the same repaired database, written with ``-allow_congestion``,
+had no overflow on any layer. The repair is now made in
+``flow/grt_repair.tcl`` with a full route after each round
+(``SKIP_INCREMENTAL_REPAIR = 1``). The second invocation stopped on EST-0104
+in that hook, because the flow's antenna repair had run on the first route
+before it; the antenna repair now comes last in the hook
+(``SKIP_ANTENNA_REPAIR = 1``). In the third both full routes ended with no
+overflow (Metal2 28.4%, Metal3 24.8%), 441 hold buffers and 150 diodes went
+in, and the repair's own estimate read -0.52 ns and -23.5 ns TNS, worst on
+the MAC lanes.
+
+Setup
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner, functional
+     - fifth run
+   * - global-route repair, its estimate
+     - -0.513 ns, 88 endpoints
+   * - routed base, sign-off extraction
+     - -0.120 ns setup, -0.066 ns hold at slow, -0.054 ns hold at fast
+   * - ECO pass 1, its estimate before routing
+     - +0.061 ns (38 cells changed, 81 nets rerouted)
+   * - ECO pass 1, sign-off extraction of the result
+     - -0.083 ns, 1 capacitance and 1 fanout violator
+   * - ECO pass 2, its estimate before routing
+     - +0.052 ns (5 cells changed, 18 nets rerouted)
+   * - ECO pass 2, sign-off extraction of the result
+     - -0.182 ns, no electrical violator
+
+The second pass made setup worse: the nets that it rerouted came out slower
+than its estimate. The worst path after it runs from
+``u_linebuf.gap[0]`` to ``u_density.pipe_index[2]`` and crosses the wall of
+rows B and C twice: a ``sg13g2_nor2_2`` north of the wall drives 168 fF to
+``wallbuf_6`` at the gap's south mouth (1.08 ns slew), the cone goes on
+south of the wall, and a ``sg13g2_o21ai_1`` there drives 141 fF back to
+``wallbuf_2`` at the north mouth (2.11 ns slew, 1.67 ns of delay) before
+``pipe_index``. The kit has one drive of ``o21ai``, so the sizing-only
+repair cannot mend it. Like R18, this is a combinational path from the line
+buffer to the density unit across the floorplan; it needs a register at the
+density unit's edge, or the cone kept on one side of the wall. The MAC lane
+paths (-0.05 ns) have up to 0.8 ns of clock skew between the product
+registers on the main register tree (3.4 ns insertion) and the accumulators
+behind their clock gates (2.6 ns), which the tree builder does not balance.
 
 Outline
 -------

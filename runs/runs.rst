@@ -112,6 +112,16 @@ router's violations.
      - 0 (router); 9,565 Min_Area after the ECO
      - 52,595 placed
      - 52.1%
+   * - eco variant, unit-edge enable, firm spares, ECO second pass
+     - 10df6ca to 585a3b4 (fifth sign-off run)
+     - GDS, sign-off
+     - -0.182
+     - -0.281
+     - 0.031
+     - 0
+     - 0
+     - 53,145 placed
+     - 52.3%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

@@ -1,6 +1,69 @@
 Sign-off runs
 =============
 
+Fifth sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone,
+invoked three times: at 10df6ca it stopped at global route (GRT-0116 in the
+flow's incremental route), at b0e1970 on EST-0104 in the new repair hook, and
+the third, at f3b04b8, ran to the end. The clone was pulled to be6842b
+during detailed routing (the ECO stage and its check) and to 585a3b4 during
+the ECO's second pass (the pending list only), so the ECO stage is
+be6842b's and the sign-off, own checks and hand-off are 585a3b4's. Each invocation redid only
+the stages whose inputs had changed; synthesis to the clock tree come from
+the first, and 585a3b4 leaves their inputs as they were. Changes against the
+fourth run: ``enable`` and ``bist_start`` registered at their units (R18),
+the bench's offset port monitor waits for the first reset, spare groups firm
+in their rows, SRAM wall buffers at ``sg13g2_buf_8``, the global-route repair
+with full routes, and the ECO's electrical repair, sizing-only setup repair
+and second pass (``runs/closure.rst``, ``runs/eco.rst``).
+
+Layout: global route to the filled GDS of the base variant in 65 min, no
+overflow, detailed route with no violation. The base variant read -0.120 ns
+at slow in the sign-off extraction. ECO stage, 70 min: pass 1 38 cells and
+81 nets, pass 2 5 cells and 18 nets, 0 router violations in both.
+
+The verdict was SIGNOFF OPEN, 26 checks passed; open: slack and routing, both
+on the pending list. Not applicable: lock (the clone has no shared lock
+beside it; ``--only lock`` in the checkout passes), frozen, rebuilt, levels,
+faults, record. ::
+
+    OPEN  slack        82 of 84 items passed, 272 s
+            fail setup/func/slow_1p08V_125C: -0.18161 ns (at least 0), u_core.u_linebuf.gap[0]$_DFFE_PN0P_/Q to u_core.u_density.pipe_index[2]$_DFF_PN0_/D; 3 of 18902 endpoints miss, by 0.2811 ns in all
+            fail setup/bist/slow_1p08V_125C: -0.18161 ns (at least 0), [the same path]; 3 of 18886 endpoints miss, by 0.2811 ns in all
+    OPEN  routing      5 of 6 items passed, 1069 s
+            fail top_layer: 68 nets above Metal5: bist_done on TopMetal2 at 672.000 105.000 um, ... [open: tool: ...]
+    PASS  electrical   37 of 37 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 1922 s
+    PASS  lvs          24 of 24 items passed, 1664 s
+    SIGNOFF OPEN ruffe_c2c (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Passing among others: bench (17), gatesim (24, both netlists, four starts
+each), coverage, mutants, equiv (8,776 registers), electrical (no slew,
+capacitance or fanout miss in any corner), clocks (32, port skew within
+0.21 ns), hold (worst +0.031 ns at fast), power (58.6 mW), ir (0.47% VDD,
+0.41% VSS), antenna, drc (591 rules and density, 0 markers), lvs (24),
+goals (die 8,003,241 um2, 29.999 Mpixel/s).
+
+Own checks beside it: scan chains 2191 x 4 with every bit out, 26 outputs
+known after reset, 12 of 12 BIST fault runs and the clean run on the final
+netlist with their 5 negative cases caught, link clock insertion 0.78 to
+1.39 ns at slow, final floorplan rules, and the strict antenna deck with 0
+markers. ``check_layout.py`` failed: 7 loads of shared tie cells
+(``tie_hi_452`` and ``tie_hi_453``, reset pins of the link receiver's FIFO)
+lie 86 to 116 um from their tie cell against the 80 um bound; decap 60.9%,
+spares 2.96% within 140.2 um, utilization 52.3%. Of the layout negative
+cases, ``far_spares`` was not caught, because its damage script could not
+move the now firm spare cells (ODB-0359); with the damage fixed to free them
+first, the case is caught on this layout (``caught far_spares: FAIL
+clkfar_125 is 1408.7 um from the nearest spare group``). ``far_tie`` is
+caught, but by the layout's own tie miss above rather than by its damage.
+``make handoff`` built and read back every view, the pinout table and its
+negative cases passed, and ``make checklist`` wrote ``doc/checklist.rst``
+(29 of 30 rows met, timing not met).
+
 Fourth sign-off run
 -------------------
 

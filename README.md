@@ -12,33 +12,38 @@ configured over SPI.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
-Routed layout of the eco variant built by the fourth sign-off run (below):
+Routed layout of the eco variant built by the fifth sign-off run (below):
 line buffers in rows A to C at the top, the zone banks on the south edge,
 the MAC array and solver in channel 2 between them, the register box at the
 east end of channel 1 beside the SPI pads, with the pad ring around.
 `doc/images/congestion.png` is the global-route map of the same run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. Its figures come from the fourth
-sign-off run: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-(NUM_CORES=8) in a fresh clone of cad149d, pulled to 7fad7b9 while detailed
-routing ran, so that the ECO stage, the own checks and the hand-off are those
-of 7fad7b9 (the pull changed no input of the layout stages). Later commits
-change documents and records only. `runs/signoff.rst` and `runs/closure.rst`
-have the detail, and `runs/signoff.csv` was written by that run's
-`--record`.
+Release 1.1 is the commit tagged `v1.1`, which adds this section; its
+design, flow and checks are those of 585a3b4, and it changes documents and
+records only. Its figures come from the fifth sign-off run, `make signoff
+SIGNOFF_ARGS=--record` (NUM_CORES=8) in a fresh clone: invoked at 10df6ca,
+it stopped at global route, and after two flow fixes the same command was
+invoked again, redoing only the stages whose inputs had changed. Synthesis
+to the clock tree are those of 10df6ca (585a3b4 leaves their inputs as they
+were), global route to the GDS are f3b04b8's, the ECO stage be6842b's, and
+the sign-off run, own checks and hand-off 585a3b4's. `runs/signoff.rst` and
+`runs/closure.rst` have the detail, and `runs/signoff.csv` was written by
+that run's `--record`.
 
-The design is **not signed off**. The sign-off command ended SIGNOFF FAIL
-(23 checks passed; failed: gatesim, routing, drc; open: slack, electrical).
-Setup misses by 0.058 ns on one endpoint, where the third run missed by
-1.620 ns on five. The routing and DRC failures come from the ECO stage, which
-ran its own extraction before writing the database and so lost the router's
-patches; `flow/eco.tcl` now writes first, and that change has not been run.
-The gate-level bench fails on the final netlist from its first random start.
-Every miss stands in `signoff/pending` with its figure and cause. The 12
-BIST fault runs on the final netlist pass, and `make handoff` built and read
-back every view.
+The design is **not signed off**. The sign-off command ended **SIGNOFF
+OPEN**: 26 checks passed, and the two open ones stand in `signoff/pending`.
+Setup misses by 0.182 ns at slow on 3 endpoints in the functional and BIST
+modes (below), which is not a `tool:` row. The other open item is the
+routing check's top_layer row, a `tool:` row. Everything else passes:
+gate-level bench on both netlists, electrical limits at every corner, hold,
+DRC, LVS, antennas, IR drop, power, clocks and the outline. Of the own
+checks, `check_layout.py` fails on 7 shared tie loads beyond 80 um; the rest
+pass.
+
+Release 1.0 (tag `v1.0`, fourth sign-off run) ended SIGNOFF FAIL and is
+superseded.
 
 What chip integration receives is built by `make handoff` from the database,
 GDS, extraction and SDC that the sign-off run judged (GDS with fill, pad ring
@@ -53,34 +58,36 @@ and `doc/integration.rst` has the integration notes.
 
 | target | required | measured | run |
 |---|---|---|---|
-| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | sign-off goals, fourth run |
-| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | sign-off bench `workload`, fourth run |
-| bench on RTL | all runs pass | 17 of 17 items | sign-off run, fourth run |
-| gate-level bench | passes on both netlists | 12 of 24 items: every run fails on the final netlist from the first random start | sign-off gatesim, eco variant |
-| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items), 5 survivors listed in `runs/mutants.rst` | sign-off run, fourth run |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off run, fourth run |
-| equivalence | final equals synthesized and RTL | 6 of 6 items, functional mode | sign-off run, fourth run |
-| setup, func and bist, slow | 0 ns or better | -0.058 ns, one endpoint (`enable` into the density unit) | sign-off run, eco variant |
-| hold, every mode and corner | 0 ns or better | met, worst +0.033 ns | sign-off run, eco variant |
-| slew and capacitance | within Liberty limits | 11 SRAM input pins of `u_scan0` over slew at slow, one SRAM output 65.3 fF against 64 | sign-off run, eco variant |
-| port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items pass | sign-off run, eco variant |
-| power | on the workload | 58.0 mW | sign-off run, eco variant |
-| static IR drop | 1.6% at the workload power | 0.49% VDD, 0.46% VSS | sign-off run, eco variant |
-| routing | no violation | 9,565 Min_Area markers lost by the ECO's extraction; top_layer is a `tool:` row | sign-off run, eco variant |
-| DRC on the GDS | no marker | 2 markers of M2.a, main and density rules (extra rules off) | sign-off run, eco variant |
-| LVS | clean | 24 of 24 items | sign-off run, eco variant |
-| antennas | no violation | passes; the strict deck did not run (below) | sign-off run, eco variant |
+| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | sign-off goals |
+| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | sign-off bench `workload` |
+| bench on RTL | all runs pass | 17 of 17 items | sign-off bench |
+| gate-level bench | passes on both netlists | 24 of 24 items, four starts each | sign-off gatesim |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 16 of 20 (80%), 6 survivors in `runs/mutants.rst` | sign-off mutants |
+| coverage | 90% lines and branches | 98.8% lines, 98.3% branches | sign-off coverage |
+| equivalence | final equals synthesized and RTL | 6 of 6 items | sign-off equiv |
+| setup, func and bist, slow | 0 ns or better | **-0.182 ns**, 3 endpoints, TNS -0.281 ns (line buffer to density unit across the wall) | sign-off slack |
+| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.722 ns (shift and capture at slow) | sign-off slack |
+| hold, every mode and corner | 0 ns or better | met, worst +0.031 ns (fast) | sign-off slack |
+| slew, capacitance, fanout | within Liberty limits | met at slow, typical and fast (37 of 37 items) | sign-off electrical |
+| port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items pass | sign-off clocks |
+| power | on the workload | 58.6 mW | sign-off power |
+| static IR drop | 1.6% at the workload power | 0.47% VDD, 0.41% VSS | sign-off ir |
+| routing | no violation | rules pass; top_layer is a `tool:` row | sign-off routing |
+| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | sign-off drc |
+| LVS | clean | 24 of 24 items | sign-off lvs |
+| antennas | no violation | 0 nets; strict deck 0 markers | sign-off antenna, `make check-antenna-strict` |
 | memory BIST on the final netlist | every macro passes, a fault sets only its own bit | 12 of 12 fault runs and the clean run pass | `make gate-bist-faults`, eco netlist |
-| link clock insertion | 3.5 ns at most | not run (below) | `make check-final`, eco variant |
-| decap | half the free row area | 60.8% | `make check-final`, eco variant |
-| spares | 2% within 250 um | 2.99%, worst 141.3 um; 20 spare tie loads over the 80 um tie bound | `make check-final`, eco variant |
-| utilization | 53% sizes the die | 52.1% placed | `make check-final`, eco variant |
-| scan shift | four chains within 1% | 2190, 2190, 2190, 2191 flops, all bits out | `make gate`, eco netlist |
+| link clock insertion | 3.5 ns at most | 0.78 to 1.39 ns at slow | `make check-clock-insertion` |
+| decap | half the free row area | 60.9% | `make check-layout` |
+| spares | 2% within 250 um | 2.96%, worst 140.2 um | `make check-layout` |
+| tie cells | 8 loads within 80 um | **7 loads 86 to 116 um** from their shared tie cell | `make check-layout` |
+| utilization | 53% sizes the die | 52.3% placed | `make check-layout` |
+| scan shift | four chains within 1% | 2191 x 4 flops, all bits out | `make gate`, eco netlist |
 | reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist |
 | hand-off views | every view built and read back | passes | `make handoff`, eco variant |
 
-All figures are from the fourth sign-off run (eco variant, ECO stage of
-7fad7b9 on the layout of cad149d).
+All figures are from the fifth sign-off run (eco variant; ECO stage of
+be6842b, sign-off and own checks of 585a3b4).
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -90,38 +97,41 @@ not ended after an hour.
 ## RTL freeze
 
 The RTL was frozen at commit 3bee67f, when the outline joined the locked
-limits. Since then it has changed once, in cad149d, to split the register
+limits. Since then it has changed twice: in cad149d, to split the register
 block into a central part and unit slices after three layouts missed setup
-in it (sign-off runs of aa2082c, fe049a4 and f0cd5f0).
+in it (sign-off runs of aa2082c, fe049a4 and f0cd5f0), and in 10df6ca, to
+register `enable` and `bist_start` at their units (design review R18) after
+the fourth run's one setup miss.
 
 ## What is open
 
-- Setup: -0.058 ns on `u_core.u_regs.enable` to
-  `u_core.u_density.pipe_index[0]`. The register split left `enable` and
-  `bist_start` without a register at their units (design review R18); that
-  RTL change is the next one.
-- Routing and DRC: the ECO stage's extraction dropped the router's patches
-  (9,565 Min_Area markers, two M2.a). `flow/eco.tcl` now writes the database
-  before extracting, not yet run.
-- Gate-level bench on the final netlist: every run fails at 0.0 ns from the
-  first random start (`ofs_data` nonzero with `ofs_strobe` low); not traced.
-- Slew at the SRAM inputs of `u_scan0` (11 pins at slow) and one SRAM output
-  just over its capacitance limit.
-- The ECO stage took 48 minutes on 8 threads, over the 25 it aimed at: each
-  router iteration sweeps the whole die, and the diode round routes again.
-- Own checks: 20 tie loads of the spare groups lie over 80 um from their tie
-  cell, and two layout negative cases (`crowded_core`, `overloaded_tie`) are
-  no longer caught on the larger core. The checklist script read the layout
-  checks' log wrongly ("read 6, not the eco variant") and exits non-zero.
-  Because `check_layout.py` failed first, `make check-final` stopped before
-  the link clock insertion, final floorplan and strict antenna checks, so
-  those did not run on this layout.
+- Setup: -0.182 ns at slow in the functional and BIST modes, on
+  `u_core.u_linebuf.gap[0]` to `u_core.u_density.pipe_index[2]`. The path
+  crosses the wall of rows B and C twice; a `sg13g2_o21ai_1` (the kit's only
+  drive of it) drives 141 fF to a wall buffer at 2.11 ns of slew. Like R18 it
+  is a combinational path from the line buffer to the density unit, and needs
+  a register at the density unit's edge, or its cone kept on one side of the
+  wall. Two MAC lane endpoints miss by about 0.05 ns, with up to 0.8 ns of
+  clock skew between the main register tree and the accumulators behind
+  their clock gates, which the tree builder does not balance.
+- The ECO stage does not converge on setup: its passes went -0.120, -0.083,
+  -0.182 ns on the sign-off extraction, because each net that it reroutes
+  comes out slower than its estimate.
+- Own check: 7 loads of the shared tie cells lie beyond the 80 um bound,
+  moved by legalization after the clock tree and the global-route repair.
+- The layout negative case `far_spares` was not caught in the run, because
+  its damage could not move the firm spare cells. With the damage changed
+  to free them first, the case is caught on the run's layout. `far_tie` is
+  caught by the layout's own tie miss, not by its damage, while that miss
+  stands.
+- The ECO stage took 70 minutes on 8 threads, over the 25 it aims at.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
-  above Metal5 (a `tool:` row); `check_layout.py` stands in (no signal wire
-  above Metal5).
+  above Metal5 (a `tool:` row, tried again at signoff 1.6d); `check_layout.py`
+  stands in (no signal wire above Metal5).
 - Design review R19 to R23 rest on argument, not on proofs, and a unit's
   setting is not visible at a pin within the 100 ns write budget.
-- Five mutants survive with reasons in `runs/mutants.rst`.
+- Six mutants survive with reasons in `runs/mutants.rst`; the BIST fault
+  runs catch one of them (99) outside the sign-off bench.
 - The bank interlock cannot occur at any legal geometry while the solver
   takes under 1,024 cycles a zone (774 on average), so no chip run sees the
   hold itself.
@@ -162,8 +172,8 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 7fad7b9 in a clean clone with an empty HOME took
-24 minutes with the flow on 4 threads beside a layout run, and ended with 11
+damaged input. A dry run of 4289537 in a clean clone with an empty HOME took
+13 minutes with the flow on 4 threads beside a layout run, and ended with 11
 passed, 0 failed.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
@@ -172,6 +182,10 @@ beside it, the project's own checks on the final layout (scan shift, reset,
 BIST fault runs on every macro, utilization, decap, spares, tie cells, link
 clock insertion, floorplan rules and the strict antenna deck) with their
 damaged inputs, then `make handoff`, the pinout table and the checklist
-record. The fourth run took 1 h 51 min for the layout, 48 minutes for the ECO stage, 55 minutes for the sign-off run with the own checks beside it, and 4 minutes for the hand-off on 8 threads. Other targets: `make bench`, `make place`, `make grt`,
+record. In the fifth run on 8 threads, global route to the filled GDS took
+65 minutes, the ECO stage with its check and second pass 70 minutes, the
+sign-off run with the own checks beside it 33 minutes (strict antenna deck
+included), and the hand-off 2 minutes; synthesis to the clock tree took
+about 13 minutes in the first invocation. Other targets: `make bench`, `make place`, `make grt`,
 `make gds`, `make eco`, `make gate`, `make check-final`, `make handoff`,
 `make pinout`, `make checklist`.
