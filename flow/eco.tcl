@@ -302,6 +302,93 @@ proc ::eco_electrical {} {
   utl::info FLW 937 "electrical repair: [dict size $drivers] drivers of violators, $resized resized to their strongest drive, $buffered with a sg13g2_buf_8 beside them"
 }
 
+# DRIVE BUFFERS ON THE FAILING PATHS
+# The sizing-only setup repair cannot mend a stage whose cell has one drive
+# only. In the fifth sign-off run the worst path after the ECO's second pass
+# had a sg13g2_o21ai_1 driving 141 fF across the wall of rows B and C to a
+# wall buffer, at 2.11 ns of slew and 1.67 ns of delay. So on the worst path
+# to each failing endpoint at slow, every driver whose load pin sees more
+# than 0.6 ns of slew takes its strongest drive, or, when it has none
+# stronger, a sg13g2_buf_8 beside its pin that takes over the old net, as in
+# the electrical repair above.
+proc ::eco_drive_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set buffer_master [$db findMaster sg13g2_buf_8]
+  set drivers [dict create]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= 0.6} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver_inst [$candidate getInst]
+          if {![[$driver_inst getMaster] isBlock] && ![[$driver_inst getMaster] isPad] && ![$driver_inst isDoNotTouch]} {
+            dict set drivers "[$driver_inst getName]/[[$candidate getMTerm] getName]" $candidate
+          }
+        }
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  foreach {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set best ""
+    if {[regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+      set best_size $size
+      foreach library [$db getLibs] {
+        foreach candidate [$library getMasters] {
+          set candidate_name [$candidate getName]
+          set candidate_size [string range $candidate_name [string length ${family}_] end]
+          if {[string equal -length [string length ${family}_] $candidate_name ${family}_]
+              && [string is digit -strict $candidate_size] && $candidate_size > $best_size
+              && $candidate_name ni $::env(DONT_USE_CELLS)} {
+            set best $candidate
+            set best_size $candidate_size
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      $inst swapMaster $best
+      incr resized
+      continue
+    }
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block $buffer_master eco${::eco_pass}_path_buffer_$buffered]
+    set short [odb::dbNet_create $block eco${::eco_pass}_path_net_$buffered]
+    $driver disconnect
+    $driver connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  utl::info FLW 938 "drive buffers: [llength $paths] failing paths, [dict size $drivers] drivers of slow loads, $resized resized to their strongest drive, $buffered with a sg13g2_buf_8 beside them"
+}
+
 # REPAIR
 # Slew, capacitance and fanout come first, then setup and hold, in the
 # functional mode and, by the test clock of the flow's SDC, hold in the test
@@ -315,6 +402,8 @@ repair_design -verbose
 # keeps its extracted wires. The footprint is free, since legalization and
 # the incremental route follow: with -match_cell_footprint the fourth
 # sign-off run's ECO resized 3 cells only.
+::eco_drive_buffers
+eco_slack "after the drive buffers"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
 eco_route $snapshot $::eco_pass

@@ -123,6 +123,8 @@ if {$case eq "far_spares"} {
   set y [expr {([$core yMin] + [$core yMax]) / 2}]
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
+      # The flow makes the group cells firm.
+      $inst setPlacementStatus PLACED
       $inst setLocation $x $y
     }
   }
