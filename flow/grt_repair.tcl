@@ -24,6 +24,16 @@ detailed_placement
 # Setup and hold on global-route parasitics
 repair_timing_helper
 detailed_placement
+
+# Tie cells shared again at the cells' present places. The clock tree's and
+# this stage's legalization move registers by tens of um where many buffers
+# go in: in the fifth sign-off run the worst tie load went from 60.5 um after
+# placement to 94.4 um after the clock tree and 115.7 um here, 7 loads of
+# the link receiver's FIFO beyond the 80 um bound. Sharing again on that
+# run's global-route database left the worst at 69.6 um. Antenna diodes on a
+# tie net are grouped with the pins that they stand beside.
+source $::env(PROJECT_FLOW_DIR)/ties.tcl
+detailed_placement
 ::grt_full_route repair_timing
 
 # Antenna diodes for the routes as they now stand (the flow's own antenna
