@@ -211,3 +211,61 @@ rows B and C twice through a ``sg13g2_o21ai_1``, a cell with one drive
 only. The whole stage took 70 minutes on 8 threads, against the 25 it aims
 at. A further pass is not the fix: the path needs a register at the density
 unit's edge, or its cone kept on one side of the wall.
+
+Drive buffers (47803e5), trial after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizing-only repair cannot mend a stage whose cell has one drive. The
+new step takes the worst path to each failing endpoint at slow and gives
+every driver whose load sees more than 0.6 ns of slew its strongest drive,
+or, with none stronger, a ``sg13g2_buf_8`` beside its pin that keeps the old
+net. As a trial, ``flow/eco.tcl`` of 47803e5 was run once more (pass 3, 6
+threads) on the fifth run's eco variant with that variant's sign-off
+extraction, outside ``make eco``::
+
+    before  the  ECO:  slow setup -0.182  slow hold 0.075  fast setup 3.234  fast hold 0.031
+    [INFO FLW-0938] drive buffers: 3 failing paths, 2 drivers of slow loads, 0 resized to their strongest drive, 2 with a sg13g2_buf_8 beside them
+    after  the  drive  buffers:  slow setup -0.052  slow hold 0.075  fast setup 3.234  fast hold 0.031
+    pass  3,  estimate  before  routing:  slow setup 0.078  slow hold 0.075  fast setup 3.234  fast hold 0.031
+    [INFO FLW-0932] pass 3: 5 cells new, moved or resized
+    [INFO FLW-0931] pass 3: 13 nets rerouted
+    [INFO FLW-0935] pass 3: 0 router violations, 0 unrouted nets
+    pass  3,  extracted  after  routing:  slow setup 0.205  slow hold 0.055  fast setup 3.218  fast hold 0.033
+
+``flow/eco_check.tcl`` on the sign-off extraction of the result (``signoff
+run -D variant=eco3trial --only parasitics``)::
+
+    slow setup 0.020 ns
+    slow hold 0.076 ns
+    fast setup 3.235 ns
+    fast hold 0.031 ns
+    slew violators 0, capacitance violators 0, fanout violators 0 (pad cells left out)
+    ECO CHECK CLEAN
+
+The same check had matched the sign-off's setup figure to the picosecond on
+the fourth run's and the fifth run's eco variants. The step is in the ECO
+stage from 47803e5 on, before the sizing; a whole ``make signoff`` with it has
+not been run.
+
+The result then went through the fill, the GDS and the seal ring as the
+flow makes them (``do-6_report do-gds`` and ``make gds-finish`` for the
+variant ``eco3trial``) and a whole ``signoff run -D variant=eco3trial`` (12
+jobs, 29 min, no ``--record``)::
+
+    PASS  electrical   37 of 37 items passed, 136 s
+    FAIL  slack        84 of 85 items passed, 150 s
+            fail pending/setup/*: nothing fails under the pending row ruffe_c2c:slack:setup/*: remove the row
+    PASS  gatesim      24 of 24 items passed, 356 s
+    OPEN  routing      5 of 6 items passed, 927 s
+    PASS  lvs          24 of 24 items passed, 1340 s
+    PASS  drc          3 of 3 items passed, 1418 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail setup_slack_ns: 0.020078, recorded as -0.18161 (within 0.167)
+    SIGNOFF FAIL ruffe_c2c (not signed off): 27 passed; failed: slack, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every timing item passes (setup +0.020 ns, hold +0.031 ns); the slack check
+fails only on the release's setup row, which had nothing under it, and the
+record check on the release's recorded setup figure. This layout was made by
+hand from the release's eco variant, so it is a trial and not a release:
+the next ``make signoff`` from a clean checkout, with the drive buffers in
+its ECO stage, decides.

@@ -45,6 +45,17 @@ pass.
 Release 1.0 (tag `v1.0`, fourth sign-off run) ended SIGNOFF FAIL and is
 superseded.
 
+After release 1.1, 47803e5 adds drive buffers to the ECO stage for the
+stages that sizing cannot mend (the setup path above), and 1e65f97 shares
+the tie cells again at the end of the global-route repair (the tie miss).
+Neither has been through `make signoff`. As a trial, `flow/eco.tcl` of
+47803e5 was run by hand once more on the release's eco variant, and a whole
+`signoff run` (not `make signoff`, not recorded) on the result read setup
++0.020 ns and hold +0.031 ns, with every timing item, electrical, gatesim,
+DRC and LVS passing; it ended SIGNOFF FAIL only on the setup pending row,
+which had nothing under it, and on the record check, whose setup figure is
+the release's (`runs/eco.rst`).
+
 What chip integration receives is built by `make handoff` from the database,
 GDS, extraction and SDC that the sign-off run judged (GDS with fill, pad ring
 and seal ring, netlists with and without supply pins, LEF, Liberty at slow,
