@@ -183,9 +183,9 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 4289537 in a clean clone with an empty HOME took
-13 minutes with the flow on 4 threads beside a layout run, and ended with 11
-passed, 0 failed.
+damaged input. A dry run of 1e65f97 in a clean clone with an empty HOME took
+9 minutes with the flow on 4 threads beside an ECO trial on 6 threads, and
+ended with 11 passed, 0 failed.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
 filled GDS with seal ring, the ECO stage, then the whole `signoff run` and,
