@@ -15,7 +15,7 @@ FLOW_ENV = cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLO
   FLOW_GENERATED=$(FLOW_GENERATED) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco eco-finish eco-check gds check-floorplan check-flow check-negative flow-images
+.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco eco-pass eco-finish eco-check eco-pick-cases gds check-floorplan check-flow check-negative flow-images
 
 # SYNTHESIS
 synth:
@@ -98,26 +98,42 @@ ECO_SPEFS = ECO_SPEF_SLOW=$(1)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(1)/fast_1p32
   ECO_SPEF_TYP=$(1)/typ_1p20V_25C.spef
 
 # Pass 1 on the routed database, then the check of its result on its own
-# sign-off extraction, and pass 2 on that result when the check finds a miss.
-# The check is repeated after pass 2 for the record; what is left then is the
-# sign-off run's to judge.
+# sign-off extraction; each further pass, up to ECO_MAX_PASSES, starts from
+# the pass before and its check's extraction, until a check is clean. Each
+# pass's results are kept in eco_pass<N>, and flow/eco_pick.py picks the one
+# that the sign-off run reads: the first clean pass, or else the one with the
+# fewest hold and electrical misses and the best setup slack, since a pass
+# can leave the layout worse than the one before. A pass that fails stops
+# the passes; the step fails only when no pass gave a checked result.
+ECO_MAX_PASSES ?= 3
+ECO_PASS_RESULTS = $(ECO_RESULTS)_pass
 eco: eco-parasitics
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco
-	$(ECO_ENV) ECO_PASS=1 ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(call ECO_SPEFS,$(ECO_PARASITICS)) \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco.log
+	rm -rf $(ECO_REPORTS)/eco_check_*.txt $(ECO_PASS_RESULTS)* $(ECO_REPORTS)/eco_pick.txt
+	checks=""; failed=""; \
+	for pass in $$(seq 1 $(ECO_MAX_PASSES)); do \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-pass ECO_PASS=$$pass || { failed="; pass $$pass failed and was left out"; echo "ECO pass $$pass failed"; break; }; \
+	  checks="$$checks $(ECO_REPORTS)/eco_check_$$pass.txt"; \
+	  echo "ECO pass $$pass: $$(cat $(ECO_REPORTS)/eco_check_$$pass.txt)"; \
+	  grep -q "^ECO CHECK CLEAN" $(ECO_REPORTS)/eco_check_$$pass.txt && break; \
+	done; \
+	test -n "$$checks" || { echo "no ECO pass gave a checked result"; exit 1; }; \
+	pick=$$(python3 $(FLOW_DIR)/eco_pick.py $$checks) || exit 1; \
+	rm -rf $(ECO_RESULTS) && cp -a $(ECO_PASS_RESULTS)$$pick $(ECO_RESULTS) && \
+	echo "pass $$pick: $$(cat $(ECO_REPORTS)/eco_check_$$pick.txt)$$failed" | tee $(ECO_REPORTS)/eco_pick.txt
+
+# One pass: pass 1 reads the routed database and its sign-off extraction,
+# pass N the result of pass N-1 and the extraction of its check.
+eco-pass:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ECO_ENV) ECO_PASS=$(ECO_PASS) \
+	  ECO_IN_ODB=$(if $(filter 1,$(ECO_PASS)),$(FLOW_RESULTS)/6_final.odb,$(ECO_PASS_RESULTS)$(shell expr $(ECO_PASS) - 1)/6_final.odb) \
+	  ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(call ECO_SPEFS,$(if $(filter 1,$(ECO_PASS)),$(ECO_PARASITICS),$(ECO_CHECK_PARASITICS))) \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_$(ECO_PASS).log
 	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-finish
-	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-check ECO_CHECK_PASS=1
-	if grep -q "^ECO CHECK MISS" $(ECO_REPORTS)/eco_check_1.txt; then \
-	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_pass1.odb && \
-	  $(ECO_ENV) ECO_PASS=2 ECO_IN_ODB=$(ECO_RESULTS)/6_pass1.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	    $(call ECO_SPEFS,$(ECO_CHECK_PARASITICS)) \
-	    $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_2.log && \
-	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-finish && \
-	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-check ECO_CHECK_PASS=2; \
-	else \
-	  echo "ECO pass 2 not needed: $$(cat $(ECO_REPORTS)/eco_check_1.txt)"; \
-	fi
+	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-check ECO_CHECK_PASS=$(ECO_PASS)
+	rm -rf $(ECO_PASS_RESULTS)$(ECO_PASS) && cp -a $(ECO_RESULTS) $(ECO_PASS_RESULTS)$(ECO_PASS)
 
 eco-finish:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -131,6 +147,10 @@ eco-check:
 	$(ECO_ENV) ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb $(call ECO_SPEFS,$(ECO_CHECK_PARASITICS)) \
 	  ECO_CHECK_OUT=$(ECO_REPORTS)/eco_check_$(ECO_CHECK_PASS).txt \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_check_$(ECO_CHECK_PASS).log
+
+# The picker's cases (tests/cases/eco_pick), among them inputs it must refuse.
+eco-pick-cases:
+	bash $(PROJECT_ROOT)/tests/cases/eco_pick/run.sh
 
 # Fill and seal ring go into the GDS alone. The base variant's GDS stands in
 # for the eco variant's only when the ECO stage fails.
