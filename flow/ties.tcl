@@ -4,6 +4,12 @@
 # are placed, the loads of each tie kind are cut into groups of at most eight
 # whose bounding box spans at most 80 um in x plus y, and each group gets one
 # tie cell at the middle of its box. Detailed placement legalizes them.
+# Antenna diodes on a tie net (flow/macro_antenna.tcl puts one beside each
+# SRAM input) are no loads: they are left out of the groups and then join
+# the new net of the nearest load that shared their old net, the pin that
+# they stand beside. Counted as loads, 1,046 of them made 90 tie cells that
+# drove diodes only, when the ties were shared again after the global-route
+# repair (check_layout.py, first try of the sixth sign-off run).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +24,7 @@ set kept_ties 0
 foreach {master_name pin} $kinds {
   set loads($master_name) {}
 }
+set diodes {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![info exists loads($master_name)] || [string match spare_* [$inst getName]]} {
@@ -39,13 +46,23 @@ foreach inst [$block getInsts] {
     incr kept_ties
     continue
   }
+  set pins {}
+  set net_diodes {}
   foreach iterm $net_loads {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
       lassign [[$iterm getInst] getLocation] x y
     }
-    lappend loads($master_name) [list $x $y $iterm [[[$iterm getInst] getMaster] isBlock]]
+    if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend net_diodes [list $x $y $iterm]
+    } else {
+      lappend pins [list $x $y $iterm]
+      lappend loads($master_name) [list $x $y $iterm [[[$iterm getInst] getMaster] isBlock]]
+    }
     $iterm disconnect
+  }
+  foreach diode $net_diodes {
+    lappend diodes [list {*}$diode $pins $master_name]
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
@@ -105,5 +122,28 @@ foreach {master_name pin} $kinds {
     incr new_ties
   }
 }
+# Each diode joins the net of the nearest pin of its old net. A diode whose
+# old net had no other load joins the nearest new net of the same kind.
+set moved_diodes 0
+foreach diode $diodes {
+  lassign $diode x y iterm pins master_name
+  if {![llength $pins]} {
+    set pins [lmap load $loads($master_name) {lrange $load 0 2}]
+  }
+  set best ""
+  foreach pin $pins {
+    lassign $pin px py pin_iterm
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_iterm]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "antenna diode [[$iterm getInst] getName] on a tie net has no tied pin to join"
+  }
+  $iterm connect [[lindex $best 1] getNet]
+  incr moved_diodes
+}
+utl::info FLW 964 "tie nets: $moved_diodes antenna diodes joined the net of their nearest tied pin"
 utl::info FLW 951 "tie cells: $old_ties replaced by $new_ties shared ones ([llength $loads(sg13g2_tiehi)] high\
   and [llength $loads(sg13g2_tielo)] low loads), $kept_ties kept, widest group [format %.1f [expr {$widest / $dbu}]] um"
