@@ -404,7 +404,16 @@ repair_design -verbose
 # sign-off run's ECO resized 3 cells only.
 ::eco_drive_buffers
 eco_slack "after the drive buffers"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+# In the sixth sign-off run, pass 3 stopped on signal 11 in the pin swap
+# (SwapPinsMove, then dbITerm::disconnect and the global router's
+# addDirtyNet, on the MAC lane accumulator path); make eco then repeats a
+# pass that failed once with ECO_SKIP_PIN_SWAP = 1, sizing only.
+set setup_skips {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP) eq "1"} {
+  lappend setup_skips -skip_pin_swap
+  puts "pass $::eco_pass: setup repair without pin swaps"
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_skips -verbose
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
 eco_route $snapshot $::eco_pass
 

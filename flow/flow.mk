@@ -103,8 +103,9 @@ ECO_SPEFS = ECO_SPEF_SLOW=$(1)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(1)/fast_1p32
 # pass's results are kept in eco_pass<N>, and flow/eco_pick.py picks the one
 # that the sign-off run reads: the first clean pass, or else the one with the
 # fewest hold and electrical misses and the best setup slack, since a pass
-# can leave the layout worse than the one before. A pass that fails stops
-# the passes; the step fails only when no pass gave a checked result.
+# can leave the layout worse than the one before. A pass that fails is
+# repeated once without pin swaps (flow/eco.tcl); one that fails again stops
+# the passes, and the step fails only when no pass gave a checked result.
 ECO_MAX_PASSES ?= 3
 ECO_PASS_RESULTS = $(ECO_RESULTS)_pass
 eco: eco-parasitics
@@ -112,7 +113,9 @@ eco: eco-parasitics
 	rm -rf $(ECO_REPORTS)/eco_check_*.txt $(ECO_PASS_RESULTS)* $(ECO_REPORTS)/eco_pick.txt
 	checks=""; failed=""; \
 	for pass in $$(seq 1 $(ECO_MAX_PASSES)); do \
-	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-pass ECO_PASS=$$pass || { failed="; pass $$pass failed and was left out"; echo "ECO pass $$pass failed"; break; }; \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk eco-pass ECO_PASS=$$pass || \
+	  { echo "ECO pass $$pass failed, repeated without pin swaps"; $(MAKE) -f $(FLOW_DIR)/flow.mk eco-pass ECO_PASS=$$pass ECO_SKIP_PIN_SWAP=1; } || \
+	  { failed="; pass $$pass failed twice and was left out"; echo "ECO pass $$pass failed"; break; }; \
 	  checks="$$checks $(ECO_REPORTS)/eco_check_$$pass.txt"; \
 	  echo "ECO pass $$pass: $$(cat $(ECO_REPORTS)/eco_check_$$pass.txt)"; \
 	  grep -q "^ECO CHECK CLEAN" $(ECO_REPORTS)/eco_check_$$pass.txt && break; \
