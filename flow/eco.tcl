@@ -166,8 +166,19 @@ proc ::eco_route {snapshot pass} {
   }
   # Diodes go in only for nets that the routed check finds. Every other cell
   # is locked, since a cell that the diode legalization shifted would keep
-  # wires that no longer reach its pins.
-  if {[check_antennas]} {
+  # wires that no longer reach its pins. The diodes are placed from the
+  # global route's view of a net, and the detailed route that follows can
+  # take another path: in the sixth sign-off run one round left
+  # u_core.u_linebuf.new_ref[9] at a Metal2 ratio of 426.7 against 200 at
+  # hold27959/A, which the sign-off's antenna check then failed. So repair
+  # and route repeat, up to ECO_ANTENNA_ROUNDS rounds, while the routed check
+  # finds a violation; what is left is counted by flow/eco_check.tcl as a
+  # miss of the pass.
+  set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 4}]
+  set round 0
+  while {$round < $antenna_rounds && [check_antennas]} {
+    incr round
+    utl::info FLW 939 "pass $pass: antenna repair, round $round of at most $antenna_rounds"
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -181,7 +192,8 @@ proc ::eco_route {snapshot pass} {
     }
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna_$pass.rpt
+  set antenna_left [check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna_$pass.rpt]
+  utl::info FLW 940 "pass $pass: $antenna_left antenna violations left after $round repair rounds"
 
   # The stage fails on any router violation and on any net left without wires.
   set violations [drt::detailed_route_num_drvs]

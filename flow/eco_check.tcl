@@ -4,8 +4,9 @@
 # slow than the sign-off extraction in the fourth sign-off run. So the eco
 # variant is timed once more here on the sign-off extraction of itself, with
 # the ECO's corners and SDC, and the result line says whether a second pass
-# is needed: any setup or hold slack under 0 at slow or fast, or any slew,
-# capacitance or fanout violator at slow, fast or typical.
+# is needed: any setup or hold slack under 0 at slow or fast, any slew,
+# capacitance or fanout violator at slow, fast or typical, or any antenna
+# violation.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 define_corners slow fast typ
@@ -75,6 +76,14 @@ foreach {name count} [list slew $slew capacitance $cap fanout $fanout] {
   if {$count > 0} {
     lappend misses "$count $name violators"
   }
+}
+# Antenna violations of the routed result, by the router's own check on the
+# kit's LEF rules (the sign-off's antenna check read the same ratio, 426.74,
+# on the one net that the sixth run's ECO left).
+set antenna [check_antennas -report_file $::env(ECO_CHECK_OUT).antenna]
+puts "antenna violators $antenna"
+if {$antenna > 0} {
+  lappend misses "$antenna antenna violators"
 }
 set result $::env(ECO_CHECK_OUT)
 set channel [open $result w]

@@ -3,11 +3,11 @@
 
 Each ECO pass ends with flow/eco_check.tcl, whose one-line result is
 "ECO CHECK CLEAN" or "ECO CHECK MISS: " and a comma-separated list of misses:
-"<corner> setup|hold <slack> ns" or "<count> slew|capacitance|fanout
+"<corner> setup|hold <slack> ns" or "<count> slew|capacitance|fanout|antenna
 violators". A later pass can leave the layout worse than the one before (the
 fifth sign-off run went -0.083 ns, then -0.182 ns), so the pick is the first
-clean pass, or else the pass with the fewest hold misses and electrical
-violators, and among those the best worst setup slack; a tie goes to the
+clean pass, or else the pass with the fewest hold misses, electrical and
+antenna violators, and among those the best worst setup slack; a tie goes to the
 later pass.
 
 Usage: eco_pick.py CHECK_FILE... (in pass order). Prints the chosen pass's
@@ -18,7 +18,7 @@ import re
 import sys
 
 MISS = re.compile(r"^(slow|fast) (setup|hold) (-?\d+\.\d+) ns$")
-VIOLATORS = re.compile(r"^(\d+) (slew|capacitance|fanout) violators$")
+VIOLATORS = re.compile(r"^(\d+) (slew|capacitance|fanout|antenna) violators$")
 
 
 def parse(path):

@@ -22,7 +22,21 @@ detailed_placement
 ::grt_full_route repair_design
 
 # Setup and hold on global-route parasitics
+# The setup repair here strung chains of rebuffer cells, each driving only
+# the next, along MAC lane paths that it could not mend: in the sixth
+# sign-off run 117 of its 237 new rebuffer cells were chained, 45 of them in
+# series on u_core.u_mac_array.g_lane[2].u_lane.product[1] to
+# g_phase[0].g_sum.acc[2] (5.5 ns of the path's delay at slow), which was
+# that run's worst setup path after the ECO (-0.036 ns). As after the clock
+# tree, chains are removed and the repair runs once more without buffering,
+# on a full global route of the nets that the removal joined.
+source $::env(PROJECT_FLOW_DIR)/rebuffer_chains.tcl
 repair_timing_helper
+::remove_rebuffer_chains
+detailed_placement
+::grt_full_route rebuffer_chains
+repair_timing_helper -skip_buffering
+::remove_rebuffer_chains
 detailed_placement
 
 # Tie cells shared again at the cells' present places. The clock tree's and
