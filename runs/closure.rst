@@ -9,6 +9,83 @@ records each class of miss of the third sign-off run (eco variant of
 f0cd5f0), its cause, the fix and the figures before and after, and, first,
 what the fifth sign-off run changed and found.
 
+Sixth sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (8 threads) in a fresh clone of
+7fdc346 (``runs/signoff.rst``). It ended SIGNOFF FAIL on one antenna net,
+with setup at -0.036 ns and the routing top_layer row open.
+
+Tie cells that drove only diodes (7fdc346)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first invocation at b66a147 was stopped in detailed routing: on its
+global-route database ``check_layout.py`` found 90 tie cells whose loads
+were all antenna diodes. The tie sharing that runs again after the
+global-route repair counted the 1,046 diodes that ``flow/macro_antenna.tcl``
+puts beside SRAM pins as tie loads, since they stand on the nets of tied
+SRAM inputs. ``flow/ties.tcl`` now leaves every cell whose master is an
+antenna diode out of the groups and joins it to the new net of the nearest
+pin of its old net (FLW-0964, and FLW-0963 as an error where none is left).
+On that database the worst tie load was then 67.1 um; in the sixth run's
+global route 68.5 um, and ``check_layout.py`` passed on its eco variant.
+
+The ECO loop
+~~~~~~~~~~~~
+
+The stage now makes up to three passes, each from the one before, until
+``flow/eco_check.tcl`` reads clean on the sign-off extraction
+(``runs/eco.rst``). In this run::
+
+    before  the  ECO:  slow setup -0.248  slow hold -0.037  fast setup 3.232  fast hold -0.017
+    ECO pass 1: ECO CHECK MISS: slow setup -0.063 ns, 1 slew violators, 1 capacitance violators
+    ECO pass 2: ECO CHECK MISS: slow setup -0.036 ns
+    Signal 11 received
+    pass 2: ECO CHECK MISS: slow setup -0.036 ns; pass 3 failed and was left out
+
+Pass 3 stopped in ``repair_timing``'s pin swap (SwapPinsMove, then
+``dbITerm::disconnect`` into the global router's ``addDirtyNet``). From
+bcd15da a pass that fails is made once more without pin swaps
+(``ECO_SKIP_PIN_SWAP = 1``); that retry has only been run on a stub.
+
+Antenna net left by the ECO (fba3ff9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's antenna check failed ``u_core.u_linebuf.new_ref[9]`` at
+``hold27959/A``, Metal2 ratio 426.74 against 200, and the strict antenna
+deck marked the same place (ratio 430.6, 12 markers). Pass 2 rerouted that
+net; its routed check found 2 nets, the single repair round put in 2
+diodes, and after the route that followed the check still found 1
+(``ANT-0002 Found 1 net violations``). Pass 1 had ended the same way
+(3 nets, 4 diodes, 2 left). The diodes are placed from the global route's
+view of the net, and the detailed route takes another path. Nothing counted
+what was left: the stage passed, and ``eco_check.tcl`` read no antenna.
+Now repair and route repeat up to ``ECO_ANTENNA_ROUNDS`` (4) rounds while
+the routed check finds a violation (FLW-0939, FLW-0940), and
+``eco_check.tcl`` runs ``check_antennas`` on the pass's result and counts
+``N antenna violators`` as a miss, which ``eco_pick.py`` weighs with the
+electrical violators (cases ``sixth_1``, ``sixth_2``, ``antenna`` and
+``bad_antenna`` in ``tests/cases/eco_pick``; the old pattern refused four of
+them).
+
+Chained rebuffer cells on the worst path (fba3ff9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path after the ECO, ``u_core.u_mac_array.g_lane[2].u_lane.product[1]``
+to ``g_phase[0].g_sum.acc[2]`` (-0.036 ns), runs through 45
+``rebuffer*`` cells in series, each driving only the next, 5.5 ns of its
+10.1 ns arrival at slow; its logic is an XOR, an inverter, an OAI and an
+XOR. The sizing-only ECO cannot mend that. The chains come from the
+global-route repair: counted on the run's databases (each rebuffer cell
+whose one load is another rebuffer cell), the clock-tree database had 79
+rebuffer cells and none chained, the global-route database 316 with 117
+chained, and the eco variant the same 316 and 117. The repair there gained
+nothing for them (``-0.513`` ns WNS from its first to its last iteration,
+239 buffers inserted). The clock-tree stage already removes chains and
+repairs again without buffering; ``flow/grt_repair.tcl`` now does the same
+after its timing repair, with a full global route of the joined nets
+between the two repairs. The seventh sign-off run is the first with it.
+
 Fifth sign-off run
 ------------------
 

@@ -269,3 +269,50 @@ record check on the release's recorded setup figure. This layout was made by
 hand from the release's eco variant, so it is a trial and not a release:
 the next ``make signoff`` from a clean checkout, with the drive buffers in
 its ECO stage, decides.
+
+Loop, pick and antenna rounds (b32f92b, bcd15da, fba3ff9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` now runs up to ``ECO_MAX_PASSES`` (3) passes, each from the
+result and sign-off extraction of the one before, and stops at the first
+whose check reads ``ECO CHECK CLEAN``. Each pass keeps its database in
+``eco_pass<N>``, and ``flow/eco_pick.py`` picks the first clean pass, or
+else the one with the fewest hold misses, electrical and antenna
+violators, then the best worst setup slack, a tie going to the later pass;
+it refuses a missing file or a line that it cannot parse (cases in
+``tests/cases/eco_pick``, run by ``make eco-pick-cases`` in the landing
+checks). A pass that fails is made once more with ``ECO_SKIP_PIN_SWAP = 1``;
+one that fails twice is left out and named in ``eco_pick.txt``.
+
+In the sixth sign-off run (7fdc346, 8 threads, 4,016 s for the stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - cells
+     - nets rerouted
+     - OpenRCX setup at slow (ns)
+     - sign-off extraction check
+   * - 1
+     - 38
+     - 76
+     - +0.139
+     - setup -0.063 ns, 1 slew and 1 capacitance violator
+   * - 2
+     - 4
+     - 12
+     - +0.164
+     - setup -0.036 ns
+   * - 3
+     - stopped on signal 11 in the pin swap
+     -
+     -
+     -
+
+Both passes ended their routed antenna check with nets left (2, then 1)
+after one repair round, which the sign-off's antenna check then failed. From
+fba3ff9 repair and route repeat up to four rounds, and ``eco_check.tcl``
+counts what is left as a miss (``runs/closure.rst``). The retry without pin
+swaps (bcd15da) and the antenna rounds have not yet been run through a whole
+``make signoff``.

@@ -1,6 +1,54 @@
 Sign-off runs
 =============
 
+Sixth sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone of
+7fdc346; a first invocation at b66a147 was stopped in detailed routing once
+``check_layout.py`` on its global route showed 90 tie cells that drove only
+antenna diodes (``runs/closure.rst``), and the clone was laid anew. Changes
+against the fifth run: the ECO stage loops up to three passes and
+``flow/eco_pick.py`` keeps the first clean or the best pass, drive buffers on
+the failing paths, and tie sharing that leaves antenna diodes out of the
+groups.
+
+Layout: 5,582 s to the filled GDS of the base variant (detailed route with
+its antenna round about 75 min), no overflow, no router violation. ECO stage
+4,016 s: pass 1 38 cells and 76 nets, pass 2 4 cells and 12 nets, 0 router
+violations in both; pass 3 stopped on signal 11 in the resizer's pin swap
+and was left out. The pick::
+
+    pass 2: ECO CHECK MISS: slow setup -0.036 ns; pass 3 failed and was left out
+
+The verdict was SIGNOFF FAIL, 25 checks passed; failed: antenna; open:
+slack and routing. ::
+
+    FAIL  antenna      0 of 1 items passed, 171 s
+            fail nets: 1 nets break an antenna rule: u_core.u_linebuf.new_ref[9] on Metal2 at hold27959/A (ratio 426.74, at most 200.00)
+    OPEN  slack        82 of 84 items passed, 269 s
+            fail setup/func/slow_1p08V_125C: -0.035758 ns (at least 0), u_core.u_mac_array.g_lane[2].u_lane.product[1]$_DFF_P_/Q to u_core.u_mac_array.g_lane[2].u_lane.g_phase[0].g_sum.acc[2]$_DFF_P_/D; 2 of 18902 endpoints miss, by 0.06509 ns in all
+            fail setup/bist/slow_1p08V_125C: [the same path and figures]
+    OPEN  routing      5 of 6 items passed, 978 s
+            fail top_layer: 68 nets above Metal5: bist_done on TopMetal2 at 672.000 105.000 um, ... [open: tool: ...]
+    SIGNOFF FAIL ruffe_c2c (not signed off): 25 passed; failed: antenna; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both misses have their cause and fix in ``runs/closure.rst``: the ECO's
+single antenna round left one net that its own routed check still reported
+and that no check of the stage counted, and the worst setup path carried 45
+chained rebuffer cells from the global-route repair. Passing among others:
+electrical (37, no slew, capacitance or fanout miss at any corner), hold
+(+0.032 ns), clocks (32), gatesim (24), drc (3, 0 markers), lvs (24), ir,
+power (58.6 mW), goals (die 8,003,241 um2, 29.999 Mpixel/s).
+
+Own checks beside it: 12 passed, ``layout_checks`` failed on the strict
+antenna deck alone (12 markers, Ant.b on Metal2 to TopMetal2 at
+(1399.34, 2146.03) and (1399.34, 2144.07) um, ratio 430.6, the net above).
+``check_layout.py`` passed: utilization 52.3%, decap 60.9%, spares 2.96%
+within 140.2 um, 1,582 tie cells with at most 8 loads, farthest tie load
+68.5 um; link clock insertion 0.78 to 1.41 ns at slow; final floorplan rules
+passed. All ten layout negative cases were caught.
+
 Fifth sign-off run
 ------------------
 
