@@ -29,14 +29,19 @@ detailed_placement
 # g_phase[0].g_sum.acc[2] (5.5 ns of the path's delay at slow), which was
 # that run's worst setup path after the ECO (-0.036 ns). As after the clock
 # tree, chains are removed and the repair runs once more without buffering,
-# on a full global route of the nets that the removal joined.
+# on a full global route of the nets that the removal joined. The removal
+# needs a full global route before it too: in the seventh sign-off run's
+# first invocation remove_buffers stopped on signal 11 in the global
+# router's removeNet (from dbNet::mergeNet), on nets that the repair had
+# made since the last full route and that the router did not know.
 source $::env(PROJECT_FLOW_DIR)/rebuffer_chains.tcl
 repair_timing_helper
+detailed_placement
+::grt_full_route repair_timing_buffering
 ::remove_rebuffer_chains
 detailed_placement
 ::grt_full_route rebuffer_chains
 repair_timing_helper -skip_buffering
-::remove_rebuffer_chains
 detailed_placement
 
 # Tie cells shared again at the cells' present places. The clock tree's and
