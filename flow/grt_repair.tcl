@@ -22,25 +22,19 @@ detailed_placement
 ::grt_full_route repair_design
 
 # Setup and hold on global-route parasitics
-# The setup repair here strung chains of rebuffer cells, each driving only
-# the next, along MAC lane paths that it could not mend: in the sixth
-# sign-off run 117 of its 237 new rebuffer cells were chained, 45 of them in
-# series on u_core.u_mac_array.g_lane[2].u_lane.product[1] to
-# g_phase[0].g_sum.acc[2] (5.5 ns of the path's delay at slow), which was
-# that run's worst setup path after the ECO (-0.036 ns). As after the clock
-# tree, chains are removed and the repair runs once more without buffering,
-# on a full global route of the nets that the removal joined. The removal
-# needs a full global route before it too: in the seventh sign-off run's
-# first invocation remove_buffers stopped on signal 11 in the global
-# router's removeNet (from dbNet::mergeNet), on nets that the repair had
-# made since the last full route and that the router did not know.
-source $::env(PROJECT_FLOW_DIR)/rebuffer_chains.tcl
-repair_timing_helper
-detailed_placement
-::grt_full_route repair_timing_buffering
-::remove_rebuffer_chains
-detailed_placement
-::grt_full_route rebuffer_chains
+# Sizing, pin swaps and cloning only: no buffering here. With buffering, the
+# repair strung chains of rebuffer cells, each driving only the next, along
+# MAC lane paths: in the sixth sign-off run 117 of its 237 new rebuffer
+# cells were chained, 45 of them in series on
+# u_core.u_mac_array.g_lane[2].u_lane.product[1] to g_phase[0].g_sum.acc[2]
+# (5.5 ns of the path's delay at slow), which was that run's worst setup path
+# after the ECO (-0.036 ns). Its worst slack stopped at -0.513 ns with 26
+# buffers in and did not move while the other 213 went in. Removing the
+# chains afterwards, as the clock-tree stage does, is not possible here:
+# remove_buffers stopped on signal 11 in the global router's removeNet (from
+# dbNet::mergeNet), with and without a full global route before it (the
+# seventh sign-off run's first two invocations). Buffering on the failing
+# paths stays with the clock-tree stage and the ECO's drive buffers.
 repair_timing_helper -skip_buffering
 detailed_placement
 
