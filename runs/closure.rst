@@ -9,6 +9,95 @@ records each class of miss of the third sign-off run (eco variant of
 f0cd5f0), its cause, the fix and the figures before and after, and, first,
 what the fifth sign-off run changed and found.
 
+Seventh sign-off run
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (8 threads) in a fresh clone of
+48e3947, brought to e9b19e3 over four invocations (``runs/signoff.rst``).
+
+Rebuffer chains at global route (fba3ff9, 7b1cefc, e9b19e3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first fix (fba3ff9) removed the chains after the global-route repair,
+as the clock-tree stage does. In the first invocation ``remove_buffers``
+stopped on signal 11 right after ``[INFO FLW-0904] 117 chained rebuffer
+cells removed``::
+
+    2# grt::GlobalRouter::removeNet(odb::dbNet*)
+    3# odb::dbNet::destroy(odb::dbNet*)
+    4# odb::dbNet::mergeNet(odb::dbNet*)
+    5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+    6# rsz::Resizer::removeBuffers(...)
+
+The nets that the repair had made since the last full route were taken to
+be unknown to the router, so 7b1cefc ran a full global route before the
+removal; the second invocation stopped in the same place. The clock-tree
+stage can remove chains because no global route exists in its session.
+From e9b19e3 the global-route repair runs without buffering
+(``-skip_buffering``: sizing, pin swaps, cloning and hold buffers). Its
+figures against the sixth run's repair with buffering, both on global-route
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair at global route
+     - buffers in
+     - sized
+     - WNS at slow (ns)
+     - TNS (ns)
+     - rebuffer cells on the routed database
+   * - with buffering (sixth run)
+     - 239, 117 of them chained
+     - 217
+     - -0.513 (repair's last row); -0.50 after the repair
+     - -21.6
+     - 316, 117 chained
+   * - sizing only (seventh run)
+     - 0 setup, 441 hold
+     - 264
+     - -0.651 (repair's last row); -0.55 after the repair
+     - -23.65
+     - 79, none chained
+
+On the routed base variant the sign-off extraction then read setup
++0.064 ns at slow before the ECO (sixth run: -0.248 ns), with hold -0.050 ns
+at slow and -0.007 ns at fast and three electrical violators for the ECO to
+mend.
+
+The ECO: antenna diodes against the fanout limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran all three passes (6,797 s), each ended by the check with a
+fanout buffer over its limits, and picked pass 3::
+
+    ECO pass 1: ECO CHECK MISS: slow setup -0.226 ns, 1 capacitance violators, 2 fanout violators
+    ECO pass 2: ECO CHECK MISS: 1 capacitance violators, 1 fanout violators
+    ECO pass 3: ECO CHECK MISS: 1 capacitance violators, 1 fanout violators
+    pass 3: ECO CHECK MISS: 1 capacitance violators, 1 fanout violators
+
+Each pass's ``repair_design`` split a net over its fanout limit with a new
+``fanout*`` buffer (pass 1 6 buffers in 5 nets, pass 2 3 in 2, pass 3 1 in
+1), the new nets were routed, the routed check found an antenna violation
+on one of them, and the repair put 5 and 1, 3, then 4 diodes on it, which
+took the buffer over the limits again: after pass 1 ``fanout27438/X`` (a
+``sg13g2_buf_1``) drove 12 loads at 1.245 ns of slew on the ``rst_n`` tree,
+the -0.226 ns path (``rst_n`` to ``u_core.u_linebuf.u_scan0.rdata[2]``
+``RESET_B``, 8 ns ``set_max_delay``); after pass 2 ``fanout27470/X`` drove 11
+loads and 0.36 pF against 0.30; after pass 3 ``fanout27471/X`` 12 loads and
+0.34 pF. Setup and hold were met from pass 2 on (+0.063 ns and +0.067 ns at
+slow, +0.031 ns hold at fast). The antenna rounds now leave no violation
+(pass 1: 3 nets, 5 diodes, 1 net, 1 diode, 0).
+
+The check counts every load pin, diodes among them; the sign-off's
+electrical check of the picked pass passed 37 of 37 items, so the check is
+stricter here than the sign-off, and the two extra passes cost about an
+hour. A trial of jumper-only antenna rounds before the diode rounds (pass 3
+from pass 2's result, 6 threads, stopped in the detailed route of its first round) found the
+one violation and inserted no jumper, so it was not committed. Open: the
+ECO's fanout repair and antenna repair feed each other, and the stage took
+113 minutes against the 25 it aims at.
+
 Sixth sign-off run
 ------------------
 

@@ -316,3 +316,41 @@ fba3ff9 repair and route repeat up to four rounds, and ``eco_check.tcl``
 counts what is left as a miss (``runs/closure.rst``). The retry without pin
 swaps (bcd15da) and the antenna rounds have not yet been run through a whole
 ``make signoff``.
+
+In the seventh sign-off run (e9b19e3, 8 threads, 6,797 s for the stage),
+before the ECO the sign-off extraction read setup +0.064 ns at slow, hold
+-0.050 ns at slow and -0.007 ns at fast, and three electrical violators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - cells
+     - nets rerouted
+     - antenna rounds (diodes)
+     - OpenRCX setup at slow (ns)
+     - sign-off extraction check
+   * - 1
+     - 33
+     - 63
+     - 2 (5, 1)
+     - +0.204
+     - setup -0.226 ns, 1 capacitance and 2 fanout violators
+   * - 2
+     - 6
+     - 9
+     - 1 (3)
+     - +0.244
+     - 1 capacitance and 1 fanout violator (setup +0.063 ns)
+   * - 3
+     - 2
+     - 3
+     - 1 (4)
+     - +0.244
+     - 1 capacitance and 1 fanout violator (setup +0.063 ns)
+
+No pass stopped, and each pass's antenna rounds ended with no violation.
+The violators after each pass were the fanout buffer that the pass's
+``repair_design`` had made, loaded with the diodes of its own antenna round
+(``runs/closure.rst``). The pick was pass 3 (fewest faults, a tie going to
+the later pass); the sign-off's electrical check passed on it (37 of 37).

@@ -122,6 +122,26 @@ router's violations.
      - 0
      - 53,145 placed
      - 52.3%
+   * - eco variant, ECO loop and pick, tie sharing without diodes
+     - 7fdc346 (sixth sign-off run)
+     - GDS, sign-off
+     - -0.036
+     - -0.065
+     - 0.032
+     - 0
+     - 0; one antenna net left by the ECO
+     - 53,138 at the final check
+     - 52.3%
+   * - eco variant, no buffering in the global-route repair, antenna rounds
+     - 48e3947 to e9b19e3, pending list of 585df0e (seventh sign-off run)
+     - GDS, sign-off
+     - +0.063
+     - 0.000
+     - 0.031
+     - 0
+     - 0
+     - 52,907 at the final check
+     - 52.3%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

@@ -1,6 +1,75 @@
 Sign-off runs
 =============
 
+Seventh sign-off run
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone of
+48e3947, invoked four times as the global-route repair was changed
+(``runs/closure.rst``):
+
+1. at 48e3947 (14:52 UTC): synthesis to the clock tree, then global route
+   stopped on signal 11 in ``remove_buffers`` (the chain removal of fba3ff9).
+2. at 7b1cefc (15:25): global route stopped in the same place. The
+   invocation's eco step then built the global route again; the clone was
+   pulled to e9b19e3 before that build reached its repair, so it ran
+   e9b19e3's repair without buffering, and its detailed route followed.
+3. at e9b19e3 (15:42): its layout step built the same global route beside
+   invocation 2's in the same folder (both ended at WNS -0.55 ns, TNS
+   -23.65 ns, 1,098 shared tie cells) and failed on renaming the shared log;
+   its eco step started a second detailed route, which was stopped. The
+   surviving detailed route (46 min, 0 violations, 0 antenna nets) wrote the
+   routed database and failed on the same log rename, so invocation 2 ended
+   with every step failed.
+4. at e9b19e3 (16:58): redid the fill, final report and GDS of the base
+   variant (485 s), the ECO stage (6,797 s), the sign-off run and the own
+   checks, the hand-off, the pinout and the checklist.
+
+Synthesis to the clock tree are those of 48e3947, whose inputs e9b19e3
+leaves as they were; global route and detailed route are e9b19e3's. The
+run is therefore not one uninterrupted invocation from a clean checkout.
+
+The ECO stage ran three passes and picked the third (``runs/eco.rst``). The
+sign-off run of invocation 4 ended SIGNOFF FAIL on one item only::
+
+    FAIL  slack        84 of 85 items passed, 345 s
+            fail pending/setup/*: nothing fails under the pending row ruffe_c2c:slack:setup/*: remove the row
+    SIGNOFF FAIL ruffe_c2c (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The setup row was removed (585df0e), the clone pulled to it, and ``signoff
+run signoff/ruffe_c2c.toml -j 6 -D variant=eco --record`` run again on the
+same layout (32 min), into a folder of its own that then took the place of
+the first run's report for ``make checklist``::
+
+    PASS  electrical   37 of 37 items passed, 355 s
+    PASS  slack        84 of 84 items passed, 360 s
+    PASS  clocks       32 of 32 items passed, 663 s
+    OPEN  routing      5 of 6 items passed, 1058 s
+            fail top_layer: 68 nets above Metal5: bist_done on TopMetal2 at 672.000 105.000 um, ... [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 1476 s
+    PASS  lvs          24 of 24 items passed, 1850 s
+    PASS  mutants      2 of 2 items passed, 1852 s
+    PASS  drc          3 of 3 items passed, 1942 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN ruffe_c2c (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.063 ns and hold +0.031 ns worst over the four modes and
+three corners, power 58.63 mW, die 8,003,241 um2, 29.999 Mpixel/s, 96,750
+timed endpoints. ``runs/signoff.csv`` is this second run's ``--record``.
+The only open item is the routing check's top_layer row, a ``tool:`` row
+(tried again at signoff 1.6d, same result).
+
+Own checks beside the first sign-off run, on the same layout: 11 of 11
+passed. ``check_layout.py``: utilization 52.3%, decap 60.9%, spares 2.97%
+within 140.2 um, 1,582 tie cells with at most 8 loads, farthest tie load
+68.5 um, no signal wire above Metal5; link clock insertion 0.78 to 1.42 ns
+at slow; final floorplan rules (four chains of 2,191 flops); the strict
+antenna deck with 0 markers; scan shift and the four-state reset (26
+outputs known) on the final netlist; 12 of 12 BIST fault runs with their
+negative cases; all layout negative cases caught; ``make handoff`` built
+and read back every view; the pinout table and its negative cases passed.
+``make checklist`` on the second run's report: 30 of 30 rows met.
+
 Sixth sign-off run
 ------------------
 
