@@ -35,3 +35,4 @@ include flow/gds.mk
 include flow/checks.mk
 include tests/gate/gate.mk
 include flow/handoff.mk
+include tests/formal/formal.mk

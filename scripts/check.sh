@@ -19,6 +19,7 @@ step_bg signoff_function signoff_step signoff/ruffe_c2c.toml --only lock,design,
   --out build/signoff/function
 step_bg bist_faults_rtl make bist-faults-rtl
 step_bg eco_pick_cases make eco-pick-cases
+step_bg formal make formal
 
 # PHYSICAL FLOW THROUGH PLACEMENT
 # make place ends with the flow checks (legal macros, supplied cells, every
