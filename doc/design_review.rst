@@ -249,17 +249,27 @@ them:
        least 48 cycles after the CONTROL write, against about 8 cycles of
        discard.
      - run ``lut_refused`` (a write in the first frame after idle is
-       accepted and the frames stay exact); a property
-       ``idle_seen && !enable`` implies no unit activity would prove it
-     - the run passes; no proof
+       accepted and the frames stay exact); ``make formal`` proves on the
+       line buffer and the central part, other units free, that with
+       requests 48 cycles apart an allowed decode finds the line buffer
+       quiet and that the discard is over 9 cycles after the clear.
+       The property as first worded (``idle_seen && !enable`` implies no
+       activity) fails in the first four cycles of the clear, while the
+       line buffer's own copy of ``enable`` is still set, and holds from
+       the fifth (``make formal-discard-row`` shows the trace)
+     - proved for the line buffer; the other units are free inputs in the
+       proof
    * - R20
      - The hand-over argument holds only because every idle term reaches
        the central part through the same number of registers. One more
        register on a single term opens a one-cycle hole.
      - note
      - The specification states the equal-depth condition.
-     - traced by hand through every hand-over; no proof
-     - open
+     - ``make formal`` elaborates the top and fails unless each of the
+       five units' idle terms passes exactly 2 registers to the decode;
+       three damaged copies of the RTL (one register more or less on a
+       term) are caught
+     - passes on the RTL; only plain register chains are counted
    * - R21
      - The cycle counts start at the SPI flop's clock and leave out the
        clock insertion delays and the ``ack_toggle`` return crossing.
