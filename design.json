@@ -66,7 +66,7 @@
       "+test=mbist",
       "+test=reset_alone",
       "+test=reset_together",
-      "+test=spi",
+      "+test=spi,cut_read",
       "+test=pause",
       "+test=short",
       "+test=edges",

@@ -1375,12 +1375,152 @@ module ruffe_c2c_tb;
     reg_expect(REG_LUT_RDATA_HI, {2'b00, ~case_lut[first_lut_index][29:16]}, "LUT word written while idle");
   endtask
 
+  // A read acts from its 8th edge, when its address is complete, so from there on a cut LUT read
+  // behaves as a whole one. Shorter reads and every cut write do nothing.
+  task automatic cut_lut_read(input bit high_half, input int edges, output logic [15:0] partial);
+    logic [15:0] value;
+    spi_transfer({1'b0, high_half ? REG_LUT_RDATA_HI : REG_LUT_RDATA_LO, 8'h00, 16'h0000}, edges,
+                 (edges % 2 == 0) ? 5.0 : 25.0, 1'b0, value);
+    // Bits 15 down to 32 - edges were sampled before the edge was cut
+    partial = (edges > 16) ? value & (16'hFFFF << (32 - edges)) : 16'h0000;
+  endtask
+
+  task automatic cut_write(input logic [6:0] address, input logic [15:0] data, input int edges);
+    logic [15:0] ignored;
+    spi_transfer({1'b1, address, 8'h00, data}, edges, 25.0, 1'b0, ignored);
+  endtask
+
+  task automatic run_cut_read();
+    int lengths [0:8] = '{1, 4, 7, 8, 9, 16, 17, 24, 31};
+    int write_lengths [0:2] = '{8, 16, 31};
+    logic [15:0] status;
+    logic [15:0] partial;
+    logic [15:0] expected;
+    logic [15:0] solver;
+    logic [29:0] word;
+    int lut_address;
+    bit high_half;
+    bit acts;
+
+    // One known LUT word, with LUT_ADDR back on it
+    lut_address = int'($urandom_range(0, 510));
+    word = 30'($urandom);
+    reg_write(REG_STATUS, STICKY);
+    reg_write(REG_LUT_ADDR, 16'(lut_address));
+    reg_write(REG_LUT_WDATA_LO, word[15:0]);
+    reg_write(REG_LUT_WDATA_HI, {2'b00, word[29:16]});
+    reg_write(REG_LUT_ADDR, 16'(lut_address));
+    read_status(status);
+    if (status != 16'h0001)
+      fail_now($sformatf("cut reads: STATUS %04h before the first frame, expected 0001", status));
+
+    // IDLE
+    // A cut read returns the word's leading bits, and the next frame, one period later, reads
+    // the other half in full
+    foreach (lengths[index]) begin
+      high_half = (index % 2 == 1);
+      expected = high_half ? {2'b00, word[29:16]} : word[15:0];
+      cut_lut_read(high_half, lengths[index], partial);
+      if (lengths[index] > 16 && partial !== (expected & (16'hFFFF << (32 - lengths[index]))))
+        fail($sformatf("LUT read cut after %0d edges while idle shows %04h, expected the leading bits of %04h",
+                       lengths[index], partial, expected));
+      reg_expect(high_half ? REG_LUT_RDATA_LO : REG_LUT_RDATA_HI, high_half ? word[15:0] : {2'b00, word[29:16]},
+                 $sformatf("full LUT read after one cut after %0d edges", lengths[index]));
+    end
+    foreach (write_lengths[index])
+      cut_write(REG_LUT_WDATA_HI, {2'b00, ~word[29:16]}, write_lengths[index]);
+    read_status(status);
+    if (status != 16'h0001)
+      fail($sformatf("STATUS %04h after cut frames while idle, expected 0001", status));
+    reg_expect(REG_LUT_ADDR, 16'(lut_address), "LUT_ADDR after cut frames while idle");
+    reg_expect(REG_LUT_RDATA_LO, word[15:0], "LUT word after cut frames while idle");
+    reg_expect(REG_LUT_RDATA_HI, {2'b00, word[29:16]}, "LUT word after cut frames while idle");
+
+    // BUSY WITH ENABLE SET
+    reg_read(REG_SOLVER, solver);
+    reg_write(REG_CONTROL, ENABLE);
+    foreach (lengths[index]) begin
+      acts = (lengths[index] >= 8);
+      cut_lut_read(index % 2 == 1, lengths[index], partial);
+      read_status(status);
+      if (status[IDLE])
+        fail_now($sformatf("STATUS %04h shows idle with enable set", status));
+      if (status[REFUSED] != acts)
+        fail($sformatf("LUT read cut after %0d edges while busy: refused %b, expected %b (STATUS %04h)",
+                       lengths[index], status[REFUSED], acts, status));
+      if (partial !== 16'h0000)
+        fail($sformatf("refused LUT read cut after %0d edges shows %04h, expected 0", lengths[index], partial));
+      if (status[REFUSED])
+        reg_write(REG_STATUS, 16'h0100);
+    end
+    foreach (write_lengths[index]) begin
+      cut_write(REG_LUT_WDATA_HI, {2'b00, ~word[29:16]}, write_lengths[index]);
+      cut_write(REG_SOLVER, 16'h0000, write_lengths[index]);
+    end
+    read_status(status);
+    if (status[REFUSED])
+      fail($sformatf("write frames cut before the 32nd edge set refused while busy (STATUS %04h)", status));
+    reg_expect(REG_CONTROL, ENABLE, "CONTROL after cut frames while busy");
+
+    // Nothing of the refused or cut accesses reached the table
+    reg_write(REG_CONTROL, 16'h0000);
+    wait_idle(50.0e3);
+    reg_expect(REG_LUT_ADDR, 16'(lut_address), "LUT_ADDR after cut frames while busy");
+    reg_expect(REG_LUT_RDATA_LO, word[15:0], "LUT word after cut frames while busy");
+    reg_expect(REG_LUT_RDATA_HI, {2'b00, word[29:16]}, "LUT word after cut frames while busy");
+    reg_expect(REG_SOLVER, solver, "SOLVER after cut writes while busy");
+
+    // BUSY WITH BIST RUNNING
+    reg_write(REG_COMMAND, 16'h0001);
+    port_quiet = 1'b1;
+    cut_lut_read(1'b0, 7, partial);
+    read_status(status);
+    if (!status[BIST_RUNNING] || status[REFUSED])
+      fail($sformatf("LUT read cut after 7 edges during BIST: STATUS %04h, expected running and not refused", status));
+    cut_lut_read(1'b1, 8, partial);
+    read_status(status);
+    if (!status[BIST_RUNNING] || !status[REFUSED])
+      fail($sformatf("LUT read cut after 8 edges during BIST: STATUS %04h, expected running and refused", status));
+    wait (bist_done);
+    #(100.0);
+    port_quiet = 1'b0;
+    reg_write(REG_STATUS, STICKY);
+    read_status(status);
+    if (status != 16'h000D)
+      fail($sformatf("STATUS %04h after the BIST, expected 000D", status));
+  endtask
+
   // MAIN
+
+  function automatic string run_case(input string name);
+    case (name)
+      "workload":       return "workload";
+      "short", "pause": return "short";
+      "edges":          return "solid_edges";
+      "singular":       return "singular";
+      "pages":          return "pages";
+      "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused", "cut_read":
+                        return "small";
+      default:          return "";
+    endcase
+  endfunction
+
+  // About three times the time of the case streams and setups that a run makes
+  function automatic real run_time(input string name, input real case_ns);
+    case (name)
+      "reset_alone", "singular": return 15.0 * case_ns;
+      "reset_together":          return 3.0 * SWEEP_POSITIONS * case_ns;
+      "cut_read":                return 0.2e6;
+      default:                   return 6.0 * case_ns;
+    endcase
+  endfunction
 
   initial begin
     real period_argument;
     real case_ns;
     logic [15:0] status;
+    string run_names [$];
+    int name_start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
@@ -1391,31 +1531,32 @@ module ruffe_c2c_tb;
       core_period = period_argument;
     link_lag = int'($urandom_range(0, 3));
 
-    case (test_name)
-      "workload":       case_name = "workload";
-      "short":          case_name = "short";
-      "edges":          case_name = "solid_edges";
-      "singular":       case_name = "singular";
-      "pages":          case_name = "pages";
-      "pause":          case_name = "short";
-      "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused":
-                        case_name = "small";
-      default:          fail_now({"unknown run '", test_name, "'"});
-    endcase
+    // A comma list runs its tests one after another from the same power-on reset, so they must
+    // share a case
+    name_start = 0;
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_names.push_back(test_name.substr(name_start, position - 1));
+        name_start = position + 1;
+      end
+    case_name = run_case(run_names[0]);
+    foreach (run_names[index]) begin
+      if (run_case(run_names[index]) == "")
+        fail_now({"unknown run '", run_names[index], "'"});
+      if (run_case(run_names[index]) != case_name)
+        fail_now({"runs of '", test_name, "' use different cases"});
+    end
     load_case(case_name);
 
     // The pause run models a slower core crystal and an FPGA that stops as late as it may
-    if (test_name == "pause") begin
+    if (run_names[0] == "pause") begin
       core_period = core_period * 1.5;
       link_lag = 3;
     end
-    // About three times the time of the case streams and setups that a run makes
     case_ns = word_count * link_period + write_count * 1.8e3;
-    watchdog_ns = 0.5e6 + 6.0 * case_ns;
-    if (test_name == "reset_alone" || test_name == "singular")
-      watchdog_ns = 0.5e6 + 15.0 * case_ns;
-    if (test_name == "reset_together")
-      watchdog_ns = 0.5e6 + 3.0 * SWEEP_POSITIONS * case_ns;
+    watchdog_ns = 0.5e6;
+    foreach (run_names[index])
+      watchdog_ns += run_time(run_names[index], case_ns);
     $display("run %s: clk_core %0.3f ns, FPGA pause lag %0d", test_name, core_period, link_lag);
     setup_done = 1'b1;
 
@@ -1426,21 +1567,23 @@ module ruffe_c2c_tb;
     rst_n = 1'b1;
     #(100.0);
 
-    case (test_name)
-      "workload":       run_workload();
-      "mbist":          run_mbist();
-      "reset_alone":    run_reset_alone();
-      "reset_together": run_reset_together();
-      "spi":            run_spi();
-      "pause":          run_pause();
-      "short":          run_plain(1'b0);
-      "edges":          run_plain(1'b0);
-      "offset_port":    run_offset_port();
-      "lut_refused":    run_lut_refused();
-      "singular":       run_singular();
-      "pages":          run_plain(1'b0);
-      default:          fail_now("no run");
-    endcase
+    foreach (run_names[index])
+      case (run_names[index])
+        "workload":       run_workload();
+        "mbist":          run_mbist();
+        "reset_alone":    run_reset_alone();
+        "reset_together": run_reset_together();
+        "spi":            run_spi();
+        "pause":          run_pause();
+        "short":          run_plain(1'b0);
+        "edges":          run_plain(1'b0);
+        "offset_port":    run_offset_port();
+        "lut_refused":    run_lut_refused();
+        "singular":       run_singular();
+        "pages":          run_plain(1'b0);
+        "cut_read":       run_cut_read();
+        default:          fail_now("no run");
+      endcase
 
     read_status(status);
     if (status[LINK_OVERFLOW])
