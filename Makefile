@@ -36,3 +36,4 @@ include flow/checks.mk
 include tests/gate/gate.mk
 include flow/handoff.mk
 include tests/formal/formal.mk
+include tests/review/review.mk

@@ -289,9 +289,13 @@ them:
      - This matches STATUS, so a host that polls STATUS is never refused.
        The interface now leaves the outcome free within 3 core cycles of the
        rise of ``bist_done``.
-     - no run; the boundary cannot be hit from the pins without sweeping
-       the frame timing
-     - open
+     - ``make bist-window-rtl`` (RTL, Verilator, inside the chip): the
+       write is decoded at each core cycle from 4 before to 6 after the
+       rise of ``bist_done``, one BIST run each; refused before the rise
+       and in its first cycle, accepted from the cycle after, with STATUS
+       agreeing at every step; two damaged copies of the central part are
+       caught
+     - passes on the RTL; no gate-level run
    * - R23
      - A read frame cut short after its 8th edge still performs its access,
        so a LUT read while busy sets ``refused``. The interface said that a
@@ -300,5 +304,10 @@ them:
      - A read must start after the address to return data from the 16th
        edge, so this is kept. The interface now says that a read acts from
        its 8th edge.
-     - no run yet
-     - open
+     - bench run ``cut_read`` (in the ``spi`` entry): LUT reads cut
+       after 1 to 31 edges set ``refused`` while busy from the 8th edge
+       on and never below it, are harmless while idle, and cut writes
+       change nothing; a copy that reads from the 9th edge passes the
+       other runs and fails this one
+     - passes on the RTL; a cut read while the last band is solved is
+       not tried

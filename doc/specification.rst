@@ -1154,7 +1154,10 @@ reset.
        25 ns after the last edge, out-of-range geometry refused, LUT write and
        read-back, a C write in the frame right after the one that sets
        ``enable`` refused, cut frames, sticky bits, ``irq`` within 100 ns of
-       the 32nd edge, and the link logic on ``clk_core`` in test mode
+       the 32nd edge, and the link logic on ``clk_core`` in test mode;
+       then ``cut_read``: LUT reads cut after 1 to 31 edges, refused while
+       ``enable`` is set or BIST runs from the 8th edge on and harmless
+       while idle, and cut writes that change nothing
    * - ``pause``
      - the pause rule against the FIFO fill with the core slower than the link
    * - ``short``

@@ -18,6 +18,7 @@ step_bg cases_current bash scripts/cases_current.sh
 step_bg signoff_function signoff_step signoff/ruffe_c2c.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/function
 step_bg bist_faults_rtl make bist-faults-rtl
+step_bg bist_window_rtl make bist-window-rtl
 step_bg eco_pick_cases make eco-pick-cases
 step_bg formal make formal
 
