@@ -9,6 +9,14 @@ records each class of miss of the third sign-off run (eco variant of
 f0cd5f0), its cause, the fix and the figures before and after, and, first,
 what the fifth sign-off run changed and found.
 
+Eighth sign-off run
+-------------------
+
+One uninterrupted ``make signoff SIGNOFF_ARGS=--record`` (8 threads) in a
+fresh clone of b04085f repeated the seventh run's layout and figures exactly
+and ended SIGNOFF OPEN with only the ``tool:`` top_layer row open
+(``runs/signoff.rst``). It is release 1.2. No class of miss is left.
+
 Seventh sign-off run
 --------------------
 

@@ -354,3 +354,8 @@ The violators after each pass were the fanout buffer that the pass's
 ``repair_design`` had made, loaded with the diodes of its own antenna round
 (``runs/closure.rst``). The pick was pass 3 (fewest faults, a tie going to
 the later pass); the sign-off's electrical check passed on it (37 of 37).
+
+The eighth sign-off run (b04085f, 8 threads) repeated these three passes
+exactly, with the same cells, nets, antenna rounds and checks, in 7,601 s.
+The same two violators were left by the stage's own check, which counts
+diode pins as loads, and the sign-off's electrical check passed (37 of 37).

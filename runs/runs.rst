@@ -142,6 +142,16 @@ router's violations.
      - 0
      - 52,907 at the final check
      - 52.3%
+   * - eco variant, one uninterrupted make signoff (release 1.2)
+     - b04085f (eighth sign-off run)
+     - GDS, sign-off
+     - +0.063
+     - 0.000
+     - 0.031
+     - 0
+     - 0
+     - 52,907 at the final check
+     - 52.3%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

@@ -1,6 +1,69 @@
 Sign-off runs
 =============
 
+Eighth sign-off run
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) was run once, without
+interruption, in a fresh clone of b04085f with an empty build folder, from
+20:19 to 00:13 UTC (3 h 54 min). It ended with all 14 steps passed::
+
+    PASS  layout  (4425 s)
+    PASS  eco  (7601 s)
+    sign-off and own checks read the eco variant
+    PASS  signoff_run  (1869 s)
+    PASS  gate_scan_reset  (144 s)
+    PASS  gate_negative  (133 s)
+    PASS  gate_bist_faults  (98 s)
+    PASS  gate_bist_negative  (71 s)
+    PASS  layout_checks  (1459 s)
+    PASS  layout_negative  (191 s)
+    PASS  handoff  (111 s)
+    PASS  handoff_negative  (1 s)
+    PASS  pinout  (2 s)
+    PASS  pinout_negative  (6 s)
+    PASS  checklist  (0 s)
+
+    14 passed, 0 failed
+
+The sign-off command's verdict::
+
+    PASS  electrical   37 of 37 items passed, 268 s
+    PASS  slack        84 of 84 items passed, 270 s
+    PASS  clocks       32 of 32 items passed, 640 s
+    OPEN  routing      5 of 6 items passed, 1013 s
+            fail top_layer: 68 nets above Metal5: bist_done on TopMetal2 at 672.000 105.000 um, ... [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 1620 s
+    PASS  lvs          24 of 24 items passed, 1862 s
+    SIGNOFF OPEN ruffe_c2c (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in this clone, as in every earlier
+sign-off run. In the project's workspace the function checks of ``make
+check`` run it (2 of 2 items). This is the first
+run in which one uninterrupted ``make signoff`` from a clean checkout gives
+OPEN with only a ``tool:`` row, so it is release 1.2 (tag ``v1.2`` on
+b04085f).
+
+The run repeated the seventh run exactly. Its global route, detailed route
+(46 min, 0 violations), the sign-off extraction before the ECO (setup +0.064
+ns, hold -0.050 ns at slow and -0.007 ns at fast), the three ECO passes (33,
+6 and 2 cells, the same checks after each, pass 3 picked) and every figure of
+``runs/signoff.csv`` are the seventh run's: setup +0.063 ns and hold +0.031
+ns worst over the four modes and three corners, power 58.63 mW, die
+8,003,241 um2, 29.999 Mpixel/s, 96,750 timed endpoints. The own checks read
+the same figures too: utilization 52.3%, decap 60.9%, spares 2.97% within
+140.2 um, 1,582 tie cells with at most 8 loads and the farthest load at
+68.5 um, no signal wire above Metal5, link clock insertion 0.78 to 1.42 ns at
+slow, 0 strict antenna markers, 12 of 12 BIST fault runs. ``make checklist``
+gave 30 of 30 rows met, and the pinout table is unchanged.
+
+The ECO stage took 7,601 s against the seventh run's 6,797 s, with a CI dry
+run and two verification jobs on the other cores for part of it.
+
+The routing check's top_layer row was also run again with ``signoff run
+--only routing`` on the seventh run's layout (1,471 s): the same 68 bond pad
+pins on TopMetal2, the same ``tool:`` result.
+
 Seventh sign-off run
 --------------------
 

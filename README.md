@@ -12,40 +12,38 @@ configured over SPI.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
-Routed layout of the eco variant built by the seventh sign-off run (below):
+Routed layout of the eco variant built by the eighth sign-off run (below):
 line buffers in rows A to C at the top, the zone banks on the south edge,
 the MAC array and solver in channel 2 between them, the register box at the
 east end of channel 1 beside the SPI pads, with the pad ring around.
 `doc/images/congestion.png` is the global-route map of the same run.
 
-## State after the seventh sign-off run
+## Release 1.2
 
-The design is **not signed off**, and no release was tagged from this run.
-On the layout of the seventh sign-off run the sign-off command ends
-**SIGNOFF OPEN** with 27 checks passed and one open item, the routing
-check's top_layer row, whose reason starts with `tool:` (below). Setup and
-hold are met in every mode and corner (+0.063 ns and +0.031 ns), with no
-slew, capacitance or fanout miss, no antenna net, DRC and LVS clean, and
-every own check passes; `doc/checklist.rst` has 30 of 30 rows met.
+The design is **not signed off**: the sign-off command ends **SIGNOFF
+OPEN**, with 27 checks passed and one open item, the routing check's
+top_layer row, whose reason starts with `tool:` (see What is open). Release
+1.2 is tag `v1.2` on commit b04085f.
 
-How it was reached, in full in `runs/signoff.rst`: `make signoff
-SIGNOFF_ARGS=--record` (NUM_CORES=8) in a fresh clone of 48e3947 was invoked
-four times while the global-route repair was changed, and two of the
-invocations overlapped in one build folder. Synthesis to the clock tree are
-48e3947's, and global route to the GDS, the ECO stage, the own checks and
-the hand-off e9b19e3's. That `make signoff` ended SIGNOFF FAIL on one item:
-the setup pending row had nothing under it. With the row removed (585df0e),
-`signoff run -D variant=eco --record` was run again on the same layout and
-gave the OPEN verdict above; `runs/signoff.csv` and `doc/checklist.rst` come
-from that second run. So the target of one uninterrupted `make signoff`
-from a clean checkout giving OPEN with only `tool:` rows has not been shown
-yet: it is the next run to make, from the commit that adds this section.
+One `make signoff SIGNOFF_ARGS=--record` (NUM_CORES=8), run without
+interruption in a fresh clone of b04085f with an empty build folder, built
+the chip from the RTL to the filled GDS, ran the ECO stage, the sign-off
+command and every own check, and ended with 14 of 14 steps passed in
+3 h 54 min (the eighth sign-off run in `runs/signoff.rst`). Setup and hold
+are met in every mode and corner (+0.063 ns and +0.031 ns), with no slew,
+capacitance or fanout miss, no antenna net, DRC and LVS clean, and
+`doc/checklist.rst` has 30 of 30 rows met. The run repeated the seventh
+run's layout exactly, so every figure below is the same in both.
+Commits after b04085f add checks on the RTL (the formal checks, the BIST
+window test and the bench run `cut_read`) and documents, and change no RTL,
+constraint or flow file.
 
 Release 1.1 (tag `v1.1`, fifth sign-off run, SIGNOFF OPEN with setup
 -0.182 ns) and release 1.0 (tag `v1.0`, fourth run, SIGNOFF FAIL) are
-superseded by this state. The sixth run (7fdc346) ended SIGNOFF FAIL on one
-antenna net that the ECO left, with setup -0.036 ns on a path carrying 45
-chained rebuffer cells; `runs/closure.rst` has both causes and their fixes.
+superseded. The sixth run (7fdc346) ended SIGNOFF FAIL on one antenna net
+that the ECO left, with setup -0.036 ns on a path carrying 45 chained
+rebuffer cells, and the seventh reached this layout over four invocations
+and a second `signoff run`; `runs/closure.rst` has the causes and fixes.
 
 What chip integration receives is built by `make handoff` from the database,
 GDS, extraction and SDC that the sign-off run judged (GDS with fill, pad ring
@@ -86,11 +84,11 @@ and `doc/integration.rst` has the integration notes.
 | utilization | 53% sizes the die | 52.3% placed | `make check-layout` |
 | scan shift | four chains within 1% | 2191 x 4 flops, all bits out | `make gate`, eco netlist |
 | reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist |
+| access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench `cut_read` (RTL, after b04085f) |
 | hand-off views | every view built and read back | passes | `make handoff`, eco variant |
 
-All figures are from the seventh sign-off run (eco variant, ECO pass 3;
-layout of e9b19e3; sign-off figures from the second `signoff run` on it,
-own checks from `make signoff`).
+All figures are from the eighth sign-off run (`make signoff` at b04085f,
+eco variant, ECO pass 3), which repeated the seventh run's figures exactly.
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -108,14 +106,13 @@ the fourth run's one setup miss.
 
 ## What is open
 
-- One uninterrupted `make signoff` from a clean checkout has not yet given
-  the OPEN verdict above: the seventh run was brought there over four
-  invocations and a second `signoff run` after the setup row was removed
-  (see the state section).
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in the fourth to
-  seventh runs); `check_layout.py` stands in (no signal wire above Metal5).
-- The ECO stage took 113 minutes on 8 threads, against the 25 it aims at.
+  eighth runs); `check_layout.py` stands in (no signal wire above Metal5).
+  The requirements allow signal routing on Metal1 to Metal5 only, and the
+  bond pads are the pad cells' own TopMetal2 shapes, not routing.
+- The ECO stage took 113 minutes on 8 threads in the seventh run and 127 in
+  the eighth, against the 25 it aims at.
   Its fanout repair and its antenna repair feed each other: each pass's new
   fanout buffer got the diodes of its own antenna round and went over its
   fanout limit of 8 and its capacitance limit again, so all three passes
@@ -131,8 +128,12 @@ the fourth run's one setup miss.
 - The MAC lane accumulators behind their clock gates are clocked up to
   0.67 ns before the product registers of the main register tree; setup
   now meets with it, but the tree builder does not balance them.
-- Design review R19 to R23 rest on argument, not on proofs, and a unit's
-  setting is not visible at a pin within the 100 ns write budget.
+- Design review R19 is proved only for the line buffer (`make formal`,
+  the other units free inputs), and its first wording fails in the first
+  four cycles of the enable clear. R20 is a structural depth check of plain
+  register chains. R22 (`make bist-window-rtl`) and R23 (bench run
+  `cut_read`) have runs on the RTL only. Under R21, a unit's setting is not
+  visible at a pin within the 100 ns write budget.
 - Six mutants survive with reasons in `runs/mutants.rst`; the BIST fault
   runs catch one of them (99) outside the sign-off bench.
 - The bank interlock cannot occur at any legal geometry while the solver
@@ -158,8 +159,9 @@ the fourth run's one setup miss.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it signs the design off. It also uses Yosys with
 read_slang, Verilator, Icarus Verilog 13 or later (12 leaves the kit's flops
-unknown), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Python 3
-with NumPy, and the IHP SG13G2 kit under `PDK_ROOT`.
+unknown), SymbiYosys with yosys-smtbmc and Yices, OpenROAD with
+OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Python 3 with NumPy, and the
+IHP SG13G2 kit under `PDK_ROOT`.
 `build/` holds every generated file and is not committed.
 
 ## Test command
@@ -170,14 +172,15 @@ make check
 
 It runs the model's self-tests, checks that the committed cases match their
 generator, runs `signoff` on lock, design, bench, mutants and coverage and
-the BIST fault runs on the RTL, and beside them takes the flow through
+the BIST fault runs, the BIST window test and the formal checks of the
+access rules on the RTL, and beside them takes the flow through
 placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 2a64afb in a clean clone with an empty HOME took
-8 minutes with the flow on 4 threads beside a sign-off run on 8 threads, and
-ended with 12 passed, 0 failed.
+damaged input. A dry run of 0cd46f8 in a clean clone with an empty HOME took
+10 minutes with the flow on 4 threads beside a sign-off run on 8 threads, and
+ended with 14 passed, 0 failed.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
 filled GDS with seal ring, the ECO stage, then the whole `signoff run` and,
@@ -185,10 +188,10 @@ beside it, the project's own checks on the final layout (scan shift, reset,
 BIST fault runs on every macro, utilization, decap, spares, tie cells, link
 clock insertion, floorplan rules and the strict antenna deck) with their
 damaged inputs, then `make handoff`, the pinout table and the checklist
-record. In the seventh run on 8 threads the detailed route took 46
-minutes, fill to the filled GDS of the base variant 8 minutes, the ECO stage
-with its three passes and checks 113 minutes, and the sign-off run with the
-own checks beside it 32 minutes (the second sign-off run alone, on 6
-jobs, 32 minutes). Other targets: `make bench`, `make place`, `make grt`,
+record. In the eighth run on 8 threads the layout step took 74 minutes
+(placement 4, clock tree 5, global route 9, detailed route 46, final report
+and GDS 5), the ECO stage with its three passes and checks 127 minutes, the
+sign-off run with the own checks beside it 31 minutes, and the hand-off,
+pinout and checklist 2 minutes. Other targets: `make bench`, `make place`, `make grt`,
 `make gds`, `make eco`, `make gate`, `make check-final`, `make handoff`,
 `make pinout`, `make checklist`.
