@@ -68,8 +68,16 @@ export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree as the specification's clock section plans it: leaves of
+# sg13g2_buf_2 for at most eight sinks each (the Liberty fanout limit),
+# branch and repeater buffers of sg13g2_buf_2 and sg13g2_buf_4 every 100 um,
+# a sg13g2_buf_8 at the root of each tree and no dummy loads. Release 1.2
+# let the tree builder choose, and it took sg13g2_buf_16 for every buffer
+# (2,843 of them, 27.4 mW of the 58.6 mW on the workload). CTS_ARGS
+# replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so all flags are given.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+  -sink_clustering_buffer sg13g2_buf_2 -root_buf sg13g2_buf_8 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -2,6 +2,8 @@
 # The tree builder can leave a root with more loads than the Liberty fanout
 # limit of 8. Such loads are split into groups of at most 8, each behind a
 # buffer of its own, so that every load keeps the same number of levels.
+# A sg13g2_buf_4 drives eight clock pins or tree buffers of the plan's sizes
+# (release 1.2 used sg13g2_buf_16 here).
 set block [ord::get_db_block]
 set fanout_buffers 0
 foreach net [$block getNets] {
@@ -33,7 +35,7 @@ foreach net [$block getNets] {
       lappend pins [get_pins [[lindex $load 1] getName]/[[[lindex $load 2] getMTerm] getName]]
     }
     set count [llength $pins]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [expr {$x_sum / $count / 1000.0}] [expr {$y_sum / $count / 1000.0}]] \
       -buffer_name clkfan_$fanout_buffers -net_name clkfan_net_$fanout_buffers
     incr fanout_buffers
@@ -201,9 +203,10 @@ utl::info FLW 943 "link_pause on [$link_root getName], 34 capture registers on [
 # driver get a buffer of their own beside them, one for each group of at
 # most eight (groups cut as for the link capture registers) that spans at
 # most 60 um. In the second sign-off run a group of two, one on each side
-# of macro rows B and C, left a spare flop at 166 ps.
+# of macro rows B and C, left a spare flop at 166 ps. The buffer is a
+# sg13g2_buf_4 (a sg13g2_buf_8 in release 1.2).
 set far_limit 150000
-set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_master [[ord::get_db] findMaster sg13g2_buf_4]
 set far_buffers 0
 set far_nets {}
 foreach net [$block getNets] {
@@ -250,6 +253,11 @@ foreach net $far_nets {
   }
 }
 utl::info FLW 945 "$far_buffers buffers beside register clock pins more than [expr {$far_limit / 1000}] um from their driver"
+
+# CLOCK GATE BRANCHES
+# Gated branches are delayed to the free registers' mean arrival
+# (flow/gate_balance.tcl).
+source $::env(PROJECT_FLOW_DIR)/gate_balance.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that the port

@@ -144,3 +144,15 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every reset from the pin between patterns"
+
+# POWER GOALS (release 1.3)
+# Release 1.2 drew 58.63 mW on the workload, 29.43 mW of it in the clock
+# network. Release 1.3 aims 25% below the total and at less than half of the
+# clock network, both from the sign-off power check at its corner.
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 14.0
