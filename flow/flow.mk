@@ -15,7 +15,7 @@ FLOW_ENV = cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLO
   FLOW_GENERATED=$(FLOW_GENERATED) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco eco-pass eco-finish eco-check eco-pick-cases gds check-floorplan check-flow check-negative flow-images
+.PHONY: synth floorplan place place-timing grt route final eco-parasitics eco eco-pass eco-finish eco-check eco-pick-cases gds check-floorplan check-flow check-negative flow-images tree-report
 
 # SYNTHESIS
 synth:
@@ -159,6 +159,27 @@ eco-pick-cases:
 # for the eco variant's only when the ECO stage fails.
 gds: final
 	$(MAKE) -f $(PROJECT_ROOT)/Makefile gds-finish GDS_IN=$(FLOW_RESULTS)/6_final.gds GDS_OUT=$(FLOW_RESULTS)/6_final_filled.gds
+
+# CLOCK TREE FIGURES
+# flow/tree_report.tcl on the tree stage (placement parasitics) and on the
+# signed-off layout (the sign-off run's extraction), at slow and typical.
+# The typical reports give the power by group on the sign-off run's
+# activity, which must exist: run after make signoff.
+TREE_ACTIVITY ?= $(PROJECT_ROOT)/build/signoff/ruffe_c2c/activity/activity.tcl
+TREE_SPEFS = $(PROJECT_ROOT)/build/signoff/ruffe_c2c/parasitics
+TREE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/tree
+tree-report:
+	mkdir -p $(TREE_REPORTS)
+	cd $(PROJECT_ROOT) && TREE_ODB=$(FLOW_RESULTS)/4_cts.odb TREE_SDC=$(FLOW_RESULTS)/4_cts.sdc TREE_CORNER=slow \
+	  TREE_OUT=$(TREE_REPORTS)/cts_slow.txt $(OPENROAD_RUN) $(FLOW_DIR)/tree_report.tcl
+	cd $(PROJECT_ROOT) && TREE_ODB=$(FLOW_RESULTS)/4_cts.odb TREE_SDC=$(FLOW_RESULTS)/4_cts.sdc TREE_CORNER=typical \
+	  TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_OUT=$(TREE_REPORTS)/cts_typical.txt $(OPENROAD_RUN) $(FLOW_DIR)/tree_report.tcl
+	cd $(PROJECT_ROOT) && TREE_ODB=$(ECO_RESULTS)/6_final.odb TREE_SDC=$(ECO_RESULTS)/6_final.sdc TREE_CORNER=slow \
+	  TREE_SPEF=$(TREE_SPEFS)/slow_1p08V_125C.spef TREE_OUT=$(TREE_REPORTS)/final_slow.txt $(OPENROAD_RUN) $(FLOW_DIR)/tree_report.tcl
+	cd $(PROJECT_ROOT) && TREE_ODB=$(ECO_RESULTS)/6_final.odb TREE_SDC=$(ECO_RESULTS)/6_final.sdc TREE_CORNER=typical \
+	  TREE_SPEF=$(TREE_SPEFS)/typ_1p20V_25C.spef TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_OUT=$(TREE_REPORTS)/final_typical.txt \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/tree_report.tcl
+	cat $(TREE_REPORTS)/*.txt
 
 # Placed layout from a DEF through KLayout, and the global-route heat map.
 flow-images:
