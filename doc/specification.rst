@@ -683,6 +683,129 @@ clock's pad, the ``link_clk`` ones in the north-west cluster, because a detour
 to the far side of the core would cost the pause path about 1.5 ns that it
 does not have.
 
+Clock tree
+~~~~~~~~~~
+
+Release 1.2 let the tree builder choose its cells, and it took sg13g2_buf_16
+for every clock buffer: 2,843 of them drew 27.4 mW of the 58.6 mW on the
+workload (Ruffe-C2C power record, release 1.2). Release 1.3 plans the tree
+for power as below. The figures marked as expected come from trials of the
+tree stage on release 1.2's placement at 8 threads, with placement
+parasitics and the eighth sign-off run's activity (Ruffe-C2C power record,
+tree trials); the record compares them with the tree stage and the sign-off
+of the release run.
+
+Sinks
+  Registers by clock and core quadrant (the core is 2,109 um square, the
+  ``clk_core`` pad at mid-east, the ``link_clk`` pad near the north-west
+  corner, ``spi_sclk`` on the east edge):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - north-west
+       - north-east
+       - south-west
+       - south-east
+       - other sinks
+     * - ``clk_core``
+       - 570
+       - 991
+       - 2,393
+       - 3,719
+       - 12 SRAM clock pins, the clock gates (68 in release 1.2, 70 with the
+         lane pipeline gates)
+     * - ``link_clk``
+       - 1,149
+       - 0
+       - 0
+       - 0
+       - 32 FIFO entry gates; the port registers on their own subtree
+     * - ``spi_sclk``
+       - 0
+       - 63
+       - 0
+       - 0
+       - none
+     * - ``ofs_clk``
+       - 0
+       - 0
+       - 0
+       - 0
+       - forwarded to its pad only
+
+  Of the ``clk_core`` registers, 2,783 are free (clocked every cycle) in
+  release 1.2 and about 1,790 with the lane pipeline gates; the rest sit
+  behind clock gates, 1,248 of them behind the smoother's ring gate and 1,140
+  behind the MAC shadow gate.
+
+Trunk
+  The tree builder's H-tree from each clock's root, with a repeater every
+  100 um (``-distance_between_buffers 100``), so that the 2.1 mm core is
+  crossed in steps of one sg13g2_buf_4 each. The register tree of
+  ``clk_core`` is rooted at a sg13g2_buf_8 beside its pad; the gates and the
+  SRAMs hang on a second, shorter tree from the same pad, which the tree
+  builder makes for sinks that are not registers. The trunk is routed with
+  the default rule on Metal2 to Metal5: a non-default rule was not tried,
+  since the macro rows already crowd Metal4 and Metal5.
+
+Leaves
+  One sg13g2_buf_2 for each cluster of at most eight sinks (the Liberty
+  fanout limit of 8 binds clock nets too). A leaf's load is eight clock pins
+  of about 3 fF and some 50 um of wire, far below what needs a buf_16. The
+  branch buffers are sg13g2_buf_2 or sg13g2_buf_4, as the tree builder's
+  characterization picks; each tree's root is a sg13g2_buf_8. No dummy loads
+  are added (``-dont_use_dummy_load``). The distant-sink buffers and the
+  fanout splits of flow/post_cts.tcl are sg13g2_buf_4; the ``link_clk`` port
+  subtree keeps its sg13g2_buf_16 drive and sg13g2_buf_8 leaves.
+
+Gated branches
+  Each gated branch is built on its own below its gate, and its gate is a
+  sink of the short tree, so its registers arrived up to 1.1 ns before the
+  free registers' mean at slow in the first trial. After the tree,
+  flow/gate_balance.tcl puts a chain of sg13g2_buf_2 (0.14 ns a stage at
+  slow) in front of the clock pin of each ``clk_core`` gate whose registers'
+  mean arrival lies a stage or more before the free registers' mean. The
+  chain runs at the full clock rate, so it is placed ahead of the gate and
+  costs little: 141 buffers on 28 gates in the trial. The SRAM clock pins
+  are left early, since their read paths bind.
+
+Expected figures at the tree stage
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - release 1.2 (eighth run's tree stage)
+       - plan (trial)
+     * - clock buffers
+       - 2,755 sg13g2_buf_16, 162 sg13g2_buf_8
+       - about 1,330 buf_2, 1,100 buf_4, 610 buf_8, 2 buf_16
+     * - levels to ``clk_core`` registers
+       - up to 17 buffers
+       - 10 to 18 buffers
+     * - ``clk_core`` arrival at slow
+       - 2.39 to 4.20 ns
+       - about 3.9 to 5.2 ns (placement parasitics)
+     * - ``clk_core`` register spread at slow
+       - 1.81 ns
+       - about 1.3 ns
+     * - gated branches' mean against the free mean
+       - up to 1.1 ns early
+       - within 0.45 ns
+     * - hold delay cells after the tree's repair
+       - 2,080
+       - about 1,330
+     * - clock network power at typical
+       - 29.6 mW (29.43 mW at sign-off)
+       - about 10 mW, under the goal of 14.0 mW
+     * - total power at typical
+       - 58.9 mW (58.63 mW at sign-off)
+       - about 39 mW with the tree alone, under the goal of 44.0 mW
+
+  The ``link_clk`` port registers keep their subtree and the specification's
+  limit of 3.5 ns of insertion from the pad.
+
 Port budgets
 ------------
 

@@ -1,0 +1,318 @@
+Ruffe-C2C power record
+======================
+
+Power on the workload, as the sign-off power check gives it: the final
+layout with the sign-off extraction at typical (1.20 V, 25 C) and the
+activity of the gate-level workload run. Release 1.3 aims at 44.0 mW in all
+and 14.0 mW in the clock network (``[[goal]]`` entries on ``power_mw`` and
+``clock_power_mw`` in the sign-off configuration).
+
+Release 1.2
+-----------
+
+Eighth sign-off run (b04085f, 8 threads): 58.63 mW.
+
+.. list-table:: Power by group (sign-off report)
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - clock network
+     - 29.43
+   * - sequential
+     - 20.59
+   * - combinational
+     - 5.69
+   * - pads
+     - 2.30
+   * - macros
+     - 0.61
+   * - leakage (in the groups above)
+     - 0.09
+
+Every clock buffer was a sg13g2_buf_16 (2,843 in the chip, 27.37 mW). Of the
+8,728 sg13g2_sdfrbpq_1 (19.78 mW), the 2,783 registers on the free
+``clk_core`` tree took 15.6 mW and the 6,008 behind clock gates 4.6 mW. The
+largest free group was the MAC lanes' pipeline (acc_old, product,
+partial_sum, partial_carry: 990 registers, 6.3 mW), clocked every cycle while
+a pixel is taken about once in 8.1 cycles.
+
+The two tables below were made by ``python3 scripts/power_units.py`` from
+that run's ``power/instances.tsv``.
+
+.. list-table:: Power by kind
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - mW
+     - share
+   * - clock tree buffers
+     - 2,917
+     - 27.35
+     - 46.6%
+   * - registers and latches
+     - 8,890
+     - 20.59
+     - 35.1%
+   * - other logic
+     - 217,087
+     - 7.16
+     - 12.2%
+   * - pads
+     - 88
+     - 2.30
+     - 3.9%
+   * - SRAMs
+     - 12
+     - 0.61
+     - 1.0%
+   * - hold delay cells
+     - 2,545
+     - 0.48
+     - 0.8%
+   * - clock gates
+     - 68
+     - 0.14
+     - 0.2%
+   * - total
+     - 231,607
+     - 58.63
+     - 100%
+
+.. list-table:: Power by unit
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - mW
+     - share
+   * - shared tree
+     - 1,120
+     - 24.99
+     - 42.6%
+   * - u_mac_array
+     - 4,484
+     - 11.10
+     - 18.9%
+   * - unnamed cells
+     - 218,180
+     - 7.64
+     - 13.0%
+   * - u_solver
+     - 1,162
+     - 4.03
+     - 6.9%
+   * - u_link_rx
+     - 1,789
+     - 2.36
+     - 4.0%
+   * - pad ring
+     - 88
+     - 2.30
+     - 3.9%
+   * - u_density
+     - 400
+     - 2.23
+     - 3.8%
+   * - u_linebuf
+     - 782
+     - 1.70
+     - 2.9%
+   * - u_regs
+     - 141
+     - 0.71
+     - 1.2%
+   * - spare cells
+     - 1,573
+     - 0.63
+     - 1.1%
+   * - u_smoother
+     - 1,654
+     - 0.31
+     - 0.5%
+   * - u_mbist
+     - 48
+     - 0.25
+     - 0.4%
+   * - u_offset_tx
+     - 37
+     - 0.19
+     - 0.3%
+   * - u_gradient
+     - 72
+     - 0.14
+     - 0.2%
+   * - u_clkrst
+     - 14
+     - 0.04
+     - 0.1%
+   * - u_spi
+     - 63
+     - 0.01
+     - 0.0%
+   * - total
+     - 231,607
+     - 58.63
+     - 100%
+
+A unit's share counts its named registers, gates and macros and the tree
+buffers of its gated nets; flat synthesis leaves most logic gates unnamed, so
+they count apart.
+
+Tree trials
+-----------
+
+Trees built on the eighth run's placement (``3_place.odb``) with
+flow/trials/try.sh: the tree builder alone, without flow/post_cts.tcl and
+without timing repair, measured with placement parasitics, power at typical
+on the eighth run's activity and arrivals at slow. All trials share
+``-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8`` and,
+unless noted, ``-distance_between_buffers 100``. Arrival is that of the
+rising edge at ``clk_core`` register clock pins from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - further arguments
+     - clock cells
+     - clock mW
+     - total mW
+     - arrival ns
+   * - s100
+     - none (release 1.2)
+     - 2,758 buf_16
+     - 29.8
+     - 58.7
+     - 2.39 to 4.00
+   * - a100
+     - buffers buf_2, buf_4, buf_8; root buf_16
+     - 605 buf_16, 2,153 buf_8
+     - 18.1
+     - 47.0
+     - 2.54 to 4.20
+   * - a200
+     - as a100, 200 um
+     - 853 buf_16, 1,631 buf_8
+     - 18.8
+     - 47.7
+     - 2.30 to 3.89
+   * - b100
+     - buffers buf_2, buf_4; leaves buf_2; root buf_16
+     - 605 buf_16, 1,193 buf_2, 960 buf_4
+     - 10.9
+     - 39.6
+     - 2.97 to 5.24
+   * - c150
+     - buffers and leaves buf_4; root buf_16; 150 um
+     - 573 buf_16, 2,037 buf_4
+     - 14.3
+     - 43.1
+     - 2.79 to 4.85
+   * - d150
+     - buffers buf_2, buf_4, buf_8; tree buf_4; leaves buf_2; 150 um
+     - 573 buf_16, 1,193 buf_2, 844 buf_4
+     - 13.5
+     - 42.2
+     - 2.81 to 5.06
+   * - e150
+     - as d150, clusters up to 100 um across
+     - 573 buf_16, 956 buf_2, 844 buf_4
+     - 12.5
+     - 41.1
+     - 2.81 to 5.06
+   * - f
+     - as b100, balanced levels
+     - as b100
+     - 10.9
+     - 39.6
+     - as b100
+   * - g
+     - as b100, no dummy loads
+     - as b100
+     - 9.6
+     - 38.3
+     - 2.97 to 5.24
+   * - h
+     - as e150 with buffers buf_2, buf_4, balanced levels
+     - 573 buf_16, 956 buf_2, 844 buf_4
+     - 12.1
+     - 40.8
+     - 2.81 to 5.06
+   * - i
+     - buffers buf_2, buf_4, buf_8; tree buf_8; leaves buf_2; 150 um; balanced levels
+     - 573 buf_16, 1,193 buf_2, 844 buf_8
+     - 14.6
+     - 43.3
+     - 2.49 to 4.50
+   * - j
+     - as g, root buf_8
+     - 1,193 buf_2, 960 buf_4, 605 buf_8
+     - 9.2
+     - 37.9
+     - 2.89 to 4.90
+   * - k
+     - as g, root buf_4
+     - 1,193 buf_2, 1,565 buf_4
+     - 9.1
+     - 37.8
+     - 3.00 to 5.00
+   * - l
+     - as g, root buf_16, 200 um
+     - 853 buf_16, 1,193 buf_2, 438 buf_4
+     - 11.3
+     - 40.0
+     - 2.66 to 4.69
+
+What the trials showed:
+
+- s100 repeats the eighth run's tree stage (29.6 mW clock, 58.9 mW in all on
+  its own ``4_1_cts.odb`` with this measure, against 29.43 and 58.63 mW at
+  sign-off), so the measure tracks the sign-off check within 1%.
+- The tree builder takes the strongest buffer it is given for leaves and
+  branches (a100 used buf_8 everywhere): the buffer list and the leaf buffer
+  must be named. Small leaves and branches (b100) take the clock network from
+  29.8 to 10.9 mW.
+- The buf_16 left in b100 are the roots and first level of each of the 85
+  trees (one a clock gate): a buf_8 root (j) saves 0.4 mW and shortens the
+  arrival by 0.34 ns; a buf_4 root (k) saves 0.2 mW more but lengthens it
+  again.
+- Dummy loads (909 in b100) cost 1.3 mW and did not change the arrivals (g).
+  Balanced levels changed nothing (f). Wider clusters or 150 to 200 um
+  between buffers let the builder pick larger cells and cost power (c150 to
+  l).
+- Every tree with small cells arrives later than release 1.2's (up to 1 ns
+  at slow): a buf_2 stage is slower than a buf_16 one.
+
+Trial j was then run as the flow's tree step (``do-4_1_cts`` at 8 threads,
+with flow/post_cts.tcl: link port subtree, distant sinks, timing repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - setup after repair
+     - setup buffers
+     - hold cells
+   * - release 1.2 (eighth run)
+     - -0.05 ns
+     - 272
+     - 2,080
+   * - j
+     - -0.19 ns
+     - 419
+     - 2,150
+   * - j with flow/gate_balance.tcl
+     - -0.05 ns
+     - 164
+     - 1,326
+
+In j alone the worst paths ran from free lane registers (acc_old, arriving
+4.35 ns) into the gated accumulators (3.35 ns): the gates sit on the short
+tree that the builder makes for non-register sinks, so their branches came
+up to 1.1 ns early. flow/gate_balance.tcl delays 28 gates by 141 sg13g2_buf_2
+to the free registers' mean; the gated means then lay within 0.45 ns of it
+and the hold cells fell by a third. With it the tree step measured 10.1 mW in
+the clock network and 39.1 mW in all (``make tree-report`` on that
+database). That is the tree of release 1.3.
