@@ -314,6 +314,55 @@ proc ::eco_electrical {} {
   utl::info FLW 937 "electrical repair: [dict size $drivers] drivers of violators, $resized resized to their strongest drive, $buffered with a sg13g2_buf_8 beside them"
 }
 
+# CLOCK PIN SLEW
+# Drivers of clock pins over 80% of the sign-off limit at typical
+# (flow/clock_slew.tcl) are upsized: one step (sg13g2_buf_2 to buf_4, buf_4
+# to buf_8, buf_8 to buf_16) up to 1.6 times that aim, two steps up to 3
+# times, three beyond, at most to sg13g2_buf_16. A resized buffer keeps its
+# extracted wires, so the resizer times it right. Drivers that are not
+# buffers (a clock gate has one drive only) are reported and left.
+source [file join [file dirname [file normalize [info script]]] clock_slew.tcl]
+proc ::eco_clock_slew {} {
+  set db [ord::get_db]
+  set aim [expr {0.8 * $::clock_slew_limit}]
+  set drivers [dict create]
+  set over [::clock_slew_pins $aim]
+  foreach entry $over {
+    lassign $entry pin slew
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      utl::warn FLW 981 "clock pin [get_full_name $pin] has no single driver"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
+    }
+  }
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  set left 0
+  foreach name [lsort [dict keys $drivers]] {
+    set slew [dict get $drivers $name]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      utl::info FLW 982 [format "clock pin slew %.3f ns behind %s (%s): not resized" $slew $name $master]
+      incr left
+      continue
+    }
+    set ratio [expr {$slew / $aim}]
+    set steps [expr {$ratio <= 1.6 ? 1 : ($ratio <= 3.0 ? 2 : 3)}]
+    set target [lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}]]
+    $inst swapMaster [$db findMaster $target]
+    utl::info FLW 983 [format "clock pin slew %.3f ns behind %s: %s to %s" $slew $name $master $target]
+    incr resized
+  }
+  utl::info FLW 984 "clock pin slew: [llength $over] pins over [format %.3f $aim] ns at typical, [dict size $drivers] drivers, $resized resized, $left left"
+}
+
 # DRIVE BUFFERS ON THE FAILING PATHS
 # The sizing-only setup repair cannot mend a stage whose cell has one drive
 # only. In the fifth sign-off run the worst path after the ECO's second pass
@@ -407,6 +456,7 @@ proc ::eco_drive_buffers {} {
 # modes too.
 set snapshot [eco_snapshot]
 ::eco_electrical
+::eco_clock_slew
 report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_electrical_after_$::eco_pass.txt
 repair_design -verbose
 # Setup is mended by sizing and pin swaps only. A buffer that the repair

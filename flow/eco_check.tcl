@@ -64,6 +64,36 @@ while {[gets $channel line] >= 0} {
   if {$inst ne "NULL" && [[$inst getMaster] isPad]} {
     continue
   }
+  # A fanout violator whose loads are at most 8 without the antenna diodes
+  # is left out: the sign-off's electrical check passed such nets in the
+  # eighth and ninth runs, and no repair can remove a diode that the router
+  # needs. Its capacitance still counts, as a capacitance violator.
+  if {$section eq "max_fanout"} {
+    # The report drops the escapes that the database keeps in names.
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 963 "cannot find the net of fanout violator $pin"
+    }
+    set loads 0
+    set diodes 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [[$load getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$loads <= 8} {
+      puts "fanout violator left out ($loads loads and $diodes antenna diodes): $line"
+      continue
+    }
+  }
   dict incr counts $section
   puts "core violator ($section): $line"
 }
@@ -77,6 +107,18 @@ foreach {name count} [list slew $slew capacitance $cap fanout $fanout] {
     lappend misses "$count $name violators"
   }
 }
+# Register and clock gate clock pins over the sign-off limit at typical
+# (flow/clock_slew.tcl).
+source [file join [file dirname [file normalize [info script]]] clock_slew.tcl]
+set clock_over [::clock_slew_pins $::clock_slew_limit]
+foreach entry [lrange [lsort -real -decreasing -index 1 $clock_over] 0 9] {
+  puts [format "clock pin over the limit at typical: %s %.3f ns" [get_full_name [lindex $entry 0]] [lindex $entry 1]]
+}
+puts "clock pins over [format %.3f $::clock_slew_limit] ns at typical: [llength $clock_over]"
+if {[llength $clock_over] > 0} {
+  lappend misses "[llength $clock_over] clock pins over [expr {round($::clock_slew_limit * 1000)}] ps at typical"
+}
+
 # Antenna violations of the routed result, by the router's own check on the
 # kit's LEF rules (the sign-off's antenna check read the same ratio, 426.74,
 # on the one net that the sixth run's ECO left).
