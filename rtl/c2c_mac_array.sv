@@ -208,39 +208,6 @@ module c2c_mac_array #(parameter int LANES = 10) (
     );
   end
 
-  // LANE PIPELINE CLOCKS
-  // The lanes' multiplier and pick registers load only on the cycles whose
-  // values an accumulator write takes. The pixel taken in cycle t (op_valid)
-  // is written to phase k at the end of cycle t+k+3, from the product and
-  // the picked old sum loaded at the end of t+k+2, and the product comes
-  // from the partial words loaded at the end of t+k+1. pixel_valid is set in
-  // t+1 and valid_pipe[j] in t+1+j, so the product and pick registers load
-  // while any of valid_pipe[1] to valid_pipe[PHASES] is set, and the partial
-  // words while pixel_valid or any of valid_pipe[1] to valid_pipe[PHASES-1]
-  // is set. Release 1.2 clocked these registers every cycle; the sign-off
-  // power check on the workload put their 990 registers at 6.3 mW.
-  logic stage_enable;
-  logic late_enable;
-  logic stage_clk;
-  logic late_clk;
-
-  assign stage_enable = pixel_valid | (|valid_pipe[PHASES-1:1]);
-  assign late_enable = |valid_pipe[PHASES:1];
-
-  c2c_clock_gate u_stage_gate (
-    .clk     (clk),
-    .enable  (stage_enable),
-    .scan_en (scan_en),
-    .gclk    (stage_clk)
-  );
-
-  c2c_clock_gate u_late_gate (
-    .clk     (clk),
-    .enable  (late_enable),
-    .scan_en (scan_en),
-    .gclk    (late_clk)
-  );
-
   c2c_clock_gate u_shadow_gate (
     .clk     (clk),
     .enable  (handover_copy),
@@ -254,8 +221,7 @@ module c2c_mac_array #(parameter int LANES = 10) (
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     c2c_mac_lane #(.LANES(LANES), .LANE(l)) u_lane (
-      .stage_clk   (stage_clk),
-      .late_clk    (late_clk),
+      .clk         (clk),
       .acc_clk     (acc_clk),
       .shadow_clk  (shadow_clk),
       .grad        (grad),

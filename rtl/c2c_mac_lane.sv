@@ -4,8 +4,7 @@ module c2c_mac_lane #(
   parameter int LANE = 0,
   localparam int PHASES = (39 + LANES - 1) / LANES
 ) (
-  input  logic                           stage_clk,     // gated, partial words
-  input  logic                           late_clk,      // gated, product and picked old sum
+  input  logic                           clk,
   input  logic [PHASES-1:0]              acc_clk,       // gated, one a phase
   input  logic                           shadow_clk,    // gated, zone hand-over
   input  logic signed [5:0][8:0]         grad,
@@ -110,7 +109,7 @@ module c2c_mac_lane #(
   assign {sum3, carry3} = carry_save(sum1, carry1, sum2);
   assign {sum4, carry4} = carry_save(sum3, carry3, carry2);
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge clk) begin
     partial_sum <= sum4;
     partial_carry <= carry4;
   end
@@ -118,7 +117,7 @@ module c2c_mac_lane #(
   // MULTIPLY STAGE 2
   logic signed [24:0] product;
 
-  always_ff @(posedge late_clk)
+  always_ff @(posedge clk)
     product <= partial_sum + partial_carry;
 
   // ACCUMULATE
@@ -137,7 +136,7 @@ module c2c_mac_lane #(
         acc_pick = acc_pick | acc_value[k];
   end
 
-  always_ff @(posedge late_clk)
+  always_ff @(posedge clk)
     acc_old <= acc_pick;
 
   assign acc_new = acc_old + 33'(product);
