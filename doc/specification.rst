@@ -790,9 +790,9 @@ Expected figures at the tree stage
      * - ``clk_core`` register spread at slow
        - 1.81 ns
        - about 1.3 ns
-     * - gated branches' mean against the free mean
-       - up to 1.1 ns early
-       - within 0.45 ns
+     * - gated branches' means at slow
+       - 2.40 to 3.97 ns (all registers' mean 3.18 ns)
+       - within 0.45 ns of the free registers' mean
      * - hold delay cells after the tree's repair
        - 2,080
        - about 1,330

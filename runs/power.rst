@@ -316,3 +316,126 @@ to the free registers' mean; the gated means then lay within 0.45 ns of it
 and the hold cells fell by a third. With it the tree step measured 10.1 mW in
 the clock network and 39.1 mW in all (``make tree-report`` on that
 database). That is the tree of release 1.3.
+
+Ninth sign-off run: the tree (5b9a642)
+--------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone of
+5b9a642, 04:38 to 08:04 UTC: 14 steps, 13 passed, the sign-off step failed
+on the clocks check alone. Its placement is the eighth run's (same netlist,
+same threads), so its tree stage is the tree trial's.
+
+.. list-table:: Tree stage (``make tree-report`` on ``4_cts.odb``, placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - eighth run (release 1.2)
+     - ninth run
+   * - clock cells
+     - 2,755 buf_16, 162 buf_8
+     - 1,334 buf_2, 1,102 buf_4, 611 buf_8, 2 buf_16
+   * - buffer levels to ``clk_core`` registers
+     - 7 to 18
+     - 10 to 18
+   * - ``clk_core`` arrival at slow, min / mean / max
+     - 2.391 / 3.181 / 4.202 ns
+     - 3.886 / 4.217 / 5.154 ns
+   * - ``clk_core`` spread at slow
+     - 1.811 ns
+     - 1.268 ns
+   * - gated branches' means at slow
+     - 2.396 to 3.966 ns
+     - 3.951 to 4.775 ns
+   * - ``link_clk`` arrival at slow, min / max
+     - 2.750 / 4.478 ns
+     - 3.444 / 5.316 ns
+   * - hold delay cells
+     - 2,080
+     - 1,326
+   * - clock network at typical (own activity)
+     - 29.6 mW
+     - 10.1 mW
+   * - total at typical (own activity)
+     - 58.9 mW
+     - 39.1 mW
+
+Further stages: global route read -0.32 ns WNS and -9.03 ns TNS after its
+repair (eighth run -0.55 and -23.65); detailed routing ended clean, but the
+router's antenna loop ran all five rounds on one net (101 minutes for the
+layout step against 74). On the sign-off extraction the routed database read
+setup -0.236 ns and hold -0.489 ns at slow and -0.170 ns at fast (eighth run
++0.064, -0.050 and -0.007): the small leaves move more between the placement
+estimate and the routed wires. The ECO stage's first pass mended both
+(setup +0.084, hold +0.029 and +0.017 ns, 78 hold cells); passes 2 and 3 ran
+only for antenna diodes counted as fanout, 4,901 s in all (eighth run
+7,601 s).
+
+.. list-table:: Sign-off power (typical, workload)
+   :header-rows: 1
+
+   * - group
+     - eighth run (mW)
+     - ninth run (mW)
+     - change
+   * - clock network
+     - 29.43
+     - 10.11
+     - -19.32
+   * - sequential
+     - 20.59
+     - 20.39
+     - -0.20
+   * - combinational
+     - 5.69
+     - 5.57
+     - -0.12
+   * - pads
+     - 2.30
+     - 2.29
+     - -0.01
+   * - macros
+     - 0.61
+     - 0.61
+     - 0
+   * - total
+     - 58.63
+     - 38.98
+     - -19.65 (-33.5%)
+
+By kind (``scripts/power_units.py``): clock tree buffers 27.35 to 9.98 mW
+(2,917 to 3,049 cells), registers and latches 20.59 to 20.39 mW, hold delay
+cells 2,545 to 1,797 (0.48 to 0.37 mW). By unit, the shared tree went from
+24.99 to 8.96 mW and the MAC array, whose gated branches hold most of the
+gated tree, from 11.10 to 10.14 mW.
+
+Both goals were met, and setup (+0.084 ns) and hold (+0.010 ns) in every
+mode and corner, but the clocks check failed: 132 of 8,890 register clock
+pins over 150 ps at typical, the worst 297 ps. They sit behind sg13g2_buf_2
+leaves of the MAC accumulator gates (151 to 167 ps, eight pins each) and a
+few trunk and gate-tree nets with long wires or diodes (171 to 329 ps). The
+tree stage's estimate had every clock pin under 110 ps; the ECO check did
+not look at clock pins. Commit 4dae6d7 adds the clock pin slew to the ECO
+stage (flow/clock_slew.tcl): drivers of pins over 120 ps at typical are
+upsized, and the check counts pins over 150 ps. On this run's result the
+check read 134 pins (it also counts clock gate pins), and the repair
+upsized 74 drivers and left none over 150 ps on the same wires. The check
+also stops counting antenna diodes as fanout, which made passes 2 and 3 run.
+
+Tenth sign-off run: the tree and the lane pipeline gates (1037199)
+------------------------------------------------------------------
+
+The same make signoff on 1037199 (NUM_CORES=6, beside the ninth run),
+04:43 to 08:26 UTC, with the MAC lanes' pipeline behind two new clock
+gates. The free ``clk_core`` registers fell from 2,783 to 1,793; the tree
+stage ended at -0.08 ns of setup with 1,076 hold cells (ninth run -0.05 ns
+and 1,326). Global route read -0.49 ns, the routed database -0.391 ns on the
+sign-off extraction, and the ECO passes -0.605, -1.039 and -1.120 ns: their
+repairs estimated +0.052 ns before routing and lost it in the new routes,
+on paths from the ``u_ref_a0`` line buffer's read registers (a gated branch
+that arrives late, 1.37 ns after the ``clk_core`` mean in capture mode) to
+the density unit. The sign-off run failed slack (-1.119 ns, 26 endpoints)
+and clocks (140 clock pins over 150 ps, and port skew in capture mode),
+with the goals met: 36.43 mW in all, 9.44 mW in the clock network,
+sequential 18.36 mW (ninth run 20.39), MAC array 9.25 mW (10.14). The gates
+save about 2.5 mW on the workload, but this layout does not close, so
+commit 3aaf3b8 reverts them for release 1.3; they stay an open item.

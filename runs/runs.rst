@@ -152,9 +152,30 @@ router's violations.
      - 0
      - 52,907 at the final check
      - 52.3%
+   * - eco variant, release 1.3 tree (sg13g2_buf_2 leaves, gate balance)
+     - 5b9a642 (ninth sign-off run)
+     - GDS, sign-off
+     - +0.084
+     - 0.000
+     - 0.010
+     - 0
+     - 0
+     - 54,502 at the final check (3,049 clock cells, 1,797 hold cells)
+     - 49.8%
+   * - eco variant, tree and lane pipeline gates
+     - 1037199 (tenth sign-off run, 6 threads)
+     - GDS, sign-off
+     - -1.119
+     - -5.778
+     - 0.032
+     - 0
+     - 0
+     - 55,010 at the final check (3,130 clock cells, 2,101 hold cells)
+     - 49.9%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
 (the mutant draws and their survivors), ``signoff.rst`` (the whole
-sign-off runs and their misses), ``closure.rst`` (the classes of misses on
+sign-off runs and their misses), ``power.rst`` (the power record and
+the clock tree), ``closure.rst`` (the classes of misses on
 the 2,829 um outline) and ``eco.rst`` (the ECO stage).

@@ -102,7 +102,10 @@ limits. Since then it has changed twice: in cad149d, to split the register
 block into a central part and unit slices after three layouts missed setup
 in it (sign-off runs of aa2082c, fe049a4 and f0cd5f0), and in 10df6ca, to
 register `enable` and `bist_start` at their units (design review R18) after
-the fourth run's one setup miss.
+the fourth run's one setup miss. For release 1.3, commit 1037199 put the MAC lane
+pipeline behind two clock gates for power, and commit 3aaf3b8 reverted it
+after the tenth sign-off run missed setup with it, so the RTL of release 1.3
+is that of release 1.2.
 
 ## What is open
 
@@ -111,23 +114,31 @@ the fourth run's one setup miss.
   eighth runs); `check_layout.py` stands in (no signal wire above Metal5).
   The requirements allow signal routing on Metal1 to Metal5 only, and the
   bond pads are the pad cells' own TopMetal2 shapes, not routing.
-- The ECO stage took 113 minutes on 8 threads in the seventh run and 127 in
-  the eighth, against the 25 it aims at.
-  Its fanout repair and its antenna repair feed each other: each pass's new
-  fanout buffer got the diodes of its own antenna round and went over its
-  fanout limit of 8 and its capacitance limit again, so all three passes
-  ran and none read clean by the stage's own check, which counts diode
-  pins as loads; the sign-off's electrical check passed on the picked
-  pass. Jumper-only antenna rounds were tried and inserted no jumper.
+- The ECO stage took 5,129 s (85 minutes, two passes) on 8 threads in the
+  release 1.3 run, against the 25 minutes it aims at (127 in the eighth
+  run). Its check no longer counts antenna diodes as fanout loads, which
+  had made every pass of the eighth and ninth runs run; each pass still
+  reroutes and extracts the whole chip.
 - The global-route repair no longer buffers: removing its rebuffer chains
   crashed the router (signal 11 in removeNet), so buffering on failing
   paths rests on the clock-tree stage and the ECO. Its estimate went from
   -0.50 to -0.55 ns WNS, while the routed base variant read +0.064 ns.
 - The ECO's retry of a failed pass without pin swaps (after the sixth run's
   signal 11 in the pin swap) has not been needed in a run yet.
-- The MAC lane accumulators behind their clock gates are clocked up to
-  0.67 ns before the product registers of the main register tree; setup
-  now meets with it, but the tree builder does not balance them.
+- The clock gates' branches are delayed to the free registers' mean by
+  `flow/gate_balance.tcl`, which only adds delay: a branch that the tree
+  builder makes late, such as the `u_ref_a0` line buffer's, stays late
+  (0.44 ns after the free mean at the tree stage of the release run). The
+  trunk has no non-default rule; none was tried.
+- The small-leaf tree moves more between the placement estimate and the
+  routed wires than release 1.2's: the routed database read hold -0.489 ns
+  at slow before the ECO, and 132 register clock pins over 150 ps at
+  typical in the ninth run, which the ECO stage now mends by upsizing their
+  drivers (74 in the release run).
+- The MAC lane pipeline behind two more clock gates (commit 1037199) took
+  the workload's power from 38.98 to 36.43 mW in the tenth sign-off run,
+  but that layout missed setup by 1.119 ns on line-buffer-to-density paths
+  and the clock checks; the change is reverted (3aaf3b8) and open.
 - Design review R19 is proved only for the line buffer (`make formal`,
   the other units free inputs), and its first wording fails in the first
   four cycles of the enable clear. R20 is a structural depth check of plain
