@@ -359,3 +359,20 @@ The eighth sign-off run (b04085f, 8 threads) repeated these three passes
 exactly, with the same cells, nets, antenna rounds and checks, in 7,601 s.
 The same two violators were left by the stage's own check, which counts
 diode pins as loads, and the sign-off's electrical check passed (37 of 37).
+
+Release 1.3: clock pin slew and diode loads
+-------------------------------------------
+
+With the release 1.3 tree (sg13g2_buf_2 leaves), the ninth sign-off run's
+ECO stage met timing after its first pass but left 132 register clock pins
+over the sign-off limit of 150 ps at typical, which its check did not read,
+and ran passes 2 and 3 only because its check counted antenna diodes as
+fanout loads (four clock trunk nets of 5 or 6 loads with 9 to 20 diodes,
+and one signal net). Commit 4dae6d7 adds ``flow/clock_slew.tcl``: the
+repair upsizes the drivers of clock pins over 120 ps at typical on the
+sign-off extraction (one size step up to 1.6 times that aim, two up to 3
+times), and the check counts clock pins over 150 ps and leaves out fanout
+violators with at most 8 loads besides diodes. On the ninth run's result
+the check read 134 pins over the limit and failed; in the release run the
+first pass upsized 74 drivers, the second read clean, and the stage took
+5,129 s against 4,901 (ninth run) and 7,601 (eighth run).

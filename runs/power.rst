@@ -439,3 +439,95 @@ with the goals met: 36.43 mW in all, 9.44 mW in the clock network,
 sequential 18.36 mW (ninth run 20.39), MAC array 9.25 mW (10.14). The gates
 save about 2.5 mW on the workload, but this layout does not close, so
 commit 3aaf3b8 reverts them for release 1.3; they stay an open item.
+
+Release 1.3 run (3aaf3b8)
+-------------------------
+
+The ninth run's layout with the ECO stage of 3aaf3b8, which upsizes the
+drivers of clock pins over 120 ps at typical (``runs/signoff.rst``).
+``make tree-report`` on the tree stage (placement parasitics) and on the
+signed-off layout (the sign-off extraction), with the run's own activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage
+     - sign-off layout
+   * - clock cells
+     - 1,334 buf_2, 1,102 buf_4, 611 buf_8, 2 buf_16
+     - 1,266 buf_2, 1,162 buf_4, 617 buf_8, 4 buf_16 (74 upsized by the ECO)
+   * - hold delay cells
+     - 1,326
+     - 1,842
+   * - buffer levels to ``clk_core`` registers
+     - 10 to 18
+     - 10 to 18
+   * - ``clk_core`` arrival at slow, min / mean / max
+     - 3.886 / 4.217 / 5.154 ns
+     - 3.439 / 3.948 / 4.961 ns
+   * - ``clk_core`` spread at slow
+     - 1.268 ns
+     - 1.522 ns
+   * - ``clk_core`` spread at typical
+     - not read
+     - 0.859 ns (2.107 to 2.966 ns)
+   * - gated branches' means at slow
+     - 3.951 to 4.775 ns
+     - 3.447 to 4.764 ns
+   * - ``link_clk`` arrival at slow, min / max
+     - 3.444 / 5.316 ns
+     - 2.719 / 4.651 ns (port registers 0.86 to 1.52 ns from the pin)
+   * - clock network at typical
+     - 10.1 mW
+     - 10.3 mW (sign-off check 10.195 mW)
+   * - total at typical
+     - 39.1 mW
+     - 39.0 mW (sign-off check 39.068 mW)
+
+The sign-off power check read 39.068 mW in all (goal 44.0) and 10.195 mW in
+the clock network (goal 14.0): 33.4% and 65.4% below release 1.2. Hold
+cells, counted at each stage: 1,326 after the tree's repair (release 1.2:
+2,080), 1,842 in the signed-off layout (2,545). The ECO stage took 5,129 s
+in two passes (release 1.2: 7,601 s in three); its first pass upsized the
+74 clock drivers and added hold cells for the routed clock's moves, and the
+second read clean.
+
+What each step gained, on the workload at typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - total mW
+     - clock network mW
+     - measured by
+   * - release 1.2
+     - 58.63
+     - 29.43
+     - eighth run, sign-off
+   * - named small leaves and branches (trial b100)
+     - 39.6
+     - 10.9
+     - tree trial
+   * - no dummy loads, sg13g2_buf_8 roots (trial j)
+     - 37.9
+     - 9.2
+     - tree trial
+   * - post_cts (link subtree, distant sinks, fanout splits), gate balance and the tree's repair
+     - 39.1
+     - 10.1
+     - tree stage, make tree-report
+   * - routing, ECO with 74 clock drivers upsized
+     - 39.07
+     - 10.20
+     - release run, sign-off
+   * - lane pipeline gates (reverted)
+     - 36.43
+     - 9.44
+     - tenth run, sign-off (setup missed)
+
+``make tree-report`` figures are at the typical corner with the eighth or
+the release run's activity as named, and the measure tracked the sign-off
+check within 1% in every case read. The report files are not committed;
+they are rebuilt by ``make tree-report`` after ``make signoff``.

@@ -172,6 +172,16 @@ router's violations.
      - 0
      - 55,010 at the final check (3,130 clock cells, 2,101 hold cells)
      - 49.9%
+   * - eco variant, release 1.3 (ninth run's layout, ECO with clock pin slew repair)
+     - 5b9a642 layout, 3aaf3b8 ECO and sign-off (release 1.3 run)
+     - GDS, sign-off
+     - +0.056
+     - 0.000
+     - 0.033
+     - 0
+     - 0
+     - 54,554 at the final check (3,049 clock cells, 1,842 hold cells)
+     - 49.8%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

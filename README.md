@@ -10,20 +10,71 @@ sends the smoothed offsets to the head controller. It is one flat chip in IHP
 SG13G2 at 120 MHz with 12 SRAM macros and 88 pads on a 2,829 um die,
 configured over SPI.
 
-<img src="doc/images/routed.png" width="420" alt="routed layout">
+<img src="doc/images/routed.png" width="420" alt="routed layout"> <img src="doc/images/clock_tree.png" width="420" alt="clk_core clock tree">
 
-Routed layout of the eco variant built by the eighth sign-off run (below):
+Left: routed layout of the eco variant built by the release 1.3 run (below):
 line buffers in rows A to C at the top, the zone banks on the south edge,
 the MAC array and solver in channel 2 between them, the register box at the
-east end of channel 1 beside the SPI pads, with the pad ring around.
+east end of channel 1 beside the SPI pads, with the pad ring around. Right:
+the `clk_core` tree of the same layout at slow (the flow's final report).
 `doc/images/congestion.png` is the global-route map of the same run.
 
-## Release 1.2
+## Release 1.3
 
-The design is **not signed off**: the sign-off command ends **SIGNOFF
-OPEN**, with 27 checks passed and one open item, the routing check's
-top_layer row, whose reason starts with `tool:` (see What is open). Release
-1.2 is tag `v1.2` on commit b04085f.
+Release 1.3 cuts the power on the workload from 58.63 to **39.07 mW** and the
+clock network's from 29.43 to **10.20 mW**, both under their goals (44.0 and
+14.0 mW, `[[goal]]` entries in `signoff/ruffe_c2c.toml`), and keeps every
+target that release 1.2 met. The design is **not signed off**: the sign-off
+command ends **SIGNOFF OPEN** with 27 checks passed and one open item, the
+routing check's top_layer row, whose reason starts with `tool:`. Release
+1.3 is tag `v1.3` on commit 3aaf3b8.
+
+| target | release 1.3 | release 1.2 |
+|---|---|---|
+| power on the workload, at most 44.0 mW | 39.07 mW | 58.63 mW |
+| clock network power, at most 14.0 mW | 10.20 mW | 29.43 mW |
+| sequential / combinational / pads / macros | 20.39 / 5.57 / 2.29 / 0.61 mW | 20.59 / 5.69 / 2.30 / 0.61 mW |
+| setup, worst mode and corner | +0.056 ns | +0.063 ns |
+| hold, worst mode and corner | +0.033 ns | +0.031 ns |
+| clock pin slew at typical, 150 ps | 119.6 ps (clocks 32 of 32) | 124.2 ps |
+| clock cells at the tree stage | 1,334 buf_2, 1,102 buf_4, 611 buf_8, 2 buf_16 | 2,755 buf_16, 162 buf_8 |
+| hold delay cells at the tree stage | 1,326 | 2,080 |
+| ECO stage | 5,129 s, 2 passes | 7,601 s, 3 passes |
+
+What changed: the clock tree (plan in the specification's clock section,
+`flow/config.mk`, `flow/post_cts.tcl`): sg13g2_buf_2 leaves for eight sinks,
+sg13g2_buf_2 and buf_4 branches and repeaters every 100 um, sg13g2_buf_8
+roots, no dummy loads, and `flow/gate_balance.tcl`, which delays the clock
+gates' branches to the free registers' mean; and the ECO stage, which now
+upsizes the drivers of clock pins over 120 ps at typical and checks the
+150 ps limit (`flow/clock_slew.tcl`). The RTL is release 1.2's. The trials,
+the three runs and the figures by group, kind and unit are in
+`runs/power.rst`; `make tree-report` gives the tree's figures.
+
+How the release was built: `make signoff SIGNOFF_ARGS=--record`
+(NUM_CORES=8) ran in a fresh clone of 5b9a642 with an empty build folder
+(the ninth sign-off run); its layout met the power goals and timing but
+failed the clocks check on 132 clock pins over 150 ps. The same clone was
+then moved to 3aaf3b8, which changes only the ECO stage's scripts and
+documents, and `make signoff` was run again in it: the layout step found
+its inputs unchanged and kept the ninth run's routed database (144 s), and
+the ECO stage (two passes), the sign-off run, the own checks, the hand-off
+views, the pinout and the checklist ran anew, 14 of 14 steps passed. So the
+release's layout comes from one clean build of the layout and one run of
+every later step, but not from one uninterrupted `make signoff` of 3aaf3b8
+from a clean checkout; that run is still to be made (see What is open).
+`runs/signoff.rst` has both invocations. The checklist, pictures and
+`runs/signoff.csv` are from the second; `doc/pinout.rst` did not change.
+
+The MAC lane pipeline behind two more clock gates (commit 1037199, the
+tenth sign-off run) drew 36.43 mW but missed setup by 1.119 ns after
+routing; it is reverted and listed as open.
+
+## Release 1.2 (previous)
+
+Release 1.2 also ended **SIGNOFF OPEN** with 27 checks passed and only the
+`tool:` top_layer row open. It is tag `v1.2` on commit b04085f, and its
+figures stand in the right column above and in `runs/signoff.rst`.
 
 One `make signoff SIGNOFF_ARGS=--record` (NUM_CORES=8), run without
 interruption in a fresh clone of b04085f with an empty build folder, built
@@ -63,32 +114,34 @@ and `doc/integration.rst` has the integration notes.
 | bench on RTL | all runs pass | 17 of 17 items | sign-off bench |
 | gate-level bench | passes on both netlists | 24 of 24 items, four starts each | sign-off gatesim |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 16 of 20 (80%), 6 survivors in `runs/mutants.rst` | sign-off mutants |
-| coverage | 90% lines and branches | 98.8% lines, 98.3% branches | sign-off coverage |
+| coverage | 90% lines and branches | 3 of 3 items (98.8% lines, 98.3% branches read in release 1.2; RTL and bench unchanged) | sign-off coverage |
 | equivalence | final equals synthesized and RTL | 6 of 6 items | sign-off equiv |
-| setup, func and bist, slow | 0 ns or better | met, worst +0.063 ns | sign-off slack |
-| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.523 ns (shift and capture at slow) | sign-off slack |
-| hold, every mode and corner | 0 ns or better | met, worst +0.031 ns (fast) | sign-off slack |
+| setup, func and bist, slow | 0 ns or better | met, worst +0.056 ns | sign-off slack |
+| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.854 ns (shift and capture at slow) | sign-off slack |
+| hold, every mode and corner | 0 ns or better | met, worst +0.033 ns (fast) | sign-off slack |
 | slew, capacitance, fanout | within Liberty limits | met at slow, typical and fast (37 of 37 items) | sign-off electrical |
 | port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items pass | sign-off clocks |
-| power | on the workload | 58.63 mW | sign-off power |
-| static IR drop | 1.6% at the workload power | 0.47% VDD, 0.41% VSS | sign-off ir |
+| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.07 mW | sign-off power, goals |
+| clock network power | 14.0 mW at most (release 1.3 goal) | 10.20 mW | sign-off power, goals |
+| static IR drop | 1.6% at the workload power | 0.31% VDD, 0.27% VSS | sign-off ir |
 | routing | no violation | rules pass; top_layer is a `tool:` row | sign-off routing |
 | DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | sign-off drc |
 | LVS | clean | 24 of 24 items | sign-off lvs |
-| antennas | no violation | 0 nets; strict deck 0 markers | sign-off antenna, `make check-antenna-strict` |
+| antennas | no violation | 0 nets; strict deck 20 markers at ratios of 200.3 and 201.0 on four nets, under the 220 that may stand | sign-off antenna, `make check-antenna-strict` |
 | memory BIST on the final netlist | every macro passes, a fault sets only its own bit | 12 of 12 fault runs and the clean run pass | `make gate-bist-faults`, eco netlist |
-| link clock insertion | 3.5 ns at most | 0.78 to 1.42 ns at slow | `make check-clock-insertion` |
-| decap | half the free row area | 60.9% | `make check-layout` |
-| spares | 2% within 250 um | 2.97%, worst 140.2 um | `make check-layout` |
-| tie cells | 8 loads within 80 um | 1,582 cells, at most 8 loads, farthest 68.5 um | `make check-layout` |
-| utilization | 53% sizes the die | 52.3% placed | `make check-layout` |
+| link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | `make check-clock-insertion` |
+| decap | half the free row area | 60.4% | `make check-layout` |
+| spares | 2% within 250 um | 3.06%, worst 140.2 um | `make check-layout` |
+| tie cells | 8 loads within 80 um | 1,582 cells, at most 8 loads, farthest 47.9 um | `make check-layout` |
+| utilization | 53% sizes the die | 49.8% placed | `make check-layout` |
 | scan shift | four chains within 1% | 2191 x 4 flops, all bits out | `make gate`, eco netlist |
 | reset, four-state | no unknown control output | 26 outputs known | `make gate`, eco netlist |
 | access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench `cut_read` (RTL, after b04085f) |
 | hand-off views | every view built and read back | passes | `make handoff`, eco variant |
 
-All figures are from the eighth sign-off run (`make signoff` at b04085f,
-eco variant, ECO pass 3), which repeated the seventh run's figures exactly.
+All figures are from the release 1.3 run (the second `make signoff` in the
+ninth run's clone, at 3aaf3b8, eco variant, ECO pass 2), but coverage, as
+noted; release 1.2's are in `runs/signoff.rst`.
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -109,9 +162,14 @@ is that of release 1.2.
 
 ## What is open
 
+- Release 1.3's layout was not made by one uninterrupted `make signoff` of
+  3aaf3b8 from a clean checkout: the layout step is the ninth run's (from
+  5b9a642, whose layout inputs 3aaf3b8 leaves unchanged), and the ECO stage
+  and every later step ran in a second invocation in the same clone. The
+  uninterrupted run is still to be made.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
-  above Metal5 (a `tool:` row, tried again at signoff 1.6d in the fourth to
-  eighth runs); `check_layout.py` stands in (no signal wire above Metal5).
+  above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
+  the fourth to the release 1.3 run); `check_layout.py` stands in (no signal wire above Metal5).
   The requirements allow signal routing on Metal1 to Metal5 only, and the
   bond pads are the pad cells' own TopMetal2 shapes, not routing.
 - The ECO stage took 5,129 s (85 minutes, two passes) on 8 threads in the
@@ -189,8 +247,8 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 0cd46f8 in a clean clone with an empty HOME took
-10 minutes with the flow on 4 threads beside a sign-off run on 8 threads, and
+damaged input. A dry run of f9b8c83 in a clean clone with an empty HOME took
+12 minutes with the flow on 2 threads beside a sign-off run on 8 threads, and
 ended with 14 passed, 0 failed.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
@@ -199,10 +257,11 @@ beside it, the project's own checks on the final layout (scan shift, reset,
 BIST fault runs on every macro, utilization, decap, spares, tie cells, link
 clock insertion, floorplan rules and the strict antenna deck) with their
 damaged inputs, then `make handoff`, the pinout table and the checklist
-record. In the eighth run on 8 threads the layout step took 74 minutes
-(placement 4, clock tree 5, global route 9, detailed route 46, final report
-and GDS 5), the ECO stage with its three passes and checks 127 minutes, the
-sign-off run with the own checks beside it 31 minutes, and the hand-off,
-pinout and checklist 2 minutes. Other targets: `make bench`, `make place`, `make grt`,
+record. On 8 threads, the ninth run's layout step took 101 minutes
+(placement 4, clock tree 2, global route 8, detailed route about 80 with five
+antenna rounds on one net, final report and GDS 5) beside another run on 6
+threads; in the release run the ECO stage with its two passes and checks
+took 85 minutes, the sign-off run with the own checks beside it 31 minutes,
+and the hand-off, pinout and checklist 2 minutes. Other targets: `make bench`, `make place`, `make grt`,
 `make gds`, `make eco`, `make gate`, `make check-final`, `make handoff`,
 `make pinout`, `make checklist`.
