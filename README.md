@@ -65,6 +65,11 @@ every later step, but not from one uninterrupted `make signoff` of 3aaf3b8
 from a clean checkout; that run is still to be made (see What is open).
 `runs/signoff.rst` has both invocations. The checklist, pictures and
 `runs/signoff.csv` are from the second; `doc/pinout.rst` did not change.
+`doc/checklist.rst` has 29 of 30 rows met: its antenna row is not met,
+since the strict antenna deck left 20 markers on four nets (ratios 200.3
+and 201.0 against 200), which `make check-antenna-strict` lets stand under
+its allowance of 220 and the checklist counts as a miss (release 1.2 had
+none).
 
 The MAC lane pipeline behind two more clock gates (commit 1037199, the
 tenth sign-off run) drew 36.43 mW but missed setup by 1.119 ns after
@@ -162,6 +167,10 @@ is that of release 1.2.
 
 ## What is open
 
+- The strict antenna deck shows 20 markers on four nets of the release 1.3
+  layout at ratios up to 201.0 against 200; they stand under the check's
+  allowance of 220, but the checklist row is not met and no repair was run
+  for them.
 - Release 1.3's layout was not made by one uninterrupted `make signoff` of
   3aaf3b8 from a clean checkout: the layout step is the ninth run's (from
   5b9a642, whose layout inputs 3aaf3b8 leaves unchanged), and the ECO stage
