@@ -88,7 +88,7 @@ command and every own check, and ended with 14 of 14 steps passed in
 3 h 54 min (the eighth sign-off run in `runs/signoff.rst`). Setup and hold
 are met in every mode and corner (+0.063 ns and +0.031 ns), with no slew,
 capacitance or fanout miss, no antenna net, DRC and LVS clean, and
-`doc/checklist.rst` has 30 of 30 rows met. The run repeated the seventh
+its checklist had 30 of 30 rows met. The run repeated the seventh
 run's layout exactly, so every figure below is the same in both.
 Commits after b04085f add checks on the RTL (the formal checks, the BIST
 window test and the bench run `cut_read`) and documents, and change no RTL,
@@ -107,7 +107,7 @@ and seal ring, netlists with and without supply pins, LEF, Liberty at slow,
 typical and fast, SPEF at each corner, the SDC of each mode), each read back
 by a tool that uses it. None of these is committed. `doc/pinout.rst` (all 88
 pads) and `doc/checklist.rst` (each tapeout target with its figure) are
-generated from that run by `scripts/pinout.py` and `scripts/checklist.py`,
+generated from the release run by `scripts/pinout.py` and `scripts/checklist.py`,
 and `doc/integration.rst` has the integration notes.
 
 ## Targets and results
