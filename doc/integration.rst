@@ -223,7 +223,7 @@ rising edge, and ``spi_cs_n`` may rise again for as little as one
 ``spi_sclk`` period between frames.
 
 Configuration is accepted only while STATUS.idle is 1 and BIST is not
-running, so we configure before setting ``enable``:
+running, so the host configures before setting ``enable``:
 
 #. Read ID and check 0xC2C1, then check that STATUS reads 0x0001.
 #. Run memory BIST if the test plan asks for it (next section). It leaves the

@@ -4,7 +4,7 @@ ECO stage on the routed database
 The ECO stage (``make eco``, ``flow/eco.tcl``) reads the routed database of
 the base variant with the sign-off extraction at slow, typical and fast,
 mends slew, capacitance, setup and hold with the resizer, legalizes the
-changed cells and routes the touched nets again. We ran it on copies of the
+changed cells and routes the touched nets again. It was run on copies of the
 routed database of the third sign-off run (commit f0cd5f0), 4 threads, in a
 work folder outside the build.
 
@@ -21,8 +21,8 @@ first iteration, and the stage then routed every signal net again::
     [WARNING FLW-0933] detailed route stopped (DRT-1231): every signal net is routed again
 
 The repair alone was repeated on the copy and gave the same 117 changed
-cells. We looked up 7 of the 11 pins (the other four have escaped names that
-our lookup missed). All 7 lie on nets whose wires the stage had removed, and
+cells. 7 of the 11 pins were looked up (the other four have escaped names that
+the lookup missed). All 7 lie on nets whose wires the stage had removed, and
 none belongs to a changed cell. Three belong to cells beside a changed one
 (for example ``_43948_``, 0.48 um from a new buffer), and the others sit 11
 to 14 um from one, on nets that a changed cell shares. Five of the 11 pins
@@ -32,7 +32,7 @@ net on any of its pins changed, so two SRAM macros, 13 antenna diodes and 12
 scan flops whose D or Q net changed pulled in all of their nets, clock
 leaves among them. Pin access itself was clean (``#stdCellPinNoAp = 0``).
 The router failed while taking up the pins of nets that had lost their wires
-in an area where the wires of kept nets still stand. We did not trace it
+in an area where the wires of kept nets still stand. It was not traced
 further inside the router. Legalization was not the cause, since only the
 changed cells moved.
 

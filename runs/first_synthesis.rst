@@ -2,8 +2,8 @@ First synthesis and the lane count
 ==================================
 
 The plan fixes ``LANES`` at 10 or 13 after the first synthesis, whichever
-brings the chip nearer 33,000 cells, and keeps 10 if 10 is already over. We
-counted the full RTL at both lane counts in two ways. The flow's synthesis
+brings the chip nearer 33,000 cells, and keeps 10 if 10 is already over. The
+full RTL was counted at both lane counts in two ways. The flow's synthesis
 (``make synth``: Yosys with read_slang, flat, the slow library, ABC with
 ``ABC_AREA = 1``) is the netlist that is placed and signed off, so its count
 decides. Buffers that ABC inserts are left out, as ``REMOVE_ABC_BUFFERS``
@@ -35,7 +35,7 @@ Lines from the flow's synthesis report at 10 lanes::
 Decision: ``LANES`` is 10. The flow's count is over 33,000 already at 10
 lanes, so 10 lanes is kept and the planned size is corrected to about 36,200
 logic cells rather than cutting function. The plain mapping would have chosen
-13 lanes (982 over against 1,522 under), which is why we briefly ran the bench
+13 lanes (982 over against 1,522 under), which is why the bench was briefly run
 at 13 lanes. It passed all twelve runs there too, link limited at
 ``FIGURE mpixel_per_s 29.999``.
 

@@ -73,7 +73,7 @@ Coverage is 98.7% of lines and 98.2% of branches. The survivors:
 BIST fault runs
 ---------------
 
-The failure flags show only when a macro fails, so we test them outside the
+The failure flags show only when a macro fails, so they are tested outside the
 sign-off bench, in a test that may reach inside the chip. For each of the 12
 macros in turn it forces one bit of the macro's ``A_DOUT`` pin for a whole
 BIST run (stuck at 1 for even macro numbers and at 0 for odd ones, on a

@@ -1,7 +1,7 @@
 Placement and global route
 ==========================
 
-We took the full chip through floorplan, scan swap, power grid, placement with
+The full chip went through floorplan, scan swap, power grid, placement with
 repair at the slow and fast corners, the clock tree and global route with
 ``make grt`` (ORFS, 8 threads). The die is 2,723 um square with a core of
 1,996.8 by 1,999.6 um. Row B with the aligned gap and the west spine sets the
@@ -19,7 +19,7 @@ pipeline into the accumulators::
 
 The keep bit fans out to every lane (1.4 to 2.8 ns of buffers), selects one
 of the phase accumulators and then feeds a 33-bit adder in the same cycle.
-We moved the select a cycle ahead: each lane registers the old sum one cycle
+The select moved a cycle ahead: each lane registers the old sum one cycle
 before the add. That is safe because a phase's accumulator is written at most
 once every ``PHASES`` cycles, and the bench passed unchanged. The next run
 (commit 18db136) met setup::
