@@ -376,3 +376,43 @@ violators with at most 8 loads besides diodes. On the ninth run's result
 the check read 134 pins over the limit and failed; in the release run the
 first pass upsized 74 drivers, the second read clean, and the stage took
 5,129 s against 4,901 (ninth run) and 7,601 (eighth run).
+
+Trial: diodes for the strict antenna deck's markers
+---------------------------------------------------
+
+The strict antenna deck (``make check-antenna-strict``) left 20 markers
+on the release 1.3 layout, Ant.b on Metal3 to TopMetal2 at cumulative
+ratios of 201.0 and 200.3 against 200. They are two gate pins, each
+marked twice (its two gate polygons): ``_43456_/A2`` (sg13g2_a22oi_1, net
+``u_core.back_ref[66]``, Metal3 ratio 195.2) and
+``u_core.u_mac_array.pixel_zone[2]$_DFF_P_/D`` (net ``wallbuf_169_net``,
+Metal3 ratio 198.7). OpenROAD's ``check_antennas -net -verbose`` reads the
+first at a cumulative Metal3 ratio of 199.6 against 200 and passes it, and
+``repair_antennas -ratio_margin 5`` on the routed database found no
+violation, so the ECO stage's antenna rounds never see these pins.
+
+``flow/trials/strict_diodes.tcl`` (not part of the flow) puts one
+sg13g2_antennanp beside each listed pin, legalizes it with every other
+cell locked, routes the two nets again (the detailed router still walks
+the whole chip: 457 violations in its first three iterations, 1 in the
+fourth, 0 in the fifth, about 35 minutes on 4 threads), fills and writes
+the eco variant's database. It was run on a copy of the release 1.3 run's
+build (eco variant, ECO pass 2), followed by ``make -f flow/flow.mk
+eco-finish`` (report, GDS, fill and seal ring, 8 minutes), the strict deck
+(22 minutes) and ``signoff run --only
+slack,electrical,clocks,antenna,drc,lvs,power,goals,routing`` with its own
+``--out`` (48 minutes on 3 threads):
+
+- strict antenna deck: 0 markers (was 20);
+- slack 84 of 84, setup +0.057 ns (was +0.056), hold +0.033 ns (same);
+- electrical 37 of 37, clocks 32 of 32 (clock slew 119.6 ps), power 5 of 5
+  (39.068 mW, clock network 10.196 mW), antenna, DRC (3 of 3) and LVS
+  (24 of 24) pass; routing open only on the ``tool:`` top_layer row;
+- goals: the two power goals pass; the throughput and outline goals had no
+  figure, since ``--only`` left out the bench and size checks.
+
+The fix is not in the flow: the stage would need the strict deck's
+markers, which come from the filled GDS, or a margin of its own on
+OpenROAD's ratios (both pins are within 0.5% of the limit there), and a
+further routing round. Until a release run has it, the strict deck's row
+stays open.
