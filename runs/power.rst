@@ -491,7 +491,9 @@ cells, counted at each stage: 1,326 after the tree's repair (release 1.2:
 2,080), 1,842 in the signed-off layout (2,545). The ECO stage took 5,129 s
 in two passes (release 1.2: 7,601 s in three); its first pass upsized the
 74 clock drivers and added hold cells for the routed clock's moves, and the
-second read clean.
+second read clean. The eleventh sign-off run, one uninterrupted ``make
+signoff`` of 3bf9f8a (same build inputs), repeated these figures exactly
+(the same routed DEF, 39.068 and 10.195 mW), with its ECO stage in 4,357 s.
 
 What each step gained, on the workload at typical:
 
@@ -521,7 +523,7 @@ What each step gained, on the workload at typical:
    * - routing, ECO with 74 clock drivers upsized
      - 39.07
      - 10.20
-     - release run, sign-off
+     - release run and eleventh run, sign-off
    * - lane pipeline gates (reverted)
      - 36.43
      - 9.44

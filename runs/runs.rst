@@ -182,6 +182,16 @@ router's violations.
      - 0
      - 54,554 at the final check (3,049 clock cells, 1,842 hold cells)
      - 49.8%
+   * - eco variant, one uninterrupted make signoff (release 1.3)
+     - 3bf9f8a (eleventh sign-off run)
+     - GDS, sign-off
+     - +0.056
+     - 0.000
+     - 0.033
+     - 0
+     - 0
+     - 54,554 at the final check (3,049 clock cells, 1,842 hold cells)
+     - 49.8%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

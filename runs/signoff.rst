@@ -1,8 +1,62 @@
 Sign-off runs
 =============
 
-Release 1.3 run
----------------
+Eleventh sign-off run (release 1.3, uninterrupted)
+---------------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone
+of 3bf9f8a with an empty build folder and an empty HOME, 10:52 to 14:12 UTC
+(3 h 20 min), nothing else running beside it but trials at 4 threads::
+
+    PASS  layout  (6185 s)
+    PASS  eco  (4357 s)
+    sign-off and own checks read the eco variant
+    PASS  signoff_run  (1328 s)
+    PASS  gate_scan_reset  (132 s)
+    PASS  gate_negative  (138 s)
+    PASS  gate_bist_faults  (88 s)
+    PASS  gate_bist_negative  (63 s)
+    PASS  layout_checks  (1165 s)
+    PASS  layout_negative  (167 s)
+    PASS  handoff  (105 s)
+    PASS  handoff_negative  (1 s)
+    PASS  pinout  (2 s)
+    PASS  pinout_negative  (7 s)
+    PASS  checklist  (0 s)
+
+    14 passed, 0 failed
+
+3bf9f8a has the build inputs of 3aaf3b8 (tag ``v1.3``); the commits between
+change documents and the wording of the top_layer pending row. The routed
+DEF of the base variant has the same checksum as the first release 1.3
+run's (below), and the ECO stage went the same way: pass 1 upsized 74 clock
+drivers and left fast hold at -0.018 ns and one capacitance violator, pass
+2 read clean. The sign-off command's verdict::
+
+    PASS  electrical   37 of 37 items passed, 320 s
+    PASS  slack        84 of 84 items passed, 323 s
+    PASS  clocks       32 of 32 items passed, 581 s
+    PASS  power        5 of 5 items passed, 616 s
+    OPEN  routing      5 of 6 items passed, 862 s
+            fail top_layer: 68 nets above Metal5: ... [open: tool: ...]
+    PASS  lvs          24 of 24 items passed, 1250 s
+    PASS  drc          3 of 3 items passed, 1322 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN ruffe_c2c (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every figure equals the first release 1.3 run's: power 39.068 mW (clock
+network 10.195), setup +0.056 ns, hold +0.033 ns, 29.999 Mpixel/s, 96,734
+timed endpoints; ``runs/signoff.csv`` as recorded is unchanged, and the
+four pictures in ``doc/images`` are byte for byte the same. Own checks:
+utilization 49.8%, decap 60.4%, spares 3.06% within 140.2 um, 1,582 tie
+cells (at most 8 loads, farthest 47.9 um), link clock insertion 0.86 to
+1.52 ns at slow, the strict antenna deck 20 markers (two gate pins at 200.3
+and 201.0, under the allowance of 220), 12 of 12 BIST fault runs, 1,842
+hold cells. ``doc/checklist.rst`` is this run's (29 of 30 rows met; the
+antenna row is the miss); the pinout did not change.
+
+First release 1.3 run (two invocations)
+---------------------------------------
 
 Two invocations of ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in
 one clone. The first, in a fresh clone of 5b9a642 with an empty build folder

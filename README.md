@@ -12,7 +12,8 @@ configured over SPI.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout"> <img src="doc/images/clock_tree.png" width="420" alt="clk_core clock tree">
 
-Left: routed layout of the eco variant built by the release 1.3 run (below):
+Left: routed layout of the eco variant built by the eleventh sign-off run
+(release 1.3, below):
 line buffers in rows A to C at the top, the zone banks on the south edge,
 the MAC array and solver in channel 2 between them, the register box at the
 east end of channel 1 beside the SPI pads, with the pad ring around. Right:
@@ -39,7 +40,7 @@ routing check's top_layer row, whose reason starts with `tool:`. Release
 | clock pin slew at typical, 150 ps | 119.6 ps (clocks 32 of 32) | 124.2 ps |
 | clock cells at the tree stage | 1,334 buf_2, 1,102 buf_4, 611 buf_8, 2 buf_16 | 2,755 buf_16, 162 buf_8 |
 | hold delay cells at the tree stage | 1,326 | 2,080 |
-| ECO stage | 5,129 s, 2 passes | 7,601 s, 3 passes |
+| ECO stage | 4,357 s, 2 passes (5,129 s in the first release 1.3 run) | 7,601 s, 3 passes |
 
 What changed: the clock tree (plan in the specification's clock section,
 `flow/config.mk`, `flow/post_cts.tcl`): sg13g2_buf_2 leaves for eight sinks,
@@ -51,25 +52,24 @@ upsizes the drivers of clock pins over 120 ps at typical and checks the
 the three runs and the figures by group, kind and unit are in
 `runs/power.rst`; `make tree-report` gives the tree's figures.
 
-How the release was built: `make signoff SIGNOFF_ARGS=--record`
-(NUM_CORES=8) ran in a fresh clone of 5b9a642 with an empty build folder
-(the ninth sign-off run); its layout met the power goals and timing but
-failed the clocks check on 132 clock pins over 150 ps. The same clone was
-then moved to 3aaf3b8, which changes only the ECO stage's scripts and
-documents, and `make signoff` was run again in it: the layout step found
-its inputs unchanged and kept the ninth run's routed database (144 s), and
-the ECO stage (two passes), the sign-off run, the own checks, the hand-off
-views, the pinout and the checklist ran anew, 14 of 14 steps passed. So the
-release's layout comes from one clean build of the layout and one run of
-every later step, but not from one uninterrupted `make signoff` of 3aaf3b8
-from a clean checkout; that run is still to be made (see What is open).
-`runs/signoff.rst` has both invocations. The checklist, pictures and
-`runs/signoff.csv` are from the second; `doc/pinout.rst` did not change.
+How the release was built: one `make signoff SIGNOFF_ARGS=--record`
+(NUM_CORES=8), run without interruption in a fresh clone of 3bf9f8a with an
+empty build folder and an empty HOME (the eleventh sign-off run in
+`runs/signoff.rst`, 3 h 20 min), built the chip from the RTL to the filled
+GDS with seal ring, ran the ECO stage (two passes), the sign-off command and
+every own check, the hand-off views, the pinout and the checklist, and ended
+with 14 of 14 steps passed. 3bf9f8a differs from the tag `v1.3` (3aaf3b8)
+in documents and the wording of a pending row only. The run repeated the
+first release 1.3 run exactly (the same routed DEF, figures, pictures and
+`runs/signoff.csv`), which had reached the same layout in two invocations:
+the layout step at 5b9a642 (the ninth sign-off run) and the later steps at
+3aaf3b8.
 `doc/checklist.rst` has 29 of 30 rows met: its antenna row is not met,
-since the strict antenna deck left 20 markers on four nets (ratios 200.3
-and 201.0 against 200), which `make check-antenna-strict` lets stand under
-its allowance of 220 and the checklist counts as a miss (release 1.2 had
-none).
+since the strict antenna deck left 20 markers on two gate pins (ratios
+200.3 and 201.0 against 200), which `make check-antenna-strict` lets stand
+under its allowance of 220 and the checklist counts as a miss (release 1.2
+had none). A trial on a copy of this layout cleared them with two diodes
+(see What is open).
 
 The MAC lane pipeline behind two more clock gates (commit 1037199, the
 tenth sign-off run) drew 36.43 mW but missed setup by 1.119 ns after
@@ -144,9 +144,10 @@ and `doc/integration.rst` has the integration notes.
 | access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench `cut_read` (RTL, after b04085f) |
 | hand-off views | every view built and read back | passes | `make handoff`, eco variant |
 
-All figures are from the release 1.3 run (the second `make signoff` in the
-ninth run's clone, at 3aaf3b8, eco variant, ECO pass 2), but coverage, as
-noted; release 1.2's are in `runs/signoff.rst`.
+All figures are from the eleventh sign-off run (one uninterrupted `make
+signoff` of 3bf9f8a, eco variant, ECO pass 2), which repeated the first
+release 1.3 run's figures exactly, but coverage, as noted; release 1.2's
+are in `runs/signoff.rst`.
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -171,18 +172,14 @@ is that of release 1.2.
   layout at ratios up to 201.0 against 200; they stand under the check's
   allowance of 220, but the checklist row is not met and no repair was run
   for them.
-- Release 1.3's layout was not made by one uninterrupted `make signoff` of
-  3aaf3b8 from a clean checkout: the layout step is the ninth run's (from
-  5b9a642, whose layout inputs 3aaf3b8 leaves unchanged), and the ECO stage
-  and every later step ran in a second invocation in the same clone. The
-  uninterrupted run is still to be made.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
-  the fourth to the release 1.3 run); `check_layout.py` stands in (no signal wire above Metal5).
+  the fourth to the eleventh, and alone with `signoff run --only routing`
+  on the release 1.3 layout, 1,524 s, with the same 68 pins); `check_layout.py` stands in (no signal wire above Metal5).
   The requirements allow signal routing on Metal1 to Metal5 only, and the
   bond pads are the pad cells' own TopMetal2 shapes, not routing.
-- The ECO stage took 5,129 s (85 minutes, two passes) on 8 threads in the
-  release 1.3 run, against the 25 minutes it aims at (127 in the eighth
+- The ECO stage took 4,357 s (73 minutes, two passes) on 8 threads in the
+  eleventh run (5,129 s in the first release 1.3 run, beside other work), against the 25 minutes it aims at (127 in the eighth
   run). Its check no longer counts antenna diodes as fanout loads, which
   had made every pass of the eighth and ninth runs run; each pass still
   reroutes and extracts the whole chip.
@@ -266,11 +263,11 @@ beside it, the project's own checks on the final layout (scan shift, reset,
 BIST fault runs on every macro, utilization, decap, spares, tie cells, link
 clock insertion, floorplan rules and the strict antenna deck) with their
 damaged inputs, then `make handoff`, the pinout table and the checklist
-record. On 8 threads, the ninth run's layout step took 101 minutes
-(placement 4, clock tree 2, global route 8, detailed route about 80 with five
-antenna rounds on one net, final report and GDS 5) beside another run on 6
-threads; in the release run the ECO stage with its two passes and checks
-took 85 minutes, the sign-off run with the own checks beside it 31 minutes,
-and the hand-off, pinout and checklist 2 minutes. Other targets: `make bench`, `make place`, `make grt`,
+record. In the eleventh sign-off run (8 threads, 3 h 20 min in all) the
+layout step took 103 minutes (placement 5, clock tree 2, global route 9,
+detailed route 78 with its antenna rounds, final report and GDS 5, the
+flow's checks and pictures the rest), the ECO stage with its two passes and
+checks 73 minutes, the sign-off run with the own checks beside it 22
+minutes, and the hand-off, pinout and checklist 2 minutes. Other targets: `make bench`, `make place`, `make grt`,
 `make gds`, `make eco`, `make gate`, `make check-final`, `make handoff`,
 `make pinout`, `make checklist`.
