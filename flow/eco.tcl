@@ -83,6 +83,105 @@ proc ::eco_snapshot {} {
   return [list $cells $nets]
 }
 
+# ANTENNA MARGIN
+# The kit's antenna deck, run strictly (flow/check_antenna_strict.sh, which
+# like check_antennas gives the driver's diffusion no protection), reads
+# cumulative ratios slightly above OpenROAD's: in the release 1.3 run it
+# marked two gate pins at 201.0 and 200.3 against 200, which
+# check_antennas read as 199.6 and 199.3 and passed. So every pin whose
+# ratio on any layer is within ECO_STRICT_ANTENNA_MARGIN (a fraction,
+# 0.03 unless set) of the limit that check_antennas applies is returned as
+# instance/pin with its net. A pin whose net has a diode has a limit far
+# above its ratio and is not returned.
+proc ::eco_near_antenna_pins {label} {
+  set margin [expr {[info exists ::env(ECO_STRICT_ANTENNA_MARGIN)] ? $::env(ECO_STRICT_ANTENNA_MARGIN) : 0.03}]
+  set report $::env(ECO_REPORTS)/eco_antenna_ratios_$label.rpt
+  check_antennas -verbose -report_file $report
+  set channel [open $report]
+  set near [dict create]
+  set net ""
+  set pin ""
+  set ratio ""
+  set lines 0
+  set worst 0.0
+  while {[gets $channel line] >= 0} {
+    incr lines
+    set line [string trim $line]
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    } elseif {[regexp {^Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst term]} {
+      set pin [list $inst $term]
+    } elseif {[regexp {^Required ratio:\s+([0-9.]+)} $line -> limit]} {
+      if {$ratio ne "" && $limit > 0} {
+        set worst [expr {max($worst, $ratio / $limit)}]
+        if {$ratio > (1.0 - $margin) * $limit} {
+          dict set near $pin $net
+        }
+      }
+      set ratio ""
+    } elseif {[regexp {ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    }
+  }
+  close $channel
+  if {$lines == 0} {
+    utl::error FLW 944 "check_antennas wrote nothing to $report"
+  }
+  utl::info FLW 945 "$label: [dict size $near] pins within [expr {100 * $margin}]% of their antenna limit, highest ratio [format %.3f $worst] of the limit"
+  return $near
+}
+
+# A diode (sg13g2_antennanp) goes beside each pin that
+# ::eco_near_antenna_pins returned, and is legalized with every other cell
+# locked; the nets that gained one lose their wires. On a copy of the
+# release 1.3 run's layout, diodes so placed at its two marked pins left the
+# strict deck with no marker and timing as it was (runs/eco.rst).
+proc ::eco_strict_diodes {near pass} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$master eq "NULL"} {
+    utl::error FLW 946 "no sg13g2_antennanp in the libraries"
+  }
+  set diodes {}
+  set nets [dict create]
+  set index 0
+  dict for {pin net_name} $near {
+    lassign $pin inst_name term
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 947 "antenna margin: no instance $inst_name or net $net_name in the database"
+    }
+    set diode [odb::dbInst_create $block $master strict_diode_${pass}_$index]
+    incr index
+    [$diode findITerm A] connect $net
+    [$diode findITerm VDD] connect [$block findNet VDD]
+    [$diode findITerm VSS] connect [$block findNet VSS]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    dict set nets $net_name $net
+    utl::info FLW 948 "pass $pass: diode [$diode getName] on $net_name beside $inst_name/$term"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # LEGALIZATION AND INCREMENTAL ROUTE
 # Only new, moved and resized cells are legalized, with every other cell
 # locked. A net is routed again when it is new, when its pins changed, or when
@@ -191,6 +290,16 @@ proc ::eco_route {snapshot pass} {
       $inst setPlacementStatus PLACED
     }
     detailed_route {*}$route_args
+  }
+  # Pins within a margin of their antenna ratio limit get a diode beside
+  # them and their nets one more route (see ::eco_near_antenna_pins).
+  set near [::eco_near_antenna_pins $pass]
+  if {[llength $near] > 0} {
+    ::eco_strict_diodes $near $pass
+    global_route -verbose
+    detailed_route {*}$route_args
+    set left [llength [::eco_near_antenna_pins $pass.after]]
+    utl::info FLW 943 "pass $pass: $left pins within the antenna margin after the diodes"
   }
   set antenna_left [check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna_$pass.rpt]
   utl::info FLW 940 "pass $pass: $antenna_left antenna violations left after $round repair rounds"

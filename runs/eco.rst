@@ -411,8 +411,38 @@ slack,electrical,clocks,antenna,drc,lvs,power,goals,routing`` with its own
 - goals: the two power goals pass; the throughput and outline goals had no
   figure, since ``--only`` left out the bench and size checks.
 
-The fix is not in the flow: the stage would need the strict deck's
-markers, which come from the filled GDS, or a margin of its own on
-OpenROAD's ratios (both pins are within 0.5% of the limit there), and a
-further routing round. Until a release run has it, the strict deck's row
-stays open.
+Antenna margin in the ECO stage
+-------------------------------
+
+OpenROAD's ``check_antennas -verbose`` over the whole release 1.3 layout
+(7 s, a 156 MB report) gives every gate pin's ratios: the two marked pins
+stand at 0.998 and 0.997 of their limit, the next at 0.995, 0.992, 0.984
+and 0.974, and no other pin above 0.964. Both marked pins lie within 0.7%
+of the deck's own ratio. So ``flow/eco.tcl`` now takes, after each pass's
+antenna rounds, every gate pin within ``ECO_STRICT_ANTENNA_MARGIN`` (3%
+unless set) of the limit that ``check_antennas`` applies, puts an
+sg13g2_antennanp beside it (the trial's placement and legalization, every
+other cell locked), routes those nets again, and reads the ratios once
+more. A pin whose net has a diode gets a far higher limit (52,956 for the
+first pin's Metal3 after the trial) and is not taken again.
+
+``make -f flow/flow.mk eco`` with this stage on a copy of the release 1.3
+run's build (its routed base variant, 4 threads, 140 minutes):
+
+- pass 1: 6 pins within 3% (the two marked ones and the next four), 6
+  diodes, 0 pins within 3% after the route (highest 0.964), 0 antenna
+  violations, 0 router violations; its check read fast hold -0.020 ns and
+  one capacitance violator (the release run's pass 1: -0.018 ns and one);
+- pass 2: 0 pins within 3%, check clean, picked;
+- the strict deck on pass 1's GDS and on the picked result's GDS: 0
+  markers each;
+- ``signoff run --only slack,electrical,clocks,antenna,drc,lvs,power,routing``
+  on the picked result (8 threads, 27 minutes): slack 84 of 84 (setup
+  +0.056 ns, hold +0.033 ns), electrical 37 of 37, clocks 32 of 32 (clock
+  slew 119.6 ps), power 5 of 5 (39.068 mW, clock network 10.196 mW),
+  antenna, DRC 3 of 3 and LVS 24 of 24 pass; routing is open only on the
+  ``tool:`` top_layer row (SIGNOFF PARTIAL, as ``--only`` gives).
+
+The stage is in the flow since the commit that adds this section, but no
+whole ``make signoff`` has run it yet: release 1.3's layout has no such
+diodes, and its checklist's antenna row stays not met.

@@ -110,7 +110,7 @@ IR drop 0.31% VDD, 29.999 Mpixel/s, die 8,003,241 um2, 96,734 timed
 endpoints. Own checks: utilization 49.8%, decap 60.4%, spares 3.06% within
 140.2 um, 1,582 tie cells with at most 8 loads and the farthest at 47.9 um,
 link clock insertion 0.86 to 1.52 ns at slow, strict antenna deck 20
-markers on four nets at ratios of 200.3 and 201.0 (the help's allowance is
+markers at two gate pins (two polygons each, five layers) at ratios of 200.3 and 201.0 (the help's allowance is
 220), 12 of 12 BIST fault runs, scan 2,191 x 4 flops. ``make checklist``
 rows are in ``doc/checklist.rst``; the pinout table is unchanged. This is
 release 1.3 (tag ``v1.3`` on 3aaf3b8), with the caveat that the layout

@@ -132,7 +132,7 @@ and `doc/integration.rst` has the integration notes.
 | routing | no violation | rules pass; top_layer is a `tool:` row | sign-off routing |
 | DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | sign-off drc |
 | LVS | clean | 24 of 24 items | sign-off lvs |
-| antennas | no violation | 0 nets; strict deck 20 markers at ratios of 200.3 and 201.0 on four nets, under the 220 that may stand | sign-off antenna, `make check-antenna-strict` |
+| antennas | no violation | 0 nets; strict deck 20 markers at ratios of 200.3 and 201.0 at two gate pins, under the 220 that may stand | sign-off antenna, `make check-antenna-strict` |
 | memory BIST on the final netlist | every macro passes, a fault sets only its own bit | 12 of 12 fault runs and the clean run pass | `make gate-bist-faults`, eco netlist |
 | link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | `make check-clock-insertion` |
 | decap | half the free row area | 60.4% | `make check-layout` |
@@ -168,10 +168,17 @@ is that of release 1.2.
 
 ## What is open
 
-- The strict antenna deck shows 20 markers on four nets of the release 1.3
-  layout at ratios up to 201.0 against 200; they stand under the check's
-  allowance of 220, but the checklist row is not met and no repair was run
-  for them.
+- The strict antenna deck shows 20 markers at two gate pins of the release
+  1.3 layout, at ratios of 200.3 and 201.0 against 200; they stand under
+  the check's allowance of 220, but the checklist row is not met.
+  OpenROAD's antenna check reads both pins just under the limit and never
+  repairs them. Two diodes placed beside them on a copy of the layout
+  (`flow/trials/strict_diodes.tcl`) left the strict deck with no marker
+  and timing as it was, and the ECO stage now adds a diode beside every
+  gate pin within 3% of its limit (`flow/eco.tcl`, antenna margin): on a
+  copy of the release layout its `make eco` placed 6 and the strict deck
+  then read 0 markers (`runs/eco.rst`). No whole `make signoff` has run
+  that stage yet, so release 1.3 keeps the markers.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
   the fourth to the eleventh, and alone with `signoff run --only routing`
