@@ -260,9 +260,8 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of f9b8c83 in a clean clone with an empty HOME took
-12 minutes with the flow on 2 threads beside a sign-off run on 8 threads, and
-ended with 14 passed, 0 failed.
+damaged input. A dry run of 8b114d2 in a clean clone with an empty HOME
+(NUM_CORES=4) took 8 minutes and ended with 14 passed, 0 failed.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
 filled GDS with seal ring, the ECO stage, then the whole `signoff run` and,
