@@ -394,7 +394,7 @@ violation, so the ECO stage's antenna rounds never see these pins.
 ``flow/trials/strict_diodes.tcl`` (not part of the flow) puts one
 sg13g2_antennanp beside each listed pin, legalizes it with every other
 cell locked, routes the two nets again (the detailed router still walks
-the whole chip: 457 violations in its first three iterations, 1 in the
+the whole chip: 464, 457 and 457 violations in its first three iterations, 1 in the
 fourth, 0 in the fifth, about 35 minutes on 4 threads), fills and writes
 the eco variant's database. It was run on a copy of the release 1.3 run's
 build (eco variant, ECO pass 2), followed by ``make -f flow/flow.mk
