@@ -37,3 +37,4 @@ include tests/gate/gate.mk
 include flow/handoff.mk
 include tests/formal/formal.mk
 include tests/review/review.mk
+include eco/rev2/rev2.mk

@@ -311,3 +311,137 @@ them:
        other runs and fails this one
      - passes on the RTL; a cut read while the last band is solved is
        not tried
+
+Revision 2 review
+-----------------
+
+The frame check byte and the new ID (revision 2) were read for faults before
+the layout work, from the requirements, the specification and the change
+alone, commonest cases first. Each row has its failing case and the run that
+shows it. The bench runs are those of the revision 2 bench (``make
+rev2-function``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - Every CONTROL write sets all four bits. A host that follows the
+       integration notes' frames (0x81000001 to set ``enable``, reset bits
+       written once to set and once to clear) turns the check byte off at
+       its next write.
+     - serious
+     - The integration notes now say that each CONTROL write carries bit 3
+       and that unused bits are written as 0, and give the frames with the
+       bit set.
+     - run ``frame_check``: CONTROL[3] read back alone and beside
+       ``pipe_reset`` and ``link_reset``, cleared by a chip reset
+     - passes on the RTL of revision 2
+   * - C2
+     - The integration notes told the consumer to take the frame length from
+       byte 1 rather than from the fall of ``ofs_strobe``. A consumer that
+       switches at the write misframes the frame that is under way, because
+       the bit is sampled once a frame.
+     - serious
+     - A frame is the run of bytes with ``ofs_strobe`` high, and its length
+       against byte 1 tells whether it has a check byte. No flag was added to
+       the frame, since its format is fixed by the change request.
+     - runs ``frame_check`` and ``check_cut``: the bit set and cleared in the
+       middle of a frame, that frame unchanged and the next one changed;
+       the bench monitor takes exactly one frame from each strobe run
+     - passes on the RTL of revision 2
+   * - C3
+     - ``next_byte <= check_on ? SEND_CHECK : SEND_IDLE`` does not elaborate
+       in Icarus 13 (explicit cast), so the four-state reset simulation could
+       not run.
+     - serious
+     - Written as an if/else.
+     - ``iverilog -g2012`` on the patched offset sender; the four-state
+       reset simulation on the revision 2 netlist
+     - Icarus elaborates the patched RTL; the gate-level run waits for the
+       revision 2 layout
+   * - C4
+     - The first draft of the change edited the frozen RTL in rtl/, so make
+       would have rebuilt the base with the change.
+     - serious
+     - The RTL and bench changes are patches in eco/rev2, applied to a copy
+       (``make rev2-src``); rtl/, tb/ and model/ stay as released.
+     - the release 1.3.1 layout rebuilt from rtl/ (same routed DEF)
+     - rtl/ unchanged; the rebuild is part of the release 1.4 run
+   * - C5
+     - The documents gave three sampling points for the bit. A write landing
+       in the cycle where the strobe rises acts in that frame.
+     - note
+     - One definition: the core cycle after byte 0 enters the port register.
+       The integration notes say that a frame starting within about 100 ns
+       of the write may or may not follow it.
+     - runs ``frame_check`` and ``check_cut`` write the bit in the middle of
+       a frame; a write on the sampling cycle itself is not tried
+     - passes on the RTL of revision 2
+   * - C6
+     - A ``pipe_reset`` while the last offset byte is on the port removes the
+       check byte; the frame has every offset and is counted in
+       ``band_sent``. A reset while the check byte is on the port leaves the
+       frame complete.
+     - note
+     - Both windows and their outcomes are written in the interface and the
+       integration notes.
+     - run ``check_cut``: a reset in the last offset byte (15 bytes, then
+       nothing, ``band_sent`` set) and in the check byte (16 bytes)
+     - passes on the RTL of revision 2
+   * - C7
+     - The XOR check misses a data line stuck at 0, a line stuck at 1 in a
+       frame with an even number of bytes, two errors in one bit column and
+       bytes out of order.
+     - note
+     - This is what the requested XOR can detect. The integration notes list
+       it.
+     - none; a property of the check
+     - not tested
+   * - C8
+     - A revision 1 host driver rejects ID 0xC2C2, and a driver that writes
+       1s to unused CONTROL bits turns the check byte on.
+     - note
+     - The integration notes say how a driver tells the revisions apart and
+       that unused bits are written as 0.
+     - run ``frame_check`` reads ID 0xC2C2
+     - passes on the RTL of revision 2; writing 1s to CONTROL[15:4] is not
+       tried
+   * - C9
+     - The new registers stay outside the scan chains unless the ECO joins
+       them, which the interface did not settle.
+     - note
+     - The ECO joins each new flop to a chain with metal only.
+     - scan shift simulation on the revision 2 netlist (``make gate``)
+     - waits for the revision 2 layout
+   * - C10
+     - The change needs 10 flops, 8 XOR and about 17 multiplexers, and each
+       spare group has one of each, so groups up to about 300 um away are
+       used.
+     - note
+     - The ECO script reports each spare used with its distance, and the
+       new paths are timed on the sign-off extraction.
+     - sign-off slack on the revision 2 layout
+     - waits for the revision 2 layout
+   * - C11
+     - A multicycle written from the port registers without ``-to`` would
+       relax the new path from the port registers to the check register.
+     - note
+     - None needed: the offset port's multicycles end at the output ports
+       (``-to $offset_outputs`` in the interface constraints).
+     - constraint text read; sign-off slack on the revision 2 layout
+     - the constraint is as stated; slack waits for the layout
+   * - C12
+     - The integration notes gave 3.53 us for a frame at eight zones
+       (3.57 us with the check byte), and the specification had no bench run
+       for the bit.
+     - note
+     - Both documents are updated.
+     - document text
+     - done

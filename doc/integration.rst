@@ -200,7 +200,10 @@ During ``rst_n`` the outputs are held: ``link_pause`` 1, ``ofs_clk``,
 
 The host can also reset one part alone with the CONTROL bits, written once to
 set and once to clear. Two SPI writes are always far enough apart for the
-minimum length.
+minimum length. Every CONTROL write sets all four bits, so in revision 2 each
+write must carry the chosen ``frame_check`` in bit 3 (0x0009 rather than 0x0001
+to set ``enable`` with the check byte on, for example), and unused bits must
+be written as 0.
 
 - ``link_reset`` clears the link receiver and the FIFO, and holds
   ``link_pause`` high while it lasts.
@@ -225,7 +228,7 @@ rising edge, and ``spi_cs_n`` may rise again for as little as one
 Configuration is accepted only while STATUS.idle is 1 and BIST is not
 running, so the host configures before setting ``enable``:
 
-#. Read ID and check 0xC2C1, then check that STATUS reads 0x0001.
+#. Read ID and check 0xC2C2 (0xC2C1 in revision 1), then check that STATUS reads 0x0001.
 #. Run memory BIST if the test plan asks for it (next section). It leaves the
    LUT at zero, so it must come before the LUT load.
 #. Load the LUT: write LUT_ADDR with 0, then for each of the 512 words write
@@ -235,7 +238,8 @@ running, so the host configures before setting ``enable``:
 #. Write the ink matrix, INK_RA to INK_BB.
 #. Write the geometry and solver settings: LINE_ZONES, BAND_HEIGHT and SOLVER.
 #. Write IRQ_MASK, and clear the sticky bits by writing 0xFFF0 to STATUS.
-#. Set CONTROL.enable.
+#. Set CONTROL.enable, with CONTROL[3] ``frame_check`` in the same write
+   where the head controller expects check bytes (revision 2).
 #. Read STATUS and check that ``refused`` is 0. A set ``refused`` means that
    one of the writes above was made while the chip was not idle.
 
@@ -259,7 +263,7 @@ first (bit 31 set for a write, the address in bits 30:24, the data in bits
      - expected read data
    * - read ID
      - 0x00000000
-     - 0xC2C1
+     - 0xC2C2 (revision 2), 0xC2C1 (revision 1)
    * - read STATUS
      - 0x03000000
      - 0x0001 after reset
@@ -273,10 +277,10 @@ first (bit 31 set for a write, the address in bits 30:24, the data in bits
      - 0x8300FFF0
      -
    * - set CONTROL.enable
-     - 0x81000001
+     - 0x81000001, or 0x81000009 with the check byte (revision 2)
      -
    * - clear CONTROL.enable
-     - 0x81000000
+     - 0x81000000, or 0x81000008 keeping the check byte (revision 2)
      -
    * - write COMMAND with ``bist_start``
      - 0x82000001
@@ -336,9 +340,10 @@ cycle after the edge.
    * - ``ofs_clk`` period
      - 33.333 ns
    * - bytes a frame
-     - 2 + 13 x LINE_ZONES, 106 at 8 zones
+     - 2 + 13 x LINE_ZONES, 106 at 8 zones; with CONTROL[3] ``frame_check``
+       set, 3 + 13 x LINE_ZONES, 107 at 8 zones
    * - frame length at 8 zones
-     - 3.53 us
+     - 3.53 us, 3.57 us with the check byte
    * - frames
      - one a solved band, 229 a second with 64-line bands at full rate
    * - latency after the last line of a band
@@ -352,7 +357,28 @@ port. The consumer must take these cases into account:
 - An offset whose valid bit is 0 repeats the last smoothed value and should
   not be applied as new.
 - A frame cut short by ``pipe_reset`` is shorter than 2 + 13 x LINE_ZONES
-  bytes and should be discarded.
+  bytes (3 + 13 x LINE_ZONES with the check byte) and should be discarded.
+- A frame is the run of bytes with ``ofs_strobe`` high, and its length tells
+  whether it carries a check byte: 2 + 13 x Z bytes without and 3 + 13 x Z
+  with, Z being byte 1. The XOR of all the bytes of a frame with a check
+  byte, the check byte included, is 0. A frame whose length fits neither, or
+  whose XOR is not 0, should be discarded.
+- ``frame_check`` is sampled once a frame, in the core cycle after byte 0
+  enters the port register, so a frame that starts within about 100 ns of the
+  write's 32nd SPI edge may or may not follow the new setting. The consumer
+  therefore must not switch its expectation at the write, but read it from
+  each frame's length.
+- A ``pipe_reset`` while the last offset byte is on the port removes the
+  check byte. The frame then has 2 + 13 x Z bytes with every offset present
+  and is counted in ``band_sent``, so a consumer that expects check bytes
+  should discard it. A ``pipe_reset`` while the check byte is on the port
+  leaves the frame complete.
+- The check byte finds an odd number of errors in one bit column. It does
+  not find a data line stuck at 0, a line stuck at 1 where the frame has an
+  even number of bytes (Z odd), two errors in one column, or bytes out of
+  order.
+- A host driver tells the revisions apart by ID: 0xC2C1 has no check byte and
+  reads CONTROL[3] as 0, 0xC2C2 has it.
 - After a chip reset or ``pipe_reset`` the band number in byte 0 starts again
   from 0.
 

@@ -249,9 +249,35 @@ Between frames ``ofs_strobe`` and ``ofs_data`` are low.
      - offset k of zone z, bits [15:8]
    * - 4 + 13z + 2k
      - offset k of zone z, bits [7:0]
+   * - 2 + 13 * LINE_ZONES
+     - check byte, only where CONTROL[3] ``frame_check`` was sampled 1 for the
+       frame: the XOR of bytes 0 to 1 + 13 * LINE_ZONES
 
-A frame has ``2 + 13 * LINE_ZONES`` bytes. Offsets k = 0 to 5 are C in-track,
-C cross-track, M in-track, M cross-track, Y in-track and Y cross-track.
+A frame has ``2 + 13 * LINE_ZONES`` bytes, or ``3 + 13 * LINE_ZONES`` with the
+check byte. Offsets k = 0 to 5 are C in-track, C cross-track, M in-track, M
+cross-track, Y in-track and Y cross-track.
+
+Frame check byte (revision 2, ID 0xC2C2):
+
+- The sender samples CONTROL[3] once a frame, in the core cycle after the
+  frame's byte 0 is loaded into the port register, which is the only sampling
+  point. A write of the bit during a frame therefore does not change that
+  frame and acts from the next frame.
+- With the bit sampled 1, the check byte follows the last offset byte in the
+  next ``ofs_clk`` cycle with ``ofs_strobe`` high, and ``ofs_strobe`` falls
+  after it. With the bit sampled 0 the frame is byte for byte and cycle for
+  cycle that of revision 1 (ID 0xC2C1).
+- ``band_sent`` in STATUS, BAND_COUNT and the band number count the frame at
+  its last offset byte, one ``ofs_clk`` cycle before the check byte.
+  ``idle`` stays 0 until the check byte has left the port.
+- ``pipe_reset`` during a frame ends it at the next byte boundary, as for any
+  frame. A reset while the last offset byte is on the port removes the check
+  byte, and the frame keeps its ``band_sent``. A reset while the check byte is
+  on the port leaves the frame complete, since the port register is kept. A chip reset clears CONTROL[3]; ``pipe_reset`` and ``link_reset`` keep
+  it, as they keep every register.
+- No frame starts while BIST runs, so BIST never sees a check byte. In test
+  mode (``test_mode`` 1) the sender's registers, the check register among
+  them, are scan flops and the port shows the scan outputs as before.
 
 SPI
 ---
@@ -301,13 +327,15 @@ ignore writes.
    * - 0x00
      - ID
      - R
-     - 0xC2C1
-     - design identifier
+     - 0xC2C2
+     - design identifier: 0xC2C2 for revision 2 (frame check byte), 0xC2C1
+       for revision 1
    * - 0x01
      - CONTROL
      - RW
      - 0x0000
-     - [0] ``enable``, [1] ``link_reset``, [2] ``pipe_reset``
+     - [0] ``enable``, [1] ``link_reset``, [2] ``pipe_reset``,
+       [3] ``frame_check`` (revision 2; reads 0 in revision 1)
    * - 0x02
      - COMMAND
      - W
@@ -481,6 +509,9 @@ Where two requests meet on one register or resource, the outcome is fixed:
   cycles of ``clk_core``. While it runs, link words are dropped, no frame is
   sent and ``ofs_strobe`` stays low. It leaves every macro at zero, so the LUT
   must be written again before ``enable`` is set.
+- ``frame_check`` (CONTROL[3]) is taken from every CONTROL write, also while
+  BIST runs and from a write whose other bits are refused, since the sender
+  reads it only as a frame starts and no frame starts while BIST runs.
 - ``link_reset`` and ``pipe_reset`` can be written at any time outside BIST.
   A band that is being solved when ``pipe_reset`` is set is not sent. A
   register read
@@ -513,7 +544,8 @@ Resets
      - ``link_pause`` 1, link words ignored
    * - ``pipe_reset`` 1
      - line history, MAC array, zone banks' state, solver, smoother, offset
-       frame, band number
+       frame (its check byte and sampled ``frame_check`` included), band
+       number
      - 4 cycles of ``clk_core``
      - ``ofs_strobe`` and ``ofs_data`` 0, with ``ofs_clk`` running; words
        from the FIFO are dropped

@@ -22,6 +22,20 @@ step_bg bist_window_rtl make bist-window-rtl
 step_bg eco_pick_cases make eco-pick-cases
 step_bg formal make formal
 
+# REVISION 2
+# The frozen sources with the patches of eco/rev2, in build/rev2/src.
+if step rev2_sources make rev2-src; then
+  step_bg rev2_model_selftest python3 build/rev2/src/model/test_model.py
+  step_bg rev2_cases_current bash build/rev2/src/scripts/cases_current.sh
+  step_bg rev2_function signoff_step eco/rev2/signoff/ruffe_c2c.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/rev2_function
+else
+  for name in rev2_model_selftest rev2_cases_current rev2_function; do
+    echo "skipped after rev2_sources failed" >"$STEP_LOG/$name.log"
+    step_report "$name" 1 0
+  done
+fi
+
 # PHYSICAL FLOW THROUGH PLACEMENT
 # make place ends with the flow checks (legal macros, supplied cells, every
 # SDC matching the design with no unconstrained endpoint) and placed timing.

@@ -1,0 +1,42 @@
+REV2_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REV2_ROOT := $(abspath $(REV2_DIR)/../..)
+REV2_CONFIG = eco/rev2/signoff/ruffe_c2c.toml
+REV2_FLOW_WORK = $(REV2_ROOT)/build/flow
+REV2_RESULTS = $(REV2_FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/rev2
+REV2_REPORTS = $(REV2_FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/rev2
+REV2_BASE = $(REV2_FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
+REV2_NUM_CORES ?= 4
+REV2_ORFS = $(MAKE) --no-print-directory -C $(REV2_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(REV2_ROOT)/flow/config.mk WORK_HOME=$(REV2_FLOW_WORK) \
+  FLOW_GENERATED=$(REV2_FLOW_WORK)/generated NUM_CORES=$(REV2_NUM_CORES) FLOW_VARIANT=rev2
+
+.PHONY: rev2-src rev2-function rev2-synth rev2-layout
+
+# REVISION 2 SOURCES
+# The frozen RTL and bench stay as they are; revision 2 is their copy in
+# build/rev2/src with the patches of eco/rev2 applied.
+rev2-src:
+	bash $(REV2_DIR)/apply.sh
+
+rev2-function: rev2-src
+	cd $(REV2_ROOT) && signoff run $(REV2_CONFIG) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/rev2_function
+
+# SYNTHESIS OF REVISION 2
+# Its netlist is what equivalence compares the patched layout with.
+rev2-synth: rev2-src
+	$(REV2_ORFS) VERILOG_FILES="$(sort $(wildcard $(REV2_ROOT)/build/rev2/src/rtl/*.sv))" synth
+
+# METAL-ONLY ECO
+# eco/rev2/spare_eco.tcl wires eco/rev2/gates.tcl into free spare cells of
+# the release 1.3.1 database (the eco variant) and routes only the nets it
+# touched; the final report, GDS, fill and seal ring follow as for the base.
+rev2-layout: rev2-synth
+	mkdir -p $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/rev2
+	cd $(REV2_ROOT) && set -o pipefail && REV2_BASE_ODB=$(REV2_BASE)/6_final.odb REV2_SDC=constraints/flow.sdc \
+	  REV2_PATCH=$(REV2_DIR)/gates.tcl REV2_REPORTS=$(REV2_REPORTS) REV2_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb \
+	  openroad -no_splash -threads $(REV2_NUM_CORES) -exit $(REV2_DIR)/spare_eco.tcl \
+	  2>&1 | tee $(REV2_FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/rev2/spare_eco.log
+	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
+	$(REV2_ORFS) do-6_report do-gds
+	$(MAKE) -f $(REV2_ROOT)/Makefile gds-finish GDS_IN=$(REV2_RESULTS)/6_final.gds GDS_OUT=$(REV2_RESULTS)/6_final_filled.gds
