@@ -192,6 +192,16 @@ router's violations.
      - 0
      - 54,554 at the final check (3,049 clock cells, 1,842 hold cells)
      - 49.8%
+   * - eco variant with the strict antenna diodes (release 1.3.1)
+     - e415ab5 (twelfth sign-off run)
+     - GDS, sign-off
+     - +0.056
+     - 0.000
+     - 0.033
+     - 0
+     - 0
+     - 51,399 instances in the spare check's count, as in release 1.3; 6 strict antenna diodes added by the ECO stage
+     - 49.8%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

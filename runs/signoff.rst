@@ -1,6 +1,64 @@
 Sign-off runs
 =============
 
+Twelfth sign-off run (release 1.3.1, uninterrupted)
+----------------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone
+of e415ab5 with an empty build folder and an empty HOME, 16:11 to 19:37 UTC
+(3 h 26 min), beside trials at 4 threads::
+
+    PASS  layout  (5532 s)
+    PASS  eco  (4843 s)
+    sign-off and own checks read the eco variant
+    PASS  signoff_run  (1624 s)
+    PASS  gate_scan_reset  (123 s)
+    PASS  gate_negative  (120 s)
+    PASS  gate_bist_faults  (86 s)
+    PASS  gate_bist_negative  (64 s)
+    PASS  layout_checks  (1161 s)
+    PASS  layout_negative  (154 s)
+    PASS  handoff  (94 s)
+    PASS  handoff_negative  (1 s)
+    PASS  pinout  (2 s)
+    PASS  pinout_negative  (5 s)
+    PASS  checklist  (1 s)
+
+    14 passed, 0 failed
+
+e415ab5 differs from the tag ``v1.3`` in the ECO stage's antenna step
+(8b114d2), scripts under flow/trials and documents. The routed DEF of the
+base variant has the same checksum as the eleventh run's
+(886e45071c61227f0ffa294329812e7a). The ECO stage placed six diodes beside
+the gate pins within 3% of their antenna limit in pass 1 (the highest ratio
+then fell from 0.998 to 0.964 of the limit), left fast hold at -0.020 ns and
+one capacitance violator, and pass 2 read clean. Its routed DEF
+(78a6b7759936d60fd90e1b4c907cab1b) equals that of the antenna trial's
+``make eco`` on a copy of the release 1.3 layout at 4 threads. The sign-off
+command's verdict::
+
+    PASS  electrical   37 of 37 items passed, 478 s
+    PASS  slack        84 of 84 items passed, 503 s
+    PASS  power        5 of 5 items passed, 533 s
+    PASS  clocks       32 of 32 items passed, 590 s
+    OPEN  routing      5 of 6 items passed, 833 s
+            fail top_layer: 68 nets above Metal5: ... [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 1571 s
+    PASS  lvs          24 of 24 items passed, 1618 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN ruffe_c2c (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Power 39.068 mW, setup +0.056 ns (0.056124), hold +0.033 ns (0.032839),
+29.999 Mpixel/s, 96,734 timed endpoints; against release 1.3 the setup
+slack moved by -0.2 ps, hold by +0.015 ps and the cell area by 33 um2
+(``runs/signoff.csv``, recorded). The strict antenna deck read 0 markers
+on the filled GDS (20 in release 1.3). Own checks: utilization 49.8%, decap
+60.4%, spares 3.06% within 140.2 um, 1,582 tie cells (at most 8 loads,
+farthest 47.9 um), link clock insertion 0.86 to 1.52 ns at slow, 12 of 12
+BIST fault runs. ``doc/checklist.rst`` is this run's, with 30 of 30 rows
+met; the pinout and the four pictures in ``doc/images`` came out byte for
+byte the same as the eleventh run's.
+
 Eleventh sign-off run (release 1.3, uninterrupted)
 ---------------------------------------------------
 

@@ -12,15 +12,56 @@ configured over SPI.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout"> <img src="doc/images/clock_tree.png" width="420" alt="clk_core clock tree">
 
-Left: routed layout of the eco variant built by the eleventh sign-off run
-(release 1.3, below):
+Left: routed layout of the eco variant built by the twelfth sign-off run
+(release 1.3.1, below; the eleventh run's pictures were byte for byte the same):
 line buffers in rows A to C at the top, the zone banks on the south edge,
 the MAC array and solver in channel 2 between them, the register box at the
 east end of channel 1 beside the SPI pads, with the pad ring around. Right:
 the `clk_core` tree of the same layout at slow (the flow's final report).
 `doc/images/congestion.png` is the global-route map of the same run.
 
-## Release 1.3
+## Release 1.3.1
+
+Release 1.3.1 is release 1.3 with the ECO stage's antenna step: a diode
+beside every gate pin within 3% of its antenna limit, then one more route
+(`flow/eco.tcl`). It clears the 20 markers that the strict antenna deck
+left in release 1.3, so the tapeout checklist (`doc/checklist.rst`) has 30
+of 30 rows met. The design is still **not signed off**: the sign-off command
+ends **SIGNOFF OPEN** with 27 checks passed and only the routing check's
+`tool:` top_layer row open. Release 1.3.1 is tag `v1.3.1`; its layout is
+the base of revision 2 (below).
+
+It was built by one `make signoff SIGNOFF_ARGS=--record` (NUM_CORES=8) in
+a fresh clone of e415ab5 with an empty build folder and an empty HOME (the
+twelfth sign-off run in `runs/signoff.rst`, 3 h 26 min, 14 of 14 steps).
+The base variant's routed DEF equals release 1.3's, and the ECO stage
+placed six diodes in its first pass and read clean in its second.
+
+| target | release 1.3.1 | release 1.3 |
+|---|---|---|
+| strict antenna deck on the filled GDS | 0 markers | 20 markers at two gate pins |
+| tapeout checklist | 30 of 30 rows met | 29 of 30 |
+| power on the workload, at most 44.0 mW | 39.07 mW | 39.07 mW |
+| clock network power, at most 14.0 mW | 10.20 mW | 10.20 mW |
+| setup, worst mode and corner | +0.056 ns | +0.056 ns |
+| hold, worst mode and corner | +0.033 ns | +0.033 ns |
+| ECO stage | 4,843 s, 2 passes | 4,357 s, 2 passes |
+
+## Revision 2 (in progress)
+
+Revision 2 adds a check byte to the offset frame (CONTROL[3]
+`frame_check`) and reads ID 0xC2C2, as a metal-only ECO on the release
+1.3.1 layout through the spare groups. The frozen RTL, bench and scripts
+stay as they are; the change is in `eco/rev2` as patches that
+`make rev2-src` applies to a copy, a gate list for the spares, the ECO
+scripts and its own sign-off configuration (specification, section
+Revision 2). Its bench passes on the RTL (17 of 17 items), its mutant check
+now catches mutant 99 with a stuck bit in one macro model (5 survivors),
+and the revision 2 review is in `doc/design_review.rst` (C1 to C12).
+Its layout has been tried on the release 1.3.1 database but has no sign-off
+run yet; `runs/rev2.rst` has the trials and what stays open.
+
+## Release 1.3 (previous)
 
 Release 1.3 cuts the power on the workload from 58.63 to **39.07 mW** and the
 clock network's from 29.43 to **10.20 mW**, both under their goals (44.0 and
@@ -132,7 +173,7 @@ and `doc/integration.rst` has the integration notes.
 | routing | no violation | rules pass; top_layer is a `tool:` row | sign-off routing |
 | DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | sign-off drc |
 | LVS | clean | 24 of 24 items | sign-off lvs |
-| antennas | no violation | 0 nets; strict deck 20 markers at ratios of 200.3 and 201.0 at two gate pins, under the 220 that may stand | sign-off antenna, `make check-antenna-strict` |
+| antennas | no violation | 0 nets; strict deck 0 markers | sign-off antenna, `make check-antenna-strict` |
 | memory BIST on the final netlist | every macro passes, a fault sets only its own bit | 12 of 12 fault runs and the clean run pass | `make gate-bist-faults`, eco netlist |
 | link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | `make check-clock-insertion` |
 | decap | half the free row area | 60.4% | `make check-layout` |
@@ -144,10 +185,9 @@ and `doc/integration.rst` has the integration notes.
 | access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench `cut_read` (RTL, after b04085f) |
 | hand-off views | every view built and read back | passes | `make handoff`, eco variant |
 
-All figures are from the eleventh sign-off run (one uninterrupted `make
-signoff` of 3bf9f8a, eco variant, ECO pass 2), which repeated the first
-release 1.3 run's figures exactly, but coverage, as noted; release 1.2's
-are in `runs/signoff.rst`.
+All figures are from the twelfth sign-off run (one uninterrupted `make
+signoff` of e415ab5, release 1.3.1, eco variant, ECO pass 2), but coverage,
+as noted; earlier releases' are in `runs/signoff.rst`.
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells: in
@@ -168,20 +208,9 @@ is that of release 1.2.
 
 ## What is open
 
-- The strict antenna deck shows 20 markers at two gate pins of the release
-  1.3 layout, at ratios of 200.3 and 201.0 against 200; they stand under
-  the check's allowance of 220, but the checklist row is not met.
-  OpenROAD's antenna check reads both pins just under the limit and never
-  repairs them. Two diodes placed beside them on a copy of the layout
-  (`flow/trials/strict_diodes.tcl`) left the strict deck with no marker
-  and timing as it was, and the ECO stage now adds a diode beside every
-  gate pin within 3% of its limit (`flow/eco.tcl`, antenna margin): on a
-  copy of the release layout its `make eco` placed 6 and the strict deck
-  then read 0 markers (`runs/eco.rst`). No whole `make signoff` has run
-  that stage yet, so release 1.3 keeps the markers.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
-  the fourth to the eleventh, and alone with `signoff run --only routing`
+  the fourth to the twelfth, and alone with `signoff run --only routing`
   on the release 1.3 layout, 1,524 s, with the same 68 pins); `check_layout.py` stands in (no signal wire above Metal5).
   The requirements allow signal routing on Metal1 to Metal5 only, and the
   bond pads are the pad cells' own TopMetal2 shapes, not routing.
