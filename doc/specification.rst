@@ -1313,3 +1313,102 @@ the command does not measure: scan shift through every chain, a four-state
 reset simulation in which no control output is unknown, link clock insertion,
 utilization, decap share, spare coverage and distance, antennas on the final
 GDS, and the floorplan rules.
+
+Revision 2
+----------
+
+Revision 2 adds the frame check byte (CONTROL[3] ``frame_check``) and reads ID
+0xC2C2. Its behaviour at the ports is in the Ruffe-C2C interface, sections
+Offset port, Registers and Access rules. It is made as a metal-only ECO on the
+release 1.3.1 layout, as it would be once the base layers' masks exist: every
+cell of the base, its place and orientation, the fill and the decap stay, and
+only metal and via shapes change.
+
+Sources
+~~~~~~~
+
+The frozen sources stay as they are, so that make rebuilds the base exactly:
+rtl/, tb/ and model/ are those of release 1.3.1. The change is held in
+eco/rev2:
+
+- ``rtl.patch`` and ``bench.patch``, the RTL and the bench, model and design
+  file of revision 2 as patches on the frozen files. ``make rev2-src`` applies
+  them to a copy in build/rev2/src and writes its design file.
+- ``gates.tcl``, the change as gates of the spare kinds on the base netlist,
+  and ``spare_eco.tcl``, which wires them into spare cells of the base.
+- ``signoff/ruffe_c2c.toml``, the sign-off configuration of revision 2: the
+  same limits, its own RTL and synthesis, and a ``[frozen]`` table against
+  the base.
+
+The bench's cases of both revisions stand in tests/cases. Those of release 1.3
+stay byte for byte; revision 2 adds ``frame_check_1zone`` and
+``frame_check_8zones``, written by its model's generator.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The check register takes the port register's byte in the core cycle after
+each slot that loaded a strobed byte (``shown``, divider state 10 with
+``ofs_strobe`` high), which is one cycle of logic from existing registers. The
+frame's byte 0 restarts it and samples CONTROL[3]. The state that sends the
+check byte (SEND_CHECK, code 5) is the only one with bits 2 and 0 of
+``next_byte`` set, and the sender's case statement already returns to idle
+from code 5, so the only new transition is from the last offset byte, where
+``frame_done`` is already a net. Synthesis of the whole new RTL changes about
+270 cells across the sender and the register part, so the gates are written
+by hand from these nets, and equivalence with that synthesis is the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - gates
+     - spares
+   * - check bit (eight)
+     - ``next = shown ? (check & ~first) ^ port : check`` as NOR2, XOR2,
+       NAND2 and OAI21 on the flop's Q_N; the port register's new input
+       ``check_slot ? check : old`` as a MUX2
+     - one group each: flop, NOR2, XOR2, NAND2, OAI21, MUX2
+   * - sampled ``frame_check``
+     - MUX2 loaded at ``first``
+     - flop and MUX2 of one group
+   * - ``shown``, ``first``, ``check_slot``
+     - AOI21 used as NAND2 or NOR2, and INV
+     - leftovers of the groups above
+   * - next state at the last offset byte
+     - ``next_byte[0]`` and ``[2]`` ORed with ``frame_done & check_on``
+       (AOI21 and INV each)
+     - leftovers of the groups above
+   * - CONTROL[3]
+     - MUX2 on the CONTROL write strobe that synthesis already has
+     - flop and MUX2 of the group nearest the register part
+   * - ID and read-back
+     - ``rd_data[1:0]`` XORed with an ID read (NOR2, NAND2, NOR2), and
+       ``rd_data[3]`` ORed with a CONTROL read of the bit
+     - NOR2, NAND2, XOR2, AOI21 and INV of the two nearest groups
+
+A cluster's cells come from the nearest group that has all of them free, and a
+single gate takes the nearest free spare of its kind. An input that a gate
+leaves unused stays on its group's tie cell.
+
+Scan
+~~~~
+
+Each new flop joins a chain with metal only: it takes the scan input and
+enable of a flop on the same clock within 250 um, whose scan input comes from
+another flop on that clock, and drives that input itself. A flop on the same
+tree branch comes first, since a link between branches has their skew against
+its hold in the shift mode. Ten flops over four chains of 2,191 leave them
+well within 1% of each other.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins the patch changed are routed again: the new nets,
+the tie nets that lost a spare input, and the existing nets that gained a
+load. For the route every other routed net becomes special, with its wires
+copied as special shapes, so that the detailed router cannot move it, and the
+copies are removed afterwards. The router's stored pin access points are made
+again from the cells first, since with them the router stopped at pins on new
+nets. Where a held wire still stands on the only access to such a pin, that
+held net is let go and routed again, and the run record lists it.

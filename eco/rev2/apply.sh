@@ -5,9 +5,7 @@ cd "$(dirname "$0")/../.."
 src=build/rev2/src
 rm -rf "$src"
 mkdir -p "$src"
-cp -r rtl tb model design.json scripts "$src"/
-mkdir -p "$src/tests"
-cp -r tests/cases "$src/tests"/
+cp -r rtl tb model design.json scripts flow tests "$src"/
 for patch in eco/rev2/*.patch; do
   patch -p1 -s -d "$src" --no-backup-if-mismatch <"$patch"
 done

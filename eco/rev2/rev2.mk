@@ -29,14 +29,29 @@ rev2-synth: rev2-src
 
 # METAL-ONLY ECO
 # eco/rev2/spare_eco.tcl wires eco/rev2/gates.tcl into free spare cells of
-# the release 1.3.1 database (the eco variant) and routes only the nets it
-# touched; the final report, GDS, fill and seal ring follow as for the base.
+# the release 1.3.1 database (the eco variant) and writes it as DEF without
+# the wires of the nets it touched. eco/rev2/route.tcl routes those nets in
+# a session of its own, with every other wire held (see the specification,
+# section Revision 2), and eco/rev2/splice.py puts their wires back into the
+# DEF. The final report, GDS, fill and seal ring follow
+# as for the base.
+REV2_WORK = $(REV2_ROOT)/build/rev2/layout
+REV2_LEFS = $(shell $(REV2_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
+REV2_ENV = cd $(REV2_ROOT) && set -o pipefail && REV2_WORK=$(REV2_WORK) REV2_REPORTS=$(REV2_REPORTS) \
+  REV2_LEFS="$(REV2_LEFS)" REV2_FASTROUTE=$(REV2_ROOT)/flow/fastroute.tcl
+REV2_LOGS = $(REV2_FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/rev2
+REV2_RUN = openroad -no_splash -threads $(REV2_NUM_CORES) -exit
+
 rev2-layout: rev2-synth
-	mkdir -p $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/rev2
-	cd $(REV2_ROOT) && set -o pipefail && REV2_BASE_ODB=$(REV2_BASE)/6_final.odb REV2_SDC=constraints/flow.sdc \
-	  REV2_PATCH=$(REV2_DIR)/gates.tcl REV2_REPORTS=$(REV2_REPORTS) REV2_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb \
-	  openroad -no_splash -threads $(REV2_NUM_CORES) -exit $(REV2_DIR)/spare_eco.tcl \
-	  2>&1 | tee $(REV2_FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/rev2/spare_eco.log
+	rm -rf $(REV2_WORK)
+	mkdir -p $(REV2_WORK) $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_LOGS)
+	$(REV2_ENV) REV2_BASE_ODB=$(REV2_BASE)/6_final.odb REV2_PATCH=$(REV2_DIR)/gates.tcl \
+	  $(REV2_RUN) $(REV2_DIR)/spare_eco.tcl 2>&1 | tee $(REV2_LOGS)/spare_eco.log
+	$(REV2_ENV) $(REV2_RUN) $(REV2_DIR)/route.tcl 2>&1 | tee $(REV2_LOGS)/route.log
+	python3 $(REV2_DIR)/splice.py $(REV2_WORK)/patched.def $(REV2_WORK)/routed.def $(REV2_WORK)/routed.txt \
+	  $(REV2_WORK)/spliced.def
+	$(REV2_ENV) REV2_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb $(REV2_RUN) $(REV2_DIR)/finish.tcl 2>&1 | tee $(REV2_LOGS)/finish.log
+	cp $(REV2_BASE)/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
 	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
 	$(REV2_ORFS) do-6_report do-gds
 	$(MAKE) -f $(REV2_ROOT)/Makefile gds-finish GDS_IN=$(REV2_RESULTS)/6_final.gds GDS_OUT=$(REV2_RESULTS)/6_final_filled.gds
