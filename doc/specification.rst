@@ -1406,9 +1406,20 @@ Routing
 
 Only the nets whose pins the patch changed are routed again: the new nets,
 the tie nets that lost a spare input, and the existing nets that gained a
-load. For the route every other routed net becomes special, with its wires
-copied as special shapes, so that the detailed router cannot move it, and the
-copies are removed afterwards. The router's stored pin access points are made
-again from the cells first, since with them the router stopped at pins on new
-nets. Where a held wire still stands on the only access to such a pin, that
-held net is let go and routed again, and the run record lists it.
+load. A spare's output had no net in the base, so the base's router ran
+Metal2 freely over it, and with the other wires held a new net then finds
+no via onto it. Signal nets within 0.5 um of a used spare output are
+therefore routed again too, and a spare under a clock wire is not used, so
+that no clock net moves. The route runs in a session of its own on the
+patched DEF, since on the database the router stopped on its stored pin
+access (DRT-0300). Every other net is made special there, with its wires
+copied as special shapes within 100 um of the routed nets' pins, so that
+the router cannot move it, and only the routed nets' wires are put back
+into the DEF. No diode can be added, so antennas are repaired with jumpers
+to a higher layer only.
+
+The ``[frozen]`` table keeps the base layers, ports, pins, pin order and
+outline, and names the metal and via layers that the change uses, Metal1
+to Metal5 and Via1 to Via4, so that their wires are held as well: only the
+nets in its except list may change. That list is written by
+``eco/rev2/frozen_except.py`` from the route's lists.

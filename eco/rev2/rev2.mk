@@ -10,7 +10,7 @@ REV2_ORFS = $(MAKE) --no-print-directory -C $(REV2_ROOT) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(REV2_ROOT)/flow/config.mk WORK_HOME=$(REV2_FLOW_WORK) \
   FLOW_GENERATED=$(REV2_FLOW_WORK)/generated NUM_CORES=$(REV2_NUM_CORES) FLOW_VARIANT=rev2
 
-.PHONY: rev2-src rev2-function rev2-synth rev2-layout
+.PHONY: rev2-src rev2-function rev2-synth rev2-layout rev2-finish
 
 # REVISION 2 SOURCES
 # The frozen RTL and bench stay as they are; revision 2 is their copy in
@@ -48,8 +48,13 @@ rev2-layout: rev2-synth
 	$(REV2_ENV) REV2_BASE_ODB=$(REV2_BASE)/6_final.odb REV2_PATCH=$(REV2_DIR)/gates.tcl \
 	  $(REV2_RUN) $(REV2_DIR)/spare_eco.tcl 2>&1 | tee $(REV2_LOGS)/spare_eco.log
 	$(REV2_ENV) $(REV2_RUN) $(REV2_DIR)/route.tcl 2>&1 | tee $(REV2_LOGS)/route.log
+	$(MAKE) -f $(REV2_ROOT)/Makefile rev2-finish
+
+rev2-finish:
 	python3 $(REV2_DIR)/splice.py $(REV2_WORK)/patched.def $(REV2_WORK)/routed.def $(REV2_WORK)/routed.txt \
-	  $(REV2_WORK)/spliced.def
+	  $(REV2_WORK)/spliced.def $(REV2_REPORTS)/rev2_wire.txt
+	python3 $(REV2_DIR)/frozen_except.py $(REV2_WORK)/routed.txt $(REV2_WORK)/cleared.txt $(REV2_BASE)/6_final.def \
+	  $(REV2_WORK)/spliced.def > $(REV2_REPORTS)/rev2_except.txt
 	$(REV2_ENV) REV2_OUT_ODB=$(REV2_RESULTS)/6_1_fill.odb $(REV2_RUN) $(REV2_DIR)/finish.tcl 2>&1 | tee $(REV2_LOGS)/finish.log
 	cp $(REV2_BASE)/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
 	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc

@@ -67,13 +67,17 @@ proc ::overlaps {box regions} {
 # PINS OF THE CHANGE
 # The base's router ran Metal2 freely over spare outputs, which had no net,
 # and a held wire there leaves a new net no via onto the pin: in the trials
-# every router violation stood on such a pin. A net whose Metal1 or Metal2
-# shapes, or vias onto them, come within 1 um of a pin that the patch
-# changed is routed again with the touched nets, and the record lists it.
-set reach [expr {1 * $dbu}]
+# every router violation stood on such an output. A signal net whose Metal1
+# or Metal2 shapes, or vias onto them, come within 0.5 um of a spare output
+# that the patch uses is routed again with the touched nets, and the record
+# lists it. Clock nets stay, since the patch uses no spare under one.
+set reach [expr {round(0.5 * $dbu)}]
 set pin_boxes {}
 foreach entry [read_list $::env(REV2_WORK)/pins.txt] {
   lassign $entry inst_name pin
+  if {![string match spare_* $inst_name] || $pin ni {Y X Q Q_N}} {
+    continue
+  }
   set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
   lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
@@ -90,6 +94,9 @@ foreach net [$block getNets] {
   }
   set shapes [wire_shapes $wire]
   set shapes_of([$net getName]) $shapes
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
   foreach shape $shapes {
     if {[lindex $shape 0] in {Metal1 Metal2} && [overlaps [lindex $shape 1] $pin_boxes]} {
       lappend cleared [$net getName]
@@ -101,6 +108,9 @@ foreach net [$block getNets] {
   }
 }
 say "nets routed again to clear the pins of the change: [llength $cleared] $cleared"
+set stream [open $::env(REV2_WORK)/cleared.txt w]
+puts $stream [join $cleared \n]
+close $stream
 
 # REGION OF THE CHANGE
 # The routed nets' pins, 100 um round each net's box, which holds their
@@ -169,6 +179,12 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $::env(REV2_FASTROUTE)
 global_route -congestion_report_file $::env(REV2_REPORTS)/rev2_congestion.rpt -verbose
+
+# ANTENNAS
+# No diode can be added in a metal-only change, so the antenna repair only
+# puts jumpers to a higher layer into the routes, before the detailed route
+# and again after it while the routed check finds a violation.
+repair_antennas -jumper_only
 # The held nets' copies are judged by the router as special shapes, and a
 # few pairs of them break its spacing rules where their own wires did not
 # (nine such pairs in the trial on the release 1.3.1 layout). Twenty
@@ -176,6 +192,18 @@ global_route -congestion_report_file $::env(REV2_REPORTS)/rev2_congestion.rpt -v
 # routed net goes into the record, and the sign-off DRC on the GDS judges.
 set drc_report $::env(REV2_REPORTS)/rev2_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+set round 0
+while {$round < 3 && [check_antennas]} {
+  incr round
+  say "antenna jumpers, round $round"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+}
+say "antenna violations on the routed nets: [check_antennas -report_file $::env(REV2_REPORTS)/rev2_route_antenna.rpt]"
+set stream [open $::env(REV2_WORK)/routed.txt w]
+puts $stream [join $touched \n]
+close $stream
+write_def $::env(REV2_WORK)/routed.def
 set own 0
 set among_held 0
 if {[file exists $drc_report]} {
@@ -198,24 +226,4 @@ if {[file exists $drc_report]} {
 }
 say "router violations [drt::detailed_route_num_drvs]: $own with a routed net, $among_held between held nets"
 
-set total 0.0
-foreach name $touched {
-  set net [$block findNet $name]
-  set length 0.0
-  if {[$net getWire] ne "NULL"} {
-    foreach shape [wire_shapes [$net getWire]] {
-      lassign [lindex $shape 1] x0 y0 x1 y1
-      if {[llength [lindex $shape 2]] == 5} {
-        set length [expr {$length + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
-      }
-    }
-  }
-  set total [expr {$total + $length}]
-  say [format "wire %s %.1f um" $name $length]
-}
-say [format "wire on the nets routed again: %.1f um" $total]
 close $report
-set stream [open $::env(REV2_WORK)/routed.txt w]
-puts $stream [join $touched \n]
-close $stream
-write_def $::env(REV2_WORK)/routed.def

@@ -46,6 +46,78 @@ foreach inst [$block getInsts] {
 }
 say "spare groups [llength $groups], free cells [array size ::spare]"
 
+# CLOCK WIRES OVER SPARE OUTPUTS
+# A spare's output had no net in the base, so the router was free to run
+# Metal2 over it. The route of the change moves such signal nets off the
+# outputs it uses (eco/rev2/route.tcl), but never a clock net, so a spare
+# whose output lies within 0.5 um of a clock net's Metal1 or Metal2 shape,
+# or a via onto them, is not used; a spare flop's own clock net does not
+# count.
+set reach [expr {round(0.5 * $dbu)}]
+set bucket [expr {20 * $dbu}]
+array unset ::outputs
+foreach key [array names ::spare] {
+  foreach iterm [$::spare($key) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set entry [list $key [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      lappend ::outputs([expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]) $entry
+    }
+  }
+}
+set covered {}
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set own {}
+  foreach iterm [$net getITerms] {
+    lappend own [[$iterm getInst] getName]
+  }
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {Metal1 Metal2}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {($x0 - $bucket) / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {($y0 - $bucket) / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          if {![info exists ::outputs($bx,$by)]} {
+            continue
+          }
+          foreach entry $::outputs($bx,$by) {
+            lassign $entry key px0 py0 px1 py1
+            if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1 && [info exists ::spare($key)]
+                && [$::spare($key) getName] ni $own} {
+              unset ::spare($key)
+              lappend covered $key
+            }
+          }
+        }
+      }
+    }
+  }
+}
+say "spares under clock wires, not used: [llength $covered] $covered"
+
 proc ::centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
