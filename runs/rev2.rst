@@ -31,8 +31,8 @@ The change in spare cells
 -------------------------
 
 ``eco/rev2/spare_eco.tcl`` on the release 1.3.1 database takes 10 s. It
-finds 121 groups and 1,089 free spare cells, and maps the 46 cells of
-``eco/rev2/gates.tcl``: 11 clusters (eight check bits, the sampled
+finds 121 groups and 1,089 free spare cells, and maps
+``eco/rev2/gates.tcl``, 72 cells: 11 clusters (eight check bits, the sampled
 ``frame_check``, CONTROL[3]) and single gates. The check bits' groups lie
 136 to 291 um from their port registers; CONTROL[3] 85 um from the
 register part.
@@ -131,9 +131,28 @@ changes (cells_added, cells_removed, cells_resized and cells_moved 0,
 nets_rerouted 191). The layer items failed, since that run had no except
 list: the changes on Metal1 to Metal5 and Via1 to Via4 are on the routed
 nets. The configuration's except list is now written by
-``eco/rev2/frozen_except.py`` from that route's lists (the patch's nets,
-the spare tie nets, 39 base nets that gained or lost a pin and the 30
-nets moved off spare outputs).
+``eco/rev2/frozen_except.py`` from that route's lists: the patch's nets,
+the spare tie nets, 39 base nets that gained or lost a pin, and the 27 of
+the 30 nets moved off spare outputs whose wires came back different (the
+other three came back on the same wires, and an except name that matches
+no change fails the check). With it, on the trial's final database after
+the flow's final report, GDS, fill and seal ring::
+
+    PASS  frozen       15 of 15 items passed, 117 s
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  structure    7 of 7 items passed, 16 s
+    FAIL  antenna      0 of 1 items passed, 38 s
+            fail nets: 3 nets break an antenna rule: net23104 on Metal2 at wallbuf_92/A (ratio 532.18, at most 200.00), rev2_check7_port on Metal4 at u_core.u_offset_tx.ofs_data[7]$_DFFE_PN0P_/D (ratio 204.68, at most 200.00), rev2_not_check_state on Metal3 at spare_114_aoi21/B1 (ratio 281.94, at most 200.00)
+
+So every held wire on Metal1 to Metal5 is unchanged, and so is every cell.
+
+``doc/images/rev2_trial.png`` (``eco/rev2/picture.py``) shows the trial on
+the die: the 72 spare cells used (black), the patch's nets (red), the base
+nets that gained or lost a pin (blue) and the nets moved off spare outputs
+(green), beside the macros (grey). The change sits at the east end of the
+die, between the offset sender's groups round the port registers and the
+register part's two groups to the north, which the ``frame_check`` net
+joins.
 
 Open
 ----

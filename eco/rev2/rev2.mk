@@ -60,3 +60,5 @@ rev2-finish:
 	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
 	$(REV2_ORFS) do-6_report do-gds
 	$(MAKE) -f $(REV2_ROOT)/Makefile gds-finish GDS_IN=$(REV2_RESULTS)/6_final.gds GDS_OUT=$(REV2_RESULTS)/6_final_filled.gds
+	python3 $(REV2_DIR)/picture.py $(REV2_WORK)/spliced.def $(REV2_WORK)/routed.txt $(REV2_WORK)/cleared.txt \
+	  $(REV2_REPORTS)/rev2_eco.txt $(REV2_REPORTS)/rev2_change.png

@@ -293,7 +293,9 @@ make check
 It runs the model's self-tests, checks that the committed cases match their
 generator, runs `signoff` on lock, design, bench, mutants and coverage and
 the BIST fault runs, the BIST window test and the formal checks of the
-access rules on the RTL, and beside them takes the flow through
+access rules on the RTL, the same model, case and `signoff` function checks
+on revision 2 (its patches applied to a copy by `make rev2-src`, its own
+configuration in `eco/rev2/signoff`), and beside them takes the flow through
 placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
