@@ -145,6 +145,37 @@ the flow's final report, GDS, fill and seal ring::
             fail nets: 3 nets break an antenna rule: net23104 on Metal2 at wallbuf_92/A (ratio 532.18, at most 200.00), rev2_check7_port on Metal4 at u_core.u_offset_tx.ofs_data[7]$_DFFE_PN0P_/D (ratio 204.68, at most 200.00), rev2_not_check_state on Metal3 at spare_114_aoi21/B1 (ratio 281.94, at most 200.00)
 
 So every held wire on Metal1 to Metal5 is unchanged, and so is every cell.
+The same database failed the rest of what was run on it (``--only
+parasitics,slack,electrical,routing``, 811 s)::
+
+    FAIL  routing: 9 shorts, among them rev2_check0 to u_core.band_count[4] on Via1 and
+          rev2_frame_check to u_core.smoother_reply_data[1] on Via1
+    FAIL  parasitics: 13 of 50923 loaded nets have no or partial parasitics (net21734, net21841, ...)
+    FAIL  electrical: slew at the port select (spare_094_mux2/S 2.827 ns, at most 2.507),
+          fanout 17 at spare_103_inv/Y and place20116/X (at most 8)
+    FAIL  slack: hold -0.050 ns at fast, u_core.u_smoother.state[594] to spare_113_flop/SCD
+          (setup +0.056 ns)
+
+The causes found:
+
+- The scan step moved the neighbours' scan input and enable nets onto the
+  new flops but did not count them as touched, so they kept their old wires
+  (open at the new pins, shorted at the old ones): the 13 partial nets are
+  scan enables, and most shorts sit at a scan input. Fixed in
+  ``spare_eco.tcl``; the scan step now also takes a neighbour only where
+  its enable net stays within a fanout of 8.
+- ``shown`` drove 16 pins and ``first_shown`` 9, and ``check_slot`` ran
+  from an AOI21 to eight MUX2 selects across 300 um. ``gates.tcl`` now
+  gives each check bit its own BUF of ``shown`` (the group's spare), drives
+  the port selects from a BUF of ``check_slot``, and loads the sampled
+  ``frame_check`` on ``not_first_shown``. The patched netlist passes equiv
+  and structure again.
+- The hold miss is a scan link of 130 um to a neighbour on another branch;
+  not yet mended.
+
+A sixth trial with these fixes (``make rev2-layout``, 194 nets touched, 38
+moved off spare outputs) was started at the end of the session; its result
+is not in this record.
 
 ``doc/images/rev2_trial.png`` (``eco/rev2/picture.py``) shows the trial on
 the die: the 72 spare cells used (black), the patch's nets (red), the base
@@ -160,6 +191,9 @@ Open
 - The route does not close: 12 router violations against held wires and 3
   antenna violations, which jumpers did not clear, and 30 nets of the base
   besides the touched ones are routed again.
+- The fifth trial's sign-off failures above: routing, parasitics and
+  electrical have fixes not yet seen in a layout; the scan link's hold
+  miss has none.
 - The rtl check's unpartnered ``divisor[23]``.
 - No revision 2 layout has been through the final report, the GDS or a
   sign-off run, and the own checks have revision 2 patches only for the

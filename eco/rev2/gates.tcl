@@ -31,16 +31,17 @@ set ::rev2_rewires {}
 set anchor "$offset.next_byte\[0\]\$_DFFE_PN0P_"
 lappend ::rev2_cells [list cluster check_on $anchor {
   {check_on flop {D {gate check_on_load} RESET_B PIPE_RESET}}
-  {check_on_load mux2 {A0 {gate check_on} A1 {gate frame_check} S {gate first_shown}}}
+  {check_on_load mux2 {A0 {gate frame_check} A1 {gate check_on} S {gate not_first_shown}}}
 }]
 lappend ::rev2_cells \
   [list single after_slot $anchor aoi21 {A1 DIV0 A2 DIV0 B1 NOT_DIV1}] \
   [list single not_shown $anchor aoi21 {A1 {gate after_slot} A2 STROBE}] \
   [list single shown $anchor inv {A {gate not_shown}}] \
-  [list single not_first_shown $anchor aoi21 {A1 {gate shown} A2 ZONES_STATE}] \
+  [list single not_first_shown $anchor aoi21 {A1 {gate shown0} A2 ZONES_STATE}] \
   [list single first_shown $anchor inv {A {gate not_first_shown}}] \
   [list single not_check_state $anchor aoi21 {A1 NB2 A2 NB0}] \
-  [list single check_slot $anchor aoi21 {A1 NOT_SLOT A2 NOT_SLOT B1 {gate not_check_state}}]
+  [list single check_slot $anchor aoi21 {A1 NOT_SLOT A2 NOT_SLOT B1 {gate not_check_state}}] \
+  [list single check_slot_drive $anchor buf {A {gate check_slot}}]
 foreach bit {0 2} {
   set flop "$offset.next_byte\[$bit\]\$_DFFE_PN0P_"
   lappend ::rev2_cells \
@@ -57,9 +58,10 @@ foreach bit {0 1 2 3 4 5 6 7} {
     [list $reg flop [list D [list gate ${reg}_next] RESET_B PIPE_RESET]] \
     [list ${reg}_kept nor2 [list A {gate first_shown} B [list gate $reg Q_N]]] \
     [list ${reg}_sum xor2 [list A [list gate ${reg}_kept] B [list pin $port Q]]] \
-    [list ${reg}_not_sum nand2 [list A {gate shown} B [list gate ${reg}_sum]]] \
-    [list ${reg}_next oai21 [list A1 {gate shown} A2 [list gate $reg Q_N] B1 [list gate ${reg}_not_sum]]] \
-    [list ${reg}_port mux2 [list A0 [list pin $port D] A1 [list gate $reg] S {gate check_slot}]]]]
+    [list shown$bit buf {A {gate shown}}] \
+    [list ${reg}_not_sum nand2 [list A [list gate shown$bit] B [list gate ${reg}_sum]]] \
+    [list ${reg}_next oai21 [list A1 [list gate shown$bit] A2 [list gate $reg Q_N] B1 [list gate ${reg}_not_sum]]] \
+    [list ${reg}_port mux2 [list A0 [list pin $port D] A1 [list gate $reg] S {gate check_slot_drive}]]]]
   lappend ::rev2_rewires [list $port D [list gate ${reg}_port]]
 }
 

@@ -357,6 +357,10 @@ foreach name [lsort [array names ::cell]] {
     if {$d > 250.0 || [clock_trace $other 1] ne $source} {
       continue
     }
+    # the enable net takes one more load, within the kit's fanout of 8
+    if {[llength [[[$other findITerm SCE] getNet] getITerms]] > 8} {
+      continue
+    }
     set before [flop_driving [[$other findITerm SCD] getNet]]
     if {$before eq "" || [clock_trace $before 1] ne $source} {
       continue
@@ -381,6 +385,7 @@ foreach name [lsort [array names ::cell]] {
     touch [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
+    touch $net
     pin_changed $inst $pin
   }
   set iterm [$next findITerm SCD]
