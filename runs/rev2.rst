@@ -173,9 +173,16 @@ The causes found:
 - The hold miss is a scan link of 130 um to a neighbour on another branch;
   not yet mended.
 
-A sixth trial with these fixes (``make rev2-layout``, 194 nets touched, 38
-moved off spare outputs) was started at the end of the session; its result
-is not in this record.
+A sixth trial with these fixes (``make rev2-layout``, 8 threads, 20:53 to
+21:13) touched 194 nets and moved 38 off spare outputs. Its patched netlist
+passed equiv (6 of 6) and structure (7 of 7). The route ended with 24
+router violations, all with a routed net, after three rounds of antenna
+jumpers, and 3 antenna violations (among them ``rev2_check7_port`` at
+``ofs_data[7]/D`` and ``rev2_not_check_state`` at ``spare_114_aoi21/B1``),
+on 232 routed nets with 38,271 um of wire. ``finish.tcl`` stopped on the
+antennas, so that layout has no GDS and no sign-off run. Each detailed
+route after a round of jumpers ended with more violations than the one
+before (12, 18, then 24), so the jumper rounds make the route worse.
 
 ``doc/images/rev2_trial.png`` (``eco/rev2/picture.py``) shows the trial on
 the die: the 72 spare cells used (black), the patch's nets (red), the base
@@ -192,8 +199,8 @@ Open
   antenna violations, which jumpers did not clear, and 30 nets of the base
   besides the touched ones are routed again.
 - The fifth trial's sign-off failures above: routing, parasitics and
-  electrical have fixes not yet seen in a layout; the scan link's hold
-  miss has none.
+  electrical have fixes not yet seen in a sign-off run (the sixth trial
+  stopped on antennas first); the scan link's hold miss has none.
 - The rtl check's unpartnered ``divisor[23]``.
 - No revision 2 layout has been through the final report, the GDS or a
   sign-off run, and the own checks have revision 2 patches only for the

@@ -208,15 +208,17 @@ is that of release 1.2.
 
 ## What is open
 
-- Revision 2 (issue of the frame check byte) has no sign-off run. Its
-  function checks pass on the RTL, its patched netlist passes equiv and
-  structure, and a trial layout on the release 1.3.1 database keeps every
-  cell and the base layers (frozen: 0 cells added, moved or resized), but
-  the route of the touched nets leaves 12 router violations against held
-  wires and reroutes 30 nets of the base off the spare outputs it uses;
-  the rtl check leaves the reciprocal's constant `divisor[23]` without a
-  partner; the layout check's spare rules and `make signoff` do not yet
-  cover it (`runs/rev2.rst`).
+- Revision 2 (the frame check byte) has no sign-off run, and `make
+  signoff` still builds release 1.3.1 only. Its function checks pass on the
+  RTL and its patched netlist passes equiv and structure. A trial layout on
+  the release 1.3.1 database passed frozen (15 of 15: every cell, the base
+  layers and every held wire unchanged) but failed routing (9 shorts),
+  parasitics, electrical, antenna (3 nets) and hold (-0.050 ns on a scan
+  link); the causes of the first three are fixed in the scripts and not yet
+  seen in a layout, and the route still moves about 30 nets of the base off
+  the spare outputs it uses. The rtl check leaves the reciprocal's constant
+  `divisor[23]` without a partner, and the layout check's spare rules do not
+  yet know used spares (`runs/rev2.rst`).
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
   the fourth to the twelfth, and alone with `signoff run --only routing`
