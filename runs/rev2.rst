@@ -115,8 +115,7 @@ net, so a new net finds no via onto many of them while the other wires are
 held. Moving the signal nets that lie within 0.5 um of a used spare output
 (30 nets) and leaving out the spares under clock wires removed every
 violation at a pin. What is left are spacing violations between the
-routed nets and held wires, which the router judges as special shapes; no
-DRC deck has been run on that layout yet to tell whether they are real.
+routed nets and held wires, and the kit's deck finds them real (below).
 
 The spliced database of the fifth trial (30,701 um of wire on the 195
 routed nets, from the DEF) was read by ``signoff run ... --only
@@ -155,6 +154,19 @@ parasitics,slack,electrical,routing``, 811 s)::
           fanout 17 at spare_103_inv/Y and place20116/X (at most 8)
     FAIL  slack: hold -0.050 ns at fast, u_core.u_smoother.state[594] to spare_113_flop/SCD
           (setup +0.056 ns)
+
+and ``--only frozen,drc,lvs`` on its filled GDS (1,357 s)::
+
+    PASS  frozen       15 of 15 items passed, 117 s
+    FAIL  drc          3 of 5 items passed, 1321 s
+            fail rule/M2.b: 15 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (2072.64, 1377.39) ...
+            fail rule/V1.b: 1 of '5.19. V1.b : Min. Via1 space: 0.22 um' at (2422.56, 2087.93)
+    FAIL  lvs          22 of 24 items passed, 1357 s
+            fail opens: 13 opens: u_core.u_smoother.difference[24] is in 2 pieces, the smallest with spare_092_flop/SCD ...
+            fail shorts: 9 shorts: u_core.u_offset_tx.next_byte[0] with clknet_leaf_43_u_core.u_smoother.ring_clk ...
+
+The M2.b markers stand where the router left its spacing violations
+against held wires, so those are real.
 
 The causes found:
 
@@ -195,9 +207,12 @@ joins.
 Open
 ----
 
-- The route does not close: 12 router violations against held wires and 3
-  antenna violations, which jumpers did not clear, and 30 nets of the base
-  besides the touched ones are routed again.
+- The route does not close: router spacing violations against held wires
+  (real: M2.b in the kit's deck) and 3 antenna violations, which jumpers
+  did not clear, and 30 to 38 nets of the base besides the touched ones
+  are routed again. A held net in such a violation will have to be let go
+  too, in a way that the router takes (the first try of that stopped on
+  DRT-0206).
 - The fifth trial's sign-off failures above: routing, parasitics and
   electrical have fixes not yet seen in a sign-off run (the sixth trial
   stopped on antennas first); the scan link's hold miss has none.
