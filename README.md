@@ -213,10 +213,12 @@ is that of release 1.2.
   RTL and its patched netlist passes equiv and structure. A trial layout on
   the release 1.3.1 database passed frozen (15 of 15: every cell, the base
   layers and every held wire unchanged) but failed routing (9 shorts),
-  parasitics, electrical, antenna (3 nets) and hold (-0.050 ns on a scan
-  link); the causes of the first three are fixed in the scripts and not yet
-  seen in a layout, and the route still moves about 30 nets of the base off
-  the spare outputs it uses. The rtl check leaves the reciprocal's constant
+  parasitics, electrical, antenna (3 nets), DRC (15 Metal2 spacing markers
+  where the route met held wires), LVS (the shorts and 13 opens at scan
+  inputs) and hold (-0.050 ns on a scan link). The scan nets' opens and
+  shorts and the electrical misses are fixed in the scripts but not yet
+  seen in a layout; the spacing and antenna misses are not, and the route
+  still moves 30 to 38 nets of the base off the spare outputs it uses. The rtl check leaves the reciprocal's constant
   `divisor[23]` without a partner, and the layout check's spare rules do not
   yet know used spares (`runs/rev2.rst`).
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
