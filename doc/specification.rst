@@ -1366,15 +1366,18 @@ by hand from these nets, and equivalence with that synthesis is the check.
      - spares
    * - check bit (eight)
      - ``next = shown ? (check & ~first) ^ port : check`` as NOR2, XOR2,
-       NAND2 and OAI21 on the flop's Q_N; the port register's new input
-       ``check_slot ? check : old`` as a MUX2
-     - one group each: flop, NOR2, XOR2, NAND2, OAI21, MUX2
+       NAND2 and OAI21 on the flop's Q_N, with a BUF of ``shown`` of its
+       own; the port register's new input ``check_slot ? check : old`` as a
+       MUX2
+     - one group each: flop, NOR2, XOR2, NAND2, OAI21, MUX2, BUF
    * - sampled ``frame_check``
-     - MUX2 loaded at ``first``
+     - MUX2 loaded where ``not_first`` is low
      - flop and MUX2 of one group
    * - ``shown``, ``first``, ``check_slot``
-     - AOI21 used as NAND2 or NOR2, and INV
-     - leftovers of the groups above
+     - AOI21 used as NAND2 or NOR2, and INV; ``check_slot`` reaches the
+       eight port selects through a BUF, so that no net has more than eight
+       loads
+     - leftovers of the groups above, and the nearest free BUF
    * - next state at the last offset byte
      - ``next_byte[0]`` and ``[2]`` ORed with ``frame_done & check_on``
        (AOI21 and INV each)
