@@ -304,8 +304,8 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 8b114d2 in a clean clone with an empty HOME
-(NUM_CORES=4) took 8 minutes and ended with 14 passed, 0 failed.
+damaged input. A dry run of b206496 in a clean clone with an empty HOME
+(NUM_CORES=4) ended with 18 passed, 0 failed in 8.5 minutes.
 
 `make signoff` rebuilds the chip from a clean checkout: layout to the
 filled GDS with seal ring, the ECO stage, then the whole `signoff run` and,
