@@ -1374,10 +1374,12 @@ by hand from these nets, and equivalence with that synthesis is the check.
      - MUX2 loaded where ``not_first`` is low
      - flop and MUX2 of one group
    * - ``shown``, ``first``, ``check_slot``
-     - AOI21 used as NAND2 or NOR2, and INV; ``check_slot`` reaches the
+     - AOI21 used as NAND2 or NOR2, and INV; ``check_slot`` as NAND2 of
+       ``next_byte[2]`` and ``[0]`` and NOR2 with the slot, reaching the
        eight port selects through a BUF, so that no net has more than eight
        loads
-     - leftovers of the groups above, and the nearest free BUF
+     - leftovers of the groups above, and the nearest free NAND2, NOR2 and
+       BUF
    * - next state at the last offset byte
      - ``next_byte[0]`` and ``[2]`` ORed with ``frame_done & check_on``
        (AOI21 and INV each)
@@ -1394,14 +1396,25 @@ A cluster's cells come from the nearest group that has all of them free, and a
 single gate takes the nearest free spare of its kind. An input that a gate
 leaves unused stays on its group's tie cell.
 
+A first mapping made ``check_slot`` from two AOI21s, which the nearest
+free ones put in groups 500 um of wire apart; that net broke the antenna
+rule or met its neighbour's wire in every route pass. As NAND2 and NOR2 it
+takes one group's free cells.
+
 Scan
 ~~~~
 
 Each new flop joins a chain with metal only: it takes the scan input and
 enable of a flop on the same clock within 250 um, whose scan input comes from
-another flop on that clock, and drives that input itself. A flop on the same
-tree branch comes first, since a link between branches has their skew against
-its hold in the shift mode. Ten flops over four chains of 2,191 leave them
+another flop on that clock, and drives that input itself. The neighbour is
+chosen on the base's own timing (fast corner, its final SDC and
+extraction): the link into the new flop keeps the neighbour's scan-input
+path and its hold slack, less the new flop's clock lateness over the
+neighbour's, and the link out of it gains that lateness. The nearest
+neighbour whose smaller estimate is at least 0.1 ns is taken, and without
+one the best estimate. A first choice by tree branch alone left one link
+from a gated branch to a flop on the register tree 0.27 ns late in clock
+and 0.05 ns short of hold. Ten flops over four chains of 2,191 leave them
 well within 1% of each other.
 
 Routing
@@ -1419,10 +1432,22 @@ access (DRT-0300). Every other net is made special there, with its wires
 copied as special shapes within 100 um of the routed nets' pins, so that
 the router cannot move it, and only the routed nets' wires are put back
 into the DEF. No diode can be added, so antennas are repaired with jumpers
-to a higher layer only.
+to a higher layer only, in the global routes before the detailed route.
+
+The route runs in passes, each in a session of its own
+(``eco/rev2/route_passes.sh``, at most four). A pass's nets that break the
+antenna rule, and both nets of each violation that its router leaves, go
+to the next pass, whose jumpers keep a larger margin (20% more for each
+pass). A held net in such a violation is released and routed again, if
+all its pins are on standard cells; the record lists it. The next pass
+reads the DEF with the earlier passes' wires spliced in, so that they are
+held too. A second route in one session kept the router's view of the
+first, and its new nets' guides reached no pin (DRT-0218).
 
 The ``[frozen]`` table keeps the base layers, ports, pins, pin order and
 outline, and names the metal and via layers that the change uses, Metal1
 to Metal5 and Via1 to Via4, so that their wires are held as well: only the
 nets in its except list may change. That list is written by
-``eco/rev2/frozen_except.py`` from the route's lists.
+``eco/rev2/frozen_except.py`` from the route's lists; in ``make
+rev2-layout`` the same script fails if the route's lists no longer give the
+committed list.

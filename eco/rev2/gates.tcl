@@ -39,8 +39,8 @@ lappend ::rev2_cells \
   [list single shown $anchor inv {A {gate not_shown}}] \
   [list single not_first_shown $anchor aoi21 {A1 {gate shown0} A2 ZONES_STATE}] \
   [list single first_shown $anchor inv {A {gate not_first_shown}}] \
-  [list single not_check_state $anchor aoi21 {A1 NB2 A2 NB0}] \
-  [list single check_slot $anchor aoi21 {A1 NOT_SLOT A2 NOT_SLOT B1 {gate not_check_state}}] \
+  [list single not_check_state $anchor nand2 {A NB2 B NB0}] \
+  [list single check_slot $anchor nor2 {A NOT_SLOT B {gate not_check_state}}] \
   [list single check_slot_drive $anchor buf {A {gate check_slot}}]
 foreach bit {0 2} {
   set flop "$offset.next_byte\[$bit\]\$_DFFE_PN0P_"

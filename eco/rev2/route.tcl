@@ -1,13 +1,20 @@
 # SCRATCH DESIGN
-# The router is run on the patched DEF in a session of its own: on the
-# database, with the held nets special, it stopped on pin access (DRT-0300).
+# The router is run on a DEF in a session of its own: on the database, with
+# the held nets special, it stopped on pin access (DRT-0300). One session
+# routes one pass (eco/rev2/route_passes.sh): a second detailed route in the
+# same session kept the router's view of the first, so that nets released
+# after it had guides that reached no pin (DRT-0218). Pass 1 reads the
+# patched DEF and routes the touched nets; each later pass reads the DEF
+# with the earlier passes' wires spliced in and routes what the pass before
+# it left (REV2_TODO).
 foreach lef $::env(REV2_LEFS) {
   read_lef $lef
 }
-read_def $::env(REV2_WORK)/patched.def
+read_def $::env(REV2_INPUT_DEF)
+set pass $::env(REV2_PASS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REV2_REPORTS)/rev2_route.txt w]
+set report [open $::env(REV2_REPORTS)/rev2_route_$pass.txt w]
 proc ::say {text} {
   puts $text
   puts $::report $text
@@ -18,10 +25,25 @@ proc ::read_list {path} {
   close $stream
   return $lines
 }
-set touched [read_list $::env(REV2_WORK)/touched.txt]
+proc ::write_list {path lines} {
+  set stream [open $path w]
+  if {[llength $lines] > 0} {
+    puts $stream [join $lines \n]
+  }
+  close $stream
+}
+set touched [read_list $::env(REV2_TODO)]
 array set is_touched {}
 foreach name $touched {
   set is_touched($name) 1
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 970 "revision 2 route: no net $name in $::env(REV2_INPUT_DEF)"
+  }
+  # a net that an earlier pass routed loses its wires
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # WIRE SHAPES
@@ -84,6 +106,7 @@ foreach entry [read_list $::env(REV2_WORK)/pins.txt] {
 }
 array set shapes_of {}
 set cleared {}
+set clearing [expr {$pass == 1}]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [info exists is_touched([$net getName])]} {
     continue
@@ -94,7 +117,7 @@ foreach net [$block getNets] {
   }
   set shapes [wire_shapes $wire]
   set shapes_of([$net getName]) $shapes
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" || !$clearing} {
     continue
   }
   foreach shape $shapes {
@@ -107,10 +130,10 @@ foreach net [$block getNets] {
     }
   }
 }
-say "nets routed again to clear the pins of the change: [llength $cleared] $cleared"
-set stream [open $::env(REV2_WORK)/cleared.txt w]
-puts $stream [join $cleared \n]
-close $stream
+if {$clearing} {
+  say "nets routed again to clear the pins of the change: [llength $cleared] $cleared"
+  write_list $::env(REV2_WORK)/cleared.txt $cleared
+}
 
 # REGION OF THE CHANGE
 # The routed nets' pins, 100 um round each net's box, which holds their
@@ -119,9 +142,6 @@ set margin [expr {100 * $dbu}]
 set boxes {}
 foreach name $touched {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 970 "revision 2 route: no net $name in the patched DEF"
-  }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -145,17 +165,26 @@ foreach name $touched {
 # region of the change its wires are copied as special shapes, which the
 # router keeps clear of; outside it they are dropped. Only the routed nets'
 # wires leave this session.
+proc ::hold {net shapes} {
+  $net setSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $swire {*}[lindex $shape 2] NONE
+  }
+}
 set held 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [info exists is_touched($name)]} {
     continue
   }
-  $net setSpecial
   if {![info exists shapes_of($name)]} {
+    $net setSpecial
     continue
   }
-  odb::dbWire_destroy [$net getWire]
   set near 0
   foreach shape $shapes_of($name) {
     if {[overlaps [lindex $shape 1] $boxes]} {
@@ -164,66 +193,84 @@ foreach net [$block getNets] {
     }
   }
   if {!$near} {
+    $net setSpecial
+    odb::dbWire_destroy [$net getWire]
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes_of($name) {
-    odb::dbSBox_create $swire {*}[lindex $shape 2] NONE
-  }
+  hold $net $shapes_of($name)
   incr held
 }
 say "held nets in the region of the change $held, regions [llength $boxes]"
 
 # ROUTE
+# The pass routes its nets globally, puts jumpers to a higher layer into the
+# global routes where the antenna rule would break (no diode can be added in
+# a metal-only change; the margin grows with each pass), and routes them in
+# detail. What it leaves goes to the next pass: its nets that break the
+# antenna rule, and both nets of each of the router's violations. A held net
+# in such a violation is released and routed again (the record lists it),
+# unless it reaches a port.
+# In the trials every violation left at the end of a single route stood
+# between a routed net and a held wire (Metal2 spacing).
+# A held net that reaches a port stays held.
+proc ::releasable {net} {
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $::env(REV2_FASTROUTE)
-global_route -congestion_report_file $::env(REV2_REPORTS)/rev2_congestion.rpt -verbose
-
-# ANTENNAS
-# No diode can be added in a metal-only change, so the antenna repair only
-# puts jumpers to a higher layer into the routes, before the detailed route
-# and again after it while the routed check finds a violation.
-repair_antennas -jumper_only
-# The held nets' copies are judged by the router as special shapes, and a
-# few pairs of them break its spacing rules where their own wires did not
-# (nine such pairs in the trial on the release 1.3.1 layout). Twenty
-# iterations reach the route's end; the count of violations that touch a
-# routed net goes into the record, and the sign-off DRC on the GDS judges.
-set drc_report $::env(REV2_REPORTS)/rev2_route_drc.rpt
+say "pass $pass: [llength $touched] nets"
+global_route -congestion_report_file $::env(REV2_REPORTS)/rev2_congestion_$pass.rpt -verbose
+repair_antennas -jumper_only -ratio_margin [expr {20 * $pass}] -iterations 3
+set drc_report $::env(REV2_REPORTS)/rev2_route_drc_$pass.rpt
+file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
-set round 0
-while {$round < 3 && [check_antennas]} {
-  incr round
-  say "antenna jumpers, round $round"
-  repair_antennas -jumper_only
-  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+write_def $::env(REV2_WORK)/routed_$pass.def
+write_list $::env(REV2_WORK)/routed_$pass.txt $touched
+
+array set redo {}
+set antenna_report $::env(REV2_REPORTS)/rev2_route_antenna_$pass.rpt
+set antennas [check_antennas -report_file $antenna_report]
+set stream [open $antenna_report]
+foreach {- name} [regexp -all -inline -line {^Net: (\S+)} [read $stream]] {
+  set redo($name) antenna
 }
-say "antenna violations on the routed nets: [check_antennas -report_file $::env(REV2_REPORTS)/rev2_route_antenna.rpt]"
-set stream [open $::env(REV2_WORK)/routed.txt w]
-puts $stream [join $touched \n]
 close $stream
-write_def $::env(REV2_WORK)/routed.def
-set own 0
-set among_held 0
+set violations 0
+set released {}
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
   set text [read $stream]
   close $stream
   foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-    set routed 0
+    incr violations
     foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[info exists is_touched($name)]} {
-        set routed 1
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
       }
-    }
-    if {$routed} {
-      incr own
-    } else {
-      incr among_held
+      if {$net eq "NULL"} {
+        utl::error FLW 973 "revision 2 route: the router's report names no net $name"
+      }
+      set name [$net getName]
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        # never moved: the routed net alone goes to the next pass
+        continue
+      }
+      if {[$net isSpecial]} {
+        if {![releasable $net]} {
+          continue
+        }
+        if {$name ni $released} {
+          lappend released $name
+          say "pass $pass: held net $name released"
+        }
+      }
+      set redo($name) drc
     }
   }
 }
-say "router violations [drt::detailed_route_num_drvs]: $own with a routed net, $among_held between held nets"
-
+say "pass $pass: $violations router violations, $antennas antenna violations, nets for the next pass [array size redo]"
+write_list $::env(REV2_WORK)/todo_[expr {$pass + 1}].txt [lsort [array names redo]]
+write_list $::env(REV2_WORK)/released_$pass.txt $released
 close $report

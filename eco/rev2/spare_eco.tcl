@@ -8,6 +8,37 @@ proc ::say {text} {
   puts $::report $text
 }
 
+# CLOCK ARRIVALS OF THE BASE
+# The base's fast-corner timing, from its final SDC and extraction, gives
+# each scan flop's clock arrival and the hold slack at its scan input. The
+# scan step below reads them to choose chain neighbours: a link between two
+# clock trees carries their skew against its hold, and in the fifth trial a
+# link from a gated branch to a flop on the register tree missed hold by
+# 0.05 ns in every mode. The patch does not change the clock nets.
+foreach lib $::env(REV2_TIMING_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(REV2_BASE_SDC)
+read_spef $::env(REV2_BASE_SPEF)
+report_worst_slack -min
+array unset ::clock_arrival
+array unset ::scan_hold
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  # the database's names carry the escapes that the timing names want
+  set clock_pin [get_pins -quiet $name/CLK]
+  set scan_pin [get_pins -quiet $name/SCD]
+  if {[llength $clock_pin] != 1 || [llength $scan_pin] != 1} {
+    utl::error FLW 974 "revision 2: no timing pins for $name"
+  }
+  set ::clock_arrival($name) [get_property $clock_pin arrival_min_rise]
+  set ::scan_hold($name) [get_property $scan_pin slack_min]
+}
+say "clock arrivals read for [array size ::clock_arrival] scan flops (fast corner, base extraction)"
+
 # SPARE POOL
 # A spare is free while every signal input sits on a tie net of its own group
 # and its output drives nothing. The clock pin of the flop is on the tree.
@@ -285,9 +316,12 @@ foreach step $plan {
 # SCAN CHAINS
 # Each new flop joins the chain of a flop on the same clock, within 250 um,
 # whose scan input comes from another such flop: it takes that flop's scan
-# input and enable, and feeds its own output to it. A flop on the same tree
-# branch comes first, since a chain link between branches has their skew
-# against its hold in the shift mode.
+# input and enable, and feeds its own output to it. Of the two new links,
+# the one into the new flop keeps the neighbour's scan-input path and its
+# hold slack less the new flop's clock lateness over the neighbour's; the one
+# out of it has the lateness plus the flop's clock-to-output less the hold
+# time (0.05 ns taken). A neighbour whose smaller estimate is at least
+# 0.1 ns comes first, the nearest of them; without one, the best estimate.
 proc ::flop_driving {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -365,10 +399,11 @@ foreach name [lsort [array names ::cell]] {
     if {$before eq "" || [clock_trace $before 1] ne $source} {
       continue
     }
-    # a neighbour on the same branch comes first, then the nearest
-    set rank [expr {([clock_trace $other 0] eq $branch ? 0 : 1000) + $d}]
+    set late [expr {$::clock_arrival([$inst getName]) - $::clock_arrival([$other getName])}]
+    set hold [expr {min($::scan_hold([$other getName]) - $late, $late + 0.05)}]
+    set rank [expr {$hold >= 0.1 ? $d : 1000.0 - 1000.0 * $hold}]
     if {$best eq "" || $rank < [lindex $best 2]} {
-      set best [list $other $d $rank]
+      set best [list $other $d $rank $hold]
     }
   }
   if {$best eq ""} {
@@ -393,7 +428,8 @@ foreach name [lsort [array names ::cell]] {
   $iterm connect $::gate_net($name,)
   pin_changed $next SCD
   touch $::gate_net($name,)
-  say [format "scan: %s (%s) enters the chain ahead of %s, %.1f um" $name [$inst getName] [$next getName] [lindex $best 1]]
+  say [format "scan: %s (%s) enters the chain ahead of %s, %.1f um, estimated hold slack of its links %.3f ns" \
+    $name [$inst getName] [$next getName] [lindex $best 1] [lindex $best 3]]
 }
 
 # RECORD OF THE CELLS

@@ -2,8 +2,8 @@
 import re
 import sys
 
-def net_entries(path):
-    """Each NETS entry of a DEF file by net name, as its lines."""
+def net_entries(path, wanted=None):
+    """Each NETS entry of a DEF file by net name, as its lines (only the wanted names, if given)."""
     entries = {}
     inside = False
     current = None
@@ -18,7 +18,17 @@ def net_entries(path):
         match = re.match(r"\s*- (\S+)", line)
         if current is None and match:
             current = match.group(1)
+            if wanted is not None and current not in wanted:
+                if not line.rstrip().endswith(";"):
+                    current = ""
+                else:
+                    current = None
+                continue
             entries[current] = []
+        if current == "":
+            if line.rstrip().endswith(";"):
+                current = None
+            continue
         if current is not None:
             entries[current].append(line)
             if line.rstrip().endswith(";"):
@@ -28,14 +38,23 @@ def net_entries(path):
 
 
 def main():
-    patched_def, routed_def, routed_list, spliced_def, wire_report = sys.argv[1:6]
-    names = [line.strip() for line in open(routed_list) if line.strip()]
-
-
-    routed = net_entries(routed_def)
-    missing = [name for name in names if name not in routed]
-    if missing:
-        sys.exit(f"splice: {len(missing)} routed nets missing from {routed_def}: {missing[:5]}")
+    patched_def, routed_sources, spliced_def, wire_report = sys.argv[1:5]
+    # each routed net and the DEF of the route pass that routed it last
+    sources = {}
+    for line in open(routed_sources):
+        if line.strip():
+            name, path = line.split()
+            sources[name] = path
+    names = list(sources)
+    routed = {}
+    for path in sorted(set(sources.values())):
+        wanted_here = {name for name, source in sources.items() if source == path}
+        entries = net_entries(path, wanted_here)
+        missing = sorted(wanted_here - set(entries))
+        if missing:
+            sys.exit(f"splice: {len(missing)} routed nets missing from {path}: {missing[:5]}")
+        routed.update(entries)
+        print(f"splice: {len(wanted_here)} nets from {path}")
     wanted = set(names)
     replaced = 0
     inside = False
@@ -64,7 +83,7 @@ def main():
     # WIRE OF THE ROUTED NETS
     # The length of each routed net's segments, from the DEF's points, where *
     # repeats the coordinate before it.
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(routed_def).read(4096)).group(1))
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(patched_def).read(4096)).group(1))
     total = 0.0
     with open(wire_report, "w") as out:
         for name in names:
