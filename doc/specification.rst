@@ -1340,6 +1340,15 @@ eco/rev2:
   same limits, its own RTL and synthesis, and a ``[frozen]`` table against
   the base.
 
+The RTL patch also writes the reciprocal's divisor as 23 fraction bits under
+a constant leading 1. Release 1.3 held that 1 in a register without a reset,
+loaded with 1 at every start; synthesis made it a constant, so the netlist,
+and with it the layout, has no such register. The rtl check of the revision
+2 RTL against the layout left that register without a partner (25 of the
+reciprocal's registers then differed from arbitrary start states, where the
+register read 0), while the same module passed for the base RTL. Written as
+a constant, the RTL says what the netlist holds; the cells do not change.
+
 The bench's cases of both revisions stand in tests/cases. Those of release 1.3
 stay byte for byte; revision 2 adds ``frame_check_1zone`` and
 ``frame_check_8zones``, written by its model's generator.
@@ -1373,6 +1382,11 @@ by hand from these nets, and equivalence with that synthesis is the check.
    * - sampled ``frame_check``
      - MUX2 loaded where ``not_first`` is low
      - flop and MUX2 of one group
+   * - resets of the new flops
+     - the check bits from a BUF on the pipe reset's buffer net20128;
+       ``check_on`` from net20114 and ``frame_check`` from net19884, reset
+       buffers of the same resets with room under the fanout of eight
+     - the nearest free BUF
    * - ``shown``, ``first``, ``check_slot``
      - AOI21 used as NAND2 or NOR2, and INV; ``check_slot`` as NAND2 of
        ``next_byte[2]`` and ``[0]`` and NOR2 with the slot, reaching the
@@ -1388,7 +1402,9 @@ by hand from these nets, and equivalence with that synthesis is the check.
      - MUX2 on the CONTROL write strobe that synthesis already has
      - flop and MUX2 of the group nearest the register part
    * - ID and read-back
-     - ``rd_data[1:0]`` XORed with an ID read (NOR2, NAND2, NOR2), and
+     - ``rd_data[1:0]`` XORed with an ID read (NAND2 and NOR2 on the
+       base's NOR2 of ``cmd_addr[1:0]``, since ``cmd_addr[0]`` already
+       drives eight loads), and
        ``rd_data[3]`` ORed with a CONTROL read of the bit
      - NOR2, NAND2, XOR2, AOI21 and INV of the two nearest groups
 

@@ -204,6 +204,121 @@ die, between the offset sender's groups round the port registers and the
 register part's two groups to the north, which the ``frame_check`` net
 joins.
 
+A note on the sixth trial: the growing counts (12, 18, 24) were the
+router's own totals in one session. A second detailed route in the same
+session kept the router's view of the first (the seventh trial's first
+try stopped on DRT-0218 for every net released after the first route), so
+the route now runs each pass in a session of its own.
+
+Seventh to ninth trials
+-----------------------
+
+The route now runs in passes, each an OpenROAD session of its own
+(``eco/rev2/route_passes.sh``, at most six): a pass's nets with an antenna
+violation and both nets of each router violation go to the next pass, a
+held net in such a violation is released and routed again, and the next
+pass reads the DEF with the earlier passes' wires spliced in. The scan step
+chooses each new flop's neighbour on the base's fast-corner clock arrivals
+and scan-input hold slack (specification, section Revision 2). All three
+trials ran on the release 1.3.1 database (the antenna trial's eco variant)
+at 8 threads for the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - route
+   * - seventh
+     - route in passes, scan neighbours by clock arrival
+     - 237 nets in 6 passes, 7 held nets released; 1 Metal2 spacing
+       violation left between ``rev2_check1_n`` and
+       ``rev2_not_check_state``. The two swapped in every pass: routed
+       together, ``rev2_not_check_state`` broke the antenna rule (Metal3,
+       ratio 211.7 at ``spare_114_aoi21/B1``, 501 um of wire between
+       groups 093 and 114); routed alone, it met ``rev2_check1_n``.
+   * - eighth
+     - ``check_slot`` as NAND2 and NOR2, which the nearest free ones put
+       in group 103 beside its BUF
+     - 238 nets in 2 passes, 6 held nets released, no violation left
+   * - ninth
+     - the new flops' resets from reset nets with room (below)
+     - 243 nets in 2 passes, 6 held nets released, no violation left
+   * - tenth
+     - the ID read's ``cmd_addr[1:0] == 0`` from the base's own NOR2
+       (``_01973_``), since ``cmd_addr[0]`` drove eight loads
+     - 237 nets in 2 passes, 5 held nets released, no violation left
+   * - eleventh
+     - the router's patch rectangles held with their nets (below)
+     - 237 nets in 2 passes, 5 held nets released, no violation left
+
+The seventh trial's final database (after the final report, GDS, fill and
+seal ring) was read by the sign-off command (``--only`` all but the
+function checks, -j 4), stopped after 13 checks when the ninth trial was
+ready::
+
+    PASS  size, structure, antenna, placement, crossings, grid, corners, macros
+    PASS  frozen       15 of 15 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 325 s
+    PASS  parasitics   3 of 3 items passed, 326 s
+    PASS  slack        84 of 84 items passed, 331 s
+    FAIL  electrical   17 of 37 items passed, 328 s
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst place20116/X 17 (at most 8), place19877/X 9 (at most 8)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place20116/X 326.3 fF (at most 300)
+
+The scan link's hold miss is gone (slack passes in every mode and corner).
+The electrical misses were the new flops' resets: all nine flops of the
+sender hung on ``next_byte[0]``'s reset buffer (net20115, 8 loads before)
+and ``frame_check`` on ``enable``'s (net19876, 8 before). From the ninth
+trial the check bits take their reset from a spare BUF on the buffer's
+input net (net20128, 5 loads), ``check_on`` from its sibling net20114 (6
+loads) and ``frame_check`` from net19884 (5 loads), all of the same reset.
+
+The own checks on the seventh trial's layout, from the patched copy
+(``make rev2-gate``, ``make rev2-layout-checks``)::
+
+    GATE SCAN-SHIFT PASS: chains 2191/2191/2195/2197 flops, 8774 of 8774 scan flops, imbalance 0.27%
+    GATE RESET-X PASS: 26 output pins ... known from cycle -12
+    spares used by revision 2: 81 (aoi21 8, buf 9, flop 10, inv 5, mux2 10, nand2 10, nor2 11, oai21 8, xor2 10)
+    spare share 2.88% (1480 of 51399 instances, minimum 2%)
+    worst spare distance 192.6 um from _54934_ to group 094 (limit 250 um)
+    LAYOUT CHECK PASS
+    CLOCK INSERTION CHECK FAIL: no file constraints/func.sdc
+
+The clock insertion check reads the SDC beside its own script, and the
+copy had no constraints folder; ``eco/rev2/apply.sh`` now copies it.
+
+The ninth trial's layout went through the whole sign-off configuration
+(-j 6, 23:11 to 23:47)::
+
+    SIGNOFF FAIL ruffe_c2c (not signed off): 25 passed; failed: rtl, routing, drc, lvs, electrical, record
+    FAIL  electrical: fanout 9 at u_core.u_regs.cmd_addr[0]$_DFFE_PN0P_/Q (at most 8), every mode and corner
+    FAIL  routing: 22 Metal2 spacing (_09136_ and u_core.ofs_data_func[0], _18189_ and rev2_check2, ...),
+          1 short: net22739 to net23104 on Metal3 at 2424.965 1926.120 um
+    FAIL  drc: 22 of M2.b, at the same places
+    FAIL  lvs: 1 short, net23104 with net22739
+    FAIL  rtl: 25 of 8962 registers' next states differ (u_recip.quotient[0], remainder[*]);
+          1 register of the RTL has no partner: u_core.u_solver.u_recip.divisor[23]
+    FAIL  record: excepted_endpoints 13620, recorded as 13580 (the recorded row is release 1.3.1's)
+    PASS  frozen 15 of 15, equiv 6 of 6, slack 84 of 84 (hold +0.007 ns), bench 17 of 17,
+          mutants, coverage, gatesim 24 of 24, power 5 of 5 (39.069 mW), antenna, parasitics
+
+The router had reported no violation. Its held copies came from the wire
+paths, and the router's patch rectangles (RECT in the DEF, 94,015 on the
+die) are not on them: net22739 has a Metal3 patch from x 2424.87 to 2425.44
+um, and net23104's new jog at x 2424.96 lay on it. From the eleventh trial
+``eco/rev2/def_patches.py`` lists the patches of each pass's input DEF and
+the route holds them; net23104 now turns at x 2424.00.
+
+The rtl failure is the reciprocal's ``divisor[23]``: release 1.3's RTL
+loads it with 1 at every start and gives it no reset, and synthesis made
+it a constant, so the layout has no such register. For the base RTL the
+check passes; for the revision 2 RTL it found no partner and let the
+register read 0. The revision 2 RTL patch now writes the leading 1 as a
+constant (specification, section Revision 2), and on the ninth trial's
+netlist ``signoff run ... --only lock,design,bench,mutants,coverage,rtl``
+(-j 4) passed: bench 17 of 17, coverage, rtl 6 of 6 (422 s), mutants.
+
 Open
 ----
 

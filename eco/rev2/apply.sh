@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 src=build/rev2/src
 rm -rf "$src"
 mkdir -p "$src"
-cp -r rtl tb model design.json scripts flow tests "$src"/
+cp -r rtl tb model design.json scripts flow constraints tests "$src"/
 for patch in eco/rev2/*.patch; do
   patch -p1 -s -d "$src" --no-backup-if-mismatch <"$patch"
 done

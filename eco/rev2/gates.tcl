@@ -20,6 +20,12 @@ set NB0 [list pin "$offset.next_byte\[0\]\$_DFFE_PN0P_" Q]
 set NB2 [list pin "$offset.next_byte\[2\]\$_DFFE_PN0P_" Q]
 set FRAME_DONE [list pin "$offset.band_sent\$_DFF_PN0_" D]
 set PIPE_RESET [list pin "$offset.next_byte\[0\]\$_DFFE_PN0P_" RESET_B]
+# The pipe reset's buffers next to the sender each drive eight loads but
+# two: net20128, above next_byte[0]'s, drives five, and net20114 six. The
+# check bits take theirs from a spare BUF on net20128, check_on from
+# net20114, so that no reset net has more than eight loads.
+set PIPE_RESET_UP {net net20128}
+set PIPE_RESET_SIDE {net net20114}
 # next_byte == SEND_ZONES and ~byte_slot, as synthesis made them
 set ZONES_STATE {net _33665_}
 set NOT_SLOT {net _29744_}
@@ -30,7 +36,7 @@ set ::rev2_rewires {}
 # OFFSET SENDER SHARED LOGIC
 set anchor "$offset.next_byte\[0\]\$_DFFE_PN0P_"
 lappend ::rev2_cells [list cluster check_on $anchor {
-  {check_on flop {D {gate check_on_load} RESET_B PIPE_RESET}}
+  {check_on flop {D {gate check_on_load} RESET_B PIPE_RESET_SIDE}}
   {check_on_load mux2 {A0 {gate frame_check} A1 {gate check_on} S {gate not_first_shown}}}
 }]
 lappend ::rev2_cells \
@@ -41,7 +47,8 @@ lappend ::rev2_cells \
   [list single first_shown $anchor inv {A {gate not_first_shown}}] \
   [list single not_check_state $anchor nand2 {A NB2 B NB0}] \
   [list single check_slot $anchor nor2 {A NOT_SLOT B {gate not_check_state}}] \
-  [list single check_slot_drive $anchor buf {A {gate check_slot}}]
+  [list single check_slot_drive $anchor buf {A {gate check_slot}}] \
+  [list single check_reset $anchor buf {A PIPE_RESET_UP}]
 foreach bit {0 2} {
   set flop "$offset.next_byte\[$bit\]\$_DFFE_PN0P_"
   lappend ::rev2_cells \
@@ -55,7 +62,7 @@ foreach bit {0 1 2 3 4 5 6 7} {
   set port "$offset.ofs_data\[$bit\]\$_DFFE_PN0P_"
   set reg check$bit
   lappend ::rev2_cells [list cluster $reg $port [list \
-    [list $reg flop [list D [list gate ${reg}_next] RESET_B PIPE_RESET]] \
+    [list $reg flop [list D [list gate ${reg}_next] RESET_B {gate check_reset}]] \
     [list ${reg}_kept nor2 [list A {gate first_shown} B [list gate $reg Q_N]]] \
     [list ${reg}_sum xor2 [list A [list gate ${reg}_kept] B [list pin $port Q]]] \
     [list shown$bit buf {A {gate shown}}] \
@@ -66,26 +73,29 @@ foreach bit {0 1 2 3 4 5 6 7} {
 }
 
 # REGISTER PART
-set ADDR0 [list pin "$regs.cmd_addr\[0\]\$_DFFE_PN0P_" Q]
-set ADDR1 [list pin "$regs.cmd_addr\[1\]\$_DFFE_PN0P_" Q]
 set DATA3 [list pin "$regs.cmd_data\[3\]\$_DFFE_PN0P_" Q]
 set CORE_RESET [list pin "$regs.enable\$_DFFE_PN0P_" RESET_B]
+# the register part's reset buffer net19876 (enable's) drives eight loads,
+# its sibling net19884 five
+set CORE_RESET_SIDE {net net19884}
 # cmd_addr[6:2] == 0, the EXECUTE read of an own register and its inverse,
 # cmd_addr == CONTROL, and the inverse of the CONTROL write strobe
 set HIGH_ADDR_ZERO {net _09278_}
+# cmd_addr[1:0] == 0: the base's own NOR2 of the two bits (_37046_), since
+# cmd_addr[0] already drives eight loads
+set LOW_ADDR_ZERO {net _01973_}
 set OWN_READ {net _32031_}
 set NOT_OWN_READ {net _32055_}
 set CONTROL_ADDR {net _09304_}
 set NOT_CONTROL_WRITE {net _09306_}
 
 lappend ::rev2_cells [list cluster frame_check "$regs.enable\$_DFFE_PN0P_" {
-  {frame_check flop {D {gate frame_check_load} RESET_B CORE_RESET}}
+  {frame_check flop {D {gate frame_check_load} RESET_B CORE_RESET_SIDE}}
   {frame_check_load mux2 {A0 DATA3 A1 {gate frame_check} S NOT_CONTROL_WRITE}}
 }]
 set anchor "$regs.rd_data\[0\]\$_DFFE_PN0P_"
 lappend ::rev2_cells \
-  [list single low_addr_zero $anchor nor2 {A ADDR0 B ADDR1}] \
-  [list single not_id_addr $anchor nand2 {A {gate low_addr_zero} B HIGH_ADDR_ZERO}] \
+  [list single not_id_addr $anchor nand2 {A LOW_ADDR_ZERO B HIGH_ADDR_ZERO}] \
   [list single id_read $anchor nor2 {A {gate not_id_addr} B NOT_OWN_READ}]
 foreach bit {0 1} {
   set flop "$regs.rd_data\[$bit\]\$_DFFE_PN0P_"

@@ -123,3 +123,12 @@ rev2-new-paths:
 	  REV2_RECORD=$(REV2_USED) REV2_MODE=$(mode) REV2_CORNER=$(corner) REV2_OUT=$(REV2_REPORTS)/rev2_paths_$(mode)_$(corner).txt \
 	  $(REV2_RUN) $(REV2_DIR)/new_paths.tcl > $(REV2_LOGS)/new_paths_$(mode)_$(corner).log 2>&1 || exit 1;))
 	grep -h "^worst" $(REV2_REPORTS)/rev2_paths_*.txt
+
+# ECO RECORD
+# runs/rev2_record.rst from the build of a release run (RECORD_COMMIT names
+# its commit), with the layout check's log of that run.
+RECORD_COMMIT ?= $(shell git -C $(REV2_ROOT) rev-parse --short HEAD)
+RECORD_LAYOUT_LOG ?= $(REV2_ROOT)/build/signoff_log/layout_checks.log
+.PHONY: rev2-record
+rev2-record:
+	cd $(REV2_DIR) && python3 record.py $(REV2_ROOT)/build $(RECORD_COMMIT) $(REV2_ROOT)/runs/rev2_record.rst $(RECORD_LAYOUT_LOG)

@@ -104,6 +104,22 @@ foreach entry [read_list $::env(REV2_WORK)/pins.txt] {
   lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
+# The router's patch rectangles (RECT in the DEF) are not on the wire path
+# that wire_shapes walks; eco/rev2/def_patches.py lists them from the input
+# DEF, and they join their nets' shapes. Left out, the held copies missed
+# them, and the seventh to ninth trials' routes met them: 22 Metal2 spacing
+# markers and a Metal3 short in the sign-off DRC and LVS, none seen by the
+# router.
+set tech [[ord::get_db] getTech]
+array set patches_of {}
+foreach line [read_list $::env(REV2_PATCHES)] {
+  lassign $line name layer_name x0 y0 x1 y1
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 976 "revision 2 route: no layer $layer_name for a patch of $name"
+  }
+  lappend patches_of($name) [list $layer_name [list $x0 $y0 $x1 $y1] [list $layer $x0 $y0 $x1 $y1]]
+}
 array set shapes_of {}
 set cleared {}
 set clearing [expr {$pass == 1}]
@@ -116,6 +132,9 @@ foreach net [$block getNets] {
     continue
   }
   set shapes [wire_shapes $wire]
+  if {[info exists patches_of([$net getName])]} {
+    lappend shapes {*}$patches_of([$net getName])
+  }
   set shapes_of([$net getName]) $shapes
   if {[$net getSigType] eq "CLOCK" || !$clearing} {
     continue

@@ -20,7 +20,8 @@ else
   input=$work/spliced_$((start - 1)).def
 fi
 for pass in $(seq "$start" $max_passes); do
-  REV2_PASS=$pass REV2_INPUT_DEF=$input REV2_TODO=$work/todo_$pass.txt \
+  python3 "$dir/def_patches.py" "$input" "$work/patches_$pass.txt"
+  REV2_PASS=$pass REV2_INPUT_DEF=$input REV2_TODO=$work/todo_$pass.txt REV2_PATCHES=$work/patches_$pass.txt \
     openroad -no_splash -threads "$threads" -exit "$dir/route.tcl"
   last=$pass
   next=$work/todo_$((pass + 1)).txt
