@@ -1,6 +1,7 @@
 # TIMING OF THE NEW PATHS
-# Reads revision 2's final database with one corner's Liberty, the SDC that
-# the sign-off run wrote for one mode at that corner and its extraction, and
+# Reads revision 2's final database with one corner's Liberty, the project's
+# SDC of one mode (as the sign-off run reads it, with the clocks propagated)
+# and the sign-off run's extraction at that corner, and
 # writes the worst setup and hold slack at each pin of the used spares: the
 # output of each gate, and the data, scan and clock pins of each flop. One
 # corner per session (REV2_CORNER, REV2_MODE).
@@ -9,6 +10,7 @@ foreach lib $::env(REV2_LIBS) {
 }
 read_db $::env(REV2_ODB)
 read_sdc $::env(REV2_SDC)
+set_propagated_clock [all_clocks]
 read_spef $::env(REV2_SPEF)
 report_worst_slack -max
 report_worst_slack -min

@@ -24,18 +24,27 @@ for pass in $(seq "$start" $max_passes); do
   REV2_PASS=$pass REV2_INPUT_DEF=$input REV2_TODO=$work/todo_$pass.txt REV2_PATCHES=$work/patches_$pass.txt \
     openroad -no_splash -threads "$threads" -exit "$dir/route.tcl"
   last=$pass
+  # this pass's wires spliced into its input, for the check and the next pass
+  sed "s|\$| $work/routed_$pass.def|" "$work/routed_$pass.txt" >"$work/sources_$pass.txt"
+  python3 "$dir/splice.py" "$input" "$work/sources_$pass.txt" "$work/spliced_$pass.def" "$work/wire_$pass.txt"
+  cat "$work"/routed_[0-9]*.txt | LC_ALL=C sort -u >"$work/routed_upto_$pass.txt"
   next=$work/todo_$((pass + 1)).txt
+  cp "$next" "$work/todo_router_$((pass + 1)).txt"
+  REV2_CHECK_DEF=$work/spliced_$pass.def REV2_ROUTED=$work/routed_upto_$pass.txt \
+    REV2_CHECK_REPORT=$REV2_REPORTS/rev2_check_$pass.rpt REV2_NEXT=$next \
+    openroad -no_splash -threads "$threads" -exit "$dir/check_region.tcl"
+  LC_ALL=C sort -u "$next" -o "$next"
+  # a held net that the check sends on is released
+  LC_ALL=C comm -23 "$next" "$work/routed_upto_$pass.txt" | LC_ALL=C comm -23 - \
+    <(LC_ALL=C sort -u "$work/released_$pass.txt") >>"$work/released_$pass.txt"
   if [ ! -s "$next" ]; then
     echo "route: pass $pass leaves nothing"
     break
   fi
   if [ "$pass" -eq "$max_passes" ]; then
-    echo "route: the last pass, $pass, leaves $(wc -l <"$next") nets with router or antenna violations: $(tr '\n' ' ' <"$next")"
+    echo "route: the last pass, $pass, leaves $(wc -l <"$next") nets with router, antenna or check violations: $(tr '\n' ' ' <"$next")"
     break
   fi
-  # the next pass reads this pass's wires spliced into its own input
-  sed "s|\$| $work/routed_$pass.def|" "$work/routed_$pass.txt" >"$work/sources_$pass.txt"
-  python3 "$dir/splice.py" "$input" "$work/sources_$pass.txt" "$work/spliced_$pass.def" "$work/wire_$pass.txt"
   input=$work/spliced_$pass.def
 done
 python3 - "$work" "$last" <<'PYTHON'

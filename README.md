@@ -58,8 +58,24 @@ scripts and its own sign-off configuration (specification, section
 Revision 2). Its bench passes on the RTL (17 of 17 items), its mutant check
 now catches mutant 99 with a stuck bit in one macro model (5 survivors),
 and the revision 2 review is in `doc/design_review.rst` (C1 to C12).
-Its layout has been tried on the release 1.3.1 database but has no sign-off
-run yet; `runs/rev2.rst` has the trials and what stays open.
+
+`make signoff` now builds release 1.4: release 1.3.1's base from the frozen
+sources, a check that its routed and final DEFs equal release 1.3.1's
+(`eco/rev2/base.md5`), then `make rev2-layout` (81 spares wired, only the
+touched nets routed again, in passes), the sign-off command on
+`eco/rev2/signoff/ruffe_c2c.toml` and the own checks from the patched copy.
+`make signoff-base` signs off the base alone, as release 1.3.1 was.
+
+The eleventh layout trial on the release 1.3.1 database (`runs/rev2.rst`)
+passed 28 of the sign-off command's checks, frozen (15 of 15), equiv, rtl,
+LVS, gatesim, slack (hold +0.006 ns), electrical and power (39.07 mW)
+among them, and every own check (scan chains 2191/2191/2195/2197, reset,
+BIST faults, layout with the spares left at 2.88% and within 192.6 um,
+clock insertion, strict antenna deck, and their negative cases). It failed
+routing and DRC on 5 Metal2 spacing markers between rerouted nets and held
+wires, which the route's router had not seen; the route now checks its
+spliced result with the router's checker and routes such pairs again. No
+sign-off run of revision 2 has ended yet.
 
 ## Release 1.3 (previous)
 
@@ -208,19 +224,15 @@ is that of release 1.2.
 
 ## What is open
 
-- Revision 2 (the frame check byte) has no sign-off run, and `make
-  signoff` still builds release 1.3.1 only. Its function checks pass on the
-  RTL and its patched netlist passes equiv and structure. A trial layout on
-  the release 1.3.1 database passed frozen (15 of 15: every cell, the base
-  layers and every held wire unchanged) but failed routing (9 shorts),
-  parasitics, electrical, antenna (3 nets), DRC (15 Metal2 spacing markers
-  where the route met held wires), LVS (the shorts and 13 opens at scan
-  inputs) and hold (-0.050 ns on a scan link). The scan nets' opens and
-  shorts and the electrical misses are fixed in the scripts but not yet
-  seen in a layout; the spacing and antenna misses are not, and the route
-  still moves 30 to 38 nets of the base off the spare outputs it uses. The rtl check leaves the reciprocal's constant
-  `divisor[23]` without a partner, and the layout check's spare rules do not
-  yet know used spares (`runs/rev2.rst`).
+- Revision 2 (the frame check byte) has no sign-off run yet. Its
+  eleventh layout trial failed only routing and DRC (5 Metal2 spacing
+  markers at rerouted nets, which the route now checks for itself) and the
+  record check (its excepted endpoints differ from release 1.3.1's recorded
+  row by the new flops' 40). The route moves 34 signal nets of the base off
+  the spare outputs it uses and releases 3 to 5 held nets from spacing
+  conflicts, all named in the `[frozen]` except list. The new paths' hold
+  margin is small: worst hold +0.006 ns over all modes and corners, against
+  +0.033 ns in release 1.3.1 (`runs/rev2.rst`).
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
   the fourth to the twelfth, and alone with `signoff run --only routing`
