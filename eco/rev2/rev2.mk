@@ -112,20 +112,12 @@ rev2-layout-negative:
 	else echo "NOT CAUGHT free_spare_record: failed without the message"; exit 1; fi
 
 # TIMING OF THE NEW PATHS
-# At the slow and fast corners in the functional and shift modes, on the
-# sign-off run's extraction (build/signoff/ruffe_c2c) and the project's SDC.
-# The SDC that the sign-off run writes (effective.sdc) gives loads in fF
-# without a unit line, so a session whose Liberty is in pF reads them
-# 1,000 times too large.
+# At the slow and fast corners in the functional and shift modes, from the
+# sign-off run's endpoint tables (build/signoff/ruffe_c2c/timing).
 REV2_SIGNOFF = $(REV2_ROOT)/build/signoff/ruffe_c2c
 .PHONY: rev2-new-paths
 rev2-new-paths:
-	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(foreach mode,func shift,\
-	  cd $(REV2_ROOT) && REV2_LIBS="$(LIBS_$(corner))" REV2_ODB=$(REV2_RESULTS)/6_final.odb \
-	  REV2_SDC=constraints/$(if $(filter func,$(mode)),func,test).sdc REV2_SPEF=$(REV2_SIGNOFF)/parasitics/$(corner).spef \
-	  REV2_RECORD=$(REV2_USED) REV2_MODE=$(mode) REV2_CORNER=$(corner) REV2_OUT=$(REV2_REPORTS)/rev2_paths_$(mode)_$(corner).txt \
-	  $(REV2_RUN) $(REV2_DIR)/new_paths.tcl > $(REV2_LOGS)/new_paths_$(mode)_$(corner).log 2>&1 || exit 1;))
-	grep -h "^worst" $(REV2_REPORTS)/rev2_paths_*.txt
+	python3 $(REV2_DIR)/new_paths.py $(REV2_SIGNOFF) $(REV2_WORK)/pins.txt $(REV2_USED) $(REV2_REPORTS)/rev2_paths.txt
 
 # ECO RECORD
 # runs/rev2_record.rst from the build of a release run (RECORD_COMMIT names
