@@ -1460,6 +1460,16 @@ reads the DEF with the earlier passes' wires spliced in, so that they are
 held too. A second route in one session kept the router's view of the
 first, and its new nets' guides reached no pin (DRT-0218).
 
+The held copies carry each net's wires, vias and the router's patch
+rectangles (``eco/rev2/def_patches.py``; the wire path that the copy walks
+leaves the patches out). After each pass a session of its own reads the
+spliced DEF with every net as it is and runs the router's checker
+(``drt::check_drc``) over the region of the routed nets
+(``eco/rev2/check_region.tcl``); both nets of each violation that involves
+a routed net go to the next pass. The route's own router, with the other
+nets special, missed some spacing to held wires that this check and the
+sign-off DRC both find.
+
 The ``[frozen]`` table keeps the base layers, ports, pins, pin order and
 outline, and names the metal and via layers that the change uses, Metal1
 to Metal5 and Via1 to Via4, so that their wires are held as well: only the

@@ -251,6 +251,12 @@ at 8 threads for the route.
    * - eleventh
      - the router's patch rectangles held with their nets (below)
      - 237 nets in 2 passes, 5 held nets released, no violation left
+   * - twelfth
+     - each pass's spliced result checked with the router's checker over
+       the change's region, both nets of a violation routed again
+     - 242 nets in 2 passes: the check after pass 1 sent 9 more nets on
+       (the 5 Metal2 pairs below), pass 2 routed 19, and the check after
+       it found no violation; 10 held nets released
 
 The seventh trial's final database (after the final report, GDS, fill and
 seal ring) was read by the sign-off command (``--only`` all but the
@@ -309,6 +315,29 @@ die) are not on them: net22739 has a Metal3 patch from x 2424.87 to 2425.44
 um, and net23104's new jog at x 2424.96 lay on it. From the eleventh trial
 ``eco/rev2/def_patches.py`` lists the patches of each pass's input DEF and
 the route holds them; net23104 now turns at x 2424.00.
+
+The eleventh trial's layout went through the whole configuration
+(-j 6, 00:09 to 00:43)::
+
+    SIGNOFF FAIL ruffe_c2c (not signed off): 28 passed; failed: routing, drc, record
+    FAIL  routing: 5 Metal2 spacing: _32031_ and u_core.rd_data[3] at 2402.400 2092.205 um,
+          rev2_shown and u_core.u_smoother.loaded[43] at 2261.280 1219.445 um, ...
+    FAIL  drc: 5 of M2.b, at the same places
+    FAIL  record: excepted_endpoints 13620, recorded as 13580
+    PASS  frozen, equiv, rtl, lvs, electrical (37 of 37), slack (setup +0.056 ns, hold +0.006 ns),
+          gatesim, bench, mutants, coverage, power (39.071 mW), ir, antenna, clocks, sdc and the rest
+
+and every own check passed (scan, reset, BIST faults, layout, clock
+insertion, strict antenna deck, and the negative cases of each). Each of
+the 5 markers is between a routed net and a held wire that the route's
+router had reported clean; the router's checker in a session of its own on
+the spliced DEF (``eco/rev2/check_region.tcl``, 3 minutes) found the same
+5, and from the twelfth trial the route sends both nets of each on.
+
+The worst hold of the layout is a new scan link, ``head_state[23]`` into
+``spare_092_flop/SCD``, +0.006 ns at fast, where the scan step had
+estimated 0.110 ns from the base's timing; the estimate leaves out the
+spare flop's own hold time and the new wire.
 
 The rtl failure is the reciprocal's ``divisor[23]``: release 1.3's RTL
 loads it with 1 at every start and gives it no reset, and synthesis made
