@@ -124,5 +124,5 @@ CHECKLIST_OUT ?= doc/checklist.rst
 CHECKLIST_ARGS ?=
 
 checklist:
-	cd $(HANDOFF_ROOT) && $(PYTHON) scripts/checklist.py --build $(HANDOFF_BUILD) --out $(CHECKLIST_OUT) \
+	cd $(HANDOFF_ROOT) && $(PYTHON) scripts/checklist.py --build $(HANDOFF_BUILD) --out $(CHECKLIST_OUT) --variant $(HANDOFF_VARIANT) \
 	  $(if $(CHECKLIST_COMMIT),--commit "$(CHECKLIST_COMMIT)") $(CHECKLIST_ARGS)

@@ -20,12 +20,14 @@ parser.add_argument("--limits", default="signoff/ruffe_c2c.limits.toml")
 parser.add_argument("--commit", help="commit of the run, when the build is not inside its checkout")
 parser.add_argument("--out", default="doc/checklist.rst", help="'-' prints without writing")
 parser.add_argument("--allow-missing", action="store_true", help="exit 0 although figures are missing")
+parser.add_argument("--variant", default="eco", help="the flow variant that the sign-off run read (rev2 for release 1.4)")
 arguments = parser.parse_args()
 os.chdir(ROOT)
 build = arguments.build
 report_path = os.path.join(build, "signoff/ruffe_c2c/report.json")
 logs = os.path.join(build, "signoff_log")
-results = os.path.join(build, "flow/results/ihp-sg13g2/ruffe_c2c/eco")
+variant = arguments.variant
+results = os.path.join(build, f"flow/results/ihp-sg13g2/ruffe_c2c/{variant}")
 rows = []
 timing_rows = []
 notes = []
@@ -81,8 +83,8 @@ def item(name, key):
 
 
 # The report must be of the database and GDS in the build.
-for relative in ("build/flow/results/ihp-sg13g2/ruffe_c2c/eco/6_final.odb",
-                 "build/flow/results/ihp-sg13g2/ruffe_c2c/eco/6_final_filled.gds"):
+for relative in (f"build/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final.odb",
+                 f"build/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final_filled.gds"):
     path = os.path.join(build, relative[len("build/"):])
     recorded = report.get("inputs", {}).get(relative)
     if recorded is None:
@@ -220,7 +222,7 @@ share = search(layout_log, r"^spare share ([\d.]+)% \((\d+) of (\d+) instances, 
 distance = search(layout_log, r"^worst spare distance ([\d.]+) um .*\(limit (\d+) um\)")
 layout = search(layout_log, r"^LAYOUT CHECK (PASS|FAIL): (?:\d+ failures? in )?(\S+)$")
 if layout and os.path.realpath(layout[1]) != os.path.realpath(os.path.join(results, "6_final.odb")):
-    faults.append(f"the layout checks read {layout[1]}, not the eco variant of this build")
+    faults.append(f"the layout checks read {layout[1]}, not the {variant} variant of this build")
 row("decap share", "at least 50% of the free row area after placement",
     decap and f"{decap[0]}%", "make check-layout", decap and verdict(float(decap[0]) >= 50))
 row("spare share", "2% of instances", share and f"{share[0]}% ({share[1]} of {share[2]} instances)",
@@ -229,7 +231,9 @@ row("spare distance", "every cell within 250 um of a spare group", distance and 
     "make check-layout", distance and verdict(float(distance[0]) <= 250))
 
 # MEMORY BIST ON THE FINAL NETLIST
-entry = item("gatesim", "final/test=mbist")
+# revision 2's bench runs the BIST with a fault case beside it (mbist,bist_fault)
+entry = item("gatesim", "final/test=mbist") or next(
+    (entry for entry in items("gatesim") if entry["name"].startswith("final/test=mbist,")), None)
 row("memory BIST on the final netlist", "passes on all 12 macros", entry and entry["text"],
     "signoff run, gatesim (bench run mbist)", entry and verdict(entry["status"] == "pass"))
 bist_log = read(os.path.join(logs, "gate_bist_faults.log"))
