@@ -196,8 +196,9 @@ antennas, so that layout has no GDS and no sign-off run. Each detailed
 route after a round of jumpers ended with more violations than the one
 before (12, 18, then 24), so the jumper rounds make the route worse.
 
-``doc/images/rev2_trial.png`` (``eco/rev2/picture.py``) shows the trial on
-the die: the 72 spare cells used (black), the patch's nets (red), the base
+A picture of that trial (``eco/rev2/picture.py``) showed it on the die; it
+is replaced by ``doc/images/rev2_change.png`` from the release 1.4 run,
+drawn the same way: the spare cells used (black), the patch's nets (red), the base
 nets that gained or lost a pin (blue) and the nets moved off spare outputs
 (green), beside the macros (grey). The change sits at the east end of the
 die, between the offset sender's groups round the port registers and the
@@ -348,21 +349,23 @@ constant (specification, section Revision 2), and on the ninth trial's
 netlist ``signoff run ... --only lock,design,bench,mutants,coverage,rtl``
 (-j 4) passed: bench 17 of 17, coverage, rtl 6 of 6 (422 s), mutants.
 
+Release 1.4
+-----------
+
+The twelfth trial's scripts, committed as 0ccc425, made release 1.4 in the
+thirteenth sign-off run (``runs/signoff.rst``): the same final DEF as the
+trial, SIGNOFF OPEN with only the ``tool:`` top_layer row, every own check
+passing, and the ECO record ``runs/rev2_record.rst``.
+
 Open
 ----
 
-- The route does not close: router spacing violations against held wires
-  (real: M2.b in the kit's deck) and 3 antenna violations, which jumpers
-  did not clear, and 30 to 38 nets of the base besides the touched ones
-  are routed again. A held net in such a violation will have to be let go
-  too, in a way that the router takes (the first try of that stopped on
-  DRT-0206).
-- The fifth trial's sign-off failures above: routing, parasitics and
-  electrical have fixes not yet seen in a sign-off run (the sixth trial
-  stopped on antennas first); the scan link's hold miss has none.
-- The rtl check's unpartnered ``divisor[23]``.
-- No revision 2 layout has been through the final report, the GDS or a
-  sign-off run, and the own checks have revision 2 patches only for the
-  scan check (``eco/rev2/checks.patch``); the layout check's spare rules
-  do not yet know used spares.
-- ``make signoff`` still builds release 1.3.1 only.
+- The hold margin of the new scan link into ``spare_092_flop/SCD`` is
+  +0.006 ns at fast; the scan step's estimate (0.110 ns) leaves out the
+  spare flop's hold time and the new wire.
+- The route moves 38 signal nets of the base off the used spare outputs
+  (34 of them come back on other wires) and releases 10 held nets from
+  spacing conflicts; all are in the except list with their reasons.
+- The route's own router, with the other nets special, misses spacing to
+  held wires that the region check then finds; the passes mend it, at
+  about 3 minutes a check.

@@ -202,6 +202,16 @@ router's violations.
      - 0
      - 51,399 instances in the spare check's count, as in release 1.3; 6 strict antenna diodes added by the ECO stage
      - 49.8%
+   * - rev2 variant, metal-only ECO through 81 spares on release 1.3.1 (release 1.4)
+     - 0ccc425 (thirteenth sign-off run)
+     - GDS, sign-off
+     - +0.056
+     - 0.000
+     - 0.006
+     - 0
+     - 0
+     - 51,399 instances, 81 of them used spares (2.88% of spares left); 242 nets routed again
+     - 49.8%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

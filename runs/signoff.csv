@@ -6,14 +6,14 @@ ruffe_c2c,bench_stream_start_ns,199959
 ruffe_c2c,cell_area_um2,989371
 ruffe_c2c,core_area_um2,4.43966e+06
 ruffe_c2c,die_area_um2,8.00324e+06
-ruffe_c2c,excepted_endpoints,13580
+ruffe_c2c,excepted_endpoints,13620
 ruffe_c2c,exceptions,23
-ruffe_c2c,hold_slack_ns,0.032839
+ruffe_c2c,hold_slack_ns,0.005509
 ruffe_c2c,max_delays_ns,8
 ruffe_c2c,multicycles,6
 ruffe_c2c,period_ns,8.333
-ruffe_c2c,power_mw,39.0684
-ruffe_c2c,setup_slack_ns,0.056124
-ruffe_c2c,synth_cells,47392
-ruffe_c2c,timed_endpoints,96734
-ruffe_c2c,wire_length_um,3.37694e+06
+ruffe_c2c,power_mw,39.0715
+ruffe_c2c,setup_slack_ns,0.056111
+ruffe_c2c,synth_cells,47640
+ruffe_c2c,timed_endpoints,96864
+ruffe_c2c,wire_length_um,3.40017e+06

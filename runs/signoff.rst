@@ -1,6 +1,76 @@
 Sign-off runs
 =============
 
+Thirteenth sign-off run (release 1.4, revision 2 as a metal-only ECO)
+---------------------------------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` (NUM_CORES=8) in a fresh clone
+with no tags, an empty build folder and an empty HOME, 22:41 to 02:34 UTC
+(3 h 53 min), beside trials at 4 to 8 threads. The clone began at 3fb28a1
+and was fast-forwarded to 0ccc425 during the base's layout and ECO steps;
+``git diff 3fb28a1 0ccc425`` touches only eco/rev2 and documents, so every
+revision 2 step and the sign-off run ran at 0ccc425::
+
+    PASS  layout  (5364 s)
+    PASS  eco  (5640 s)
+    PASS  base_match  (1 s)
+    PASS  rev2_layout  (1055 s)
+    PASS  signoff_run  (1818 s)
+    PASS  gate_scan_reset  (124 s)
+    PASS  gate_negative  (151 s)
+    PASS  gate_bist_faults  (87 s)
+    PASS  gate_bist_negative  (68 s)
+    PASS  layout_checks  (1304 s)
+    PASS  layout_negative  (163 s)
+    PASS  new_paths  (0 s)
+    PASS  handoff  (102 s)
+    PASS  handoff_negative  (1 s)
+    PASS  pinout  (2 s)
+    PASS  pinout_negative  (7 s)
+    FAIL  checklist  (0 s)
+          FAULT the sign-off report does not list build/flow/results/ihp-sg13g2/ruffe_c2c/eco/6_final_filled.gds among its inputs
+          FAULT the layout checks read .../rev2/6_final.odb, not the eco variant of this build
+          MISSING memory BIST on the final netlist (signoff run, gatesim (bench run mbist))
+
+    16 passed, 1 failed
+
+``base_match`` is ``md5sum -c eco/rev2/base.md5``: the rebuilt base's
+routed DEF (886e45071c61227f0ffa294329812e7a) and the ECO stage's final
+DEF (78a6b7759936d60fd90e1b4c907cab1b) equal release 1.3.1's. The
+revision 2 layout (``make rev2-layout``) wired 81 spares, routed 242 nets
+in 2 passes (the region check after pass 1 sent 9 nets of 5 Metal2 pairs
+on, the one after pass 2 found none) and released 10 held nets; its final
+DEF equals the twelfth trial's (ea5baea950e0f02c4d68ba2523e2724b). The
+checklist script read only the eco variant and a bench run named
+``mbist``; after the fix (91e39cc, ``--variant``), ``make checklist
+HANDOFF_VARIANT=rev2`` on the run's build gave 30 of 30 rows met. The
+sign-off command's verdict on ``eco/rev2/signoff/ruffe_c2c.toml``::
+
+    PASS  frozen       15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        84 of 84 items passed
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 68 nets above Metal5: ... [open: tool: ...]
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF OPEN ruffe_c2c (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+
+Power 39.071 mW (clock network 10.204 mW), setup +0.056 ns (0.056111),
+hold +0.006 ns (0.005509, fast, the new scan link into
+``spare_092_flop/SCD``), 96,864 timed endpoints, 13,620 excepted (40 more
+than release 1.3.1: the ten new scan flops), ``runs/signoff.csv``
+recorded. The frozen check: cells_added, cells_removed, cells_resized and
+cells_moved 0, nets_rerouted 234. Own checks, from the patched copy: scan
+chains 2191/2191/2195/2197 (0.27%), reset-X pass, 12 of 12 BIST fault
+runs, utilization 49.8%, 81 spares used and 2.88% left within 193.0 um,
+link clock insertion 0.86 to 1.52 ns at slow, the strict antenna deck 0
+markers, and every negative case caught (among them a record that names a
+free spare as used). ``runs/rev2_record.rst`` is this run's ECO record.
+
 Twelfth sign-off run (release 1.3.1, uninterrupted)
 ----------------------------------------------------
 

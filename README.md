@@ -20,6 +20,70 @@ east end of channel 1 beside the SPI pads, with the pad ring around. Right:
 the `clk_core` tree of the same layout at slow (the flow's final report).
 `doc/images/congestion.png` is the global-route map of the same run.
 
+## Release 1.4
+
+Release 1.4 is revision 2 of the chip: each offset frame may end with a
+check byte (CONTROL[3] `frame_check`, the XOR of the frame's bytes, so that
+the head controller can reject a damaged frame), and ID reads 0xC2C2. It is
+made as a **metal-only ECO** on the release 1.3.1 layout through its spare
+groups: 81 spare cells wired and 242 nets routed again, with every cell of
+the base, its place and orientation, the fillers and the decap unchanged
+(the sign-off command's frozen check: cells_added 0, cells_moved 0,
+nets_rerouted 234, 15 of 15 items). The design is still **not signed
+off**: the sign-off command ends **SIGNOFF OPEN** with 28 checks passed and
+only the routing check's `tool:` top_layer row open, as in release 1.3.1.
+
+<img src="doc/images/rev2_change.png" width="420" alt="revision 2 on the die">
+
+The change on the die (`eco/rev2/picture.py`, from the release run): the
+used spares (black), the patch's nets (red), the base nets that gained or
+lost a pin (blue) and the nets moved off the used spare outputs (green),
+beside the macros (grey), at the east end between the offset sender and
+the register part.
+
+It was built by one `make signoff SIGNOFF_ARGS=--record` (NUM_CORES=8) in
+a fresh clone with no tags, an empty build folder and an empty HOME, 22:41
+to 02:34 UTC (3 h 53 min, the thirteenth sign-off run in
+`runs/signoff.rst`). The clone started at 3fb28a1 and was fast-forwarded
+to 0ccc425 while its base steps ran; the commits between them change only
+`eco/rev2` and documents, so the base was built from the same sources and
+every revision 2 step ran at 0ccc425. The run rebuilt release 1.3.1's base
+from the frozen sources, and its routed and final DEFs equal release
+1.3.1's (`eco/rev2/base.md5`). Its checklist step failed, since the
+checklist script read only the eco variant; after the fix (91e39cc),
+`make checklist HANDOFF_VARIANT=rev2` on the run's build gave 30 of 30
+rows met (`doc/checklist.rst`). 16 of its 17 steps passed.
+
+| target | release 1.4 | release 1.3.1 |
+|---|---|---|
+| sign-off verdict | OPEN, 28 passed, only `tool:` top_layer | OPEN, 27 passed, only `tool:` top_layer |
+| frozen base (cells, base layers, ports, pins, outline, held wires) | 15 of 15 items | not applicable |
+| equiv with the revision 2 synthesis; rtl with the revision 2 RTL | pass; pass (6 of 6) | not applicable; pass |
+| DRC, LVS, antenna on the filled GDS | pass, pass, pass | pass, pass, pass |
+| strict antenna deck | 0 markers | 0 markers |
+| power on the workload, at most 44.0 mW | 39.07 mW | 39.07 mW |
+| clock network power, at most 14.0 mW | 10.20 mW | 10.20 mW |
+| setup, worst mode and corner | +0.056 ns | +0.056 ns |
+| hold, worst mode and corner | +0.006 ns (a new scan link) | +0.033 ns |
+| scan chains | 2191/2191/2195/2197, imbalance 0.27% | 2191 each |
+| spares left | 2.88% of instances, every cell within 193.0 um | 3.06%, within 140.2 um |
+| tapeout checklist | 30 of 30 rows met | 30 of 30 |
+
+The ECO record (`runs/rev2_record.rst`, `eco/rev2/record.py`) lists the
+spares used by kind and distance, the scan joins, the nets routed again
+and their wire, the frozen figures and the new paths' timing at slow and
+fast; `runs/rev2.rst` has the twelve layout trials that led to it. The
+frozen RTL, bench and flow are unchanged (the checklist script gained a
+variant option whose default keeps the base's record): revision 2 lives in
+`eco/rev2` as patches that `make rev2-src` applies to a copy, a gate list
+for the spares, the ECO scripts and its own sign-off configuration
+(`eco/rev2/signoff/ruffe_c2c.toml`, with a `[frozen]` table against the
+base); the specification's section Revision 2 and the interface describe
+the change, and `doc/design_review.rst` holds its review (C1 to C12).
+`make signoff` builds release 1.4; `make signoff-base` signs off the base
+alone, as release 1.3.1 was. Release 1.4 is tag `v1.4` in the checkout
+where it was made.
+
 ## Release 1.3.1
 
 Release 1.3.1 is release 1.3 with the ECO stage's antenna step: a diode
@@ -29,7 +93,7 @@ left in release 1.3, so the tapeout checklist (`doc/checklist.rst`) has 30
 of 30 rows met. The design is still **not signed off**: the sign-off command
 ends **SIGNOFF OPEN** with 27 checks passed and only the routing check's
 `tool:` top_layer row open. Release 1.3.1 is tag `v1.3.1`; its layout is
-the base of revision 2 (below).
+the base of revision 2 (release 1.4, above).
 
 It was built by one `make signoff SIGNOFF_ARGS=--record` (NUM_CORES=8) in
 a fresh clone of e415ab5 with an empty build folder and an empty HOME (the
@@ -46,36 +110,6 @@ placed six diodes in its first pass and read clean in its second.
 | setup, worst mode and corner | +0.056 ns | +0.056 ns |
 | hold, worst mode and corner | +0.033 ns | +0.033 ns |
 | ECO stage | 4,843 s, 2 passes | 4,357 s, 2 passes |
-
-## Revision 2 (in progress)
-
-Revision 2 adds a check byte to the offset frame (CONTROL[3]
-`frame_check`) and reads ID 0xC2C2, as a metal-only ECO on the release
-1.3.1 layout through the spare groups. The frozen RTL, bench and scripts
-stay as they are; the change is in `eco/rev2` as patches that
-`make rev2-src` applies to a copy, a gate list for the spares, the ECO
-scripts and its own sign-off configuration (specification, section
-Revision 2). Its bench passes on the RTL (17 of 17 items), its mutant check
-now catches mutant 99 with a stuck bit in one macro model (5 survivors),
-and the revision 2 review is in `doc/design_review.rst` (C1 to C12).
-
-`make signoff` now builds release 1.4: release 1.3.1's base from the frozen
-sources, a check that its routed and final DEFs equal release 1.3.1's
-(`eco/rev2/base.md5`), then `make rev2-layout` (81 spares wired, only the
-touched nets routed again, in passes), the sign-off command on
-`eco/rev2/signoff/ruffe_c2c.toml` and the own checks from the patched copy.
-`make signoff-base` signs off the base alone, as release 1.3.1 was.
-
-The eleventh layout trial on the release 1.3.1 database (`runs/rev2.rst`)
-passed 28 of the sign-off command's checks, frozen (15 of 15), equiv, rtl,
-LVS, gatesim, slack (hold +0.006 ns), electrical and power (39.07 mW)
-among them, and every own check (scan chains 2191/2191/2195/2197, reset,
-BIST faults, layout with the spares left at 2.88% and within 192.6 um,
-clock insertion, strict antenna deck, and their negative cases). It failed
-routing and DRC on 5 Metal2 spacing markers between rerouted nets and held
-wires, which the route's router had not seen; the route now checks its
-spliced result with the router's checker and routes such pairs again. No
-sign-off run of revision 2 has ended yet.
 
 ## Release 1.3 (previous)
 
@@ -224,15 +258,23 @@ is that of release 1.2.
 
 ## What is open
 
-- Revision 2 (the frame check byte) has no sign-off run yet. Its
-  eleventh layout trial failed only routing and DRC (5 Metal2 spacing
-  markers at rerouted nets, which the route now checks for itself) and the
-  record check (its excepted endpoints differ from release 1.3.1's recorded
-  row by the new flops' 40). The route moves 34 signal nets of the base off
-  the spare outputs it uses and releases 3 to 5 held nets from spacing
-  conflicts, all named in the `[frozen]` except list. The new paths' hold
-  margin is small: worst hold +0.006 ns over all modes and corners, against
-  +0.033 ns in release 1.3.1 (`runs/rev2.rst`).
+- Release 1.4's hold margin is small: +0.006 ns at fast on the new scan
+  link from `u_core.u_smoother.head_state[23]` into `spare_092_flop/SCD`,
+  where the scan step's estimate from the base's timing was 0.110 ns (it
+  leaves out the spare flop's own hold time and the new wire); release
+  1.3.1 had +0.033 ns. It passes, but a metal-only ECO has no hold buffer
+  to add.
+- The hand-off SDC of every mode (`build/handoff/ruffe_c2c_MODE.sdc`,
+  releases 1.3, 1.3.1 and 1.4) is the sign-off run's effective SDC, whose
+  loads are in fF (`set_load -pin_load 5000.000000`) with no unit line; a
+  session whose first Liberty is in pF, as the kit's are, reads 5,000 pF.
+  The hand-off readback reads the SDC but does not check the loads. Found
+  in release 1.4's new-path timing; not yet mended.
+- Release 1.4's run was fast-forwarded from 3fb28a1 to 0ccc425 during its
+  base steps (only `eco/rev2` and documents changed), and its checklist
+  step failed on the script's fixed eco variant and was run again after
+  the fix (91e39cc); a run of one commit from start to end has not been
+  made.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5 (a `tool:` row, tried again at signoff 1.6d in every run from
   the fourth to the twelfth, and alone with `signoff run --only routing`
@@ -316,12 +358,15 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of b206496 in a clean clone with an empty HOME
-(NUM_CORES=4) ended with 18 passed, 0 failed in 8.5 minutes.
+damaged input. A dry run of 0ccc425 in a clean clone with an empty HOME
+(NUM_CORES=3, beside the release 1.4 run) ended with 18 passed, 0 failed
+in about 14 minutes.
 
-`make signoff` rebuilds the chip from a clean checkout: layout to the
-filled GDS with seal ring, the ECO stage, then the whole `signoff run` and,
-beside it, the project's own checks on the final layout (scan shift, reset,
+`make signoff` builds release 1.4 from a clean checkout: the base's layout
+to the filled GDS with seal ring and the ECO stage, the check that both
+equal release 1.3.1's, revision 2's metal-only ECO, then the whole
+`signoff run` on revision 2 and, beside it, the project's own checks on
+its final layout from the patched copy (scan shift, reset,
 BIST fault runs on every macro, utilization, decap, spares, tie cells, link
 clock insertion, floorplan rules and the strict antenna deck) with their
 damaged inputs, then `make handoff`, the pinout table and the checklist
