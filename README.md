@@ -358,9 +358,8 @@ placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
 placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of 0ccc425 in a clean clone with an empty HOME
-(NUM_CORES=3, beside the release 1.4 run) ended with 18 passed, 0 failed
-in about 14 minutes.
+damaged input. A dry run of d931c80 in a clean clone with an empty HOME
+(NUM_CORES=4) ended with 18 passed, 0 failed in 9 minutes.
 
 `make signoff` builds release 1.4 from a clean checkout: the base's layout
 to the filled GDS with seal ring and the ECO stage, the check that both
