@@ -35,6 +35,13 @@ HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final_filled.gds
 HANDOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_TIMING ?= $(HANDOFF_SIGNOFF)/timing
+# The sign-off run writes its effective SDCs with capacitance in fF; the
+# hand-off SDCs are written again in the Liberty's units (pF).
+HANDOFF_SDC_CAP_UNIT ?= fF
+# The specification's figures that each mode's SDC must hold, and one port
+# of each interface whose budgets the read-back compares with them.
+HANDOFF_LIMITS ?= $(HANDOFF_ROOT)/signoff/ruffe_c2c.limits.toml
+HANDOFF_SDC_PORTS ?= link_data[0] link_pause ofs_data[0] spi_mosi spi_miso
 
 HANDOFF_OPENROAD = $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_ENV = cd $(HANDOFF_ROOT) && HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK)
@@ -48,7 +55,8 @@ handoff:
 	$(MAKE) -C $(HANDOFF_ROOT) -f Makefile --no-print-directory handoff-readback
 	$(PYTHON) $(HANDOFF_DIR)/summary.py --out $(HANDOFF_OUT) --top $(HANDOFF_TOP) \
 	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
-	  --report $(HANDOFF_SIGNOFF)/report.json --sources $(HANDOFF_ODB) $(HANDOFF_GDS)
+	  --report $(HANDOFF_SIGNOFF)/report.json --sources $(HANDOFF_ODB) $(HANDOFF_GDS) \
+	  --limits $(HANDOFF_LIMITS)
 
 handoff-views:
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_OUT)/$(HANDOFF_TOP)* $(HANDOFF_OUT)/handoff.txt
@@ -64,9 +72,17 @@ handoff-views:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cmp $$first $(HANDOFF_TIMING)/$$mode/$$corner/effective.sdc || exit 1; \
 	  done; \
-	  cp $$first $(HANDOFF_OUT)/$(HANDOFF_TOP)_$$mode.sdc || exit 1; \
+	  $(call sdc_convert,$$first,$$mode) || exit 1; \
 	done
 	$(foreach corner,$(HANDOFF_CORNERS),$(call model_run,$(corner)) &&) true
+
+# The effective SDC, read in its own unit and written in the Liberty's, then
+# compared with it statement by statement before it becomes the hand-off SDC.
+sdc_convert = $(HANDOFF_ENV) HANDOFF_LIBS="$(LIBS_typ_1p20V_25C)" HANDOFF_NETLIST=$(HANDOFF_OUT)/$(HANDOFF_TOP).v \
+  HANDOFF_SDC_CAP_UNIT=$(HANDOFF_SDC_CAP_UNIT) HANDOFF_SDC_IN=$(1) HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(2).converted.sdc \
+  $(STA) -no_splash -exit $(HANDOFF_DIR)/convert_sdc.tcl > $(HANDOFF_WORK)/convert_sdc_$(2).log 2>&1 && \
+  $(PYTHON) $(HANDOFF_DIR)/sdc_units.py --mode $(2) --effective $(1) --effective-unit $(HANDOFF_SDC_CAP_UNIT) \
+  --converted $(HANDOFF_WORK)/$(2).converted.sdc --out $(HANDOFF_OUT)/$(HANDOFF_TOP)_$(2).sdc
 
 # Every corner gets a run of its own, because with several corners loaded
 # the timer writes the slow delays into every model.
@@ -94,15 +110,17 @@ spef_read = $(HANDOFF_ENV) HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_NETLIST=$(HANDOFF
   HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).spef \
   $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_DIR)/read_spef.tcl > $(HANDOFF_WORK)/read_spef_$(1).log 2>&1
 sdc_read = $(HANDOFF_ENV) HANDOFF_LIBS="$(LIBS_typ_1p20V_25C)" HANDOFF_NETLIST=$(HANDOFF_OUT)/$(HANDOFF_TOP).v \
-  HANDOFF_SDC=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).sdc \
+  HANDOFF_SDC=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(1).sdc HANDOFF_SDC_PORTS="$(HANDOFF_SDC_PORTS)" \
   $(STA) -no_splash -exit $(HANDOFF_DIR)/read_sdc.tcl > $(HANDOFF_WORK)/read_sdc_$(1).log 2>&1
 
 # NEGATIVE CASES
-# A missing and an empty view must fail the summary, and a report without
-# its IR section must leave the checklist with a missing figure.
+# A missing and an empty view and an SDC with its loads in fF must fail the
+# summary, and a report without its IR section must leave the checklist with
+# a missing figure.
 handoff-negative:
 	cd $(HANDOFF_ROOT) && HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_BUILD=$(HANDOFF_BUILD) \
-	  HANDOFF_NEGATIVE_WORK=$(HANDOFF_OUT)/negative sh tests/cases/handoff/run.sh
+	  HANDOFF_LIMITS=$(HANDOFF_LIMITS) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_SDC_PORTS="$(HANDOFF_SDC_PORTS)" \
+	  HANDOFF_NEGATIVE_LIBS="$(LIBS_typ_1p20V_25C)" HANDOFF_NEGATIVE_WORK=$(HANDOFF_OUT)/negative sh tests/cases/handoff/run.sh
 
 # PINOUT
 PINOUT_ODB ?= $(HANDOFF_ODB)

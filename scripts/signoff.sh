@@ -26,6 +26,9 @@ step base_match md5sum -c eco/rev2/base.md5
 # base's final database with spare cells wired and only the touched nets
 # routed again (eco/rev2/rev2.mk).
 step rev2_layout make rev2-layout REV2_NUM_CORES="$cores"
+# Release 1.4's final DEF (eco/rev2/release.md5), as the same check holds
+# the base to release 1.3.1's.
+step rev2_match md5sum -c eco/rev2/release.md5
 results=build/flow/results/ihp-sg13g2/ruffe_c2c/rev2
 
 # SIGN-OFF COMMAND

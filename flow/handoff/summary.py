@@ -1,10 +1,12 @@
 import argparse
+import fnmatch
 import hashlib
 import itertools
 import json
 import os
 import re
 import sys
+import tomllib
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
@@ -13,6 +15,8 @@ parser.add_argument("--corners", required=True)
 parser.add_argument("--modes", required=True)
 parser.add_argument("--report", help="sign-off report whose inputs the database and GDS must be")
 parser.add_argument("--sources", nargs="*", default=[], help="database and GDS the views were written from")
+parser.add_argument("--limits", required=True, help="the specification's limits, whose clocks, port budgets "
+                    "and board load each mode's SDC must hold")
 arguments = parser.parse_args()
 out = arguments.out
 top = arguments.top
@@ -178,21 +182,86 @@ for corner in corners:
     judge(f"SPEF, {corner}", name, log, result, problems)
 
 # SDC
+# Each mode's SDC, as OpenSTA reads it with the kit's Liberty, must hold the
+# specification's clock periods, board load on every output and the input
+# and output budgets of the ports that read_sdc.tcl reports (one of each
+# interface).
+with open(arguments.limits, "rb") as file:
+    limits = tomllib.load(file)
+
+
+def names(rule):
+    return rule["name"] if isinstance(rule["name"], list) else [rule["name"]]
+
+
+def in_mode(rule, mode):
+    return "modes" not in rule or mode in rule["modes"]
+
+
+def port_rule(port, key, mode):
+    """The rule that sets key for the port in the mode: a named rule before '*'."""
+    rules = [rule for rule in limits["timing"]["port"] if key in rule and in_mode(rule, mode)
+             and any(fnmatch.fnmatchcase(port, name) for name in names(rule))]
+    rules.sort(key=lambda rule: names(rule) == ["*"])
+    return rules[0] if rules else None
+
+
+PERIOD_TOLERANCE_NS = 0.005  # ofs_clk is clk_core divided by 4: 33.332 ns against the stated 33.333 ns
 for mode in modes:
     name = f"{top}_{mode}.sdc"
     log = f"read_sdc_{mode}.log"
-    text = log_text(log)
+    text = log_text(log) or ""
     problems = []
-    errors = re.findall(r"^Error.*$", text or "", re.M)
-    warnings = [line for line in re.findall(r"^Warning.*$", text or "", re.M)
+    errors = re.findall(r"^Error.*$", text, re.M)
+    warnings = [line for line in re.findall(r"^Warning.*$", text, re.M)
                 if "Creating black box" not in line]
     clocks = readback(text, "sdc clocks")
     if errors or warnings:
         problems.append(f"{len(errors)} errors and {len(warnings)} warnings, first: {(errors + warnings)[0]}")
     if not clocks or int(clocks[0]) == 0:
         problems.append("no clock defined")
-    judge(f"SDC, mode {mode}", name, log, f"OpenSTA read_sdc: {clocks[0] if clocks else '?'} clocks, no warning",
-          problems)
+    # Clock periods
+    want = {rule["name"]: rule["period_ns"] for rule in limits["timing"]["clock"]
+            if rule["name"] != "*" and in_mode(rule, mode)}
+    read = {words[0]: float(words[1]) for words in
+            (line.split() for line in re.findall(r"^READBACK sdc_clock (.*)$", text, re.M))}
+    if set(read) != set(want):
+        problems.append(f"clocks {sorted(read)}, the specification's are {sorted(want)}")
+    for clock in sorted(set(read) & set(want)):
+        if abs(read[clock] - want[clock]) > PERIOD_TOLERANCE_NS:
+            problems.append(f"clock {clock} period {read[clock]} ns, the specification's is {want[clock]} ns")
+    # Output loads, in fF as read
+    loads = {words[0]: float(words[1]) for words in
+             (line.split() for line in re.findall(r"^READBACK sdc_load (.*)$", text, re.M))}
+    if not loads:
+        problems.append("no output load read back")
+    for port in sorted(loads):
+        rule = port_rule(port, "load_ff", mode)
+        if rule is None:
+            problems.append(f"no load in the specification for {port}")
+        elif abs(loads[port] - rule["load_ff"]) > 1e-3 * rule["load_ff"]:
+            problems.append(f"load on {port} read as {loads[port]:.6g} fF, the specification's is "
+                            f"{rule['load_ff']} fF")
+            break
+    # External delays
+    delays = re.findall(r"^READBACK sdc_delay (\S+) (input|output) (min|max) (\S+)$", text, re.M)
+    if not delays:
+        problems.append("no port delay read back")
+    for port, direction, bound, value in delays:
+        rule = port_rule(port, f"{direction}_ns", mode)
+        if rule is None:
+            problems.append(f"no {direction} budget in the specification for {port}")
+            continue
+        expected = rule[f"{direction}_ns"][0 if bound == "min" else 1]
+        if value == "none":
+            problems.append(f"no {bound} path through {port}")
+        elif abs(float(value) - expected) > 1e-4:
+            problems.append(f"{direction} delay {bound} on {port} read as {value} ns, the specification's is "
+                            f"{expected} ns")
+    ports = sorted({port for port, *_ in delays})
+    judge(f"SDC, mode {mode}", name, log,
+          f"OpenSTA read_sdc with the kit's Liberty, no warning: periods of {len(read)} of {len(want)} clocks, {len(loads)} output "
+          f"loads and the budgets of {', '.join(ports)} as specified", problems)
 
 # SOURCES
 # The database and GDS must be the files that the sign-off run read.

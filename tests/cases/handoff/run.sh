@@ -3,6 +3,8 @@ set -u
 out=${HANDOFF_OUT:-build/handoff}
 build=${HANDOFF_BUILD:-build}
 work=${HANDOFF_NEGATIVE_WORK:-build/handoff/negative}
+limits=${HANDOFF_LIMITS:-signoff/ruffe_c2c.limits.toml}
+timing=${HANDOFF_TIMING:-build/signoff/ruffe_c2c/timing}
 rm -rf "$work"
 mkdir -p "$work"
 missed=0
@@ -35,13 +37,34 @@ rm "$views/ruffe_c2c.lef" "$views/ruffe_c2c_bist.sdc"
 : > "$views/ruffe_c2c.lef"
 expect_failure empty_lef "ruffe_c2c.lef: empty" \
   python3 flow/handoff/summary.py --out "$views" --top ruffe_c2c \
-    --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture"
+    --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture" \
+    --limits "$limits"
 if grep -q "ruffe_c2c_bist.sdc: missing" "$work/empty_lef.log"; then
   echo "caught missing_sdc: $(grep -m1 "ruffe_c2c_bist.sdc: missing" "$work/empty_lef.log")"
 else
   echo "NOT CAUGHT missing_sdc: the summary did not name the missing SDC (see $work/empty_lef.log)"
   missed=$((missed + 1))
 fi
+
+# SDC WITH ITS LOADS IN fF
+# The func mode's SDC replaced by the sign-off run's effective SDC as it
+# stands (loads of 5000 in fF, no unit line) and read back with the kit's
+# Liberty: the summary must find the loads 1000 times the specification's.
+units=$work/units
+mkdir -p "$units/work"
+for file in "$out"/ruffe_c2c*; do
+  ln -s "$(realpath "$file")" "$units/$(basename "$file")"
+done
+cp "$out"/work/*.log "$out"/work/expected.txt "$units/work/"
+rm "$units/ruffe_c2c_func.sdc"
+cp "$timing/func/slow_1p08V_125C/effective.sdc" "$units/ruffe_c2c_func.sdc"
+HANDOFF_TOP=ruffe_c2c HANDOFF_LIBS="$HANDOFF_NEGATIVE_LIBS" HANDOFF_NETLIST="$units/ruffe_c2c.v" \
+  HANDOFF_SDC="$units/ruffe_c2c_func.sdc" HANDOFF_SDC_PORTS="$HANDOFF_SDC_PORTS" \
+  sta -no_splash -exit flow/handoff/read_sdc.tcl > "$units/work/read_sdc_func.log" 2>&1
+expect_failure sdc_in_fF "ruffe_c2c_func.sdc: load on .* read as 5e+06 fF" \
+  python3 flow/handoff/summary.py --out "$units" --top ruffe_c2c \
+    --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture" \
+    --limits "$limits"
 
 # REPORT WITHOUT ITS IR SECTION
 report=$work/build/signoff/ruffe_c2c
@@ -69,4 +92,4 @@ if [ "$missed" -gt 0 ]; then
   echo "HANDOFF NEGATIVE FAIL: $missed cases not caught"
   exit 1
 fi
-echo "HANDOFF NEGATIVE PASS: 3 cases caught"
+echo "HANDOFF NEGATIVE PASS: 4 cases caught"
