@@ -44,3 +44,4 @@ include flow/handoff.mk
 include tests/formal/formal.mk
 include tests/review/review.mk
 include eco/rev2/rev2.mk
+include flow/compact.mk

@@ -82,7 +82,9 @@ for inst in block.getInsts():
         cells.append(inst)
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 utilization = (cell_area + macro_area) / core_area
-density = float(flow_setting(config, "PLACE_DENSITY"))
+# The flow passes the density that placement used, since the compact
+# derivative's differs from the configuration's first setting.
+density = float(os.environ.get("PLACE_DENSITY") or flow_setting(config, "PLACE_DENSITY"))
 print(f"die {die[2] - die[0]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
 print(f"utilization {100 * utilization:.1f}% ({len(cells)} cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
       f"planned {100 * plan['planned_utilization']:.1f}% at synthesis")

@@ -48,6 +48,14 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# The compact derivative's core is 67% full at placement, so its cells
+# spread to a higher density (the specification's section Compact
+# derivative).
+export RUFFE_VARIANT ?= chip
+ifeq ($(RUFFE_VARIANT),compact)
+export PLACE_DENSITY = 0.72
+export POST_MACRO_PLACE_TCL = $(FLOW_GENERATED)/blockages.tcl
+endif
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PROJECT_FLOW_DIR = $(PROJECT_ROOT)/flow

@@ -53,6 +53,28 @@ ROW_B_EAST = ["u_ref_b2", "u_lut"]
 ROW_C = ["u_scan0", "u_scan1"]
 ROW_D = ["u_zone0", "u_zone1"]
 
+# COMPACT DERIVATIVE
+# The same chip on a 2,600 um die (FLOORPLAN_VARIANT=compact). Four small
+# macros side by side need 1,681 um of the 1,880 um core, which leaves no
+# room for a gap in that row, so the wall between the channels is made of
+# the large macros: the scan buffers face channel 1 from row B and the zone
+# banks face channel 2 from row C, with the gap between the pairs. Rows A
+# and D hold the small macros end to end, and the reference buffers of line
+# n-1 and the LUT face channel 2 from row D.
+VARIANT = os.environ.get("FLOORPLAN_VARIANT", "chip")
+COMPACT = {
+    "die": 2600.0,
+    "target_utilization": 0.70,
+    "spine": 70.0,            # core west edge to rows B and C
+    "gap": 180.0,             # between the halos of the large macros
+    "channel_1": 310.0,
+    "outer_west": 178.24,     # core west edge to rows A and D, which end at the east halo
+    "rows": {"A": ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"],
+             "B": ["u_scan0", "u_scan1"],
+             "C": ["u_zone0", "u_zone1"],
+             "D": ["u_ref_b0", "u_ref_b1", "u_ref_b2", "u_lut"]},
+}
+
 MACRO_PATH = {
     "u_ref_a0": "u_core.u_linebuf.u_ref_a0.u_macro",
     "u_ref_a1": "u_core.u_linebuf.u_ref_a1.u_macro",
@@ -149,30 +171,43 @@ def main():
 
     # CORE SIZE
     cells, macros, count = netlist_areas(block)
-    side_for_utilization = math.sqrt((cells + macros) / TARGET_UTILIZATION)
     width = {name: macro_size(db, name)[0] for name in MACRO_PATH}
     height = macro_size(db, "u_ref_a0")[1]
     row_b = (sum(width[name] for name in ROW_B_WEST + ROW_B_EAST) + GAP + 2 * HALO_BACK
              + (len(ROW_B_WEST) - 1 + len(ROW_B_EAST) - 1) * MACRO_GAP)
     side_for_rows = SPINE + row_b + HALO_BACK
+    target_utilization = TARGET_UTILIZATION
+    die = DIE_SIDE
+    if VARIANT == "compact":
+        rows = COMPACT["rows"]
+        row_b = width[rows["B"][0]] + 2 * HALO_BACK + COMPACT["gap"] + width[rows["B"][1]]
+        widest = max(sum(width[name] for name in rows[row]) + (len(rows[row]) - 1) * MACRO_GAP
+                     for row in ("A", "D"))
+        side_for_rows = max(COMPACT["spine"] + row_b, COMPACT["outer_west"] + widest) + HALO_BACK
+        target_utilization = COMPACT["target_utilization"]
+        die = COMPACT["die"]
+    elif VARIANT != "chip":
+        raise SystemExit(f"floorplan: unknown variant {VARIANT}")
+    side_for_utilization = math.sqrt((cells + macros) / target_utilization)
     ring_offset = SEAL_RING + BOND_PAD + PAD_DEPTH + CORE_MARGIN
     side_for_pads = PAD_SITES * PAD_WIDTH + 2 * (SEAL_RING + BOND_PAD + PAD_DEPTH) - 2 * ring_offset
-    die = DIE_SIDE
     core_x = snap_up(ring_offset, SITE_WIDTH)
     core_y = snap_up(ring_offset, ROW_HEIGHT)
     core_width = math.floor((die - ring_offset - core_x) / SITE_WIDTH + 1e-9) * SITE_WIDTH
     core_height = math.floor((die - ring_offset - core_y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
-    need = max(side_for_utilization, side_for_rows, side_for_pads)
-    if min(core_width, core_height) + 1e-6 < need:
-        raise SystemExit(f"floorplan: the {die:.0f} um die leaves a core of {core_width:.2f} um, "
-                         f"below the {need:.2f} um needed")
+    # The rows set the core's width only.
+    need = max(side_for_utilization, side_for_pads)
+    if min(core_width, core_height) + 1e-6 < need or core_width + 1e-6 < side_for_rows:
+        raise SystemExit(f"floorplan: the {die:.0f} um die leaves a core of {core_width:.2f} x {core_height:.2f} um, "
+                         f"below the {max(need, side_for_rows):.2f} um needed")
     core = (core_x, core_y, core_x + core_width, core_y + core_height)
     utilization = (cells + macros) / (core_width * core_height)
 
     # ROW POSITIONS
     top = core[3]
     row_a_y = snap(top - NORTH_BAND - height, ROW_HEIGHT)
-    row_b_y = snap(row_a_y - CHANNEL_1 - height, ROW_HEIGHT)
+    channel_1 = COMPACT["channel_1"] if VARIANT == "compact" else CHANNEL_1
+    row_b_y = snap(row_a_y - channel_1 - height, ROW_HEIGHT)
     row_c_y = snap(row_b_y - 2 * HALO_BACK - height, ROW_HEIGHT)
     row_d_y = snap(core[1] + SOUTH_BAND, ROW_HEIGHT)
     channel_2 = row_c_y - (row_d_y + height)
@@ -197,6 +232,25 @@ def main():
     placement["u_scan1"] = (gap_east, row_c_y, "R0")
     placement["u_zone0"] = (snap(gap_west - width["u_zone0"], SITE_WIDTH), row_d_y, "MX")
     placement["u_zone1"] = (gap_east, row_d_y, "MX")
+    row_names = {"A": ROW_A, "B": ROW_B_WEST + ROW_B_EAST, "C": ROW_C, "D": ROW_D}
+
+    # Compact: the large macros in rows B and C either side of the gap, the
+    # small ones end to end in rows A and D.
+    if VARIANT == "compact":
+        row_names = COMPACT["rows"]
+        west = snap(core[0] + COMPACT["spine"], SITE_WIDTH)
+        scan_west, scan_east = row_names["B"]
+        zone_west, zone_east = row_names["C"]
+        gap_west = west + width[scan_west]
+        gap_east = snap_up(gap_west + 2 * HALO_BACK + COMPACT["gap"], SITE_WIDTH)
+        placement = {scan_west: (west, row_b_y, "MX"), scan_east: (gap_east, row_b_y, "MX"),
+                     zone_west: (snap(gap_west - width[zone_west], SITE_WIDTH), row_c_y, "R0"),
+                     zone_east: (gap_east, row_c_y, "R0")}
+        for row, y, orient in (("A", row_a_y, "R0"), ("D", row_d_y, "MX")):
+            x = snap(core[0] + COMPACT["outer_west"], SITE_WIDTH)
+            for name in row_names[row]:
+                placement[name] = (x, y, orient)
+                x += width[name] + MACRO_GAP
     for name, (x, y, orient) in placement.items():
         if x + width[name] + HALO_BACK > core[2] + 1e-6:
             raise SystemExit(f"floorplan: {name} does not fit the core width")
@@ -223,7 +277,7 @@ def main():
                     gap_east - HALO_BACK, row_b_y + height + HALO_PIN)
     # Rows B and C with their halos stand between the channels as one wall,
     # open at the gap and round both ends.
-    wall_names = ROW_B_WEST + ROW_B_EAST + ROW_C
+    wall_names = row_names["B"] + row_names["C"]
     wall = (min(placement[name][0] - halos[name][0] for name in wall_names), row_c_y - HALO_PIN,
             max(placement[name][0] + width[name] + halos[name][2] for name in wall_names),
             row_b_y + height + HALO_PIN)
@@ -247,23 +301,41 @@ def main():
             file.write(f"place_pads -row {PAD_ROW[edge]} {names}\n")
         file.write(PADS_TCL_TAIL)
 
+    # The flow's macro placer runs after macros.tcl and counts both the
+    # blockages and the macros under them against the free area. On the
+    # compact die that leaves too little for the cells (MPL-0065), so there
+    # the blockages go into blockages.tcl, which the flow sources after it.
+    macro_lines = []
+    blockage_lines = []
+    for name, (x, y, orient) in placement.items():
+        macro_lines.append(f"place_macro -macro_name {MACRO_PATH[name]} -location {{{x:.2f} {y:.2f}}} "
+                           f"-orientation {orient} -exact\n")
+    for name, (x, y, orient) in placement.items():
+        left, bottom, right, top_halo = halos[name]
+        x1 = round((x - left) * 1000)
+        y1 = round((y - bottom) * 1000)
+        x2 = round((x + width[name] + right) * 1000)
+        y2 = round((y + height + top_halo) * 1000)
+        macro_lines.append(f"set inst [$block findInst {MACRO_PATH[name]}]\n")
+        macro_lines.append("$inst setPlacementStatus FIRM\n")
+        blockage_lines.append(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
+    x1, y1, x2, y2 = (round(value * 1000) for value in gap_blockage)
+    blockage_lines.append("\n# The aligned gap between rows B and C carries buses only.\n")
+    blockage_lines.append(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
     with open(os.path.join(out, "macros.tcl"), "w") as file:
-        for name, (x, y, orient) in placement.items():
-            file.write(f"place_macro -macro_name {MACRO_PATH[name]} -location {{{x:.2f} {y:.2f}}} "
-                       f"-orientation {orient} -exact\n")
+        file.writelines(macro_lines[:len(placement)])
         file.write("\nset block [ord::get_db_block]\n")
-        for name, (x, y, orient) in placement.items():
-            left, bottom, right, top_halo = halos[name]
-            x1 = round((x - left) * 1000)
-            y1 = round((y - bottom) * 1000)
-            x2 = round((x + width[name] + right) * 1000)
-            y2 = round((y + height + top_halo) * 1000)
-            file.write(f"set inst [$block findInst {MACRO_PATH[name]}]\n")
-            file.write("$inst setPlacementStatus FIRM\n")
-            file.write(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
-        x1, y1, x2, y2 = (round(value * 1000) for value in gap_blockage)
-        file.write("\n# The aligned gap between rows B and C carries buses only.\n")
-        file.write(f"odb::dbBlockage_create $block {x1} {y1} {x2} {y2}\n")
+        if VARIANT == "chip":
+            for index in range(len(placement)):
+                file.writelines(macro_lines[len(placement) + 2 * index:len(placement) + 2 * index + 2])
+                file.write(blockage_lines[index])
+            file.writelines(blockage_lines[len(placement):])
+        else:
+            file.writelines(macro_lines[len(placement):])
+    if VARIANT != "chip":
+        with open(os.path.join(out, "blockages.tcl"), "w") as file:
+            file.write("set block [ord::get_db_block]\n")
+            file.writelines(blockage_lines)
 
     plan = {
         "die": die,
@@ -272,13 +344,14 @@ def main():
         "macros_area_um2": macros,
         "cells": count,
         "planned_utilization": utilization,
-        "target_utilization": TARGET_UTILIZATION,
-        "channel_1_um": CHANNEL_1,
+        "target_utilization": target_utilization,
+        "variant": VARIANT,
+        "channel_1_um": channel_1,
         "channel_2_um": channel_2,
         "macros": {name: {"instance": MACRO_PATH[name], "x": x, "y": y, "orient": orient,
-                          "halo": halos[name]}
+                          "width": width[name], "height": height, "halo": halos[name]}
                    for name, (x, y, orient) in placement.items()},
-        "rows": {"A": ROW_A, "B": ROW_B_WEST + ROW_B_EAST, "C": ROW_C, "D": ROW_D},
+        "rows": row_names,
         "gap": gap_blockage,
         "wall": wall,
         "regs_region": regs_region,

@@ -3,6 +3,8 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 NUM_CORES ?= 4
 OPENROAD ?= openroad
+# chip, or compact for the derivative on the 2,600 um die (flow/compact.mk)
+RUFFE_VARIANT ?= chip
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/base
@@ -22,7 +24,7 @@ synth:
 	$(ORFS) synth
 
 $(FLOW_GENERATED)/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.py
-	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_OUT=$(FLOW_GENERATED) \
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_OUT=$(FLOW_GENERATED) FLOORPLAN_VARIANT=$(RUFFE_VARIANT) \
 	  $(OPENROAD) -python -exit $(FLOW_DIR)/floorplan.py
 
 # FLOORPLAN, SCAN AND POWER GRID
@@ -56,7 +58,8 @@ check-flow:
 	done
 
 check-floorplan:
-	$(FLOW_ENV) $(OPENROAD) -python -exit $(FLOW_DIR)/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ENV) PLACE_DENSITY=$$($(ORFS) print-PLACE_DENSITY | sed -n 's/^PLACE_DENSITY: //p') \
+	  $(OPENROAD) -python -exit $(FLOW_DIR)/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
 
 # Each case damages a copy of the placed design or its constraints, and the
 # matching check must fail on it.
