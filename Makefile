@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ruffe_c2c.toml
 CHECK_LOG := build/check
 
-.PHONY: check bench cases model-test early signoff-function signoff signoff-base clean-check
+.PHONY: check bench cases model-test early signoff-function signoff signoff-base signoff-compact clean-check
 
 # TEST COMMAND
 check:
@@ -34,6 +34,10 @@ signoff:
 
 signoff-base:
 	@bash scripts/signoff_base.sh
+
+# The compact derivative on the 2,600 um die.
+signoff-compact:
+	@bash scripts/signoff_compact.sh
 
 # PHYSICAL FLOW AND OWN CHECKS
 include flow/flow.mk

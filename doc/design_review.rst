@@ -445,3 +445,155 @@ rev2-function``).
      - Both documents are updated.
      - document text
      - done
+
+Compact derivative review
+-------------------------
+
+The plan of the compact derivative (the specification's section Compact
+derivative) was read for faults from the requirements and the specification
+alone, commonest cases first. The first placement and global route trial ran
+before this reading ended; its figures are named where they bear on a row.
+Each row has its failing case and the trial or check that shows it
+(``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - D1
+     - Metal5 runs east-west, so wires cross rows B and C only on Metal2 and
+       Metal4, through the gap, the spine and a 20.72 um east strip of halo.
+       The chip crossed 277 nets through about 433 um of open wall (0.64 per
+       um). The derivative's 563 crossing nets at placement need 1.81 per um
+       through 310.7 um, 2.8 times the chip's density.
+     - serious
+     - Widen the gap from 140 to 180 um between the halos, taking 40 um
+       from the spine. The gradient and density units settle in channel 2
+       beside the line n-1 buffers and the LUT on their own, so the operand
+       bus stays in channel 2.
+     - crossing count at placement, global route overflow and congestion by
+       region
+     - see the trials
+   * - D2
+     - The requirement sets the chip's die by 53% utilization. At 2,600 um
+       the derivative is at 58.4% at synthesis and about 63% with the chip's
+       final cell area; at 53% it would need about 2,691 um.
+     - note
+     - The derivative's outline is its own goal (at most 6.76 mm2 in its
+       configuration), and its locked limits hold no outline. The plan sizes
+       it against the project's routability bound of 70%.
+     - sign-off goals of the derivative; the floorplan check's utilization
+     - plan text
+   * - D3
+     - The 63% counts macros against the whole core. The cells fill about
+       50% of the area left free by macros, halos and the gap (34.5% on the
+       chip), and a placement target of 0.72 lets hot spots pack tighter.
+     - moderate
+     - The floorplan check holds the core's utilization under the target
+       density, so the target stays above 63%. The congestion by region at
+       global route shows whether hot spots pack too tight.
+     - congestion by region at global route
+     - see the trials
+   * - D4
+     - Rows B and C end 0.72 um from the east core edge, so the east strip
+       is 20.72 um of halo with no cell site. The register bus to the units
+       in channel 2 (about 60 to 70 nets), east pads facing the wall and the
+       ``clk_core`` trunk must use it unbuffered or go round through the gap.
+     - moderate
+     - None in the row widths, which leave 310.7 um for spine, gap and east
+       strip together; the gap takes the bus. Placed and routed timing of
+       the register bus shows the cost.
+     - placed timing at slow; congestion of the east strip
+     - see the trials
+   * - D5
+     - ``clk_core`` enters at the middle of the east edge, which now faces
+       row C. The root buffer stands in the north-east corner of channel 2,
+       and the trunk into channel 1 crosses at least 443 um of wall with no
+       buffer site.
+     - moderate
+     - The tree is built as for the chip; the clock arrival in each channel
+       is read at the tree stage.
+     - tree report of ``clk_core`` at slow, placed timing of crossing paths
+     - open
+   * - D6
+     - The paths between row D and channel 1 (addresses and write data of
+       the line n-1 buffers and the LUT, and the outputs of their read-data
+       registers) run 1.5 to 2.5 mm and have no budget. A retiming register
+       would change the RTL.
+     - moderate
+     - The read-data registers keep their 150 um from the pins; the other
+       paths are read in placed and routed timing.
+     - placed timing at slow, layout check of read-data register distance
+     - see the trials
+   * - D7
+     - Rows A and D ended 28.24 um from the east core halo, a strip too
+       narrow for a spare group, with the register box in the corner of
+       channel 1: a cell there would be about 312 um from a group. 80
+       groups of 13 are exactly 2.0% of 52,000 instances.
+     - moderate
+     - Rows A and D start 178.24 um from the west core edge, so their east
+       halos meet the core edge, which also widens the link corner to
+       about 178 um. The spare script adds groups until every cell is within
+       225 um, and the layout check reads the share.
+     - layout check's spare distance and share
+     - moved in trial 2; share open
+   * - D8
+     - The decap rule fills three quarters of each free stretch beyond three
+       sites at each end, which reaches half of the free area only where
+       stretches average 18 sites or more, less likely at 50% density.
+     - moderate
+     - Measured after the decap step.
+     - layout check's decap share
+     - open
+   * - D9
+     - Link pause: the pause pad sits 15 um nearer the corner, and the budget
+       of about 1.16 ns leaves 0.41 ns for the register-to-pad wire as on the
+       chip.
+     - note
+     - None needed.
+     - placed timing of ``link_pause``; sign-off clocks and ports
+     - open
+   * - D10
+     - No cell site lies beyond rows A and D, but pads do. At least 13 south
+       pads face row D and run along its band to its ends. Row D's band is
+       18.9 um after snapping to the cell rows, under the 20 um back halo
+       (as on the chip).
+     - note
+     - None; the nets are repaired for slew and capacitance like any other.
+     - placed slew and capacitance; sign-off electrical
+     - open
+   * - D11
+     - 22 pads at 89.09 um leave 9.09 um between pad cells, filled by the
+       ring's fillers. Rows A and D have three seams of 4.80 um as on the
+       chip.
+     - note
+     - None; pad ring DRC and LVS judge the ring.
+     - sign-off drc and lvs
+     - open
+   * - D12
+     - The BIST controller is in channel 1, while the zone banks, the line
+       n-1 buffers, the LUT and the 13 BIST output pads are across the wall.
+     - note
+     - Timed in the bist mode like the chip.
+     - placed timing in the bist mode; BIST fault runs on the final netlist
+     - open
+   * - D13
+     - IR drop: same pads and current, same strap pitch; the local current
+       density rises by about 1.5 times.
+     - note
+     - None.
+     - sign-off ir
+     - open
+   * - D14
+     - Scan chains are ordered by placement distance, which ignores the
+       wall, so a chain may zigzag through the gap.
+     - note
+     - Counted with the crossing nets, which include scan connections.
+     - crossing count at placement; shift-mode hold at fast
+     - see the trials

@@ -1477,3 +1477,152 @@ nets in its except list may change. That list is written by
 ``eco/rev2/frozen_except.py`` from the route's lists; in ``make
 rev2-layout`` the same script fails if the route's lists no longer give the
 committed list.
+
+Compact derivative
+------------------
+
+The compact derivative ``ruffe_c2c_compact`` is revision 2 of the chip on a
+square die of at most 2,600 um (6.76 mm2, 15.5% less than 8.00 mm2). It keeps
+revision 2's function (the frame check byte, ID 0xC2C2, 10 MAC lanes), the 12
+macros, the 88 pads in the same order on the same edges and the same supply
+pads. It is a new mask set, so revision 2's RTL (the copy that ``make
+rev2-src`` makes) is synthesized and laid out afresh, and spare groups, decap
+and tie cells are put in by the flow as for the chip. The chip's scripts build
+it with ``RUFFE_VARIANT=compact`` (``flow/compact.mk``): the floorplan script
+takes its own row plan, and every other script finds the rows, gap, wall and
+register box from the floorplan's plan as before.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um or um2
+   * - die edge
+     - 2,600
+   * - pad ring, bond pads and seal ring, each side (as the chip)
+     - 360
+   * - core, 3,916 sites by 496 rows
+     - 1,879.68 x 1,874.88
+   * - core area
+     - 3,524,143
+   * - 8 macros of 416.64 x 191.34 and 4 of 784.48 x 191.34
+     - 1,238,169
+   * - standard cells of revision 2's synthesis, flops as scan flops
+     - 820,675
+   * - standard cells of the chip's final layout (tree, repair, spares,
+       ties; no decap or fill)
+     - 989,371
+   * - utilization at synthesis, and with the chip's final cell area
+     - 58.4%, 63.2%
+
+The pad ring alone needs a 2,400 um die, so at 2,600 um each edge's 22 pads
+stand 89.1 um apart instead of 99.5 um. The chip's final cell area is that of
+release 1.4's layout check. The derivative adds the same kinds of cells, so we
+expect it near 63%, under the project's routability bound of 70%, and give
+global placement a target density of 0.72 instead of 0.60.
+
+Rows
+~~~~
+
+The chip's rows do not fit. Its row B holds four small macros with the gap
+and needs 2,046 um with the spine and the east halo. Four small macros side
+by side need 1,681.44 um, which leaves 198 um of a 1,879.68 um core for a
+spine, a gap and their halos, where the chip gives them 350 um. Two large
+macros need 1,568.96 um and leave 310.72 um. So the wall between the two
+channels, which must stay open at the gap, is made of the large macros, and
+the small macros go end to end into the outer rows A and D, which need no
+opening because no logic lies beyond them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation, pins toward
+     - width used, um
+   * - A
+     - ``u_ref_a0`` to ``u_ref_a3``
+     - R0, channel 1
+     - 178.24 + 1,681.44 + 20 = 1,879.68
+   * - B
+     - ``u_scan0``, gap, ``u_scan1``
+     - MX, channel 1
+     - 70 + 784.48 + 220 + 784.48 + 20 = 1,878.96
+   * - C
+     - ``u_zone0``, gap, ``u_zone1``
+     - R0, channel 2
+     - as row B
+   * - D
+     - ``u_ref_b0`` to ``u_ref_b2``, ``u_lut``
+     - MX, channel 2
+     - as row A
+
+The gap is 180 um between the halos (220 um from macro to macro), and the
+spine beside rows B and C is 70 um to the macros. Rows A and D start
+178.24 um from the west core edge, so that their east halos meet the core
+edge and no strip is left there beyond the reach of a spare group, and the
+north-west corner keeps 158 um for the link capture registers. The widths
+come from the trials in ``runs/compact.rst``: the first trial's 140 um gap
+overflowed at its south mouth.
+
+From north to south the core's 1,874.88 um are 20 um of band, row A
+(191.34 um), channel 1 (310 um from pin edge to pin edge, halos included),
+row B, 40 um of back halos, row C, channel 2 (720 um), row D and 18.9 um
+of band, with each row snapped to the standard-cell rows. Channel 1 is
+50 um narrower than the chip's, because channel 2 holds the density and
+gradient units as well as the MAC array, the solver and the smoother.
+
+Data flow
+~~~~~~~~~
+
+The new rows change what crosses the wall. The scan buffers now face channel
+1, so their read data stays there. The zone banks face channel 2 from row C,
+next to the MAC array and the solver. The reference buffers of line n-1 and
+the LUT face channel 2 from row D, so their read and write data cross the
+wall through the gap: 96 bits of line n-1 CMY each way, the LUT's word and
+index, and the addresses. Every macro's read data is registered beside its
+pins (section Read timing), so each crossing starts at a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at placement
+     - chip, release 1.4 base
+     - derivative, trial 1
+     - derivative, trial 2
+   * - signal nets with pins on both sides of the wall
+     - 277
+     - 563
+     - 457
+
+The link FIFO and the line buffer's front end stay at the north-west, beside
+the link pads, and the register box keeps its 200 x 150 um box at the east
+end of channel 1, below row A's east end. The MAC lanes and accumulators sit
+in channel 2 under the zone banks' pins, and the solver, smoother and offset
+port at its east end beside the offset pads. Left free, global placement put
+part of the solver in channel 1 beside the gap's north mouth, and its
+multiplier paths then crossed the wall. So the solver's registers start in a
+600 x 360 um box in channel 2, below ``u_zone1`` east of the gap, held there
+for global placement in the way the register box is, and the solver's logic
+is placed round them.
+
+Power, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps the chip's pitch (TopMetal1 and TopMetal2 straps every
+75.6 um, Metal5 over the macros every 25.2 um) and its 12 core supply pads.
+The chip's static drop was 0.31% of VDD against 1.6%. The derivative draws
+about the same current from the same pads over shorter distances, so its
+drop should not grow, and the sign-off IR check judges it.
+
+``clk_core`` enters at the middle of the east edge as on the chip. The
+farthest register is 1,880 um from the pad instead of 2,110 um, so the
+clock trunk is shorter.
+
+Spare groups start on the same 200 um grid and are added at the farthest
+cell until every cell is within 225 um. About 2% of some 52,000 instances
+is 80 groups of 13, and the smaller core holds about 81 grid points, of
+which those on macros move to the nearest free point.

@@ -25,9 +25,11 @@ check-clock-insertion:
 	cd $(CHECKS_ROOT) && LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(LAYOUT_SPEF) CHECK_WORK=$(CHECKS_WORK) \
 	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_clock_insertion.tcl
 
+CHECKS_GENERATED ?= $(CHECKS_ROOT)/build/flow/generated
+CHECKS_PLACE_DENSITY ?=
 check-floorplan-final:
-	cd $(CHECKS_ROOT) && FLOW_GENERATED=$(CHECKS_ROOT)/build/flow/generated FLOW_CONFIG=$(CHECKS_DIR)/config.mk \
-	  $(OPENROAD) -python -exit $(CHECKS_DIR)/check_floorplan.py $(LAYOUT_ODB)
+	cd $(CHECKS_ROOT) && FLOW_GENERATED=$(CHECKS_GENERATED) FLOW_CONFIG=$(CHECKS_DIR)/config.mk \
+	  PLACE_DENSITY=$(CHECKS_PLACE_DENSITY) $(OPENROAD) -python -exit $(CHECKS_DIR)/check_floorplan.py $(LAYOUT_ODB)
 
 check-antenna-strict:
 	cd $(CHECKS_ROOT) && ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_WORK=$(CHECKS_WORK)/antenna \

@@ -68,6 +68,7 @@ COMPACT = {
     "spine": 70.0,            # core west edge to rows B and C
     "gap": 180.0,             # between the halos of the large macros
     "channel_1": 310.0,
+    "solver_box": (600.0, 360.0),
     "outer_west": 178.24,     # core west edge to rows A and D, which end at the east halo
     "rows": {"A": ["u_ref_a0", "u_ref_a1", "u_ref_a2", "u_ref_a3"],
              "B": ["u_scan0", "u_scan1"],
@@ -286,6 +287,14 @@ def main():
     regs_region = (snap(regs_east - REGS_REGION_SIZE[0], SITE_WIDTH),
                    snap(regs_top - REGS_REGION_SIZE[1], ROW_HEIGHT), regs_east, regs_top)
 
+    # Compact: the solver's registers start in a box in channel 2 below the
+    # zone bank east of the gap (flow/regs_region.tcl).
+    solver_region = None
+    if VARIANT == "compact":
+        solver_top = snap(row_c_y - HALO_PIN - ROW_HEIGHT, ROW_HEIGHT)
+        solver_region = (gap_east, snap(solver_top - COMPACT["solver_box"][1], ROW_HEIGHT),
+                         snap(gap_east + COMPACT["solver_box"][0], SITE_WIDTH), solver_top)
+
     # OUTPUTS
     with open(os.path.join(out, "floorplan.mk"), "w") as file:
         file.write(f"export DIE_AREA = 0 0 {die:.2f} {die:.2f}\n")
@@ -293,6 +302,8 @@ def main():
         file.write("export REGS_REGION = " + " ".join(f"{value:.2f}" for value in regs_region) + "\n")
         file.write("export WALL_BOX = " + " ".join(f"{value:.2f}" for value in wall) + "\n")
         file.write("export GAP_BOX = " + " ".join(f"{value:.2f}" for value in gap_blockage) + "\n")
+        if solver_region:
+            file.write("export SOLVER_REGION = " + " ".join(f"{value:.2f}" for value in solver_region) + "\n")
 
     with open(os.path.join(out, "pads.tcl"), "w") as file:
         file.write(PADS_TCL_HEAD)
@@ -355,6 +366,7 @@ def main():
         "gap": gap_blockage,
         "wall": wall,
         "regs_region": regs_region,
+        "solver_region": solver_region,
         "pads": PADS,
     }
     with open(os.path.join(out, "plan.json"), "w") as file:

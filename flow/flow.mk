@@ -87,13 +87,16 @@ final: route
 # fill and seal ring, and which the sign-off run reads.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ruffe_c2c/eco
-ECO_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
+# The compact derivative passes its own configuration and folder.
+FLOW_SIGNOFF_CONFIG ?= signoff/ruffe_c2c.toml
+FLOW_SIGNOFF_OUT ?= build/signoff
+ECO_PARASITICS = $(PROJECT_ROOT)/$(FLOW_SIGNOFF_OUT)/eco_input/parasitics
 
 eco-parasitics: final
-	cd $(PROJECT_ROOT) && signoff run signoff/ruffe_c2c.toml -D variant=base --only parasitics \
-	  --out build/signoff/eco_input
+	cd $(PROJECT_ROOT) && signoff run $(FLOW_SIGNOFF_CONFIG) -D variant=base --only parasitics \
+	  --out $(FLOW_SIGNOFF_OUT)/eco_input
 
-ECO_CHECK_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco_check/parasitics
+ECO_CHECK_PARASITICS = $(PROJECT_ROOT)/$(FLOW_SIGNOFF_OUT)/eco_check/parasitics
 ECO_ENV = cd $(PROJECT_ROOT) && set -o pipefail && ECO_SDC=constraints/flow.sdc ECO_REPORTS=$(ECO_REPORTS) \
   DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
@@ -148,8 +151,8 @@ eco-finish:
 
 # The eco variant on its own sign-off extraction (flow/eco_check.tcl)
 eco-check:
-	cd $(PROJECT_ROOT) && signoff run signoff/ruffe_c2c.toml -D variant=eco --only parasitics \
-	  --out build/signoff/eco_check
+	cd $(PROJECT_ROOT) && signoff run $(FLOW_SIGNOFF_CONFIG) -D variant=eco --only parasitics \
+	  --out $(FLOW_SIGNOFF_OUT)/eco_check
 	$(ECO_ENV) ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb $(call ECO_SPEFS,$(ECO_CHECK_PARASITICS)) \
 	  ECO_CHECK_OUT=$(ECO_REPORTS)/eco_check_$(ECO_CHECK_PASS).txt \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_check.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/ruffe_c2c/eco/eco_check_$(ECO_CHECK_PASS).log

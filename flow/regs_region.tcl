@@ -28,22 +28,35 @@ proc regs_region_sequential {inst} {
   return 0
 }
 
-# Members: every register and clock gate of u_core.u_regs ...
+proc hold_in_box {unit start llx lly urx ury label {with_logic 1}} {
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Members: every register and clock gate of the unit ...
 set member [dict create]
 set work {}
 foreach inst [$block getInsts] {
-  if {[string match "u_core.u_regs.*" [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {[string match "$unit.*" [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     dict set member [$inst getName] 1
     lappend work $inst
   }
 }
 set registers [dict size $member]
 if {$registers < 50} {
-  utl::error FLW 941 "only $registers instances of u_core.u_regs found"
+  utl::error FLW 941 "only $registers instances of $unit found"
 }
 
 # ... and, back from their inputs, each logic cell whose outputs reach
 # members only.
+if {!$with_logic} {
+  set work {}
+  foreach name [dict keys $member] {
+    if {![regs_region_sequential [$block findInst $name]]} {
+      dict unset member $name
+    }
+  }
+  set registers [dict size $member]
+}
 while {[llength $work] > 0} {
   set inst [lindex $work end]
   set work [lrange $work 0 end-1]
@@ -91,7 +104,7 @@ set order {}
 set seen [dict create]
 set queue {}
 foreach name [lsort [dict keys $member]] {
-  if {[string match "u_core.u_regs.rd_data*" $name]} {
+  if {[string match "$unit.$start" $name]} {
     lappend queue $name
     dict set seen $name 1
   }
@@ -130,7 +143,6 @@ set rows [expr {int(floor(($ury - $lly) / 3.78))}]
 set columns [expr {int(ceil([llength $order] / double($rows)))}]
 set pitch [expr {($urx - $llx) / $columns}]
 set area 0.0
-set ::regs_region_members {}
 set index 0
 foreach name $order {
   set inst [$block findInst $name]
@@ -145,5 +157,20 @@ foreach name $order {
   incr index
 }
 set box_area [expr {($urx - $llx) * ($ury - $lly)}]
-utl::info FLW 942 [format "register block box %.1f %.1f %.1f %.1f um: %d registers and %d logic cells on %d rows of %d, %.0f of %.0f um2 (%.0f%%), fixed for global placement" \
+utl::info FLW 942 [format "$label box %.1f %.1f %.1f %.1f um: %d registers and %d logic cells on %d rows of %d, %.0f of %.0f um2 (%.0f%%), fixed for global placement" \
   $llx $lly $urx $ury $registers [expr {[dict size $member] - $registers}] $rows $columns $area $box_area [expr {100.0 * $area / $box_area}]]
+}
+
+set ::regs_region_members {}
+hold_in_box u_core.u_regs rd_data* $llx $lly $urx $ury "register block"
+
+# SOLVER BOX
+# On the compact derivative global placement split the solver across rows B
+# and C, with part of it beside the gap's north mouth, and its multiplier
+# missed setup by 0.725 ns at global route through a wall buffer and a hold
+# buffer. Where the floorplan gives SOLVER_REGION, the solver's registers
+# are held in that box in channel 2 the same way, and global placement puts
+# its logic round them.
+if {[info exists ::env(SOLVER_REGION)] && [llength $::env(SOLVER_REGION)] == 4} {
+  hold_in_box u_core.u_solver operand* {*}$::env(SOLVER_REGION) "solver" 0
+}

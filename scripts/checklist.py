@@ -21,10 +21,13 @@ parser.add_argument("--commit", help="commit of the run, when the build is not i
 parser.add_argument("--out", default="doc/checklist.rst", help="'-' prints without writing")
 parser.add_argument("--allow-missing", action="store_true", help="exit 0 although figures are missing")
 parser.add_argument("--variant", default="eco", help="the flow variant that the sign-off run read (rev2 for release 1.4)")
+parser.add_argument("--name", default="ruffe_c2c", help="the sign-off configuration's name (ruffe_c2c_compact for the derivative)")
+parser.add_argument("--prefix", default="build",
+                    help="the build folder as the sign-off report names it (build/compact for the derivative)")
 arguments = parser.parse_args()
 os.chdir(ROOT)
 build = arguments.build
-report_path = os.path.join(build, "signoff/ruffe_c2c/report.json")
+report_path = os.path.join(build, f"signoff/{arguments.name}/report.json")
 logs = os.path.join(build, "signoff_log")
 variant = arguments.variant
 results = os.path.join(build, f"flow/results/ihp-sg13g2/ruffe_c2c/{variant}")
@@ -83,9 +86,10 @@ def item(name, key):
 
 
 # The report must be of the database and GDS in the build.
-for relative in (f"build/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final.odb",
-                 f"build/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final_filled.gds"):
-    path = os.path.join(build, relative[len("build/"):])
+prefix = arguments.prefix
+for relative in (f"{prefix}/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final.odb",
+                 f"{prefix}/flow/results/ihp-sg13g2/ruffe_c2c/{variant}/6_final_filled.gds"):
+    path = os.path.join(build, relative[len(prefix) + 1:])
     recorded = report.get("inputs", {}).get(relative)
     if recorded is None:
         faults.append(f"the sign-off report does not list {relative} among its inputs")

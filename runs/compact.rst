@@ -1,0 +1,126 @@
+Compact derivative floorplan trials
+===================================
+
+The compact derivative (the specification's section Compact derivative) is
+judged at placement and global route before any detailed route. Each trial
+is ``make compact-grt COMPACT_NUM_CORES=6`` on revision 2's synthesis
+(820,675 um2 of cells at the floorplan, 38,147 cells), with the chip's flow
+and the compact floorplan variant. The figures are read from the trial's own
+logs and reports:
+
+- placed timing is ``flow/place_timing.tcl`` in the functional mode at slow,
+  with scan flops, clock gates, the SDC's derates and uncertainty and ideal
+  clocks;
+- crossing nets are ``flow/wall_crossings.py`` on the placed database
+  (signal nets with pins on both sides of rows B and C);
+- congestion by region is ``flow/congestion_regions.py`` on the global
+  route heat map, the share of each tile's routing capacity in use;
+- global route timing is the flow's own estimate after its repair, with
+  propagated clocks and global-route parasitics.
+
+The chip's figures for comparison come from release 1.4's base: placed
+timing and global route from the fourteenth sign-off run, crossing nets,
+unit areas and the heat map at global route from the thirteenth, and the
+utilization from the thirteenth run's layout check of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chip
+     - trial 1
+     - trial 2
+   * - spine, gap between halos, channel 1 (um)
+     - 150, 160, 360
+     - 110, 140, 360
+     - 70, 180, 310
+   * - rows A and D from the west core edge (um)
+     - as rows B and C
+     - 150
+     - 178.24
+   * - utilization at placement
+     - 50.2% (final layout)
+     - 60.6%
+     - 60.5%
+   * - placed setup slack, worst (ns)
+     - +0.007
+     - +0.025
+     - +0.061
+   * - nets crossing the wall at placement
+     - 277
+     - 563
+     - 457
+   * - solver cell area in channel 1 (of 68,004 um2 named)
+     - 953
+     - 47,844
+     - 19,559
+   * - first global route: extra iterations to no overflow
+     - 8
+     - 28
+     - 11
+   * - global route after repair
+     - 0 overflow, -0.32 ns
+     - failed, GRT-0232, 1 gcell over at the gap's south mouth
+     - 0 overflow, -0.79 ns, TNS -14.43 ns
+   * - total routing use, wirelength
+     - 13.8%, 4.38 m
+     - 22.7%, 5.37 m (first route)
+     - 18.9%, 4.59 m
+   * - congestion, gap (mean, max)
+     - 71.8%, 90.0%
+     - no heat map
+     - 89.7%, 97.1%
+   * - congestion, channel 1 (mean; west 400 um)
+     - 63.7%; 60.3%
+     - no heat map
+     - 68.9%; 65.7%
+   * - congestion, channel 2 (mean)
+     - 59.5%
+     - no heat map
+     - 66.1%
+
+Trial 1
+-------
+
+Trial 1 ran before the plan's review ended. Its placement passed the flow
+and floorplan checks (chains 2193/2194/2193/2194, 82 spare groups, the
+farthest cell 205.2 um from one before legalization) and met setup with
+ideal clocks. The wall, though, carried 563 nets, twice the chip's 277. Two
+units had moved across it. The density and gradient units went into
+channel 2, beside the LUT and the line n-1 buffers in row D, so the operand
+bus stays in channel 2 and the line n and scan data cross instead. The
+solver was split, 47,844 um2 of it in channel 1 next to the gap's north
+mouth and the rest in channel 2.
+
+The first global route needed 28 extra iterations (5,355 gcells over after
+five, 28 after twenty). The repair then held at -1.562 ns on
+``u_core.u_solver.operand_c[9]``, and its last route failed with GRT-0232
+on one gcell at the gap's south mouth, where the zone banks' pins, the wall
+buffers and the nets out of the gap meet (1,200 to 1,400 um east, 1,200 to
+1,400 um north).
+
+Trial 2
+-------
+
+Three changes, each from trial 1's reports and the review (D1, D7):
+
+- The gap widens from 140 to 180 um between the halos, taking the 40 um
+  from the spine (110 to 70 um to the macros), since the only overflow was
+  at the gap's mouth and the crossing count doubled.
+- Channel 1 narrows from 360 to 310 um, so that channel 2 grows from 670 to
+  720 um. Channel 2 was where the solver lacked room; channel 1 held
+  286,173 um2 of cells, 47,844 of them the solver's.
+- Rows A and D start 178.24 um from the west core edge, so that their east
+  halos meet the core edge: no 28 um strip is left for cells far from any
+  spare group, and the link corner widens.
+
+The crossing count fell to 457 and the solver's share in channel 1 to
+19,559 um2. The global route ended with no overflow and 18.9% use, but the
+gap runs at 89.7% on average, the plume below its south mouth reaches row
+D (the heat map), and the estimate after repair is -0.79 ns. A session of
+our own on the same database (global route again, its parasitics,
+propagated clocks) reads -0.725 ns. The worst path runs inside the solver's
+multiplier, from ``u_mul.s2_sig[5]`` through a hold buffer (1.56 ns on 189
+fF) and a wall buffer to ``u_mul.y[2]``: the solver is still split across
+the wall. The next worst are the solver's integer conversion, the density
+unit's products and the MAC lanes' accumulators (-0.07 to -0.33 ns).
