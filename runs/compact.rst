@@ -30,54 +30,67 @@ utilization from the thirteenth run's layout check of the final layout.
      - chip
      - trial 1
      - trial 2
+     - trial 3
    * - spine, gap between halos, channel 1 (um)
      - 150, 160, 360
      - 110, 140, 360
+     - 70, 180, 310
      - 70, 180, 310
    * - rows A and D from the west core edge (um)
      - as rows B and C
      - 150
      - 178.24
+     - 178.24
    * - utilization at placement
      - 50.2% (final layout)
      - 60.6%
      - 60.5%
+     - 60.7%
    * - placed setup slack, worst (ns)
      - +0.007
      - +0.025
      - +0.061
+     - +0.035
    * - nets crossing the wall at placement
      - 277
      - 563
      - 457
+     - 341
    * - solver cell area in channel 1 (of 68,004 um2 named)
      - 953
      - 47,844
      - 19,559
+     - 0
    * - first global route: extra iterations to no overflow
      - 8
      - 28
+     - 11
      - 11
    * - global route after repair
      - 0 overflow, -0.32 ns
      - failed, GRT-0232, 1 gcell over at the gap's south mouth
      - 0 overflow, -0.79 ns, TNS -14.43 ns
-   * - total routing use, wirelength
-     - 13.8%, 4.38 m
+     - 0 overflow, -0.45 ns, TNS -9.44 ns
+   * - total routing use, wirelength (last route)
+     - 13.9%, 4.40 m
      - 22.7%, 5.37 m (first route)
      - 18.9%, 4.59 m
+     - 20.0%, 4.82 m
    * - congestion, gap (mean, max)
      - 71.8%, 90.0%
      - no heat map
      - 89.7%, 97.1%
+     - 75.3%, 94.1%
    * - congestion, channel 1 (mean; west 400 um)
      - 63.7%; 60.3%
      - no heat map
      - 68.9%; 65.7%
+     - 66.3%; 55.9%
    * - congestion, channel 2 (mean)
      - 59.5%
      - no heat map
      - 66.1%
+     - 70.0%
 
 Trial 1
 -------
@@ -124,3 +137,26 @@ multiplier, from ``u_mul.s2_sig[5]`` through a hold buffer (1.56 ns on 189
 fF) and a wall buffer to ``u_mul.y[2]``: the solver is still split across
 the wall. The next worst are the solver's integer conversion, the density
 unit's products and the MAC lanes' accumulators (-0.07 to -0.33 ns).
+
+Trial 3
+-------
+
+One change, from trial 2's worst path: the solver's 1,076 registers are
+held in a 600 x 360 um box in channel 2, below ``u_zone1`` east of the gap,
+for global placement, as the register block's are in its box
+(``flow/regs_region.tcl``, FLW-0942), and freed before repair and detailed
+placement. The rest of the floorplan is trial 2's.
+
+The solver now lies in channel 2 alone, and the wall carries 341 nets. The
+global route ended with no overflow after 11 extra iterations, and the
+estimate after repair is -0.45 ns (TNS -9.44 ns), against -0.32 ns (TNS
+-9.03 ns) for the chip at the same stage; the chip's routed base read
++0.064 ns and its ECO stage closed it. The gap's mean use fell from 89.7% to
+75.3%. The hot spot moved into channel 2 east of the gap, over the solver's
+box, where 1,981 tiles of channel 2 are over 90% (888 in trial 2); no tile
+overflows. The worst endpoints after the repair are the MAC lanes'
+accumulators (-0.289 ns in its table, ``g_lane[2]`` phase 2).
+
+Trial 3 meets the conditions for a detailed route (no overflow, timing near
+the chip's at the same stage), so its floorplan is the one that ``make
+signoff-compact`` builds.
