@@ -197,6 +197,34 @@ while {1} {
       [expr {[lindex $::spare_cells [expr {2 * $worst_index + 1}]] / $dbu}] um"
   }
 }
+# SHARE
+# The groups must also hold 2% of the final instances, which grow by about
+# 12% after this stage (release 1.4's layout), at 13 cells a group with its
+# ties. The chip's grid and coverage give 121 groups; the compact
+# derivative's smaller core gives 81, under 2%, so groups are added at the
+# cells farthest from any group until they hold 2.5% of today's instances.
+set instances [llength [$block getInsts]]
+while {13 * [llength $points] < 0.025 * $instances} {
+  set worst 0
+  set worst_index 0
+  set index 0
+  foreach distance $::spare_nearest {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_index $index
+    }
+    incr index
+  }
+  set point [spare_free_point [lindex $::spare_cells [expr {2 * $worst_index}]] \
+    [lindex $::spare_cells [expr {2 * $worst_index + 1}]]]
+  lappend points $point
+  spare_cover $point
+}
+set worst 0
+foreach distance $::spare_nearest {
+  if {$distance > $worst} { set worst $distance }
+}
+
 # Two groups in one row must not overlap, since firm cells cannot be moved
 # apart by legalization.
 set taken {}
