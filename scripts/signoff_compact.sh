@@ -32,7 +32,8 @@ step_join
 handoff="HANDOFF_RESULTS=$PWD/$final HANDOFF_SIGNOFF=$PWD/build/compact/signoff/ruffe_c2c_compact \
   HANDOFF_OUT=$PWD/build/compact/handoff HANDOFF_LIMITS=$PWD/signoff/ruffe_c2c_compact.limits.toml"
 step handoff make handoff $handoff
-step_bg handoff_negative make handoff-negative $handoff HANDOFF_BUILD=$PWD/build/compact
+step_bg handoff_negative env HANDOFF_NAME=ruffe_c2c_compact HANDOFF_PREFIX=build/compact \
+  make handoff-negative $handoff HANDOFF_BUILD=$PWD/build/compact
 step_bg pinout make pinout PINOUT_ODB=$final/6_final.odb PINOUT_OUT=doc/pinout_compact.rst
 step_join
 step checklist python3 scripts/checklist.py --build build/compact --prefix build/compact --name ruffe_c2c_compact \

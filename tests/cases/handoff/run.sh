@@ -5,6 +5,8 @@ build=${HANDOFF_BUILD:-build}
 work=${HANDOFF_NEGATIVE_WORK:-build/handoff/negative}
 limits=${HANDOFF_LIMITS:-signoff/ruffe_c2c.limits.toml}
 timing=${HANDOFF_TIMING:-build/signoff/ruffe_c2c/timing}
+name=${HANDOFF_NAME:-ruffe_c2c}
+prefix=${HANDOFF_PREFIX:-build}
 rm -rf "$work"
 mkdir -p "$work"
 missed=0
@@ -67,10 +69,10 @@ expect_failure sdc_in_fF "ruffe_c2c_func.sdc: load on .* read as 5e+06 fF" \
     --limits "$limits"
 
 # REPORT WITHOUT ITS IR SECTION
-report=$work/build/signoff/ruffe_c2c
+report=$work/build/signoff/$name
 results=flow/results/ihp-sg13g2/ruffe_c2c/eco
 mkdir -p "$report" "$work/build/$results"
-python3 - "$build/signoff/ruffe_c2c/report.json" "$report/report.json" <<'PYTHON'
+python3 - "$build/signoff/$name/report.json" "$report/report.json" <<'PYTHON'
 import json
 import sys
 
@@ -86,7 +88,7 @@ for file in 6_final.odb 6_final_filled.gds; do
   ln -s "$(realpath "$build/$results/$file")" "$work/build/$results/$file"
 done
 expect_failure no_ir_section "MISSING IR drop" \
-  python3 scripts/checklist.py --build "$work/build" --commit negative-case --out -
+  python3 scripts/checklist.py --build "$work/build" --name "$name" --prefix "$prefix" --commit negative-case --out -
 
 if [ "$missed" -gt 0 ]; then
   echo "HANDOFF NEGATIVE FAIL: $missed cases not caught"
