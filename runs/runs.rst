@@ -212,10 +212,42 @@ router's violations.
      - 0
      - 51,399 instances, 81 of them used spares (2.88% of spares left); 242 nets routed again
      - 49.8%
+   * - compact derivative trial 1 (spine 110, gap 140, channel 1 360 um)
+     - 926bf94 with those values in flow/floorplan.py
+     - global route
+     - -1.562 (repair, then GRT-0232)
+     -
+     -
+     - 1 gcell
+     -
+     - 46,646
+     - 60.6%
+   * - compact derivative trial 2 (spine 70, gap 180, channel 1 310 um)
+     - 5a98351
+     - global route
+     - -0.79
+     - -14.43
+     -
+     - 0
+     -
+     - 46,294
+     - 60.5%
+   * - compact derivative trial 3 (trial 2 with the solver's registers held in channel 2)
+     - e456f4d
+     - global route
+     - -0.45
+     - -9.44
+     -
+     - 0
+     -
+     - 47,034
+     - 60.7%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
 (the mutant draws and their survivors), ``signoff.rst`` (the whole
 sign-off runs and their misses), ``power.rst`` (the power record and
 the clock tree), ``closure.rst`` (the classes of misses on
-the 2,829 um outline) and ``eco.rst`` (the ECO stage).
+the 2,829 um outline), ``eco.rst`` (the ECO stage), ``rev2.rst``
+(revision 2's ECO trials) and ``compact.rst`` (the compact derivative's
+floorplan trials).

@@ -152,6 +152,15 @@ the sixth had not ended after an hour.
 - The offset port's hold multiplier is 3, not the plan's 2. The reason is
   in the specification and the SDC.
 
+- The compact derivative (`ruffe_c2c_compact`, revision 2 on a 2,600 um
+  die, the specification's section Compact derivative) is not built yet.
+  Its plan has been read for faults (findings D1 to D14 in the design
+  review), and three trials at placement and global route
+  ([Compact derivative floorplan trials](runs/compact.rst)) led to the
+  floorplan of trial 3: no overflow and -0.45 ns at global route, against
+  the chip's -0.32 ns at the same stage. `make signoff-compact` builds it;
+  no such run has ended yet.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
