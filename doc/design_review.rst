@@ -479,7 +479,9 @@ Each row has its failing case and the trial or check that shows it
        bus stays in channel 2.
      - crossing count at placement, global route overflow and congestion by
        region
-     - see the trials
+     - trial 1 (140 um gap): 563 nets, GRT-0232 at the gap's south mouth;
+       trial 3 (180 um gap, solver held in channel 2): 341 nets, no
+       overflow, gap at 75.3% mean use
    * - D2
      - The requirement sets the chip's die by 53% utilization. At 2,600 um
        the derivative is at 58.4% at synthesis and about 63% with the chip's
@@ -499,7 +501,8 @@ Each row has its failing case and the trial or check that shows it
        density, so the target stays above 63%. The congestion by region at
        global route shows whether hot spots pack too tight.
      - congestion by region at global route
-     - see the trials
+     - trial 3: channel 2 at 70.0% mean use, 1,981 tiles over 90%, none
+       over 100%
    * - D4
      - Rows B and C end 0.72 um from the east core edge, so the east strip
        is 20.72 um of halo with no cell site. The register bus to the units
@@ -510,7 +513,7 @@ Each row has its failing case and the trial or check that shows it
        strip together; the gap takes the bus. Placed and routed timing of
        the register bus shows the cost.
      - placed timing at slow; congestion of the east strip
-     - see the trials
+     - open: no register-bus path among trial 3's worst at global route
    * - D5
      - ``clk_core`` enters at the middle of the east edge, which now faces
        row C. The root buffer stands in the north-east corner of channel 2,
@@ -530,7 +533,7 @@ Each row has its failing case and the trial or check that shows it
      - The read-data registers keep their 150 um from the pins; the other
        paths are read in placed and routed timing.
      - placed timing at slow, layout check of read-data register distance
-     - see the trials
+     - open: no row D path among trial 3's worst at global route
    * - D7
      - Rows A and D ended 28.24 um from the east core halo, a strip too
        narrow for a spare group, with the register box in the corner of
@@ -540,9 +543,9 @@ Each row has its failing case and the trial or check that shows it
      - Rows A and D start 178.24 um from the west core edge, so their east
        halos meet the core edge, which also widens the link corner to
        about 178 um. The spare script adds groups until every cell is within
-       225 um, and the layout check reads the share.
+       225 um and then until they hold 2.5% of the instances at placement.
      - layout check's spare distance and share
-     - moved in trial 2; share open
+     - rows moved in trial 2; share open until the first final layout
    * - D8
      - The decap rule fills three quarters of each free stretch beyond three
        sites at each end, which reaches half of the free area only where
@@ -596,4 +599,5 @@ Each row has its failing case and the trial or check that shows it
      - note
      - Counted with the crossing nets, which include scan connections.
      - crossing count at placement; shift-mode hold at fast
-     - see the trials
+     - open: counted in the 341 of trial 3; hold waits for the first final
+       layout

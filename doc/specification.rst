@@ -1623,6 +1623,8 @@ farthest register is 1,880 um from the pad instead of 2,110 um, so the
 clock trunk is shorter.
 
 Spare groups start on the same 200 um grid and are added at the farthest
-cell until every cell is within 225 um. About 2% of some 52,000 instances
-is 80 groups of 13, and the smaller core holds about 81 grid points, of
-which those on macros move to the nearest free point.
+cell until every cell is within 225 um. On the smaller core that gives 81
+groups of 13 cells with their ties, about 2.0% of the 52,000 instances that
+the chip ends with, so groups are then added at the farthest cells until
+they hold 2.5% of the instances at placement (about 89 groups). The chip's
+121 groups already hold more, so its layout does not change.
