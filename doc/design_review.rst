@@ -585,7 +585,8 @@ Each row has its failing case and the trial or check that shows it
      - note
      - Timed in the bist mode like the chip.
      - placed timing in the bist mode; BIST fault runs on the final netlist
-     - open
+     - open: trial 3 reads -0.065 ns at global route on the BIST data into
+       ``u_scan0`` in the functional mode
    * - D13
      - IR drop: same pads and current, same strap pitch; the local current
        density rises by about 1.5 times.

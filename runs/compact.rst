@@ -155,7 +155,12 @@ estimate after repair is -0.45 ns (TNS -9.44 ns), against -0.32 ns (TNS
 75.3%. The hot spot moved into channel 2 east of the gap, over the solver's
 box, where 1,981 tiles of channel 2 are over 90% (888 in trial 2); no tile
 overflows. The worst endpoints after the repair are the MAC lanes'
-accumulators (-0.289 ns in its table, ``g_lane[2]`` phase 2).
+accumulators (-0.289 ns in its table, ``g_lane[2]`` phase 2). A session of
+our own on the database (global route again, its parasitics, propagated
+clocks) reads -0.363 ns (TNS -6.81 ns); its 40 worst endpoints are the MAC
+lanes' accumulators, the solver's integer conversion (``u_from_int``), the
+density unit's residual and products, and the BIST data into ``u_scan0``
+(-0.065 ns). None is a path to or from row D or on the register bus.
 
 Trial 3 meets the conditions for a detailed route (no overflow, timing near
 the chip's at the same stage), so its floorplan is the one that ``make
