@@ -205,7 +205,38 @@ proc ::eco_route {snapshot pass} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # On the compact derivative's first layout, two resized buffers found no
+  # room with every unchanged cell locked (DPL-0036). Then the logic cells
+  # within 20 um of a changed cell are freed and legalization runs again;
+  # they count as moved below, so their nets are routed again.
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 985 "legalization with every unchanged cell locked failed ($message), freeing the cells within 20 um of each changed cell"
+    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach name [dict keys $moved] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+    set freed 0
+    foreach inst $locked {
+      if {[[$inst getMaster] isFiller]} { continue }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
+      }
+    }
+    utl::info FLW 986 "$freed cells freed beside [llength $boxes] changed cells"
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
