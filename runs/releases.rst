@@ -6,6 +6,30 @@ sign-off run named in its section. No release is signed off, and from
 release 1.2 on each ends SIGNOFF OPEN with only the routing check's
 ``tool:`` top_layer row open.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with a corrected hand-off, built from one
+commit. The sign-off run's effective SDC carries its loads in fF with no
+unit line, so a tool that read it with the kit's pF Liberty took the board
+load of 5000 fF as 5,000 pF; the hand-off SDCs of releases 1.3 to 1.4 were
+such copies. Each mode's SDC is now read in fF and written again in the
+Liberty's units with ``set_units -time ns -capacitance pF``
+(``flow/handoff/convert_sdc.tcl``), compared statement by statement with
+the effective SDC (``flow/handoff/sdc_units.py``), and read back with the
+kit's Liberty, where the clock periods, the load on every output and the
+budgets of one port of each interface must equal the specification's
+figures. The read-back fails on the effective SDC as it stands.
+
+It was built by the fourteenth sign-off run, one ``make signoff``
+(NUM_CORES=8) in a fresh clone of b242c7f that was not moved while it ran,
+03:12 to 06:45 UTC, 18 of 18 steps passed. Its routed, final and revision 2
+DEFs equal release 1.4's, every sign-off figure equals the thirteenth
+run's, and the record check passed 20 of 20 against ``runs/signoff.csv``.
+The verdict is SIGNOFF OPEN with 29 checks passed and only the routing
+check's ``tool:`` top_layer row open. Release 1.4.1 is tag ``v1.4.1`` at
+b242c7f in the checkout where it was made.
+
 Release 1.4
 -----------
 

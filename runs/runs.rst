@@ -212,6 +212,16 @@ router's violations.
      - 0
      - 51,399 instances, 81 of them used spares (2.88% of spares left); 242 nets routed again
      - 49.8%
+   * - rev2 variant rebuilt from one commit with the corrected hand-off (release 1.4.1)
+     - b242c7f (fourteenth sign-off run)
+     - GDS, sign-off
+     - +0.056
+     - 0.000
+     - 0.006
+     - 0
+     - 0
+     - 51,399 instances; final DEF equal to release 1.4's
+     - 49.8%
    * - compact derivative trial 1 (spine 110, gap 140, channel 1 360 um)
      - 926bf94 with those values in flow/floorplan.py
      - global route

@@ -1,6 +1,72 @@
 Sign-off runs
 =============
 
+Fourteenth sign-off run (release 1.4.1, one commit)
+---------------------------------------------------
+
+One ``make signoff`` (NUM_CORES=8) in a fresh clone of b242c7f with no tags,
+an empty build folder and an empty HOME, 03:12 to 06:45 UTC (3 h 33 min),
+beside placement and global-route trials of the compact derivative at 6
+threads. The clone was not moved while it ran. Without ``--record``, the
+sign-off command's record check compared the run with ``runs/signoff.csv``
+of the thirteenth run::
+
+    PASS  layout  (5143 s)
+    PASS  eco  (4999 s)
+    PASS  base_match  (1 s)
+    PASS  rev2_layout  (1011 s)
+    PASS  rev2_match  (0 s)
+    PASS  signoff_run  (1530 s)
+    PASS  gate_scan_reset  (122 s)
+    PASS  gate_negative  (125 s)
+    PASS  gate_bist_faults  (92 s)
+    PASS  gate_bist_negative  (73 s)
+    PASS  layout_checks  (1167 s)
+    PASS  layout_negative  (162 s)
+    PASS  new_paths  (1 s)
+    PASS  handoff  (107 s)
+    PASS  handoff_negative  (5 s)
+    PASS  pinout  (2 s)
+    PASS  pinout_negative  (5 s)
+    PASS  checklist  (0 s)
+
+    18 passed, 0 failed
+
+``base_match`` found the base's routed and final DEFs equal to release
+1.3.1's, and ``rev2_match`` (``md5sum -c eco/rev2/release.md5``) found
+revision 2's final DEF equal to release 1.4's
+(ea5baea950e0f02c4d68ba2523e2724b). The verdict::
+
+    PASS  frozen       15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 68 nets above Metal5: ... [open: tool: ...]
+    PASS  goals        5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF OPEN ruffe_c2c (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, faults
+
+Every figure equals the thirteenth run's: power 39.071 mW, setup +0.056 ns
+(0.056111), hold +0.006 ns (0.005509), 96,864 timed endpoints. Own checks:
+scan chains 2191/2191/2195/2197, reset-X pass, 12 of 12 BIST fault runs,
+utilization 49.8%, decap 60.4%, spares 2.88% left within 193.0 um, link
+clock insertion 0.86 to 1.52 ns at slow, the strict antenna deck pass. The
+hand-off is the corrected one: each mode's SDC is written in pF with
+``set_units -time ns -capacitance pF`` after a statement-by-statement
+comparison with the effective SDC (``SDC UNITS PASS``, 26 loads from fF to
+pF in each mode), and the read-back found the specification's clock
+periods, 26 output loads of 5000 fF and the budgets of ``link_data[0]``,
+``link_pause``, ``ofs_data[0]``, ``spi_mosi`` and ``spi_miso`` in all four
+modes (``HANDOFF PASS: 14 views, 0 faults``). The hand-off negative cases
+caught all four, among them the effective SDC as it stands::
+
+    caught sdc_in_fF: FAIL SDC, mode func ruffe_c2c_func.sdc: load on bist_done read as 5e+06 fF, the specification's is 5000 fF
+
+The checklist gave 30 of 30 rows met (``doc/checklist.rst``).
+
 Thirteenth sign-off run (release 1.4, revision 2 as a metal-only ECO)
 ---------------------------------------------------------------------
 

@@ -8,11 +8,15 @@ products a pixel into zones of 256 pixels by one band of lines, solves each
 zone's 6x6 normal equations in FP32 for the C, M and Y offsets against K, and
 sends the smoothed offsets to the head controller. It is one flat chip in IHP
 SG13G2 at 120 MHz with 12 SRAM macros and 88 pads on a 2,829 um die,
-configured over SPI. The release that `make signoff` builds is release 1.4,
-revision 2 of the chip (an optional check byte at the end of each offset
-frame, ID 0xC2C2), made as a metal-only ECO on release 1.3.1's layout. It is
-**not signed off**. The sign-off command ends **SIGNOFF OPEN** with 28
-checks passed and only the routing check's `tool:` top_layer row open.
+configured over SPI. The release that `make signoff` builds is release
+1.4.1: revision 2 of the chip (an optional check byte at the end of each
+offset frame, ID 0xC2C2), made as a metal-only ECO on release 1.3.1's
+layout, with its hand-off SDCs in the Liberty's units (pF, stated with
+`set_units`) and read back against the specification's figures. One run
+of one commit (b242c7f, tag `v1.4.1`) rebuilt it, and its revision 2 final
+DEF equals release 1.4's. It is **not signed off**. The sign-off command
+ends **SIGNOFF OPEN** with 29 checks passed and only the routing check's
+`tool:` top_layer row open.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
@@ -38,42 +42,43 @@ it. The run records are in [runs](runs/), with the run table in
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the routing check's `tool:` top_layer row open | thirteenth sign-off run |
-| frozen base (cells, base layers, ports, pins, outline, held wires) | release 1.3.1's | 15 of 15 items (cells added, removed, resized and moved 0, nets_rerouted 234) | thirteenth sign-off run, frozen |
-| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | thirteenth sign-off run, goals |
-| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | thirteenth sign-off run, goals |
-| bench on RTL | all runs pass | passes (no item count in the run's record); 17 of 17 items on revision 2 at 8fd04ad | thirteenth sign-off run, bench; revision 2 function trial (8fd04ad) |
-| gate-level bench | passes on both netlists | 24 of 24 items | thirteenth sign-off run, gatesim |
-| mutants | 85% of all, 70% in control | passes (no counts in the run's record); 28 of 30 (93.3%) and 16 of 20 (80%) on the base RTL; on revision 2, 99 is caught and 13, 18, 95, 104 and 106 survive | thirteenth sign-off run, mutants; `signoff run --only` at 10df6ca; revision 2 function trial (8fd04ad) |
-| coverage | 90% lines and branches | passes; 3 of 3 items on revision 2; 98.8% lines and 98.3% branches last read on the base RTL | thirteenth sign-off run, coverage; revision 2 function trial (8fd04ad); `signoff run --only` at 10df6ca |
-| equivalence | final equals synthesized and RTL | equiv 6 of 6 against the revision 2 synthesis, rtl 6 of 6 against the revision 2 RTL | thirteenth sign-off run, equiv and rtl |
-| setup, func and bist, slow | 0 ns or better | met, worst +0.056 ns | thirteenth sign-off run, slack |
-| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.702 ns (shift and capture at slow) | thirteenth sign-off run, slack |
-| hold, every mode and corner | 0 ns or better | met, worst +0.006 ns (fast, a new scan link into `spare_092_flop/SCD`) | thirteenth sign-off run, slack |
-| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | thirteenth sign-off run, electrical |
-| port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items | thirteenth sign-off run, clocks |
-| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.07 mW | thirteenth sign-off run, power and goals |
-| clock network power | 14.0 mW at most (release 1.3 goal) | 10.20 mW | thirteenth sign-off run, power and goals |
-| static IR drop | 1.6% at the workload power | 0.31% VDD, 0.27% VSS | thirteenth sign-off run, ir |
-| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | thirteenth sign-off run, routing |
-| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | thirteenth sign-off run, drc |
-| LVS | clean | 24 of 24 items | thirteenth sign-off run, lvs |
-| antennas | no violation | 0 nets; strict deck 0 markers | thirteenth sign-off run, antenna; own check `make rev2-layout-checks` |
-| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; 12 of 12 fault runs and the clean run pass | thirteenth sign-off run, gatesim; own check `make rev2-bist-faults` |
-| link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | thirteenth sign-off run, own check `make rev2-layout-checks` |
-| decap | half the free row area | 60.4% | thirteenth sign-off run, own check `make rev2-layout-checks` |
-| spares | 2% within 250 um | 81 used, 2.88% left (1,480 of 51,399 instances), every cell within 193.0 um | thirteenth sign-off run, own check `make rev2-layout-checks` |
-| tie cells | 8 loads within 80 um | 1,582 cells, at most 8 loads, farthest 47.9 um on release 1.3.1's layout; passes on release 1.4's with no figure recorded | twelfth sign-off run, `make check-layout`; thirteenth sign-off run, own check `make rev2-layout-checks` |
-| utilization | 53% sizes the die | 49.8% placed | thirteenth sign-off run, own check `make rev2-layout-checks` |
-| scan shift | four chains within 1% | 2191/2191/2195/2197 flops, 0.27% apart | thirteenth sign-off run, own check `make rev2-gate` |
-| reset, four-state | no unknown control output | 26 outputs known | thirteenth sign-off run, own check `make rev2-gate` |
+| sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, only the routing check's `tool:` top_layer row open | fourteenth sign-off run |
+| record | main figures within 2% of the recorded run | 20 of 20 items against the thirteenth run's record | fourteenth sign-off run, record |
+| frozen base (cells, base layers, ports, pins, outline, held wires) | release 1.3.1's | 15 of 15 items (cells added, removed, resized and moved 0, nets_rerouted 234) | fourteenth sign-off run, frozen |
+| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | fourteenth sign-off run, goals |
+| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | fourteenth sign-off run, goals |
+| bench on RTL | all runs pass | 17 of 17 items on the revision 2 RTL | fourteenth sign-off run, bench |
+| gate-level bench | passes on both netlists | 24 of 24 items | fourteenth sign-off run, gatesim |
+| mutants | 85% of all, 70% in control | 93.3% of all, survivors 13, 18, 95, 104 and 106; 16 of 20 (80%) in control on the base RTL | fourteenth sign-off run, mutants; `signoff run --only` at 10df6ca for the control share |
+| coverage | 90% lines and branches | 3 of 3 items on revision 2; 98.8% lines and 98.3% branches last read on the base RTL | fourteenth sign-off run, coverage; `signoff run --only` at 10df6ca for the percentages |
+| equivalence | final equals synthesized and RTL | equiv 6 of 6 against the revision 2 synthesis, rtl 6 of 6 against the revision 2 RTL | fourteenth sign-off run, equiv and rtl |
+| setup, func and bist, slow | 0 ns or better | met, worst +0.056 ns | fourteenth sign-off run, slack |
+| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.702 ns (shift and capture at slow) | fourteenth sign-off run, slack |
+| hold, every mode and corner | 0 ns or better | met, worst +0.006 ns (fast, a new scan link into `spare_092_flop/SCD`) | fourteenth sign-off run, slack |
+| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | fourteenth sign-off run, electrical |
+| port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items | fourteenth sign-off run, clocks |
+| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.07 mW | fourteenth sign-off run, power and goals |
+| clock network power | 14.0 mW at most (release 1.3 goal) | 10.20 mW | fourteenth sign-off run, power and goals |
+| static IR drop | 1.6% at the workload power | 0.31% VDD, 0.27% VSS | fourteenth sign-off run, ir |
+| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | fourteenth sign-off run, routing |
+| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | fourteenth sign-off run, drc |
+| LVS | clean | 24 of 24 items | fourteenth sign-off run, lvs |
+| antennas | no violation | 0 nets; strict deck 0 markers | fourteenth sign-off run, antenna; own check `make rev2-layout-checks` |
+| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; 12 of 12 fault runs and the clean run pass | fourteenth sign-off run, gatesim; own check `make rev2-bist-faults` |
+| link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | fourteenth sign-off run, own check `make rev2-layout-checks` |
+| decap | half the free row area | 60.4% | fourteenth sign-off run, own check `make rev2-layout-checks` |
+| spares | 2% within 250 um | 81 used, 2.88% left (1,480 of 51,399 instances), every cell within 193.0 um | fourteenth sign-off run, own check `make rev2-layout-checks` |
+| tie cells | 8 loads within 80 um | 1,582 cells, at most 8 loads, farthest 47.9 um on release 1.3.1's layout; passes on release 1.4's with no figure recorded | twelfth sign-off run, `make check-layout`; fourteenth sign-off run, own check `make rev2-layout-checks` |
+| utilization | 53% sizes the die | 49.8% placed | fourteenth sign-off run, own check `make rev2-layout-checks` |
+| scan shift | four chains within 1% | 2191/2191/2195/2197 flops, 0.27% apart | fourteenth sign-off run, own check `make rev2-gate` |
+| reset, four-state | no unknown control output | 26 outputs known | fourteenth sign-off run, own check `make rev2-gate` |
 | access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench run `cut_read`, on the base RTL after b04085f (the first two not run on revision 2) |
-| hand-off views | every view built and read back | passes, with the SDC loads in fF (see What is open) | thirteenth sign-off run, `make handoff HANDOFF_VARIANT=rev2` |
-| tapeout checklist | every row met | 30 of 30 rows | `make checklist HANDOFF_VARIANT=rev2` on the thirteenth sign-off run's build, after its checklist step failed |
+| hand-off views | every view built and read back | 14 views; SDCs in the Liberty's units, read back with the specification's clock periods, 26 loads of 5000 fF and the budgets of one port of each interface in every mode | fourteenth sign-off run, `make handoff HANDOFF_VARIANT=rev2` |
+| tapeout checklist | every row met | 30 of 30 rows | fourteenth sign-off run, checklist step |
 
-The figures are release 1.4's, from the thirteenth sign-off run (one `make
-signoff`, whose revision 2 steps ran at 0ccc425) and its own checks, except
-where the run column names another run. Earlier releases' figures are in
+The figures are release 1.4.1's, from the fourteenth sign-off run (one
+`make signoff` of b242c7f, not moved while it ran) and its own checks,
+except where the run column names another run. They equal release 1.4's. Earlier releases' figures are in
 [Releases](runs/releases.rst) and [Sign-off runs](runs/signoff.rst).
 
 DRC ran the kit's main and density rules. The extra rules are left out
@@ -88,25 +93,11 @@ the sixth had not ended after an hour.
   against the scan step's estimate of 0.110 ns, which leaves out the spare
   flop's own hold time and the new wire. It passes, but a metal-only ECO
   has no hold buffer to add.
-- The hand-off SDC of every mode in releases 1.3, 1.3.1 and 1.4
-  (`build/handoff/ruffe_c2c_MODE.sdc`) has its loads in fF
-  (`set_load -pin_load 5000.000000`) with no unit line, so a session whose
-  first Liberty is in pF, as the kit's are, reads 5,000 pF. This is mended
-  in the hand-off flow, which now writes each mode's effective SDC again in
-  the Liberty's units with `set_units`, and whose read-back compares clock
-  periods, output loads and one port of each interface with the
-  specification's figures. No release run has built the corrected hand-off
-  yet.
-- Release 1.4's run was fast-forwarded from 3fb28a1 to 0ccc425 during its
-  base steps (only `eco/rev2` and documents changed), and its checklist
-  step failed on the script's fixed eco variant and was run again after
-  the fix (91e39cc). A run of one commit from start to end has not been
-  made.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5, a `tool:` row. It was tried again at signoff 1.6d in every
   run from the fourth to the twelfth and alone with `signoff run --only
   routing` on the release 1.3 layout (1,524 s, the same 68 pins), and it is
-  open again in the thirteenth. `check_layout.py` stands in (no signal wire
+  open again in the thirteenth and fourteenth. `check_layout.py` stands in (no signal wire
   above Metal5). The requirements allow signal routing on Metal1 to Metal5
   only, and the bond pads are the pad cells' own TopMetal2 shapes, not
   routing.
