@@ -165,3 +165,19 @@ density unit's residual and products, and the BIST data into ``u_scan0``
 Trial 3 meets the conditions for a detailed route (no overflow, timing near
 the chip's at the same stage), so its floorplan is the one that ``make
 signoff-compact`` builds.
+
+The chip's flow with the derivative's changes
+---------------------------------------------
+
+The derivative's changes reach scripts that the chip runs too: the
+floorplan script, the register box script (now a procedure that also holds
+the solver), the spare script's share rule, the ECO stage's legalization
+retry and the flow's sign-off configuration variables. ``make place``
+(NUM_CORES=8) in a fresh clone of d2160bd gave stage databases with the
+same checksums as the fourteenth sign-off run's, from synthesis to detailed
+placement (the flow log's sha1 of ``1_synth``, ``2_1_floorplan``,
+``2_2_floorplan_macro``, ``2_4_floorplan_pdn``, ``3_3_place_gp``,
+``3_4_place_resized`` and ``3_5_place_dp``). Past placement the changes
+are a retry that runs only when legalization fails, which it has not in any
+chip run, and renamed make variables with the chip's values. No ``make
+signoff`` has run at a commit with these changes.

@@ -143,6 +143,11 @@ the sixth had not ended after an hour.
 - The offset port's hold multiplier is 3, not the plan's 2. The reason is
   in the specification and the SDC.
 
+- The scripts that the compact derivative changed are shared with the
+  chip. At d2160bd the chip's flow gives the fourteenth run's databases up
+  to detailed placement (equal checksums), but no `make signoff` has run
+  at a commit with these changes ([Compact derivative floorplan
+  trials](runs/compact.rst)).
 - The compact derivative (`ruffe_c2c_compact`, revision 2 on a 2,600 um
   die, the specification's section Compact derivative) is not built yet.
   Its plan has been read for faults (findings D1 to D14 in the design
@@ -177,11 +182,14 @@ configuration in `eco/rev2/signoff`), and beside them takes the flow through
 placement with its constraint and legality checks. On the placed database
 it runs `signoff --early`, holds the placement to the floorplan and scan
 rules, and runs the scan-shift and four-state reset simulations on the
-placed netlist. Each of the project's checks is also shown failing on a
-damaged input. A dry run of d931c80 in a clean clone with an empty HOME
-(NUM_CORES=4) ended with 18 passed, 0 failed in 9 minutes.
+placed netlist. It also synthesizes and places the compact derivative
+(`make compact-place`, with its flow and floorplan checks) and runs
+`signoff --early` on it. Each of the project's checks is also shown failing
+on a damaged input. A dry run of 583ba75 in a clean clone with an empty HOME
+(NUM_CORES=4, beside a 6-thread run) ended with 19 passed, 0 failed in 12
+minutes.
 
-`make signoff` builds release 1.4 from a clean checkout: the base's layout
+`make signoff` builds release 1.4.1 from a clean checkout: the base's layout
 to the filled GDS with seal ring and the ECO stage, the check that both
 equal release 1.3.1's, revision 2's metal-only ECO, then the whole
 `signoff run` on revision 2 and, beside it, the project's own checks on
@@ -195,6 +203,11 @@ detailed route 78 with its antenna rounds, final report and GDS 5, the
 flow's checks and pictures the rest), the ECO stage with its two passes and
 checks 73 minutes, the sign-off run with the own checks beside it 22
 minutes, and the hand-off, pinout and checklist 2 minutes.
+
+`make signoff-compact` builds the compact derivative the same way, from its
+synthesis to the filled GDS with the ECO stage, then `signoff run` on
+`signoff/ruffe_c2c_compact.toml` with its own checks, hand-off views,
+pinout and checklist.
 
 Other targets are `make bench`, `make place`, `make grt`, `make gds`,
 `make eco`, `make gate`, `make check-final`, `make handoff`, `make pinout`
