@@ -181,3 +181,86 @@ placement (the flow log's sha1 of ``1_synth``, ``2_1_floorplan``,
 are a retry that runs only when legalization fails, which it has not in any
 chip run, and renamed make variables with the chip's values. No ``make
 signoff`` has run at a commit with these changes.
+
+First make signoff-compact
+--------------------------
+
+One ``make signoff-compact`` (NUM_CORES=6) in a fresh clone of 2880805 with
+an empty build folder and an empty HOME, from 04:37 UTC, beside the
+fourteenth sign-off run. Its ECO stage failed in both tries of pass 1: two
+resized buffers under ``u_zone1``'s pin halo, on the solver box's top row,
+found no room with every unchanged cell locked (DPL-0036). With the ECO
+stage's legalization retry (d2160bd, which frees the logic cells within
+20 um of each changed cell; 9,507 freed, 227 cells changed) the same clone,
+fast-forwarded to d2160bd and run again from its layout, ended at 08:30::
+
+    PASS  rev2_sources  (1 s)
+    PASS  layout  (162 s, the first attempt's layout; 3,902 s when built)
+    PASS  eco  (7159 s)
+    FAIL  signoff_run  (1447 s)
+    PASS  gate_scan_reset  (111 s)
+    PASS  gate_negative  (118 s)
+    PASS  gate_bist_faults  (66 s)
+    PASS  gate_bist_negative  (35 s)
+    PASS  layout_checks  (1070 s)
+    PASS  layout_negative  (137 s)
+    PASS  handoff  (119 s)
+    PASS  handoff_negative  (6 s)
+    PASS  pinout  (2 s)
+    FAIL  checklist  (0 s, a number where the script expected text)
+
+The routed base read -1.024 ns setup and -0.157 ns hold at fast before the
+ECO stage (the chip's release runs read close to +0.06 ns). The ECO passes
+read -0.537, -0.376 and -0.040 ns at slow on their own sign-off
+extraction, and pass 3 was taken. The verdict::
+
+    FAIL  slack        82 of 84 items passed
+            fail setup/func/slow_1p08V_125C: -0.039872 ns, u_core.u_solver.fetch_ink[1]$_DFFE_PN0P_/Q to u_core.u_solver.u_from_int.s1_lead_zeros[0]$_SDFF_PP0_/D; 1 of 18923 endpoints miss
+            fail setup/bist/slow_1p08V_125C: -0.039872 ns, the same path
+    OPEN  routing      5 of 6 items passed (the bond pads, the tool: row)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          23 of 23 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    ERROR record       0 of 1 items passed (no row for ruffe_c2c_compact in runs/signoff.csv)
+    SIGNOFF FAIL ruffe_c2c_compact (not signed off): 26 passed; failed: slack, record; open: routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure, first make signoff-compact
+   * - die
+     - 2,600 um square, 6,760,000 um2 (goal met)
+   * - setup, worst mode and corner
+     - -0.040 ns, one endpoint in the solver's integer conversion (func and bist, slow)
+   * - hold, worst mode and corner
+     - +0.032 ns
+   * - power on the workload, clock network
+     - 39.39 mW, 9.70 mW (goals 44.0 and 14.0 mW met)
+   * - static IR drop
+     - 0.31% (3.73 mV)
+   * - DRC, LVS, antenna, strict antenna deck
+     - pass, pass, pass, pass
+   * - utilization, decap share
+     - 63.7%, 53.2% of the free row area
+   * - spares
+     - 2.15% (1,157 of 53,766 instances, 89 groups), every cell within 241.3 um
+   * - scan chains, reset, BIST fault runs
+     - 2193/2194/2193/2194 (0.05%), 26 outputs known, 12 of 12
+   * - link clock insertion at slow
+     - 0.84 to 1.50 ns
+   * - signal wires above Metal5
+     - none
+   * - hand-off views and their negative cases
+     - 14 views pass; 4 of 4 cases caught
+
+The miss is one path inside the solver, from its ink fetch register into
+the integer conversion's leading-zero count, the same group of paths that
+led trial 3's global route estimate. The record check needs a run with
+``--record`` and a committed row; a release run of the derivative makes
+both. The checklist script failed on a figure given as a number
+(fixed after the run, in the commit that adds this record); run on this
+build afterwards it gives 28 of 30 rows met, the timing row not met and
+the outline row without a figure, since the derivative's outline goal
+stands in its configuration and the script reads the limits' goals.

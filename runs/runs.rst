@@ -252,6 +252,16 @@ router's violations.
      -
      - 47,034
      - 60.7%
+   * - compact derivative, first make signoff-compact (trial 3's floorplan)
+     - 2880805, ECO stage again at d2160bd
+     - GDS, sign-off
+     - -0.040
+     -
+     - 0.032
+     - 0
+     - 0
+     - 53,766 instances
+     - 63.7%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

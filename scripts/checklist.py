@@ -308,6 +308,7 @@ def table(header, body):
 def literal(text):
     if not text:
         return text
+    text = str(text)
     return re.sub(r"(\S*[\[\]$*_|`]\S*?)([:;,.]?)(?=\s|$)",
                   lambda match: f"``{match.group(1).strip('`')}``{match.group(2)}", text)
 

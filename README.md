@@ -149,13 +149,14 @@ the sixth had not ended after an hour.
   at a commit with these changes ([Compact derivative floorplan
   trials](runs/compact.rst)).
 - The compact derivative (`ruffe_c2c_compact`, revision 2 on a 2,600 um
-  die, the specification's section Compact derivative) is not built yet.
+  die, the specification's section Compact derivative) is not released.
   Its plan has been read for faults (findings D1 to D14 in the design
-  review), and three trials at placement and global route
-  ([Compact derivative floorplan trials](runs/compact.rst)) led to the
-  floorplan of trial 3: no overflow and -0.45 ns at global route, against
-  the chip's -0.32 ns at the same stage. `make signoff-compact` builds it;
-  no such run has ended yet.
+  review), three trials at placement and global route led to its
+  floorplan, and the first `make signoff-compact` ended SIGNOFF FAIL: one
+  solver path misses setup by 0.040 ns at slow, and the record check has no
+  row for it yet. Everything else passed or is the `tool:` row, with the
+  outline and power goals met (39.39 mW) and every own check passing
+  ([Compact derivative floorplan trials](runs/compact.rst)).
 
 ## Tools
 
