@@ -54,7 +54,8 @@
   "bench": {
     "top": "ruffe_c2c_tb",
     "files": [
-      "tb/ruffe_c2c_tb.sv"
+      "tb/ruffe_c2c_tb.sv",
+      "tb/sram_models.sv"
     ],
     "inc": [],
     "data": [
@@ -63,13 +64,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist,bist_fault",
       "+test=reset_alone",
       "+test=reset_together",
       "+test=spi,cut_read",
       "+test=pause",
-      "+test=short",
-      "+test=edges",
+      "+test=short,check_cut",
+      "+test=edges,frame_check",
       "+test=offset_port",
       "+test=lut_refused",
       "+test=singular",

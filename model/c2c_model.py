@@ -14,7 +14,9 @@ the offset port must send and keeps every solved band for debugging::
 
 Timing is not modelled, so FIFO overflow, the bank interlock and the moment
 at which a frame leaves the port are outside it. Every band that the link
-stream completes is solved and sent.
+stream completes is solved and sent. A frame carries the check byte when
+CONTROL[3] is set as its band closes. Where a CONTROL write falls against the
+frames on the port is timing, which the testbench judges.
 """
 
 import math
@@ -111,7 +113,7 @@ LUT_WDATA_LO = 0x19
 LUT_WDATA_HI = 0x1A
 LUT_RDATA_LO = 0x1B
 LUT_RDATA_HI = 0x1C
-DESIGN_ID = 0xC2C1
+DESIGN_ID = 0xC2C2
 
 INK_REGISTERS = (INK_RA, INK_RB, INK_GA, INK_GB, INK_BA, INK_BB)
 CONFIG_REGISTERS = (LINE_ZONES, BAND_HEIGHT, SOLVER) + INK_REGISTERS
@@ -142,6 +144,7 @@ STATUS_BITS = {
 CONTROL_ENABLE = 0x1
 CONTROL_LINK_RESET = 0x2
 CONTROL_PIPE_RESET = 0x4
+CONTROL_FRAME_CHECK = 0x8
 
 # Link codes
 LINK_IDLE = 0
@@ -199,8 +202,8 @@ def lut_word(density_r, density_g, density_b):
     return (density_r << 20) | (density_g << 10) | density_b
 
 
-def config_writes(config, lut):
-    """Register writes that load config and the given LUT words, then enable.
+def config_writes(config, lut, control=CONTROL_ENABLE):
+    """Register writes that load config and the given LUT words, then CONTROL.
 
     lut maps LUT index to 30-bit word. Each run of consecutive indices costs
     one LUT_ADDR write and a LO and HI write per word.
@@ -215,7 +218,7 @@ def config_writes(config, lut):
         writes.append((LUT_WDATA_LO, word & 0xFFFF))
         writes.append((LUT_WDATA_HI, word >> 16))
         previous = index
-    writes.append((CONTROL, CONTROL_ENABLE))
+    writes.append((CONTROL, control))
     return writes
 
 
@@ -399,7 +402,7 @@ class Smoother:
         return self.state[zone][k] >> 8
 
 
-def frame_bytes(band_number, zones, valid, offsets):
+def frame_bytes(band_number, zones, valid, offsets, check=False):
     data = [band_number & 0xFF, zones & 0x0F]
     for zone in range(zones):
         data.append(sum(1 << k for k in range(6) if valid[zone][k]))
@@ -408,7 +411,16 @@ def frame_bytes(band_number, zones, valid, offsets):
             data.append(value >> 8)
             data.append(value & 0xFF)
     assert len(data) == 2 + 13 * zones
+    if check:
+        data.append(check_byte(data))
     return data
+
+
+def check_byte(data):
+    value = 0
+    for byte in data:
+        value ^= byte
+    return value
 
 
 # CHIP
@@ -451,6 +463,10 @@ class Chip:
     def enable(self):
         return bool(self.control & CONTROL_ENABLE)
 
+    @property
+    def frame_check(self):
+        return bool(self.control & CONTROL_FRAME_CHECK)
+
     def write(self, address, data):
         assert 0 <= address < 128 and 0 <= data < 65536
         configurable = address in CONFIG_REGISTERS or address == LUT_WDATA_HI
@@ -459,7 +475,7 @@ class Chip:
             self.status.add("refused")
             return
         if address == CONTROL:
-            self._write_control(data & 0x7)
+            self._write_control(data & 0xF)
         elif address == LINE_ZONES:
             if not 1 <= data & 0xF <= 8:
                 raise ValueError("LINE_ZONES outside 1 to 8")
@@ -653,7 +669,8 @@ class Chip:
             results.append(result)
             sent_offsets.append(offsets)
             sent_valid.append(result.valid)
-        frame = frame_bytes(self.band_number, config.line_zones, sent_valid, sent_offsets)
+        frame = frame_bytes(self.band_number, config.line_zones, sent_valid, sent_offsets,
+                            check=self.frame_check)
         self.bands.append(Band(number=self.band_number, lines=list(self.band_lines), sums=sums,
                                results=results, sent_offsets=sent_offsets,
                                sent_valid=sent_valid, frame=frame))

@@ -261,6 +261,7 @@ class Case:
     first_code: int = model.LINK_PAGE
     shifts: list = None
     note: str = ""
+    control: int = model.CONTROL_ENABLE
 
     def words(self):
         words = list(self.leading_words)
@@ -273,7 +274,7 @@ class Case:
         return words
 
     def writes(self):
-        return model.config_writes(self.config, self.lut)
+        return model.config_writes(self.config, self.lut, self.control)
 
 
 def shift_table(rng, zones, low, high):
@@ -479,6 +480,29 @@ def build_conditioning():
                 note="yellow pair in zone 0 and magenta pair in zone 2 nearly collinear, "
                      "cyan pivot 2^28 in zone 1, one product tie, PIVOT_SHIFT 24")
 
+
+def build_frame_check_1zone():
+    rng = np.random.default_rng(20418)
+    config = model.Config(line_zones=1, band_height=2, smooth_shift=1)
+    layers = high_detail_form(rng, config.width, -4.0, 10.0)
+    shifts = shift_table(rng, config.line_zones, 0.2, 0.8)
+    page = render_page(rng, layers, config, 0, 6, shifts)
+    return Case("frame_check_1zone", config, [page], case_lut([s for s, _ in page]), shifts=shifts,
+                control=model.CONTROL_ENABLE | model.CONTROL_FRAME_CHECK,
+                note="one zone, two-line bands, frames with the check byte")
+
+
+def build_frame_check_8zones():
+    rng = np.random.default_rng(20419)
+    config = model.Config(line_zones=8, band_height=2)
+    layers = high_detail_form(rng, config.width, -4.0, 10.0)
+    shifts = shift_table(rng, config.line_zones, 0.2, 1.2)
+    page = render_page(rng, layers, config, 0, 6, shifts)
+    return Case("frame_check_8zones", config, [page], case_lut([s for s, _ in page]), shifts=shifts,
+                control=model.CONTROL_ENABLE | model.CONTROL_FRAME_CHECK,
+                note="eight zones, two-line bands, frames with the check byte")
+
+
 BUILDERS = {
     "workload": build_workload,
     "short": build_short,
@@ -487,6 +511,8 @@ BUILDERS = {
     "pages": build_pages,
     "small": build_small,
     "conditioning": build_conditioning,
+    "frame_check_1zone": build_frame_check_1zone,
+    "frame_check_8zones": build_frame_check_8zones,
 }
 
 
@@ -553,13 +579,13 @@ def print_summary(case, chip, writes, words):
     valid = sum(sum(band.sent_valid[z][k] for z in range(config.line_zones) for k in range(6))
                 for band in chip.bands)
     total = len(chip.bands) * config.line_zones * 6
-    print(f"{case.name:12s} zones {config.line_zones}  band_height {config.band_height}  "
+    print(f"{case.name:18s} zones {config.line_zones}  band_height {config.band_height}  "
           f"writes {len(writes)}  words {len(words)}  bands {len(chip.bands)}  "
           f"frames {len(chip.frames)}  valid {valid}/{total}")
     if chip.bands:
         last = chip.bands[-1]
         for zone in range(min(config.line_zones, 3)):
-            print(f"{'':12s} band {last.number} zone {zone} sent "
+            print(f"{'':18s} band {last.number} zone {zone} sent "
                   + " ".join(f"{v / 256:+.2f}" for v in last.sent_offsets[zone]))
 
 

@@ -364,6 +364,68 @@ def test_frame_layout():
                     0x7F, 0xFF, 0x00, 0x00]
 
 
+# FRAME CHECK BYTE
+
+def test_check_byte_layout():
+    valid = [[True] * 6, [False, True] * 3]
+    offsets = [[1, -1, 256, -32768, 32767, 0], [5, 6, 7, 8, 9, 10]]
+    plain = model.frame_bytes(7, 2, valid, offsets)
+    checked = model.frame_bytes(7, 2, valid, offsets, check=True)
+    assert len(plain) == 28 and len(checked) == 29
+    assert checked[:-1] == plain
+    value = 0
+    for byte in checked:
+        value ^= byte
+    assert value == 0
+    assert model.frame_bytes(0, 1, [[False] * 6], [[0] * 6], check=True)[-1] == 0x01
+
+
+def test_frame_check_register():
+    chip = model.Chip()
+    assert chip.read(model.ID) == 0xC2C2 and chip.read(model.CONTROL) == 0
+    chip.write(model.CONTROL, 0xFFF8)
+    assert chip.read(model.CONTROL) == 0x0008 and chip.frame_check
+    chip.write(model.CONTROL, 0x000C)
+    chip.write(model.CONTROL, 0x000A)
+    chip.write(model.COMMAND, 1)
+    assert chip.read(model.CONTROL) == 0x000A and chip.frame_check
+    chip.write(model.CONTROL, 0x0001)
+    assert chip.read(model.CONTROL) == 0x0001 and not chip.frame_check
+    assert model.Chip().read(model.CONTROL) == 0
+
+
+def test_frame_check_cases():
+    for builder, zones in ((gen_cases.build_frame_check_1zone, 1), (gen_cases.build_frame_check_8zones, 8)):
+        case = builder()
+        writes, words = case.writes(), case.words()
+        assert writes[-1] == (model.CONTROL, model.CONTROL_ENABLE | model.CONTROL_FRAME_CHECK)
+        checked = model.run(writes, words).frames
+        plain = model.run(writes[:-1] + [(model.CONTROL, model.CONTROL_ENABLE)], words).frames
+        assert len(checked) == 2 and all(len(frame) == 3 + 13 * zones for frame in checked)
+        assert [frame[:-1] for frame in checked] == plain
+        assert all(len(frame) == 2 + 13 * zones for frame in plain)
+
+        # The bit changes from the next band that closes
+        chip = model.Chip()
+        for address, data in writes:
+            chip.write(address, data)
+        for code, word in words:
+            chip.link(code, word)
+            if len(chip.frames) == 1 and chip.frame_check:
+                chip.write(model.CONTROL, model.CONTROL_ENABLE)
+        assert chip.frames == [checked[0], plain[1]]
+
+
+def test_planted_check_byte_errors_are_caught():
+    """A check byte that leaves out the band number or the zone count differs in the cases."""
+    for builder in (gen_cases.build_frame_check_1zone, gen_cases.build_frame_check_8zones):
+        case = builder()
+        frames = model.run(case.writes(), case.words()).frames
+        for first in (1, 2):
+            planted = [model.check_byte(frame[first:-1]) for frame in frames]
+            assert planted != [frame[-1] for frame in frames], first
+
+
 # LINK AND BAND RULES
 
 def random_line(rng, width):
@@ -428,7 +490,7 @@ def test_writes_configure_the_model():
     assert (chip.lut >= 0).sum() == 3
     chip.write(model.BAND_HEIGHT, 9)
     assert chip.config.band_height == 5 and "refused" in chip.status
-    assert chip.read(model.SOLVER) == 0x1106 and chip.read(model.ID) == 0xC2C1
+    assert chip.read(model.SOLVER) == 0x1106 and chip.read(model.ID) == 0xC2C2
     assert chip.read(model.STATUS) == 0x0100 and not chip.irq
     chip.write(model.IRQ_MASK, 0x0100)
     assert chip.irq
@@ -533,7 +595,7 @@ def test_case_files_agree_with_model():
         words = [int(v, 16) for v in (path / "link.hex").read_text().split()]
         frames = [int(v, 16) for v in (path / "frames.hex").read_text().split()]
         assert counts[:3] == [len(writes), len(words), len(frames)]
-        assert writes[-1] == 0x010001
+        assert writes[-1] >> 16 == model.CONTROL and writes[-1] & model.CONTROL_ENABLE
         chip = model.run([(w >> 16, w & 0xFFFF) for w in writes], [(w >> 32, w & 0xFFFFFFFF)
                                                                      for w in words])
         assert [b for frame in chip.frames for b in frame] == frames

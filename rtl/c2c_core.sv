@@ -35,6 +35,7 @@ module c2c_core #(
 
   // CONTROL
   logic        enable;
+  logic        frame_check;
   logic        link_reset;
   logic        pipe_reset;
 
@@ -198,6 +199,7 @@ module c2c_core #(
     .enable           (enable),
     .link_reset       (link_reset),
     .pipe_reset       (pipe_reset),
+    .frame_check      (frame_check),
     .bus_valid        (bus_valid),
     .bus_write        (bus_write),
     .bus_address      (bus_address),
@@ -479,6 +481,7 @@ module c2c_core #(
     .core_rst_n   (core_rst_n),
     .pipe_rst_n   (pipe_rst_n),
     .bist_running (bist_running),
+    .frame_check  (frame_check),
     .ofs_clk      (ofs_clk),
     .ofs_strobe   (ofs_strobe),
     .ofs_data     (ofs_data_func),

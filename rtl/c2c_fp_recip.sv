@@ -36,7 +36,11 @@ module c2c_fp_recip (
   logic        div_clk;
   logic [24:0] remainder;
   logic [24:0] quotient;
-  logic [23:0] divisor;
+  // The divisor's leading 1 is a constant, not a register: the netlist of
+  // release 1.3 already holds it so, and a register of its own started at X
+  // and was loaded with 1 at every start.
+  logic [22:0] divisor;
+  logic [23:0] divisor_full;
   logic [7:0]  exponent;
   logic [25:0] difference;
 
@@ -47,13 +51,14 @@ module c2c_fp_recip (
     .gclk    (div_clk)
   );
 
-  assign difference = {1'b0, remainder} - {2'b00, divisor};
+  assign divisor_full = {1'b1, divisor};
+  assign difference = {1'b0, remainder} - {2'b00, divisor_full};
 
   always_ff @(posedge div_clk) begin
     if (start) begin
       remainder <= 25'h1000000;
       quotient <= 25'd0;
-      divisor <= {1'b1, d[22:0]};
+      divisor <= d[22:0];
       exponent <= d[30:23];
     end else if (step) begin
       remainder <= difference[25] ? {remainder[23:0], 1'b0} : {difference[23:0], 1'b0};

@@ -4,6 +4,7 @@ module c2c_offset_tx (
   input  logic        core_rst_n,
   input  logic        pipe_rst_n,
   input  logic        bist_running,
+  input  logic        frame_check,
   output logic        ofs_clk,
   output logic        ofs_strobe,
   output logic [7:0]  ofs_data,
@@ -19,12 +20,15 @@ module c2c_offset_tx (
   output logic        frame_done
 );
 
+  // SEND_CHECK is the only state with bits 2 and 0 both set; the check byte's
+  // data select reads those two bits alone (code 3'b111 is never reached).
   typedef enum logic [2:0] {
-    SEND_IDLE,
-    SEND_ZONES,
-    SEND_VALID,
-    SEND_HIGH,
-    SEND_LOW
+    SEND_IDLE  = 3'd0,
+    SEND_ZONES = 3'd1,
+    SEND_VALID = 3'd2,
+    SEND_HIGH  = 3'd3,
+    SEND_LOW   = 3'd4,
+    SEND_CHECK = 3'd5
   } byte_t;
 
   logic [1:0] divider;
@@ -38,6 +42,10 @@ module c2c_offset_tx (
   logic       last_byte;
   logic       sending;
   logic [7:0] byte_value;
+  logic       shown;
+  logic       first_shown;
+  logic       check_on;
+  logic [7:0] check;
 
   // PORT CLOCK
   // Johnson count 00, 01, 11, 10: ofs_clk is high for two cycles from the 01 to 11 step.
@@ -75,7 +83,9 @@ module c2c_offset_tx (
         SEND_HIGH:
           next_byte <= SEND_LOW;
         SEND_LOW:
-          if (last_byte)
+          if (last_byte && check_on)
+            next_byte <= SEND_CHECK;
+          else if (last_byte)
             next_byte <= SEND_IDLE;
           else if (last_offset) begin
             next_byte <= SEND_VALID;
@@ -85,6 +95,8 @@ module c2c_offset_tx (
             next_byte <= SEND_HIGH;
             offset    <= offset + 3'd1;
           end
+        SEND_CHECK:
+          next_byte <= SEND_IDLE;
         default:
           next_byte <= SEND_IDLE;
       endcase
@@ -93,13 +105,35 @@ module c2c_offset_tx (
   assign frame_done = sending && last_byte;
 
   always_comb
-    case (next_byte)
-      SEND_ZONES: byte_value = {4'h0, frame_zones};
-      SEND_VALID: byte_value = {2'b00, frame_valid};
-      SEND_HIGH:  byte_value = frame_offset[15:8];
-      SEND_LOW:   byte_value = frame_offset[7:0];
-      default:    byte_value = band_number;
-    endcase
+    if (next_byte[2] && next_byte[0])
+      byte_value = check;
+    else
+      case (next_byte)
+        SEND_ZONES: byte_value = {4'h0, frame_zones};
+        SEND_VALID: byte_value = {2'b00, frame_valid};
+        SEND_HIGH:  byte_value = frame_offset[15:8];
+        SEND_LOW:   byte_value = frame_offset[7:0];
+        default:    byte_value = band_number;
+      endcase
+
+  // FRAME CHECK BYTE
+  // The check is the XOR of the bytes that the port register has shown, taken
+  // in the core cycle after each slot that loaded a strobed byte (divider 10).
+  // The frame's first byte restarts it and samples CONTROL[3], so a write of
+  // the bit during a frame does not change that frame. At the check byte's
+  // own slot the check holds the XOR of bytes 0 to 1 + 13 * LINE_ZONES.
+  assign shown       = divider[1] && !divider[0] && ofs_strobe;
+  assign first_shown = shown && (next_byte == SEND_ZONES);
+
+  always_ff @(posedge clk or negedge pipe_rst_n)
+    if (!pipe_rst_n) begin
+      check_on <= 1'b0;
+      check    <= '0;
+    end else if (shown) begin
+      if (first_shown)
+        check_on <= frame_check;
+      check <= (first_shown ? 8'h00 : check) ^ ofs_data;
+    end
 
   // BAND NUMBER
   always_ff @(posedge clk or negedge pipe_rst_n)

@@ -11,6 +11,7 @@ module c2c_regs (
   output logic        enable,
   output logic        link_reset,
   output logic        pipe_reset,
+  output logic        frame_check,
   // REGISTER BUS TO THE UNITS
   output logic        bus_valid,
   output logic        bus_write,
@@ -50,7 +51,7 @@ module c2c_regs (
   localparam logic [6:0] ADDR_LUT_RD_LO   = 7'h1B;
   localparam logic [6:0] ADDR_LUT_RD_HI   = 7'h1C;
 
-  localparam logic [15:0] DESIGN_ID = 16'hC2C1;
+  localparam logic [15:0] DESIGN_ID = 16'hC2C2;
 
   typedef enum logic [1:0] {
     WAIT_REQUEST,
@@ -243,6 +244,16 @@ module c2c_regs (
       pipe_reset <= cmd_data[2] && !running_seen;
     end
 
+  // CONTROL[3], frame_check, is taken from every CONTROL write, also while
+  // BIST runs and from a write whose other bits are refused: the offset
+  // sender reads it only as a frame starts, and no frame starts while BIST
+  // runs.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      frame_check <= 1'b0;
+    else if ((state == EXECUTE) && write_control)
+      frame_check <= cmd_data[3];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       bist_start <= 1'b0;
@@ -282,7 +293,7 @@ module c2c_regs (
     read_value = 16'h0000;
     case (cmd_addr)
       ADDR_ID:          read_value = DESIGN_ID;
-      ADDR_CONTROL:     read_value = {13'h0000, pipe_reset, link_reset, enable};
+      ADDR_CONTROL:     read_value = {12'h000, frame_check, pipe_reset, link_reset, enable};
       ADDR_STATUS:      read_value = {4'h0, sticky, bist_pass, done_seen, running_seen, idle};
       ADDR_IRQ_MASK:    read_value = {irq_mask, 4'h0};
       ADDR_BIST_FAIL:   read_value = {4'h0, fail_seen};

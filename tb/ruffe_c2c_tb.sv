@@ -1,11 +1,19 @@
 `timescale 1ns/1ps
 
+// A stuck read-data bit of one SRAM macro, which the bench's macro models apply
+package bench_faults;
+  int stuck_macro = -1;                // bist_fail bit of the faulty macro, -1 for none
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
+endpackage
+
 module ruffe_c2c_tb;
 
   // SIZES
   localparam int MAX_WRITES = 4096;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_BYTES = 65536;
+  localparam int MAX_FRAMES = 256;
   localparam int SWEEP_POSITIONS = 8;
   localparam int MAX_REPORTED = 12;
 
@@ -30,7 +38,9 @@ module ruffe_c2c_tb;
   localparam logic [15:0] ENABLE = 16'h0001;
   localparam logic [15:0] LINK_RESET = 16'h0002;
   localparam logic [15:0] PIPE_RESET = 16'h0004;
+  localparam logic [15:0] FRAME_CHECK = 16'h0008;
   localparam logic [15:0] STICKY = 16'hFFF0;
+  localparam logic [15:0] DESIGN_ID = 16'hC2C2;
 
   // STATUS BITS
   localparam int IDLE = 0;
@@ -115,6 +125,7 @@ module ruffe_c2c_tb;
   int          byte_count = 0;
   int          frame_count = 0;
   int          frame_bytes = 0;
+  bit          case_checked = 1'b0;   // the case's frames end with the check byte
   int          first_lut_index = -1;
 
   // FAILURE REPORTING
@@ -272,13 +283,16 @@ module ruffe_c2c_tb;
 
   // OFFSET PORT MONITOR
   // Frames are the runs of ofs_strobe. While compare_on is set, every byte is checked in order
-  // against the case's frames and every run must hold whole frames.
+  // against the case's frames and every run must hold exactly one frame. A case frame that ends
+  // with the check byte is expected without it where frame_checked is cleared.
 
   bit          compare_on = 1'b0;
   bit          cut_allowed = 1'b0;
   bit          port_quiet = 1'b0;
+  bit          frame_checked [0:MAX_FRAMES-1];
   int          expect_index = 0;
   int          frames_received = 0;
+  int          run_frame = 0;
   int          run_bytes = 0;
   int          cut_length = -1;
   int          runs_seen = 0;
@@ -294,6 +308,18 @@ module ruffe_c2c_tb;
   always @(negedge rst_n)
     port_reset_acted = 1'b1;
 
+  function automatic int sent_bytes(input int frame);
+    return frame_bytes - int'(case_checked && !frame_checked[frame]);
+  endfunction
+
+  function automatic int expected_bytes();
+    int total;
+    total = 0;
+    for (int frame = 0; frame < frame_count; frame++)
+      total += sent_bytes(frame);
+    return total;
+  endfunction
+
   always @(posedge ofs_clk) begin
     if (port_reset_acted) begin
       if (port_quiet && (ofs_strobe || ofs_byte != 8'h00))
@@ -304,29 +330,35 @@ module ruffe_c2c_tb;
         if (run_bytes == 0) begin
           run_first_byte = ofs_byte;
           run_start_time = $realtime;
+          run_frame = frames_received;
         end
         if (compare_on) begin
-          if (expect_index >= byte_count) begin
+          if (run_frame >= frame_count) begin
             fail($sformatf("offset byte %02h beyond the %0d expected frames", ofs_byte, frame_count));
-          end else if (ofs_byte != case_frames[expect_index][7:0]) begin
-            mismatches++;
-            if (mismatches <= 8)
-              fail($sformatf("frame %0d byte %0d is %02h, expected %02h", expect_index / frame_bytes,
-                             expect_index % frame_bytes, ofs_byte, case_frames[expect_index][7:0]));
+          end else if (run_bytes >= sent_bytes(run_frame)) begin
+            fail($sformatf("offset byte %02h after the %0d bytes of frame %0d", ofs_byte, sent_bytes(run_frame),
+                           run_frame));
+          end else begin
+            if (ofs_byte != case_frames[run_frame * frame_bytes + run_bytes][7:0]) begin
+              mismatches++;
+              if (mismatches <= 8)
+                fail($sformatf("frame %0d byte %0d is %02h, expected %02h", run_frame, run_bytes, ofs_byte,
+                               case_frames[run_frame * frame_bytes + run_bytes][7:0]));
+            end
+            expect_index++;
+            if (run_bytes + 1 == sent_bytes(run_frame))
+              frames_received++;
           end
-          expect_index++;
-          if (frame_bytes > 0 && expect_index % frame_bytes == 0)
-            frames_received++;
         end
         run_bytes++;
       end else if (run_bytes > 0) begin
-        if (compare_on && frame_bytes > 0 && run_bytes % frame_bytes != 0) begin
+        if (compare_on && run_frame < frame_count && run_bytes < sent_bytes(run_frame)) begin
           if (cut_allowed) begin
             cut_length = run_bytes;
             cut_allowed = 1'b0;
             compare_on = 1'b0;
           end else begin
-            fail($sformatf("offset frame of %0d bytes, expected %0d", run_bytes, frame_bytes));
+            fail($sformatf("offset frame of %0d bytes, expected %0d", run_bytes, sent_bytes(run_frame)));
           end
         end
         last_run_first_byte = run_first_byte;
@@ -486,7 +518,7 @@ module ruffe_c2c_tb;
 
   // CASE LOADING
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit announce = 1'b1);
     string folder;
     logic [6:0] address;
     logic [15:0] data;
@@ -523,8 +555,11 @@ module ruffe_c2c_tb;
       fail_now({"cannot read ", folder, "link.hex"});
     if (case_frames[byte_count - 1][8])
       fail_now({"cannot read ", folder, "frames.hex"});
-    if (case_writes[write_count - 1] != 24'h010001)
+    if (case_writes[write_count - 1][23:16] != 8'h01 || (case_writes[write_count - 1][15:0] & 16'hFFF7) != ENABLE)
       fail_now({"last write of ", name, " does not set CONTROL.enable"});
+    case_checked = case_writes[write_count - 1][3];
+    if (frame_count > MAX_FRAMES)
+      fail_now($sformatf("case %s has %0d frames, more than %0d", name, frame_count, MAX_FRAMES));
 
     // Register and LUT contents after the case's writes
     for (int index = 0; index < 128; index++)
@@ -561,22 +596,28 @@ module ruffe_c2c_tb;
         lut_address = (lut_address + 1) % 512;
       end
     end
-    if (frame_bytes != 2 + 13 * int'(case_registers[REG_LINE_ZONES][3:0]))
-      fail_now($sformatf("case %s: %0d bytes a frame, but LINE_ZONES is %0d", name, frame_bytes,
-                         case_registers[REG_LINE_ZONES][3:0]));
-    $display("case %s: %0d writes, %0d link words, %0d frames of %0d bytes", name, write_count, word_count,
-             frame_count, frame_bytes);
+    if (frame_bytes != 2 + 13 * int'(case_registers[REG_LINE_ZONES][3:0]) + int'(case_checked))
+      fail_now($sformatf("case %s: %0d bytes a frame, but LINE_ZONES is %0d and CONTROL %04h", name, frame_bytes,
+                         case_registers[REG_LINE_ZONES][3:0], case_writes[write_count - 1][15:0]));
+    if (announce)
+      $display("case %s: %0d writes, %0d link words, %0d frames of %0d bytes", name, write_count, word_count,
+               frame_count, frame_bytes);
   endtask
 
   // CASE STEPS
 
-  // A rerun after link_reset, pipe_reset or a cleared enable skips the LUT, which those keep
-  task automatic apply_case_writes(input bit with_lut = 1'b1);
+  // A rerun after link_reset, pipe_reset or a cleared enable skips the LUT, which those keep.
+  // frame_check 0 or 1 replaces CONTROL[3] of the case's last write.
+  task automatic apply_case_writes(input bit with_lut = 1'b1, input int frame_check = -1);
     logic [6:0] address;
+    logic [15:0] data;
     for (int index = 0; index < write_count; index++) begin
       address = case_writes[index][22:16];
+      data = case_writes[index][15:0];
+      if (index == write_count - 1 && frame_check >= 0)
+        data[3] = frame_check[0];
       if (with_lut || address < REG_LUT_ADDR || address > REG_LUT_WDATA_HI)
-        reg_write(address, case_writes[index][15:0]);
+        reg_write(address, data);
     end
   endtask
 
@@ -620,6 +661,8 @@ module ruffe_c2c_tb;
   endtask
 
   task automatic monitor_start(input bit allow_cut);
+    for (int frame = 0; frame < MAX_FRAMES; frame++)
+      frame_checked[frame] = case_checked;
     expect_index = 0;
     frames_received = 0;
     mismatches = 0;
@@ -645,8 +688,8 @@ module ruffe_c2c_tb;
     if (frames_received < frame_count)
       fail_now($sformatf("%0d of %0d frames received (%0d bytes)", frames_received, frame_count, expect_index));
     #(20.0e3);
-    if (expect_index != byte_count || frames_received != frame_count)
-      fail($sformatf("%0d bytes received, expected %0d", expect_index, byte_count));
+    if (expect_index != expected_bytes() || frames_received != frame_count)
+      fail($sformatf("%0d bytes received, expected %0d", expect_index, expected_bytes()));
     compare_on = 1'b0;
     read_status(status);
     if (status[LINK_OVERFLOW])
@@ -890,7 +933,7 @@ module ruffe_c2c_tb;
     stream_case();
     wait (words_launched >= stream_first + word_count * 2 / 5);
     chip_reset(100.0);
-    reg_expect(REG_ID, 16'hC2C1, "first SPI frame after rst_n");
+    reg_expect(REG_ID, DESIGN_ID, "first SPI frame after rst_n");
     reg_expect(REG_CONTROL, 16'h0000, "CONTROL after rst_n");
     if (words_launched > stream_last)
       fail("link stream ended before the reset test");
@@ -940,7 +983,7 @@ module ruffe_c2c_tb;
 
   task automatic check_reset_values(input string when);
     logic [15:0] status;
-    reg_expect(REG_ID, 16'hC2C1, when);
+    reg_expect(REG_ID, DESIGN_ID, when);
     reg_expect(REG_CONTROL, 16'h0000, when);
     reg_expect(REG_IRQ_MASK, 16'h0000, when);
     reg_expect(REG_LINE_ZONES, 16'h0008, when);
@@ -1016,7 +1059,7 @@ module ruffe_c2c_tb;
     int count;
 
     // Reset values
-    reg_expect(REG_ID, 16'hC2C1, "reset value");
+    reg_expect(REG_ID, DESIGN_ID, "reset value");
     reg_expect(REG_CONTROL, 16'h0000, "reset value");
     reg_expect(REG_COMMAND, 16'h0000, "reset value");
     reg_expect(REG_STATUS, 16'h0001, "reset value");
@@ -1079,7 +1122,7 @@ module ruffe_c2c_tb;
     spi_transfer({1'b1, REG_LINE_ZONES, 8'h00, 16'h0005}, 31, 25.0, 1'b0, value);
     reg_expect(REG_LINE_ZONES, written[1] & mask[1], "frame cut short");
     reg_write(REG_ID, 16'h1234);
-    reg_expect(REG_ID, 16'hC2C1, "write to ID");
+    reg_expect(REG_ID, DESIGN_ID, "write to ID");
     reg_write(7'h0A, 16'hFFFF);
     reg_expect(7'h0A, 16'h0000, "write to an unlisted address");
     reg_write(REG_STATUS, 16'h000F);
@@ -1226,7 +1269,7 @@ module ruffe_c2c_tb;
     rst_n = 1'b1;
     irq_mask_written = 16'h0000;
     #(100.0);
-    reg_expect(REG_ID, 16'hC2C1, "first SPI frame after test mode");
+    reg_expect(REG_ID, DESIGN_ID, "first SPI frame after test mode");
   endtask
 
   task automatic run_pause();
@@ -1490,6 +1533,200 @@ module ruffe_c2c_tb;
       fail($sformatf("STATUS %04h after the BIST, expected 000D", status));
   endtask
 
+  // FRAME CHECK BYTE
+
+  // Holds back the 32nd edge of a CONTROL write until frame `frame` has shown byte target - 2
+  // on the port, then releases it so that the write acts in the middle of byte target. From the
+  // 32nd edge a write takes four clk_core cycles to act, and a byte is shown for four.
+  task automatic control_write_at_byte(input logic [15:0] value, input int frame, input int target);
+    realtime limit;
+    spi_gate = 1'b0;
+    fork
+      reg_write(REG_CONTROL, value, 25.0, 1'b1);
+      begin
+        limit = $realtime + word_count * link_period * 2.5 + 400.0e3;
+        do begin
+          @(posedge ofs_clk);
+          #0.1;
+        end while (!(ofs_strobe && run_frame == frame && run_bytes == target - 1) && $realtime < limit);
+        if (!(ofs_strobe && run_frame == frame && run_bytes == target - 1))
+          fail_now($sformatf("byte %0d of frame %0d never shown for the CONTROL write %04h", target - 2, frame, value));
+        repeat (3)
+          @(posedge clk_core);
+        if (spi_edges != 31)
+          fail_now("CONTROL write not waiting at its 32nd edge when the frame came");
+        spi_gate = 1'b1;
+      end
+    join
+    spi_gate = 1'b0;
+  endtask
+
+  // Sends the case with its check bytes and sets pipe_reset during byte target of frame `frame`.
+  // The frame must end after that byte, as far as it came exact, with nothing after it.
+  task automatic cut_at_byte(input int frame, input int target);
+    logic [15:0] status;
+    reg_write(REG_STATUS, STICKY);
+    runs_seen = 0;
+    monitor_start(1'b1);
+    apply_case_writes(1'b0);
+    stream_case();
+    control_write_at_byte(ENABLE | PIPE_RESET | FRAME_CHECK, frame, target);
+    wait (runs_seen == frame + 1);
+    port_quiet = 1'b1;
+    if (target + 1 < sent_bytes(frame)) begin
+      if (cut_length != target + 1 || frames_received != frame)
+        fail($sformatf("pipe_reset in byte %0d of frame %0d: frame of %0d bytes, expected %0d", target, frame,
+                       cut_length < 0 ? sent_bytes(frame) : cut_length, target + 1));
+    end else if (cut_length >= 0 || frames_received != frame + 1) begin
+      fail($sformatf("pipe_reset in the check byte of frame %0d: frame of %0d bytes, expected all %0d", frame,
+                     cut_length, sent_bytes(frame)));
+    end
+    $display("pipe_reset in byte %0d of frame %0d: %0d whole frames, then %0d bytes", target, frame,
+             frames_received, cut_length < 0 ? 0 : cut_length);
+    cut_allowed = 1'b0;
+    compare_on = 1'b0;
+
+    // The frame counted at its last offset byte, and CONTROL[3] stays through pipe_reset
+    stop_stream();
+    reg_write(REG_CONTROL, FRAME_CHECK);
+    reg_expect(REG_CONTROL, FRAME_CHECK, "CONTROL after pipe_reset with frame_check");
+    read_status(status);
+    if (!status[BAND_SENT])
+      fail($sformatf("STATUS %04h after pipe_reset in byte %0d, expected band_sent", status, target));
+    reg_expect(REG_BAND_COUNT, 16'h0000, "BAND_COUNT after pipe_reset");
+    wait_idle(50.0e3);
+    port_quiet = 1'b0;
+  endtask
+
+  // Eight zones. Read-back and resets of CONTROL[3], then frame 0 without the check byte and
+  // frame 1 with it, the bit being set while frame 0 is on the port.
+  task automatic run_frame_check();
+    reg_expect(REG_ID, DESIGN_ID, "ID");
+    reg_expect(REG_CONTROL, 16'h0000, "CONTROL after rst_n");
+    reg_write(REG_CONTROL, 16'hFFF8);
+    reg_expect(REG_CONTROL, FRAME_CHECK, "CONTROL written with FFF8");
+    reg_write(REG_CONTROL, FRAME_CHECK | PIPE_RESET);
+    reg_expect(REG_CONTROL, FRAME_CHECK | PIPE_RESET, "frame_check with pipe_reset");
+    reg_write(REG_CONTROL, FRAME_CHECK | LINK_RESET);
+    reg_expect(REG_CONTROL, FRAME_CHECK | LINK_RESET, "frame_check with link_reset");
+    reg_write(REG_CONTROL, FRAME_CHECK);
+    reg_expect(REG_CONTROL, FRAME_CHECK, "frame_check after the reset bits");
+    chip_reset(100.0);
+    reg_expect(REG_CONTROL, 16'h0000, "frame_check after rst_n");
+
+    monitor_start(1'b0);
+    frame_checked[0] = 1'b0;
+    apply_case_writes(1'b1, 0);
+    stream_case();
+    control_write_at_byte(ENABLE | FRAME_CHECK, 0, frame_bytes / 2);
+    finish_case();
+    reg_expect(REG_CONTROL, ENABLE | FRAME_CHECK, "CONTROL after the case");
+    reg_expect(REG_BAND_COUNT, 16'(frame_count - 1), "BAND_COUNT after the case");
+  endtask
+
+  // One zone. Frame 0 with the check byte and frame 1 without, the bit being cleared while
+  // frame 0 is on the port. Then pipe_reset in the last offset byte and in the check byte, each
+  // followed by whole frames, and CONTROL[3] written while BIST runs.
+  task automatic run_check_cut();
+    logic [15:0] status;
+    int last_offset;
+    last_offset = frame_bytes - 2;
+
+    monitor_start(1'b0);
+    frame_checked[1] = 1'b0;
+    apply_case_writes();
+    stream_case();
+    control_write_at_byte(ENABLE, 0, frame_bytes / 2);
+    finish_case();
+    reg_expect(REG_CONTROL, ENABLE, "CONTROL after the case");
+
+    clean_restart();
+    cut_at_byte(0, last_offset);
+    cut_at_byte(1, last_offset + 1);
+
+    // BIST takes CONTROL[3] from every CONTROL write and refuses only enable
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_write(REG_STATUS, STICKY);
+    reg_write(REG_COMMAND, 16'h0001);
+    port_quiet = 1'b1;
+    reg_write(REG_CONTROL, ENABLE | FRAME_CHECK);
+    read_status(status);
+    if (!status[BIST_RUNNING] || !status[REFUSED])
+      fail($sformatf("enable with frame_check during BIST: STATUS %04h, expected running and refused", status));
+    reg_expect(REG_CONTROL, FRAME_CHECK, "enable with frame_check written during BIST");
+    reg_write(REG_STATUS, STICKY);
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_expect(REG_CONTROL, 16'h0000, "frame_check cleared during BIST");
+    reg_write(REG_CONTROL, FRAME_CHECK);
+    read_status(status);
+    if (!status[BIST_RUNNING] || status[REFUSED])
+      fail($sformatf("frame_check alone during BIST: STATUS %04h, expected running and not refused", status));
+    reg_expect(REG_CONTROL, FRAME_CHECK, "frame_check written during BIST");
+    wait_bist_done();
+    port_quiet = 1'b0;
+    read_status(status);
+    if (!status[BIST_DONE] || !status[BIST_PASS])
+      fail($sformatf("STATUS %04h after BIST", status));
+    reg_expect(REG_CONTROL, FRAME_CHECK, "frame_check after BIST");
+
+    // The LUT again, since BIST leaves it at zero
+    reg_write(REG_STATUS, STICKY);
+    start_case();
+    finish_case();
+  endtask
+
+  task automatic wait_bist_done();
+    realtime limit;
+    limit = $realtime + 20000 * core_period;
+    while (!bist_done && $realtime < limit)
+      @(posedge clk_core);
+    if (!bist_done)
+      fail_now("bist_done not high 20,000 cycles after the BIST start");
+    #(100.0);
+  endtask
+
+  // MACRO FAULT
+  // The bench's macro models hold one read-data bit stuck in a single macro through a BIST, first
+  // in u_scan1 (512x64) and then in u_ref_b2 (512x32). Each BIST must fail on that macro alone,
+  // and a last one without a fault must pass, so every start clears the flags.
+
+  task automatic bist_with_fault(input int macro, input int stuck_bit, input bit stuck_value);
+    logic [15:0] status;
+    logic [11:0] expected;
+    string what;
+    expected = (macro < 0) ? 12'h000 : 12'(1 << macro);
+    what = (macro < 0) ? "BIST without a fault" : $sformatf("BIST with a stuck bit in macro %0d", macro);
+    reg_write(REG_STATUS, STICKY);
+    bench_faults::stuck_macro = macro;
+    bench_faults::stuck_bit = stuck_bit;
+    bench_faults::stuck_value = stuck_value;
+    reg_write(REG_COMMAND, 16'h0001);
+    #(500.0);
+    if (bist_done)
+      fail("bist_done still high 500 ns after a BIST start");
+    wait_bist_done();
+    bench_faults::stuck_macro = -1;
+    $display("%s: bist_fail %03h", what, bist_fail);
+    if (bist_fail != expected)
+      fail($sformatf("%s: bist_fail %03h, expected %03h", what, bist_fail, expected));
+    read_status(status);
+    if (status[BIST_RUNNING] || !status[BIST_DONE] || status[BIST_PASS] != (macro < 0))
+      fail($sformatf("%s: STATUS %04h", what, status));
+    reg_expect(REG_BIST_FAIL, 16'(expected), what);
+  endtask
+
+  task automatic run_bist_fault();
+    stop_stream();
+    compare_on = 1'b0;
+    reg_write(REG_CONTROL, 16'h0000);
+    wait_idle(300.0e3);
+    port_quiet = 1'b1;
+    bist_with_fault(8, 45, 1'b0);
+    bist_with_fault(6, 20, 1'b1);
+    bist_with_fault(-1, 0, 1'b0);
+    port_quiet = 1'b0;
+  endtask
+
   // MAIN
 
   function automatic string run_case(input string name);
@@ -1499,8 +1736,10 @@ module ruffe_c2c_tb;
       "edges":          return "solid_edges";
       "singular":       return "singular";
       "pages":          return "pages";
-      "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused", "cut_read":
-                        return "small";
+      "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused", "cut_read",
+      "bist_fault":     return "small";
+      "frame_check":    return "frame_check_8zones";
+      "check_cut":      return "frame_check_1zone";
       default:          return "";
     endcase
   endfunction
@@ -1509,15 +1748,15 @@ module ruffe_c2c_tb;
   function automatic real run_time(input string name, input real case_ns);
     case (name)
       "reset_alone", "singular": return 15.0 * case_ns;
+      "check_cut":               return 10.0 * case_ns;
       "reset_together":          return 3.0 * SWEEP_POSITIONS * case_ns;
-      "cut_read":                return 0.2e6;
+      "cut_read", "bist_fault":  return 0.2e6;
       default:                   return 6.0 * case_ns;
     endcase
   endfunction
 
   initial begin
     real period_argument;
-    real case_ns;
     logic [15:0] status;
     string run_names [$];
     int name_start;
@@ -1531,21 +1770,22 @@ module ruffe_c2c_tb;
       core_period = period_argument;
     link_lag = int'($urandom_range(0, 3));
 
-    // A comma list runs its tests one after another from the same power-on reset, so they must
-    // share a case
+    // A comma list runs its tests one after another. A test on another case than the one before
+    // starts from a chip reset.
     name_start = 0;
     for (int position = 0; position <= test_name.len(); position++)
       if (position == test_name.len() || test_name[position] == ",") begin
         run_names.push_back(test_name.substr(name_start, position - 1));
         name_start = position + 1;
       end
-    case_name = run_case(run_names[0]);
+    watchdog_ns = 0.5e6;
     foreach (run_names[index]) begin
       if (run_case(run_names[index]) == "")
         fail_now({"unknown run '", run_names[index], "'"});
-      if (run_case(run_names[index]) != case_name)
-        fail_now({"runs of '", test_name, "' use different cases"});
+      load_case(run_case(run_names[index]), 1'b0);
+      watchdog_ns += run_time(run_names[index], word_count * link_period + write_count * 1.8e3);
     end
+    case_name = run_case(run_names[0]);
     load_case(case_name);
 
     // The pause run models a slower core crystal and an FPGA that stops as late as it may
@@ -1553,10 +1793,6 @@ module ruffe_c2c_tb;
       core_period = core_period * 1.5;
       link_lag = 3;
     end
-    case_ns = word_count * link_period + write_count * 1.8e3;
-    watchdog_ns = 0.5e6;
-    foreach (run_names[index])
-      watchdog_ns += run_time(run_names[index], case_ns);
     $display("run %s: clk_core %0.3f ns, FPGA pause lag %0d", test_name, core_period, link_lag);
     setup_done = 1'b1;
 
@@ -1567,7 +1803,16 @@ module ruffe_c2c_tb;
     rst_n = 1'b1;
     #(100.0);
 
-    foreach (run_names[index])
+    foreach (run_names[index]) begin
+      if (run_case(run_names[index]) != case_name) begin
+        stop_stream();
+        compare_on = 1'b0;
+        port_quiet = 1'b0;
+        #(200.0);
+        chip_reset(200.0);
+        case_name = run_case(run_names[index]);
+        load_case(case_name);
+      end
       case (run_names[index])
         "workload":       run_workload();
         "mbist":          run_mbist();
@@ -1582,8 +1827,12 @@ module ruffe_c2c_tb;
         "singular":       run_singular();
         "pages":          run_plain(1'b0);
         "cut_read":       run_cut_read();
+        "frame_check":    run_frame_check();
+        "check_cut":      run_check_cut();
+        "bist_fault":     run_bist_fault();
         default:          fail_now("no run");
       endcase
+    end
 
     read_status(status);
     if (status[LINK_OVERFLOW])
