@@ -22,9 +22,11 @@ set_multicycle_path 3 -setup -start -from [get_clocks clk_core] -to $offset_outp
 set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $offset_outputs
 
 # SPI
+# A mode-0 host changes spi_mosi and spi_cs_n after the falling edge of
+# spi_sclk, and the chip samples them on the rising edge.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
-set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

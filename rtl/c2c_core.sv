@@ -87,6 +87,9 @@ module c2c_core #(
   logic        pix_line_start;
   logic        pix_page_start;
   logic        pix_restart;
+  logic        pix_cut;
+  logic        held_word;
+  logic        held_start;
   logic [29:0] pix_scan;
   logic [31:0] pix_ref;
   logic        link_overflow;
@@ -280,6 +283,9 @@ module c2c_core #(
     .pix_line_start (pix_line_start),
     .pix_page_start (pix_page_start),
     .pix_restart    (pix_restart),
+    .pix_cut        (pix_cut),
+    .held_word      (held_word),
+    .held_start     (held_start),
     .pix_scan       (pix_scan),
     .pix_ref        (pix_ref),
     .overflow       (link_overflow),
@@ -306,6 +312,9 @@ module c2c_core #(
     .pix_line_start (pix_line_start),
     .pix_page_start (pix_page_start),
     .pix_restart    (pix_restart),
+    .pix_cut        (pix_cut),
+    .held_word      (held_word),
+    .held_start     (held_start),
     .pix_scan       (pix_scan),
     .pix_ref        (pix_ref),
     .resync         (resync),

@@ -20,6 +20,9 @@ module c2c_linebuf #(
   input  logic        pix_line_start,
   input  logic        pix_page_start,
   input  logic        pix_restart,
+  input  logic        pix_cut,
+  input  logic        held_word,
+  input  logic        held_start,
   input  logic [29:0] pix_scan,
   input  logic [31:0] pix_ref,
   output logic        resync,
@@ -145,6 +148,10 @@ module c2c_linebuf #(
   logic        last_pixel;
   logic        enable_fall;
   logic        discard_event;
+  logic        held_seen;
+  logic        vanish;
+  logic        cut;
+  logic        held_excess;
   logic [10:0] x_index;
 
   assign width = {line_zones, 8'd0};
@@ -152,7 +159,16 @@ module c2c_linebuf #(
   assign take_start = pop & pix_line_start;
   assign take_pixel = pop & (pix_line_start | line_part);
   assign excess = pop & ~pix_line_start & ~line_part;
-  assign broken = take_start & line_part;
+  // LINES WITHOUT A WHOLE PIXEL
+  // The receiver passes whole pixels only, so a line start whose scan word is the line's only
+  // word never arrives here as a pixel. A start word loaded over it marks the next line start
+  // (pix_cut). A held start word that disappears without becoming a pixel was removed by a link
+  // reset or by the receiver's stop: the line is broken, and cut keeps that until the next line
+  // start, as line_part does for a line with pixels. A held word that is not a line start,
+  // while the line already has all its pixels, is beyond the line.
+  assign vanish = held_seen & ~held_start & ~(pix_valid & pix_line_start);
+  assign held_excess = held_word & ~held_start & in_line & ~line_part;
+  assign broken = take_start & (line_part | pix_cut | cut);
   assign fresh = broken | pix_page_start | pix_restart;
   assign last_pixel = take_pixel & ~pix_line_start & (x_count == width - 12'd1);
   assign enable_fall = enable_seen & ~enable_unit;
@@ -167,7 +183,8 @@ module c2c_linebuf #(
       frame_error <= 1'b0;
     end else begin
       enable_seen <= enable_unit;
-      frame_error <= broken | (excess & in_line) | (enable_fall & line_part);
+      frame_error <= broken | (excess & in_line) | held_excess
+                     | (enable_fall & (line_part | held_start | cut));
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -177,16 +194,24 @@ module c2c_linebuf #(
       history <= '0;
       proc_line <= 1'b0;
       end_pending <= 1'b0;
+      held_seen <= 1'b0;
+      cut <= 1'b0;
     end else if (!enable_unit) begin
       x_count <= '0;
       in_line <= 1'b0;
       history <= '0;
       proc_line <= 1'b0;
       end_pending <= 1'b0;
+      held_seen <= 1'b0;
+      cut <= 1'b0;
     end else begin
+      held_seen <= held_start;
+      if (vanish)
+        cut <= 1'b1;
       if (end_issue | discard_event)
         end_pending <= 1'b0;
       if (take_start) begin
+        cut <= 1'b0;
         x_count <= 12'd1;
         in_line <= 1'b1;
         proc_line <= (history == 2'd2) & ~fresh;

@@ -18,6 +18,9 @@ module c2c_link_rx (
   output logic        pix_line_start,
   output logic        pix_page_start,
   output logic        pix_restart,        // first line start after this receiver's reset
+  output logic        pix_cut,            // a line start held as a lone scan word was lost before this one
+  output logic        held_word,          // a scan word is held, its reference word expected
+  output logic        held_start,         // the held scan word starts a line
   output logic [29:0] pix_scan,
   output logic [31:0] pix_ref,
   output logic        overflow,
@@ -217,16 +220,25 @@ module c2c_link_rx (
       end
     end
 
+  // A scan word is loaded over a held one only when it starts a line. If the held word started
+  // a line too, that line had no whole pixel: the line buffer never saw its start, so the new
+  // line start carries pix_cut and the line buffer treats the lost line as broken.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pix_line_start <= 1'b0;
       pix_page_start <= 1'b0;
       pix_restart <= 1'b0;
+      pix_cut <= 1'b0;
     end else if (load_scan) begin
       pix_line_start <= word_line;
       pix_page_start <= word_page;
       pix_restart <= restart;
+      pix_cut <= pending & pix_line_start;
     end
+
+  // The held scan word, for the line buffer's account of lines that end before a whole pixel.
+  assign held_word = pending;
+  assign held_start = pending & pix_line_start;
 
   always_ff @(posedge clk)
     if (load_scan)

@@ -136,13 +136,19 @@ module c2c_offset_tx (
     end
 
   // BAND NUMBER
+  // band_sent reports a frame whose last offset byte is already on the port, so a pipeline
+  // reset at that edge must not clear it: it is on the chip reset alone.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      band_sent <= 1'b0;
+    else
+      band_sent <= frame_done;
+
   always_ff @(posedge clk or negedge pipe_rst_n)
     if (!pipe_rst_n) begin
       band_number <= '0;
       band_count  <= '0;
-      band_sent   <= 1'b0;
     end else begin
-      band_sent <= frame_done;
       if (frame_done) begin
         band_count  <= band_number;
         band_number <= band_number + 8'd1;

@@ -13,8 +13,9 @@ read_sdc $::env(HANDOFF_SDC)
 puts "READBACK sdc clocks [llength [all_clocks]]"
 
 # EXTERNAL DELAYS
-# The 'external delay' line of the worst path through the port. An output's
-# line carries the delay with its sign turned, as the required time does.
+# The 'external delay' line of the worst path through the port, and the
+# edge of the clock that the delay counts from. An output's line carries the
+# delay with its sign turned, as the required time does.
 foreach port_name [split $::env(HANDOFF_SDC_PORTS)] {
   set port [get_ports $port_name]
   set direction [get_property $port direction]
@@ -27,13 +28,17 @@ foreach port_name [split $::env(HANDOFF_SDC_PORTS)] {
     }
     set text [sta::redirect_string_end]
     set value none
+    set edge none
     foreach line [split $text "\n"] {
+      if {$edge eq "none" && [regexp {clock \S+ \((rise|fall) edge\)} $line -> found_edge]} {
+        set edge $found_edge
+      }
       if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+[v^]?\s*(input|output) external delay} $line -> found kind]} {
         set value [expr {$kind eq "output" ? -$found : $found}]
         break
       }
     }
-    puts "READBACK sdc_delay $port_name $direction $delay $value"
+    puts "READBACK sdc_delay $port_name $direction $delay $value $edge"
   }
 }
 

@@ -207,6 +207,9 @@ def port_rule(port, key, mode):
 
 
 PERIOD_TOLERANCE_NS = 0.005  # ofs_clk is clk_core divided by 4: 33.332 ns against the stated 33.333 ns
+# The clock edge that each port's external delay counts from. A mode-0 SPI
+# host changes its inputs after the falling edge of spi_sclk (interface, SPI).
+LAUNCH_EDGE = {"spi_mosi": "fall", "spi_cs_n": "fall"}
 for mode in modes:
     name = f"{top}_{mode}.sdc"
     log = f"read_sdc_{mode}.log"
@@ -244,10 +247,14 @@ for mode in modes:
                             f"{rule['load_ff']} fF")
             break
     # External delays
-    delays = re.findall(r"^READBACK sdc_delay (\S+) (input|output) (min|max) (\S+)$", text, re.M)
+    delays = re.findall(r"^READBACK sdc_delay (\S+) (input|output) (min|max) (\S+) (rise|fall|none)$", text, re.M)
     if not delays:
         problems.append("no port delay read back")
-    for port, direction, bound, value in delays:
+    for port, direction, bound, value, edge in delays:
+        launch = LAUNCH_EDGE.get(port, "rise")
+        if edge != launch:
+            problems.append(f"{direction} delay {bound} on {port} counts from the {edge} edge, the interface's "
+                            f"from the {launch} edge")
         rule = port_rule(port, f"{direction}_ns", mode)
         if rule is None:
             problems.append(f"no {direction} budget in the specification for {port}")

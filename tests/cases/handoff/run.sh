@@ -68,6 +68,26 @@ expect_failure sdc_in_fF "ruffe_c2c_func.sdc: load on .* read as 5e+06 fF" \
     --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture" \
     --limits "$limits"
 
+# SPI INPUTS FROM THE RISING EDGE
+# The func mode's SDC with the SPI input delays counted from the rising edge
+# of spi_sclk, as before the falling-edge reference: the summary must name
+# the edge.
+edges=$work/edges
+mkdir -p "$edges/work"
+for file in "$out"/ruffe_c2c*; do
+  ln -s "$(realpath "$file")" "$edges/$(basename "$file")"
+done
+cp "$out"/work/*.log "$out"/work/expected.txt "$edges/work/"
+rm "$edges/ruffe_c2c_func.sdc"
+sed 's/ -clock_fall / /' "$out/ruffe_c2c_func.sdc" > "$edges/ruffe_c2c_func.sdc"
+HANDOFF_TOP=ruffe_c2c HANDOFF_LIBS="$HANDOFF_NEGATIVE_LIBS" HANDOFF_NETLIST="$edges/ruffe_c2c.v" \
+  HANDOFF_SDC="$edges/ruffe_c2c_func.sdc" HANDOFF_SDC_PORTS="$HANDOFF_SDC_PORTS" \
+  sta -no_splash -exit flow/handoff/read_sdc.tcl > "$edges/work/read_sdc_func.log" 2>&1
+expect_failure spi_rising_edge "ruffe_c2c_func.sdc: input delay .* on spi_mosi counts from the rise edge" \
+  python3 flow/handoff/summary.py --out "$edges" --top ruffe_c2c \
+    --corners "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" --modes "func bist shift capture" \
+    --limits "$limits"
+
 # REPORT WITHOUT ITS IR SECTION
 report=$work/build/signoff/$name
 results=flow/results/ihp-sg13g2/ruffe_c2c/eco
