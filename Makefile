@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ruffe_c2c.toml
 CHECK_LOG := build/check
 
-.PHONY: check bench cases model-test early signoff-function signoff signoff-base signoff-compact clean-check
+.PHONY: check bench cases model-test early signoff-function signoff signoff-compact clean-check
 
 # TEST COMMAND
 check:
@@ -24,16 +24,10 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # SIGN-OFF
-# Release 1.4 from a clean checkout: the base (release 1.3.1) rebuilt and
-# compared with the released layout, revision 2 made on it as a metal-only
-# ECO, the sign-off command on revision 2 and the project's own checks.
-# signoff-base signs off the base alone, as release 1.3.1 was.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The chip from a clean checkout: layout, the sign-off command and the
+# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	@bash scripts/signoff.sh
-
-signoff-base:
-	@bash scripts/signoff_base.sh
 
 # The compact derivative on the 2,600 um die.
 signoff-compact:
@@ -47,5 +41,4 @@ include tests/gate/gate.mk
 include flow/handoff.mk
 include tests/formal/formal.mk
 include tests/review/review.mk
-include eco/rev2/rev2.mk
 include flow/compact.mk

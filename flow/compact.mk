@@ -1,22 +1,18 @@
 # COMPACT DERIVATIVE
-# Revision 2's function on the 2,600 um die: its RTL (build/rev2/src, make
-# rev2-src) synthesized and laid out afresh by the chip's flow with
-# RUFFE_VARIANT=compact, in a work folder of its own.
+# The chip's RTL on the 2,600 um die, synthesized and laid out afresh by the
+# chip's flow with RUFFE_VARIANT=compact, in a work folder of its own.
 COMPACT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 COMPACT_WORK ?= $(COMPACT_ROOT)/build/compact/flow
 COMPACT_NUM_CORES ?= 4
 COMPACT_FLOW = $(MAKE) --no-print-directory -C $(COMPACT_ROOT) -f $(COMPACT_ROOT)/flow/flow.mk \
-  FLOW_WORK=$(COMPACT_WORK) RUFFE_VARIANT=compact NUM_CORES=$(COMPACT_NUM_CORES) \
-  VERILOG_FILES="$$(echo $(COMPACT_ROOT)/build/rev2/src/rtl/*.sv)"
+  FLOW_WORK=$(COMPACT_WORK) RUFFE_VARIANT=compact NUM_CORES=$(COMPACT_NUM_CORES)
 COMPACT_RESULTS = $(COMPACT_WORK)/results/ihp-sg13g2/ruffe_c2c/base
 COMPACT_REPORTS = $(COMPACT_WORK)/reports/ihp-sg13g2/ruffe_c2c/base
 
 .PHONY: compact-place compact-grt compact-congestion
 
 # PLACEMENT, WITH THE FLOORPLAN CHECK
-# COMPACT_SRC= leaves out make rev2-src where the caller has just made it.
-COMPACT_SRC ?= rev2-src
-compact-place: $(COMPACT_SRC)
+compact-place:
 	$(COMPACT_FLOW) place check-floorplan
 
 # GLOBAL ROUTE, WITH CONGESTION BY REGION
@@ -36,16 +32,16 @@ COMPACT_FINAL = $(COMPACT_WORK)/results/ihp-sg13g2/ruffe_c2c/eco
 .PHONY: compact-gds compact-eco compact-gate compact-gate-negative compact-bist-faults compact-bist-negative \
   compact-layout-checks compact-layout-negative
 
-compact-gds: $(COMPACT_SRC)
+compact-gds:
 	$(COMPACT_LAYOUT) gds
 
 compact-eco: compact-gds
 	$(COMPACT_LAYOUT) eco
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# The gate-level benches are revision 2's (build/rev2/src), run on the
-# derivative's final netlist; the layout checks are the chip's.
-COMPACT_GATE = $(MAKE) --no-print-directory -f $(COMPACT_ROOT)/build/rev2/src/tests/gate/gate.mk \
+# The chip's gate-level benches and layout checks, on the derivative's final
+# netlist and layout.
+COMPACT_GATE = $(MAKE) --no-print-directory -f $(COMPACT_ROOT)/tests/gate/gate.mk \
   NETLIST=$(COMPACT_FINAL)/6_final.v GATE_WORK=$(COMPACT_ROOT)/build/compact/gate
 compact-gate:
 	$(COMPACT_GATE) gate

@@ -22,27 +22,13 @@ step_bg bist_window_rtl make bist-window-rtl
 step_bg eco_pick_cases make eco-pick-cases
 step_bg formal make formal
 
-# REVISION 2
-# The frozen sources with the patches of eco/rev2, in build/rev2/src.
-if step rev2_sources make rev2-src; then
-  step_bg rev2_model_selftest python3 build/rev2/src/model/test_model.py
-  step_bg rev2_cases_current bash build/rev2/src/scripts/cases_current.sh
-  step_bg rev2_function signoff_step eco/rev2/signoff/ruffe_c2c.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/rev2_function
-
-  # COMPACT DERIVATIVE THROUGH PLACEMENT
-  # Revision 2's RTL synthesized and placed on the 2,600 um die, with the
-  # flow and floorplan checks, then the sign-off command's early checks.
-  compact_placed=build/compact/flow/results/ihp-sg13g2/ruffe_c2c/base/3_place.odb
-  step_bg compact_place bash -c "make compact-place COMPACT_SRC= COMPACT_NUM_CORES=4 && \
-    signoff run signoff/ruffe_c2c_compact.toml --early $compact_placed --out build/signoff/compact_early \
-    | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
-else
-  for name in rev2_model_selftest rev2_cases_current rev2_function compact_place; do
-    echo "skipped after rev2_sources failed" >"$STEP_LOG/$name.log"
-    step_report "$name" 1 0
-  done
-fi
+# COMPACT DERIVATIVE THROUGH PLACEMENT
+# The RTL synthesized and placed on the 2,600 um die, with the flow and
+# floorplan checks, then the sign-off command's early checks.
+compact_placed=build/compact/flow/results/ihp-sg13g2/ruffe_c2c/base/3_place.odb
+step_bg compact_place bash -c "make compact-place COMPACT_NUM_CORES=4 && \
+  signoff run signoff/ruffe_c2c_compact.toml --early $compact_placed --out build/signoff/compact_early \
+  | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 
 # PHYSICAL FLOW THROUGH PLACEMENT
 # make place ends with the flow checks (legal macros, supplied cells, every

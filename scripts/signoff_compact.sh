@@ -1,5 +1,5 @@
 #!/bin/bash
-# The compact derivative from a clean checkout: revision 2's RTL synthesized
+# The compact derivative from a clean checkout: the chip's RTL synthesized
 # and laid out on the 2,600 um die to the filled GDS with the ECO stage, the
 # sign-off command on it and the project's own checks side by side, then its
 # hand-off views, pinout and checklist.
@@ -12,9 +12,8 @@ cores=${NUM_CORES:-8}
 final=build/compact/flow/results/ihp-sg13g2/ruffe_c2c/eco
 
 # LAYOUT
-step rev2_sources make rev2-src
-step layout make compact-gds COMPACT_SRC= COMPACT_NUM_CORES="$cores"
-step eco make compact-eco COMPACT_SRC= COMPACT_NUM_CORES="$cores"
+step layout make compact-gds COMPACT_NUM_CORES="$cores"
+step eco make compact-eco COMPACT_NUM_CORES="$cores"
 
 # SIGN-OFF COMMAND AND OWN CHECKS
 step_bg signoff_run bash -c "signoff run signoff/ruffe_c2c_compact.toml -j $cores \

@@ -1,9 +1,8 @@
 include = "signoff/ruffe_c2c_compact.limits.toml"
-design = "build/rev2/design.json"
+design = "design.json"
 patience = 4
 
-# The compact derivative: revision 2's RTL (build/rev2/src, make rev2-src)
-# synthesized and laid out on the 2,600 um die by the chip's flow with
+# The compact derivative: the chip's RTL synthesized and laid out on the 2,600 um die by the chip's flow with
 # RUFFE_VARIANT=compact (flow/compact.mk). As for the chip, the eco variant
 # after the ECO stage is the signed-off layout.
 [vars]
