@@ -230,14 +230,18 @@ them:
        pipe reset term of the discard stays direct. The specification's
        access rules are argued again for the added cycle. ``link_reset``
        and ``pipe_reset`` drive only the reset synchronizers' asynchronous
-       clears and need no register.
+       clears and need no register. Their assertion reaches registers of
+       other reset domains through the synchronizers' clear-to-Q arcs,
+       which standard timing does not trace.
      - the bench's 17 runs (``lut_refused``: C writes refused while
        running and while the last band solves, accepted in the first frame
        after idle; ``mbist`` starts BIST; ``pause`` and ``offset_port``
        stop and restart the stream); the RTL BIST fault runs (13 of 13);
-       sign-off setup in func and bist on the fifth run's layout. No pin
-       sequence can put a second request within 48 cycles of the CONTROL
-       write, so no run places one in the cycle of the change.
+       sign-off setup in func and bist on the fifth run's layout; the own
+       reset-arc timing check (``make check-reset-arcs``) for the assertion
+       of ``link_reset`` and ``pipe_reset``. No pin sequence can put a
+       second request within 48 cycles of the CONTROL write, so no run
+       places one in the cycle of the change.
      - fixed in RTL; the layout result is in the fifth run's record
    * - R19
      - Clearing ``enable`` makes the line buffer busy for about 8 cycles
@@ -388,13 +392,19 @@ rev2-function``).
      - A ``pipe_reset`` while the last offset byte is on the port removes the
        check byte; the frame has every offset and is counted in
        ``band_sent``. A reset while the check byte is on the port leaves the
-       frame complete.
-     - note
-     - Both windows and their outcomes are written in the interface and the
+       frame complete. With the ``band_sent`` event register on the pipeline
+       reset, a reset at the edge that shows the last offset byte clears the
+       event, and that frame goes uncounted.
+     - minor
+     - The ``band_sent`` event register is on the chip reset alone. Both
+       windows and their outcomes are written in the interface and the
        integration notes.
-     - run ``check_cut``: a reset in the last offset byte (15 bytes, then
-       nothing, ``band_sent`` set) and in the check byte (16 bytes)
-     - passes on the RTL of revision 2
+     - bench test ``band_sent_reset``: the ``pipe_reset`` write aimed at
+       each core-cycle phase around the last offset byte, with the frame's
+       bytes and ``band_sent`` checked each time. Run ``check_cut`` puts one
+       reset in the last offset byte and one in the check byte, and does not
+       reach the edge that shows the last offset byte.
+     - open: ``band_sent_reset`` has no recorded run
    * - C7
      - The XOR check misses a data line stuck at 0, a line stuck at 1 in a
        frame with an even number of bytes, two errors in one bit column and

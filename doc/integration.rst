@@ -159,7 +159,8 @@ hold.
    * - SPI
      - ``spi_cs_n``, ``spi_mosi`` in
      - ``spi_sclk``, 50 ns
-     - input delay 0 to 20.0 ns
+     - changed by the host 0 to 20.0 ns after the falling edge, sampled on
+       the rising edge
      - 1.5 ns
    * -
      - ``spi_miso`` out

@@ -139,13 +139,17 @@ The receiver follows the codes:
 
 - A word with code 10 or 11 starts a line. Code 11 also starts a page.
 - A line has exactly ``256 * LINE_ZONES`` pixels. Words beyond that are
-  dropped until the next line start and set ``frame_error``.
+  dropped until the next line start. A too-long line sets ``frame_error``
+  once.
 - A line that is cut short by a line start, a page start, a link reset or the
   clearing of ``enable`` is a broken line. It sets ``frame_error`` and is
   treated as a resynchronization (below). A line start that cuts a line short
-  begins the next line.
+  begins the next line. A line cut by a link reset sets ``frame_error``, and
+  ``band_dropped`` for its band, when the first line start after the reset is
+  taken.
 - After a reset, a BIST run, the setting of ``enable`` or a broken line, words
-  are dropped until the next line start. This is a resynchronization.
+  are dropped until the next line start. This is a resynchronization. Words
+  dropped while the receiver waits for a line start set no status bit.
 
 Processing
 ----------
@@ -189,10 +193,13 @@ line. For each accumulated pixel the 39 products are added to the zone's sums:
 A band is ``BAND_HEIGHT`` accumulated lines. Lines that add nothing are not
 counted, and a band that is open at the end of a page continues into the next
 page. Sums are exact two's-complement integers (S fits 32 bits, T fits 40
-bits). At the end of a band the sums go to the solver. A band that was open
-when a resynchronization, ``pipe_reset``, the clearing of ``enable`` or a BIST
-start occurred is discarded: it is neither solved nor sent, ``band_dropped``
-is set, and the next accumulated line starts a new band.
+bits). At the end of a band the sums go to the solver. A band opens when the
+line buffer takes pixel 1 of the line after the band's first line, and is
+complete one pixel slot after the line buffer takes the last pixel of the line
+after the band's last line. A band that was open when a resynchronization,
+the clearing of ``enable`` or a BIST start occurred is discarded: it is
+neither solved nor sent, ``band_dropped`` is set, and the next accumulated
+line starts a new band.
 
 If the solver still holds the zone bank that the next band needs, the pipeline
 holds at the next line start and the FIFO fills until ``link_pause`` rises.
@@ -273,8 +280,9 @@ Frame check byte (revision 2, ID 0xC2C2):
 - ``pipe_reset`` during a frame ends it at the next byte boundary, as for any
   frame. A reset while the last offset byte is on the port removes the check
   byte, and the frame keeps its ``band_sent``. A reset while the check byte is
-  on the port leaves the frame complete, since the port register is kept. A chip reset clears CONTROL[3]; ``pipe_reset`` and ``link_reset`` keep
-  it, as they keep every register.
+  on the port leaves the frame complete, since the port register is kept. A
+  chip reset clears CONTROL[3]; ``pipe_reset`` and ``link_reset`` keep it, as
+  they keep every register but BAND_COUNT.
 - No frame starts while BIST runs, so BIST never sees a check byte. In test
   mode (``test_mode`` 1) the sender's registers, the check register among
   them, are scan flops and the port shows the scan outputs as before.
@@ -283,9 +291,10 @@ SPI
 ---
 
 SPI frames are 32 bits, most significant bit first, while ``spi_cs_n`` is low.
-``spi_sclk`` is low while idle. The chip samples ``spi_mosi`` on the rising
-edge. It changes ``spi_miso`` just after a rising edge, and the master samples
-it on the next rising edge.
+``spi_sclk`` is low while idle. The master changes ``spi_mosi`` and
+``spi_cs_n`` after the falling edge of ``spi_sclk``, within 20 ns, and the chip
+samples ``spi_mosi`` on the rising edge. The chip changes ``spi_miso`` just
+after a rising edge, and the master samples it on the next rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +310,8 @@ it on the next rising edge.
    * - 15:0
      - write data (write), or read data on ``spi_miso`` (read)
 
-Read data bit 15 is driven after the 16th rising edge. A write takes effect in
+Read data bit 15 is driven after the 16th rising edge, and ``spi_miso`` is 0
+outside the 16 data bits of a read. A write takes effect in
 the core within 100 ns after the 32nd rising edge. Raising ``spi_cs_n`` resets
 only the bit counter and the shift register, so a write survives a rise of
 ``spi_cs_n`` at any time after the 32nd edge, and a write frame cut short
@@ -314,7 +324,8 @@ Registers
 ---------
 
 Registers are 16 bits. Unused bits read 0. Addresses not listed read 0 and
-ignore writes.
+ignore writes. A write to a read-only register (R, or R, C) is ignored and
+never refused.
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +499,14 @@ Access rules
 
 Where two requests meet on one register or resource, the outcome is fixed:
 
-- Registers marked C (geometry, solver settings, ink matrix and every LUT
-  access) are accepted only while ``idle`` is 1 and BIST is not running.
-  Otherwise the access is refused: the register or LUT word keeps its value,
-  a refused LUT read returns 0, and ``refused`` is set. A write of
-  LINE_ZONES outside 1 to 8 or of BAND_HEIGHT outside 2 to 64 is refused
-  the same way.
+- Writes of registers marked C (geometry, solver settings, ink matrix) and
+  every LUT access are accepted only while ``idle`` is 1 and BIST is not
+  running. Otherwise the access is refused: the register or LUT word keeps
+  its value, a refused LUT read returns 0, a refused LUT_WDATA_HI write leaves
+  LUT_ADDR unchanged, and ``refused`` is set. Reads of the other registers
+  marked C are always answered. A write of LINE_ZONES outside 1 to 8 or of
+  BAND_HEIGHT outside 2 to 64 is refused the same way. The check reads the
+  field alone ([3:0], [6:0]), and higher bits are ignored.
 - Setting ``enable``, ``link_reset`` or ``pipe_reset`` while BIST runs is
   refused the same way, because most of the macros' read-data and compare
   flops are in the ``pipe_reset`` domain. Clearing a bit is always accepted.
@@ -501,7 +514,9 @@ Where two requests meet on one register or resource, the outcome is fixed:
   ``bist_done`` may still find BIST running and be refused, as STATUS shows
   at that time.
   Clearing ``enable`` discards the open band at once, and frames of bands
-  that were already complete are still sent.
+  that were already complete are still sent. With no complete band left,
+  ``idle`` returns within 250 core cycles after the write that clears
+  ``enable`` takes effect.
 - ``bist_start`` is accepted only while ``idle`` is 1, BIST is not running
   and neither ``link_reset`` nor ``pipe_reset`` is set. Otherwise it is
   refused and ``bist_refused`` is set. A started BIST clears
@@ -513,10 +528,9 @@ Where two requests meet on one register or resource, the outcome is fixed:
   BIST runs and from a write whose other bits are refused, since the sender
   reads it only as a frame starts and no frame starts while BIST runs.
 - ``link_reset`` and ``pipe_reset`` can be written at any time outside BIST.
-  A band that is being solved when ``pipe_reset`` is set is not sent. A
-  register read
-  returns the value before any write that the same access makes, and a read of
-  STATUS during an update returns either the old or the new value of each bit.
+  A register read returns the value before any write that the same access
+  makes, and a read of STATUS during an update returns either the old or the
+  new value of each bit.
 - Two SPI frames never overlap, so register writes are applied in their SPI
   order.
 
@@ -531,7 +545,7 @@ Resets
      - minimum length
      - ports during the reset
    * - ``rst_n`` low
-     - everything
+     - everything but the macros' contents
      - 100 ns, with ``spi_sclk`` low and ``spi_cs_n`` high from 100 ns before
        its release to 100 ns after
      - ``link_pause`` 1, ``ofs_strobe`` and ``ofs_data`` 0, ``ofs_clk`` low,
@@ -545,14 +559,17 @@ Resets
    * - ``pipe_reset`` 1
      - line history, MAC array, zone banks' state, solver, smoother, offset
        frame (its check byte and sampled ``frame_check`` included), band
-       number
+       number, BAND_COUNT
      - 4 cycles of ``clk_core``
      - ``ofs_strobe`` and ``ofs_data`` 0, with ``ofs_clk`` running; words
        from the FIFO are dropped
 
 The register file, the LUT and its write path, the SPI interface and the
-``ofs_clk`` divider are kept by ``link_reset`` and ``pipe_reset``. A
-``pipe_reset`` that arrives during a frame ends it at the next byte boundary of
-``ofs_clk``, so the port never changes outside its window. After any reset ends,
-the next link word, SPI frame or register access is handled normally, with a
-resynchronization on the link.
+``ofs_clk`` divider are kept by ``link_reset`` and ``pipe_reset``, except
+BAND_COUNT, which ``pipe_reset`` clears to 0 until the next frame.
+``pipe_reset`` discards the line in progress, the open band and a band being
+solved without setting any sticky STATUS bit. A ``pipe_reset`` that arrives
+during a frame ends it at the next byte boundary of ``ofs_clk``, so the port
+never changes outside its window. After any reset ends, the next link word,
+SPI frame or register access is handled normally, with a resynchronization on
+the link.

@@ -62,7 +62,9 @@ difference between the two oscillators.
      - 40
      - 30, link-limited
 
-``LANES`` is a parameter of ``c2c_core``. The requirement accepts 8 to 13
+``LANES`` is a parameter of ``c2c_core``. The RTL supports ``LANES`` 10 to
+13, because the line buffer's slot timer is two bits wide and cannot count the
+five cycles a pixel of 8 and 9 lanes. The requirement accepts 8 to 13
 lanes, but only 10 and 13 keep the link rate without paying for idle lanes.
 After the first synthesis we keep whichever of 10 and 13 brings the design
 nearer 33,000 cells, and record the count and the choice with that run. If
@@ -175,11 +177,28 @@ count:
 - A band counts accumulated lines only. Lines that add nothing do not count,
   and a band that is still open at the end of a page continues into the next
   page.
-- A band that is open when a resynchronization, ``pipe_reset``, the clearing
-  of ``enable`` or a BIST start occurs is discarded. It is neither solved nor
-  sent, and ``band_dropped`` is set. A BIST start is accepted only while the
-  chip is idle, so in practice the clearing of ``enable`` has already
-  discarded the band.
+- A band that is open when a resynchronization, the clearing of ``enable``
+  or a BIST start occurs is discarded. It is neither solved nor sent, and
+  ``band_dropped`` is set. A BIST start is accepted only while the chip is
+  idle, so in practice the clearing of ``enable`` has already discarded the
+  band.
+
+The link receiver pairs each scan word with the reference word after it and
+passes whole pixels only. Beside the pixel it tells the line buffer when it
+holds a scan word (``held_word``) and whether that word starts a line
+(``held_start``), so that the line buffer also accounts for words that it
+has not yet taken. A line whose only word is its start word is then a broken
+line like any other:
+
+- A start word loaded over a held start word gives the new line start
+  ``pix_cut``, and the line buffer treats the lost line as broken, with
+  ``frame_error``, a resynchronization and the discard of the open band.
+- A line start still in the receiver, as a held start word or as a whole
+  pixel not yet taken, that disappears at a link reset or through the
+  receiver's discard term (``enable`` clear or BIST running) marks the line
+  cut until the next line start, as for a line with pixels.
+- A held word that is not a line start, while the line already has all its
+  pixels, sets ``frame_error`` at once.
 
 MAC array and zone banks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,11 +372,12 @@ Access ownership
 The pipeline owns the macros while ``enable`` is set, and BIST owns all of
 them while it runs. The host reaches only the LUT, and only while the chip is
 idle (``enable`` clear and nothing in flight) and BIST is not running. Every
-other LUT access, write of a configuration register or setting of ``enable``
-is refused with the ``refused`` status bit, and a BIST start outside idle is
-refused with ``bist_refused``. The full rules are in the Ruffe-C2C interface,
-section Access rules, and the section Registers below shows how the decode
-applies them.
+other LUT access and write of a configuration register is refused with the
+``refused`` status bit, and a BIST start outside idle is refused with
+``bist_refused``. Setting ``enable`` is refused only while BIST runs, and is
+accepted at any other time, even while a band is still being solved. The full
+rules are in the Ruffe-C2C interface, section Access rules, and the section
+Registers below shows how the decode applies them.
 
 Registers
 ---------
@@ -393,12 +413,21 @@ Register structure
   registers its discard term (``enable`` clear or BIST running) in the same
   cycle, and the MBIST controller registers the start. So both units see
   ``enable`` change in the same cycle, one cycle after the central part.
-  ``link_reset`` and ``pipe_reset`` drive only the reset synchronizers'
-  asynchronous clears. Everything that it
-  reads from the units is registered at its input: the pipeline's idle terms,
-  the six events, ``band_count`` and the BIST status. Each idle term is itself
-  a register of its unit (the offset port's is registered in ``c2c_core``),
-  so their AND shows all units as they were in one cycle.
+  Everything that the central part reads from the units is registered at its
+  input: the pipeline's idle terms, the six events, ``band_count`` and the
+  BIST status. Each idle term is itself a register of its unit (the offset
+  port's is registered in ``c2c_core``), so their AND shows all units as they
+  were in one cycle.
+- ``link_reset`` and ``pipe_reset`` drive only the reset synchronizers'
+  asynchronous clears. Their assertion still reaches registers of other reset
+  domains as data, through the clear-to-Q arcs of the synchronizers: the
+  receiver's read pointers through its discard term, the line buffer through
+  ``pix_valid`` and the held-word signals, the central part's event and status
+  inputs, and the offset port registers. Standard timing does not trace clear
+  arcs, so these assertion paths are timed by our own check on the routed
+  database with OpenSTA's preset and clear arcs enabled
+  (``make check-reset-arcs``), in every mode and corner that sign-off times.
+  Its slack must be 0 or more.
 - The bus registers and the units' settings are on ``core_rst_n``, with the
   reset values of the register map, and ``pipe_reset`` keeps them.
 
@@ -603,7 +632,8 @@ each reset one part of the core alone.
      - ``rst_n``
      - ``clk_core``
      - central register part, register bus and units' settings, LUT port,
-       MBIST, ``ofs_clk`` divider and offset port registers
+       MBIST, ``ofs_clk`` divider, offset port registers and the ``band_sent``
+       event register
    * - ``pipe_rst_n``
      - ``rst_n`` or ``pipe_reset``
      - ``clk_core``
@@ -629,10 +659,12 @@ free-running, so both SPI releases rely on the clock being idle: low while
 ``spi_cs_n`` is high, and held low around the release of ``rst_n``. The
 crossing entries for these resets give that reason.
 
-The offset port registers and the ``ofs_clk`` divider reset on ``rst_n``
-only. ``pipe_reset`` clears strobe and data through the port's phase enable,
-so a frame cut by ``pipe_reset`` ends at the next byte boundary and the port
-never changes outside its window.
+The offset port registers, the ``band_sent`` event register and the
+``ofs_clk`` divider reset on ``rst_n`` only. ``pipe_reset`` clears strobe and
+data through the port's phase enable, so a frame cut by ``pipe_reset`` ends at
+the next byte boundary and the port never changes outside its window. A
+``pipe_reset`` at the edge that shows the last offset byte keeps that frame's
+``band_sent``.
 
 The minimum lengths are given in the Ruffe-C2C interface (section Resets). They
 follow from the clocks that each reset must clear:
@@ -836,7 +868,7 @@ Port budgets
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
      - in, out
      - east
-     - 20 ns in and out
+     - inputs 0 to 20 ns after the falling edge, output delay 20 ns
    * - Host
      - ``irq``
      - out
@@ -959,8 +991,14 @@ sampled the previous bit, and the master samples it at the next rising edge.
 The output therefore has the whole 50 ns period: 50 - 20 - 1.5 (uncertainty) =
 28.5 ns for the input pad, the tree, the flop and the output pad, about 4.5 ns
 in all. A falling-edge launch would leave 25 - 20 - 1.5 = 3.5 ns, which the
-output pad alone nearly uses up. ``spi_mosi`` and ``spi_cs_n`` are sampled on
-the rising edge and have 30 ns after their 20 ns input delay.
+output pad alone nearly uses up.
+
+A mode-0 master changes ``spi_mosi`` and ``spi_cs_n`` after the falling edge,
+within 20 ns, and the chip samples them on the rising edge. Their input delay
+is therefore counted from the falling edge, which leaves 25 - 20 - 1.5 =
+3.5 ns, plus the ``spi_sclk`` insertion at the shift register, for the input
+pad, the wire and the setup (recovery for ``spi_cs_n``, which clears the bit
+counter and the shift register).
 
 Floorplan
 ---------

@@ -148,6 +148,7 @@ module c2c_linebuf #(
   logic        last_pixel;
   logic        enable_fall;
   logic        discard_event;
+  logic        start_waiting;
   logic        held_seen;
   logic        vanish;
   logic        cut;
@@ -159,14 +160,16 @@ module c2c_linebuf #(
   assign take_start = pop & pix_line_start;
   assign take_pixel = pop & (pix_line_start | line_part);
   assign excess = pop & ~pix_line_start & ~line_part;
-  // LINES WITHOUT A WHOLE PIXEL
-  // The receiver passes whole pixels only, so a line start whose scan word is the line's only
-  // word never arrives here as a pixel. A start word loaded over it marks the next line start
-  // (pix_cut). A held start word that disappears without becoming a pixel was removed by a link
-  // reset or by the receiver's stop: the line is broken, and cut keeps that until the next line
-  // start, as line_part does for a line with pixels. A held word that is not a line start,
-  // while the line already has all its pixels, is beyond the line.
-  assign vanish = held_seen & ~held_start & ~(pix_valid & pix_line_start);
+  // LINES NOT YET TAKEN
+  // A line starts here only when its first pixel is taken, so a line start still in the
+  // receiver, as a held scan word or as a whole pixel, is invisible to line_part. A start word
+  // loaded over a held one marks the next line start (pix_cut). A waiting line start that
+  // disappears without being taken was removed by a link reset or by the receiver's stop: the
+  // line is broken, and cut keeps that until the next line start, as line_part does for a line
+  // with pixels. A held word that is not a line start, while the line already has all its
+  // pixels, is beyond the line.
+  assign start_waiting = held_start | (pix_valid & pix_line_start);
+  assign vanish = held_seen & ~start_waiting;
   assign held_excess = held_word & ~held_start & in_line & ~line_part;
   assign broken = take_start & (line_part | pix_cut | cut);
   assign fresh = broken | pix_page_start | pix_restart;
@@ -184,7 +187,7 @@ module c2c_linebuf #(
     end else begin
       enable_seen <= enable_unit;
       frame_error <= broken | (excess & in_line) | held_excess
-                     | (enable_fall & (line_part | held_start | cut));
+                     | (enable_fall & (line_part | start_waiting | cut));
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -205,7 +208,7 @@ module c2c_linebuf #(
       held_seen <= 1'b0;
       cut <= 1'b0;
     end else begin
-      held_seen <= held_start;
+      held_seen <= start_waiting & ~take_start;
       if (vanish)
         cut <= 1'b1;
       if (end_issue | discard_event)
