@@ -69,7 +69,7 @@
       "+test=reset_together",
       "+test=spi,cut_read",
       "+test=pause",
-      "+test=short,check_cut",
+      "+test=short,check_cut,broken_lines,last_offset",
       "+test=edges,frame_check",
       "+test=offset_port",
       "+test=lut_refused",

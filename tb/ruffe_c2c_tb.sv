@@ -16,6 +16,8 @@ module ruffe_c2c_tb;
   localparam int MAX_FRAMES = 256;
   localparam int SWEEP_POSITIONS = 8;
   localparam int MAX_REPORTED = 12;
+  localparam real LINE_SETTLE_NS = 30.0e3;
+  localparam int LAST_OFFSET_DELAY = 3;
 
   // REGISTER MAP
   localparam logic [6:0] REG_ID = 7'h00;
@@ -299,6 +301,7 @@ module ruffe_c2c_tb;
   int          mismatches = 0;
   logic [7:0]  run_first_byte = 8'h00;
   logic [7:0]  last_run_first_byte = 8'h00;
+  int          last_run_length = 0;
   realtime     run_start_time = 0.0;
 
   // The port is judged only once rst_n has been driven low: before that, the flops of a
@@ -362,6 +365,7 @@ module ruffe_c2c_tb;
           end
         end
         last_run_first_byte = run_first_byte;
+        last_run_length = run_bytes;
         runs_seen++;
         run_bytes = 0;
       end
@@ -1685,6 +1689,191 @@ module ruffe_c2c_tb;
     #(100.0);
   endtask
 
+  // BROKEN LINES
+  // Pages are built from the case's own lines, with LINE_ZONES 1 and BAND_HEIGHT 2, so lines 1
+  // and 2 of a four-line page make its only band. A lone word is a scan word, which the receiver
+  // holds for its reference word and never passes on as a pixel. The checks count frames and
+  // flags only, so they hold with whatever LUT the run before left.
+
+  task automatic push_line(input int source, input logic [1:0] code);
+    int words;
+    int first;
+    words = 512 * int'(case_registers[REG_LINE_ZONES][3:0]);
+    first = (source % (word_count / words)) * words;
+    for (int index = 0; index < words; index++)
+      link_queue.push_back({(index == 0) ? code : 2'b01, case_link[first + index][31:0]});
+  endtask
+
+  task automatic push_page(input int lines);
+    for (int line = 0; line < lines; line++)
+      push_line(line, (line == 0) ? 2'b11 : 2'b10);
+  endtask
+
+  task automatic push_word(input logic [1:0] code);
+    link_queue.push_back({code, case_link[0][31:0]});
+  endtask
+
+  task automatic restart_lines();
+    clean_restart();
+    runs_seen = 0;
+    reg_write(REG_CONTROL, ENABLE);
+  endtask
+
+  // Waits for the stream and for any frame that its last band could give
+  task automatic settle_lines();
+    wait_stream_done(link_queue.size() * link_period * 3.0 + 50.0e3);
+    #(LINE_SETTLE_NS);
+  endtask
+
+  // A page of four lines, a lone word and three whole lines. The next line start cuts the
+  // one-word line, so the three lines follow a resynchronization and only the band of lines 1
+  // and 2 is sent.
+  task automatic cut_by_start(input logic [1:0] code);
+    logic [15:0] status;
+    restart_lines();
+    push_page(4);
+    push_word(code);
+    for (int line = 4; line < 7; line++)
+      push_line(line, 2'b10);
+    settle_lines();
+    read_status(status);
+    $display("one-word line with code %b cut by a line start: %0d frames, STATUS %04h", code, runs_seen, status);
+    if (runs_seen != 1 || last_run_first_byte != 8'h00)
+      fail($sformatf("%0d frames around a one-word line with code %b, expected only band 0 of lines 1 and 2",
+                     runs_seen, code));
+    else if (last_run_length != 2 + 13 * int'(case_registers[REG_LINE_ZONES][3:0]))
+      fail($sformatf("frame of %0d bytes before a one-word line", last_run_length));
+    if (!status[FRAME_ERROR])
+      fail($sformatf("one-word line with code %b cut by a line start did not set frame_error (STATUS %04h)", code,
+                     status));
+  endtask
+
+  // A page of three lines and a lone word with code 10, then link_reset or a cleared enable
+  // while the word is held, then four whole lines
+  task automatic cut_by_control(input logic [15:0] control_cut);
+    logic [15:0] status;
+    string what;
+    what = control_cut[1] ? "link_reset" : "clearing enable";
+    restart_lines();
+    push_page(3);
+    push_word(2'b10);
+    wait_stream_done(50.0e3);
+    repeat (300)
+      @(posedge clk_core);
+    reg_write(REG_CONTROL, control_cut);
+    reg_write(REG_CONTROL, ENABLE);
+    for (int line = 3; line < 7; line++)
+      push_line(line, 2'b10);
+    settle_lines();
+    read_status(status);
+    $display("one-word line cut by %s: %0d frames, STATUS %04h", what, runs_seen, status);
+    if (!status[FRAME_ERROR])
+      fail($sformatf("one-word line cut by %s did not set frame_error (STATUS %04h)", what, status));
+  endtask
+
+  // A data word after the last pixel of a line. STATUS is sampled within the first 100 core
+  // cycles of the read, so the flag is checked within 300 cycles of the word.
+  task automatic word_beyond_line();
+    logic [15:0] status;
+    restart_lines();
+    push_page(3);
+    push_word(2'b01);
+    wait (link_queue.size() == 0);
+    repeat (150)
+      @(posedge clk_core);
+    read_status(status);
+    $display("data word after a whole line: STATUS %04h", status);
+    if (!status[FRAME_ERROR])
+      fail($sformatf("data word beyond the line did not set frame_error (STATUS %04h)", status));
+  endtask
+
+  task automatic run_broken_lines();
+    clean_restart();
+    apply_case_writes(1'b0, 0);
+    cut_by_start(2'b11);
+    cut_by_start(2'b10);
+    cut_by_control(ENABLE | LINK_RESET);
+    cut_by_control(16'h0000);
+    word_beyond_line();
+  endtask
+
+  // LAST OFFSET BYTE
+  // pipe_reset is swept over the core edges around the one that loads the last offset byte into
+  // the port register. The frame counts as sent at that byte, so band_sent must be set exactly
+  // when the port showed it. The 32nd edge of the write is released a number of core cycles
+  // after the port showed byte 11 (13 * LINE_ZONES - 2), and the reset acts about four later.
+
+  task automatic reset_at_last_offset(input bit check, input int delay, output int length);
+    logic [15:0] status;
+    logic [15:0] check_bit;
+    int last_offset;
+    realtime limit;
+    check_bit = check ? FRAME_CHECK : 16'h0000;
+    last_offset = 1 + 13 * int'(case_registers[REG_LINE_ZONES][3:0]);
+    runs_seen = 0;
+    push_page(4);
+    spi_gate = 1'b0;
+    fork
+      reg_write(REG_CONTROL, ENABLE | PIPE_RESET | check_bit, 25.0, 1'b1);
+      begin
+        limit = $realtime + 200.0e3;
+        do begin
+          @(posedge ofs_clk);
+          #0.1;
+        end while (!(ofs_strobe && run_bytes == last_offset - 2) && $realtime < limit);
+        if (!(ofs_strobe && run_bytes == last_offset - 2))
+          fail_now($sformatf("byte %0d of a frame never shown for the pipe_reset sweep", last_offset - 3));
+        repeat (delay)
+          @(posedge clk_core);
+        #(core_period / 4.0);
+        if (spi_edges != 31)
+          fail_now("CONTROL write not waiting at its 32nd edge when the frame came");
+        spi_gate = 1'b1;
+      end
+    join
+    spi_gate = 1'b0;
+    wait (runs_seen == 1);
+    length = last_run_length;
+    reg_write(REG_CONTROL, ENABLE | check_bit);
+    read_status(status);
+    if (status[BAND_SENT] != (length > last_offset))
+      fail($sformatf("pipe_reset %0d cycles after byte %0d with frame_check %b: frame of %0d bytes, band_sent %b",
+                     delay, last_offset - 3, check, length, status[BAND_SENT]));
+    if (last_run_first_byte != 8'h00)
+      fail($sformatf("band number %0d after pipe_reset, expected 0", last_run_first_byte));
+    reg_expect(REG_BAND_COUNT, 16'h0000, "BAND_COUNT after pipe_reset near the last offset byte");
+    reg_write(REG_STATUS, STICKY);
+  endtask
+
+  // Eight delays with the check byte, where a 15-byte frame shows that the reset came while
+  // the last offset byte was in the port register, then the first four without it
+  task automatic run_last_offset();
+    int length;
+    int landed;
+    string lengths;
+    clean_restart();
+    for (int check = 1; check >= 0; check--) begin
+      apply_case_writes(1'b0, check);
+      landed = 0;
+      lengths = "";
+      for (int delay = LAST_OFFSET_DELAY; delay < LAST_OFFSET_DELAY + 4 + 4 * check; delay++) begin
+        reset_at_last_offset(check[0], delay, length);
+        lengths = {lengths, $sformatf(" %0d", length)};
+        if (check == 1 && length == 2 + 13 * int'(case_registers[REG_LINE_ZONES][3:0]))
+          landed++;
+      end
+      if (check == 1) begin
+        $display("pipe_reset sweep with frame_check 1: frames of%s bytes, %0d cut after the last offset byte",
+                 lengths, landed);
+        if (landed == 0)
+          fail("pipe_reset sweep never cut a frame after its last offset byte");
+      end else begin
+        $display("pipe_reset sweep with frame_check 0: frames of%s bytes", lengths);
+      end
+      clean_restart();
+    end
+  endtask
+
   // MACRO FAULT
   // The bench's macro models hold one read-data bit stuck in a single macro through a BIST, first
   // in u_scan1 (512x64) and then in u_ref_b2 (512x32). Each BIST must fail on that macro alone,
@@ -1739,7 +1928,8 @@ module ruffe_c2c_tb;
       "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused", "cut_read",
       "bist_fault":     return "small";
       "frame_check":    return "frame_check_8zones";
-      "check_cut":      return "frame_check_1zone";
+      "check_cut", "broken_lines", "last_offset":
+                        return "frame_check_1zone";
       default:          return "";
     endcase
   endfunction
@@ -1751,6 +1941,8 @@ module ruffe_c2c_tb;
       "check_cut":               return 10.0 * case_ns;
       "reset_together":          return 3.0 * SWEEP_POSITIONS * case_ns;
       "cut_read", "bist_fault":  return 0.2e6;
+      "broken_lines":            return 1.5e6;
+      "last_offset":             return 2.0e6;
       default:                   return 6.0 * case_ns;
     endcase
   endfunction
@@ -1830,6 +2022,8 @@ module ruffe_c2c_tb;
         "frame_check":    run_frame_check();
         "check_cut":      run_check_cut();
         "bist_fault":     run_bist_fault();
+        "broken_lines":   run_broken_lines();
+        "last_offset":    run_last_offset();
         default:          fail_now("no run");
       endcase
     end
