@@ -399,12 +399,15 @@ rev2-function``).
      - The ``band_sent`` event register is on the chip reset alone. Both
        windows and their outcomes are written in the interface and the
        integration notes.
-     - bench test ``band_sent_reset``: the ``pipe_reset`` write aimed at
-       each core-cycle phase around the last offset byte, with the frame's
-       bytes and ``band_sent`` checked each time. Run ``check_cut`` puts one
+     - bench test ``last_offset``: the ``pipe_reset`` write aimed at eight
+       core-cycle phases around the last offset byte with the check byte on
+       and four with it off, with the frame's bytes, ``band_sent``,
+       BAND_COUNT and the band number checked each time. Run ``check_cut`` puts one
        reset in the last offset byte and one in the check byte, and does not
        reach the edge that shows the last offset byte.
-     - open: ``band_sent_reset`` has no recorded run
+     - passes on the RTL, with 4 of the 8 aimed writes landing on the edge
+       that shows the last offset byte; fails on the RTL with the register
+       on the pipeline reset
    * - C7
      - The XOR check misses a data line stuck at 0, a line stuck at 1 in a
        frame with an even number of bytes, two errors in one bit column and

@@ -41,3 +41,28 @@ check-antenna-strict:
 check-final-negative:
 	cd $(CHECKS_ROOT) && LAYOUT_ODB=$(LAYOUT_ODB) FLOW_OPENROAD="$(CHECKS_OPENROAD)" \
 	  FLOW_NEGATIVE_WORK=$(CHECKS_WORK)/negative sh tests/cases/flow_checks/run.sh layout antenna
+
+# RESET ASSERTION PATHS
+# The assertion of link_reset and pipe_reset through the reset synchronizers'
+# clear arcs, on the sign-off run's extraction: setup at slow and typical,
+# hold at fast and typical, in the modes func and bist. The verdict judges
+# the registers of other reset domains, and the endpoint table lists the rest.
+RESET_ARCS_VARIANT ?= eco
+RESET_ARCS_ODB ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/ruffe_c2c/$(RESET_ARCS_VARIANT)/6_final.odb
+RESET_ARCS_PARASITICS ?= $(CHECKS_ROOT)/build/signoff/ruffe_c2c/parasitics
+RESET_ARCS_WORK ?= $(CHECKS_WORK)/reset_arcs
+RESET_ARCS_JOBS ?= 2
+RESET_ARCS_ARGS ?=
+RESET_ARCS = cd $(CHECKS_ROOT) && python3 $(CHECKS_DIR)/reset_arcs.py --odb $(RESET_ARCS_ODB) \
+  --parasitics $(RESET_ARCS_PARASITICS) --jobs $(RESET_ARCS_JOBS) --threads $(NUM_CORES) --openroad "$(OPENROAD)"
+
+.PHONY: check-reset-arcs check-reset-arcs-negative
+check-reset-arcs:
+	$(RESET_ARCS) --work $(RESET_ARCS_WORK) $(RESET_ARCS_ARGS)
+
+# A cut clk_core period, a hold margin, a false path over the synchronizer
+# clears and a missing extraction, each of which the check must reject.
+check-reset-arcs-negative:
+	cd $(CHECKS_ROOT) && RESET_ARCS_ODB=$(RESET_ARCS_ODB) RESET_ARCS_PARASITICS=$(RESET_ARCS_PARASITICS) \
+	  RESET_ARCS_WORK=$(RESET_ARCS_WORK)/negative RESET_ARCS_THREADS=$(NUM_CORES) OPENROAD="$(OPENROAD)" \
+	  RESET_ARCS_ARGS="$(RESET_ARCS_ARGS)" sh tests/cases/reset_arcs/run.sh
