@@ -207,9 +207,12 @@ def port_rule(port, key, mode):
 
 
 PERIOD_TOLERANCE_NS = 0.005  # ofs_clk is clk_core divided by 4: 33.332 ns against the stated 33.333 ns
-# The clock edge that each port's external delay counts from. A mode-0 SPI
-# host changes its inputs after the falling edge of spi_sclk (interface, SPI).
+# The clock edge that each port's external delay counts from in the
+# functional modes. A mode-0 SPI host changes its inputs after the falling
+# edge of spi_sclk (interface, SPI). In the scan modes the SPI pins are scan
+# inputs on the rising edge of the test clock.
 LAUNCH_EDGE = {"spi_mosi": "fall", "spi_cs_n": "fall"}
+LAUNCH_EDGE_MODES = ("func", "bist")
 for mode in modes:
     name = f"{top}_{mode}.sdc"
     log = f"read_sdc_{mode}.log"
@@ -251,7 +254,7 @@ for mode in modes:
     if not delays:
         problems.append("no port delay read back")
     for port, direction, bound, value, edge in delays:
-        launch = LAUNCH_EDGE.get(port, "rise")
+        launch = LAUNCH_EDGE.get(port, "rise") if mode in LAUNCH_EDGE_MODES else "rise"
         if edge != launch:
             problems.append(f"{direction} delay {bound} on {port} counts from the {edge} edge, the interface's "
                             f"from the {launch} edge")
