@@ -242,7 +242,10 @@ them:
        of ``link_reset`` and ``pipe_reset``. No pin sequence can put a
        second request within 48 cycles of the CONTROL write, so no run
        places one in the cycle of the change.
-     - fixed in RTL; the layout result is in the fifth run's record
+     - the ``enable`` path is fixed in RTL (the fifth run's record); the
+       assertion paths of ``link_reset`` and ``pipe_reset`` miss setup at
+       slow in the fifteenth run (73 of 209 registers of other reset
+       domains, worst -2.084 ns) and are open
    * - R19
      - Clearing ``enable`` makes the line buffer busy for about 8 cycles
        (the discard of the open band), and in the cycle of the fall its idle
@@ -377,7 +380,9 @@ rev2-function``).
      - The RTL and bench changes are patches in eco/rev2, applied to a copy
        (``make rev2-src``); rtl/, tb/ and model/ stay as released.
      - the release 1.3.1 layout rebuilt from rtl/ (same routed DEF)
-     - rtl/ unchanged; the rebuild is part of the release 1.4 run
+     - rtl/ held release 1.3.1's sources through releases 1.4 and 1.4.1
+       (b242c7f), whose runs rebuilt the base; revision 2 is the main
+       source since 71ddd2e
    * - C5
      - The documents gave three sampling points for the bit. A write landing
        in the cycle where the strobe rises acts in that frame.

@@ -1365,13 +1365,14 @@ only metal and via shapes change.
 Sources
 ~~~~~~~
 
-The frozen sources stay as they are, so that make rebuilds the base exactly:
-rtl/, tb/ and model/ are those of release 1.3.1. The change is held in
-eco/rev2:
+Revision 2's RTL, bench and model are the main sources, and ``make
+signoff`` lays them out afresh. The metal-only ECO that made releases 1.4
+and 1.4.1 from release 1.3.1's sources is kept in eco/rev2, and runs at
+commit b242c7f:
 
 - ``rtl.patch`` and ``bench.patch``, the RTL and the bench, model and design
-  file of revision 2 as patches on the frozen files. ``make rev2-src`` applies
-  them to a copy in build/rev2/src and writes its design file.
+  file of revision 2 as patches on release 1.3.1's files. ``make rev2-src``
+  applies them to a copy in build/rev2/src and writes its design file.
 - ``gates.tcl``, the change as gates of the spare kinds on the base netlist,
   and ``spare_eco.tcl``, which wires them into spare cells of the base.
 - ``signoff/ruffe_c2c.toml``, the sign-off configuration of revision 2: the
@@ -1523,8 +1524,8 @@ The compact derivative ``ruffe_c2c_compact`` is revision 2 of the chip on a
 square die of at most 2,600 um (6.76 mm2, 15.5% less than 8.00 mm2). It keeps
 revision 2's function (the frame check byte, ID 0xC2C2, 10 MAC lanes), the 12
 macros, the 88 pads in the same order on the same edges and the same supply
-pads. It is a new mask set, so revision 2's RTL (the copy that ``make
-rev2-src`` makes) is synthesized and laid out afresh, and spare groups, decap
+pads. It is a new mask set, so the chip's RTL is synthesized and laid out
+afresh, and spare groups, decap
 and tie cells are put in by the flow as for the chip. The chip's scripts build
 it with ``RUFFE_VARIANT=compact`` (``flow/compact.mk``): the floorplan script
 takes its own row plan, and every other script finds the rows, gap, wall and

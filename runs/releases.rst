@@ -6,6 +6,35 @@ sign-off run named in its section. No release is signed off, and from
 release 1.2 on each ends SIGNOFF OPEN with only the routing check's
 ``tool:`` top_layer row open.
 
+Revision 2 laid out afresh (not released)
+-----------------------------------------
+
+Revision 2's RTL and bench are the main sources, and ``make signoff`` lays
+the chip out from them instead of rebuilding release 1.3.1 and patching it.
+The metal-only ECO of releases 1.4 and 1.4.1 (``eco/rev2``) stays in the
+tree, outside the build and CI, and runs at b242c7f. The layout carries
+three repairs at the pins:
+
+- **One-word lines.** The link receiver passes whole pixels only, so a line
+  whose only word is its start word never reached the line buffer. A start
+  word loaded over a held start word marks the next line start
+  (``pix_cut``), a line start that leaves the receiver without being taken
+  (link reset, enable clear, BIST) marks the line cut, and a held word
+  beyond a complete line sets ``frame_error`` at once. Bench test
+  ``broken_lines``.
+- **band_sent at a pipeline reset.** The ``band_sent`` event register is on
+  the chip reset alone. Bench test ``last_offset``.
+- **SPI input edge.** ``spi_mosi`` and ``spi_cs_n`` are timed from the
+  falling edge of ``spi_sclk``, and the hand-off read-back checks the edge.
+
+The fifteenth sign-off run built it (layout and ECO stage at 60827c4,
+sign-off at 409bcb9). It ends **SIGNOFF FAIL**: the clock check's port
+skew in the scan modes is 1.363 and 1.381 ns against 1.2 ns at slow, on
+the link FIFO's entries. The new own check of the reset assertion paths
+fails too (worst -2.084 ns at slow). Setup +0.082 ns, hold +0.033 ns,
+power 39.04 mW, DRC, LVS, IR and every other own check pass. It is not
+released, and release 1.4.1 stays the last release.
+
 Release 1.4.1
 -------------
 

@@ -262,6 +262,16 @@ router's violations.
      - 0
      - 53,766 instances
      - 63.7%
+   * - fifteenth sign-off run (revision 2 laid out afresh with the receiver, band_sent and SPI repairs)
+     - 60827c4 layout and ECO stage, 409bcb9 sign-off
+     - GDS, sign-off
+     - +0.082
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - 54,383 placed
+     - 50.1%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

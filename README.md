@@ -8,31 +8,32 @@ products a pixel into zones of 256 pixels by one band of lines, solves each
 zone's 6x6 normal equations in FP32 for the C, M and Y offsets against K, and
 sends the smoothed offsets to the head controller. It is one flat chip in IHP
 SG13G2 at 120 MHz with 12 SRAM macros and 88 pads on a 2,829 um die,
-configured over SPI. The release that `make signoff` builds is release
-1.4.1: revision 2 of the chip (an optional check byte at the end of each
-offset frame, ID 0xC2C2), made as a metal-only ECO on release 1.3.1's
-layout, with its hand-off SDCs in the Liberty's units (pF, stated with
-`set_units`) and read back against the specification's figures. One run
-of one commit (b242c7f, tag `v1.4.1`) rebuilt it, and its revision 2 final
-DEF equals release 1.4's. It is **not signed off**. The sign-off command
-ends **SIGNOFF OPEN** with 29 checks passed and only the routing check's
-`tool:` top_layer row open.
+configured over SPI. `make signoff` builds revision 2 of the chip (an
+optional check byte at the end of each offset frame, ID 0xC2C2) laid out
+afresh from its RTL, with three repairs at the pins: a line whose only word
+is its start word is broken like any other, a `pipe_reset` at the edge that
+shows the last offset byte keeps `band_sent`, and the SPI inputs are timed
+from the falling edge of `spi_sclk`. This layout is **not released** and
+**not signed off**. Its sign-off run (the fifteenth, at 409bcb9) ends
+**SIGNOFF FAIL** on two port-skew items of the scan modes, and the own
+check of the reset assertion paths fails. The last release is 1.4.1
+(commit b242c7f, tag `v1.4.1`), a metal-only ECO on release 1.3.1's layout,
+which `make signoff` at that commit rebuilds.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
-The routed layout from the twelfth sign-off run (release 1.3.1), with the
-line buffers at the top, the zone banks on the south edge, the MAC array
-and solver in channel 2 between them, the register box at the east end of
-channel 1 beside the SPI pads, and the pad ring around. Release 1.4 keeps
-every cell of this layout and changes only the wires of 242 nets, which
-`doc/images/rev2_change.png` shows.
+The routed layout from the fifteenth sign-off run, with the line buffers
+at the top, the zone banks on the south edge, the MAC array and solver in
+channel 2 between them, the register box at the east end of channel 1
+beside the SPI pads, and the pad ring around. The picture is the flow's
+final report image of the ECO stage's result.
 
 The [specification](doc/specification.rst) describes the design, its
 budgets and floorplan, and the [interface](doc/interface.rst) its ports,
 link, offset frame, SPI, registers, access rules and resets. The
 [integration notes](doc/integration.rst) cover supplies, clocks, bring-up,
 SPI sequences and board loads. The [pinout](doc/pinout.rst) and the [tapeout
-checklist](doc/checklist.rst) are generated from the release run, and the
+checklist](doc/checklist.rst) are generated from the fifteenth run, and the
 [design review](doc/design_review.rst) lists each finding with what covers
 it. The run records are in [runs](runs/), with the run table in
 [Runs](runs/runs.rst) and the release history in
@@ -42,44 +43,45 @@ it. The run records are in [runs](runs/), with the run table in
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, only the routing check's `tool:` top_layer row open | fourteenth sign-off run |
-| record | main figures within 2% of the recorded run | 20 of 20 items against the thirteenth run's record | fourteenth sign-off run, record |
-| frozen base (cells, base layers, ports, pins, outline, held wires) | release 1.3.1's | 15 of 15 items (cells added, removed, resized and moved 0, nets_rerouted 234) | fourteenth sign-off run, frozen |
-| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | fourteenth sign-off run, goals |
-| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | fourteenth sign-off run, goals |
-| bench on RTL | all runs pass | 17 of 17 items on the revision 2 RTL | fourteenth sign-off run, bench |
-| gate-level bench | passes on both netlists | 24 of 24 items | fourteenth sign-off run, gatesim |
-| mutants | 85% of all, 70% in control | 93.3% of all, survivors 13, 18, 95, 104 and 106; 16 of 20 (80%) in control on the base RTL | fourteenth sign-off run, mutants; `signoff run --only` at 10df6ca for the control share |
-| coverage | 90% lines and branches | 3 of 3 items on revision 2; 98.8% lines and 98.3% branches last read on the base RTL | fourteenth sign-off run, coverage; `signoff run --only` at 10df6ca for the percentages |
-| equivalence | final equals synthesized and RTL | equiv 6 of 6 against the revision 2 synthesis, rtl 6 of 6 against the revision 2 RTL | fourteenth sign-off run, equiv and rtl |
-| setup, func and bist, slow | 0 ns or better | met, worst +0.056 ns | fourteenth sign-off run, slack |
-| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.702 ns (shift and capture at slow) | fourteenth sign-off run, slack |
-| hold, every mode and corner | 0 ns or better | met, worst +0.006 ns (fast, a new scan link into `spare_092_flop/SCD`) | fourteenth sign-off run, slack |
-| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | fourteenth sign-off run, electrical |
-| port skew and clocks | 0.5 ns at the port registers, 150 ps clock slew | 32 of 32 items | fourteenth sign-off run, clocks |
-| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.07 mW | fourteenth sign-off run, power and goals |
-| clock network power | 14.0 mW at most (release 1.3 goal) | 10.20 mW | fourteenth sign-off run, power and goals |
-| static IR drop | 1.6% at the workload power | 0.31% VDD, 0.27% VSS | fourteenth sign-off run, ir |
-| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | fourteenth sign-off run, routing |
-| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | fourteenth sign-off run, drc |
-| LVS | clean | 24 of 24 items | fourteenth sign-off run, lvs |
-| antennas | no violation | 0 nets; strict deck 0 markers | fourteenth sign-off run, antenna; own check `make rev2-layout-checks` |
-| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; 12 of 12 fault runs and the clean run pass | fourteenth sign-off run, gatesim; own check `make rev2-bist-faults` |
-| link clock insertion | 3.5 ns at most | 0.86 to 1.52 ns at slow | fourteenth sign-off run, own check `make rev2-layout-checks` |
-| decap | half the free row area | 60.4% | fourteenth sign-off run, own check `make rev2-layout-checks` |
-| spares | 2% within 250 um | 81 used, 2.88% left (1,480 of 51,399 instances), every cell within 193.0 um | fourteenth sign-off run, own check `make rev2-layout-checks` |
-| tie cells | 8 loads within 80 um | 1,582 cells, at most 8 loads, farthest 47.9 um on release 1.3.1's layout; passes on release 1.4's with no figure recorded | twelfth sign-off run, `make check-layout`; fourteenth sign-off run, own check `make rev2-layout-checks` |
-| utilization | 53% sizes the die | 49.8% placed | fourteenth sign-off run, own check `make rev2-layout-checks` |
-| scan shift | four chains within 1% | 2191/2191/2195/2197 flops, 0.27% apart | fourteenth sign-off run, own check `make rev2-gate` |
-| reset, four-state | no unknown control output | 26 outputs known | fourteenth sign-off run, own check `make rev2-gate` |
-| access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench run `cut_read`, on the base RTL after b04085f (the first two not run on revision 2) |
-| hand-off views | every view built and read back | 14 views; SDCs in the Liberty's units, read back with the specification's clock periods, 26 loads of 5000 fF and the budgets of one port of each interface in every mode | fourteenth sign-off run, `make handoff HANDOFF_VARIANT=rev2` |
-| tapeout checklist | every row met | 30 of 30 rows | fourteenth sign-off run, checklist step |
+| sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; clocks failed (two port-skew items of the scan modes); routing's `tool:` top_layer row open | fifteenth sign-off run |
+| record | main figures within 2% of the recorded run | not compared: the run wrote its 18 figures to `runs/signoff.csv` (new layout) | fifteenth sign-off run, record |
+| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | fifteenth sign-off run, goals |
+| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | fifteenth sign-off run, goals |
+| bench on RTL | all runs pass | 17 of 17 items, with `broken_lines` and `last_offset` | fifteenth sign-off run, bench |
+| gate-level bench | passes on both netlists | 24 of 24 items | fifteenth sign-off run, gatesim |
+| mutants | 85% of all, 70% in control | 93.3% of all, 85% in control; survivors 13, 18, 95, 104 and 106 | fifteenth sign-off run, mutants |
+| coverage | 90% lines and branches | 99.1% lines, 98.6% branches | fifteenth sign-off run, coverage |
+| equivalence | final equals synthesized and RTL | equiv 6 of 6, rtl 6 of 6 | fifteenth sign-off run, equiv and rtl |
+| setup, func and bist, slow | 0 ns or better | met, worst +0.082 ns | fifteenth sign-off run, slack |
+| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.563 ns (shift and capture at slow) | fifteenth sign-off run, slack |
+| hold, every mode and corner | 0 ns or better | met, worst +0.033 ns (typical) | fifteenth sign-off run, slack |
+| reset assertion paths into other reset domains | 0 ns or better in func and bist | **not met**: 73 of 209 endpoints miss setup at slow, worst -2.084 ns; hold and typical met | fifteenth sign-off run, own check `make check-reset-arcs` |
+| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | fifteenth sign-off run, electrical |
+| port skew and clocks | port registers near their clock's mean arrival (1.2 ns in the scan modes), 150 ps clock slew | **30 of 32 items**: port skew of `clk_core` in shift and capture at slow 1.363 and 1.381 ns (at most 1.2), link FIFO entries | fifteenth sign-off run, clocks |
+| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.04 mW | fifteenth sign-off run, power and goals |
+| clock network power | 14.0 mW at most (release 1.3 goal) | 10.08 mW | fifteenth sign-off run, power and goals |
+| static IR drop | 1.6% at the workload power | 0.32% | fifteenth sign-off run, ir |
+| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | fifteenth sign-off run, routing |
+| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | fifteenth sign-off run, drc |
+| LVS | clean | 24 of 24 items | fifteenth sign-off run, lvs |
+| antennas | no violation | 0 nets; strict deck 0 markers | fifteenth sign-off run, antenna; own check `make check-final` |
+| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; the fault runs and the clean run pass | fifteenth sign-off run, gatesim; own check `make gate-bist-faults` |
+| link clock insertion | 3.5 ns at most | 0.83 to 1.42 ns at slow | fifteenth sign-off run, own check `make check-final` |
+| decap | half the free row area | 60.6% | fifteenth sign-off run, own check `make check-final` |
+| spares | 2% within 250 um | 3.07% (1,573 of 51,237 instances), every cell within 149.7 um | fifteenth sign-off run, own check `make check-final` |
+| tie cells | 8 loads within 80 um | 1,570 cells, at most 8 loads, farthest 52.9 um | fifteenth sign-off run, own check `make check-final` |
+| utilization | 53% sizes the die | 50.1% placed | fifteenth sign-off run, own check `make check-final` |
+| scan shift | four chains within 1% | 2194/2194/2194/2195 flops, 0.05% apart | fifteenth sign-off run, own check `make gate` |
+| reset, four-state | no unknown control output | 26 outputs known | fifteenth sign-off run, own check `make gate` |
+| access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench run `cut_read`, in CI on the RTL |
+| hand-off views | every view built and read back | 14 views; SDCs in the Liberty's units, read back with the specification's clock periods, 26 loads of 5000 fF, the budgets of one port of each interface in every mode and the SPI inputs from the falling edge in func and bist | fifteenth sign-off run, `make handoff` again at e056526 (the run's hand-off step failed on a fault of the read-back, since mended) |
+| tapeout checklist | every row met | 29 of 30 rows; clocks not met | fifteenth sign-off run, checklist step |
 
-The figures are release 1.4.1's, from the fourteenth sign-off run (one
-`make signoff` of b242c7f, not moved while it ran) and its own checks,
-except where the run column names another run. They equal release 1.4's. Earlier releases' figures are in
-[Releases](runs/releases.rst) and [Sign-off runs](runs/signoff.rst).
+The figures are from the fifteenth sign-off run (the third `make signoff`
+invocation on one build folder, at 409bcb9; [Sign-off runs](runs/signoff.rst)
+says what the first two ran and the one hand step) and its own checks,
+except where the run column names another run. Release 1.4.1's figures are
+in [Releases](runs/releases.rst).
 
 DRC ran the kit's main and density rules. The extra rules are left out
 (`decks.extra_rules = false`), as a release run does above 10,000 cells,
@@ -88,42 +90,46 @@ the sixth had not ended after an hour.
 
 ## What is open
 
-- Release 1.4's hold margin is small, +0.006 ns at fast on the new scan
-  link from `u_core.u_smoother.head_state[23]` into `spare_092_flop/SCD`,
-  against the scan step's estimate of 0.110 ns, which leaves out the spare
-  flop's own hold time and the new wire. It passes, but a metal-only ECO
-  has no hold buffer to add.
+- The reset assertion paths miss timing. The own check (`make
+  check-reset-arcs`) times the assertion of `link_reset` and `pipe_reset`
+  through the synchronizers' clear arcs, which the sign-off timing does not
+  trace. 73 of the 209 registers of other reset domains that it reaches
+  miss setup at slow, worst -2.084 ns: the receiver's read pointers and
+  flags from `pipe_reset`, the density unit's `pipe_index` from
+  `link_reset`, and the offset port registers, `band_sent` and one MBIST
+  fail bit from `pipe_reset`. The `pipe_rst_n` tree alone takes about 5 ns
+  at slow. Mending it needs a change of design, with the crossing signals
+  held by a term that leads the reset's assertion
+  ([Sign-off runs](runs/signoff.rst), fifteenth run).
+- In the scan modes the link FIFO's entries take `clk_core` through the
+  link clock tree and arrive up to 1.38 ns after the `clk_core` registers'
+  mean at slow, over the 1.2 ns that the clock check allows (one register
+  in shift, 40 in capture). Release 1.4.1's tree met it. The clock-tree
+  stage does not balance the two trees for the scan modes, and the ECO
+  stage does not mend port skew.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5, a `tool:` row. It was tried again at signoff 1.6d in every
   run from the fourth to the twelfth and alone with `signoff run --only
   routing` on the release 1.3 layout (1,524 s, the same 68 pins), and it is
-  open again in the thirteenth and fourteenth. `check_layout.py` stands in (no signal wire
-  above Metal5). The requirements allow signal routing on Metal1 to Metal5
-  only, and the bond pads are the pad cells' own TopMetal2 shapes, not
-  routing.
-- The ECO stage took 4,357 s (73 minutes, two passes) on 8 threads in the
-  eleventh run (5,129 s in the first release 1.3 run, beside other work),
-  against the 25 minutes it aims at (127 in the eighth run). Its check no
-  longer counts antenna diodes as fanout loads, which had made every pass
-  of the eighth and ninth runs run, but each pass still reroutes and
-  extracts the whole chip.
+  open again in the thirteenth to fifteenth. `check_layout.py` stands in (no
+  signal wire above Metal5). The requirements allow signal routing on
+  Metal1 to Metal5 only, and the bond pads are the pad cells' own TopMetal2
+  shapes, not routing.
+- The ECO stage took 6,911 s (115 minutes, two passes) on 8 threads in the
+  fifteenth run, against the 25 minutes it aims at. Each pass reroutes and
+  extracts the whole chip. It is repeated only when its inputs' content
+  changes.
 - The global-route repair no longer buffers, because removing its rebuffer
   chains crashed the router (signal 11 in removeNet). Buffering on failing
-  paths rests on the clock-tree stage and the ECO. The global route's
-  estimate went from -0.50 to -0.55 ns WNS, while the routed base variant
-  read +0.064 ns.
+  paths rests on the clock-tree stage and the ECO. The fifteenth run's
+  global route read -0.43 ns WNS, and its routed database -0.449 ns setup
+  and -0.937 ns hold at slow before the ECO stage.
 - The ECO's retry of a failed pass without pin swaps (after the sixth run's
   signal 11 in the pin swap) has not been needed in a run yet.
 - The clock gates' branches are delayed to the free registers' mean by
   `flow/gate_balance.tcl`, which only adds delay, so a branch that the tree
-  builder makes late, such as the `u_ref_a0` line buffer's, stays late
-  (0.44 ns after the free mean at the tree stage of the release run). The
-  trunk has no non-default rule, and none was tried.
-- The small-leaf tree moves more between the placement estimate and the
-  routed wires than release 1.2's. In the ninth run the routed database
-  read hold -0.489 ns at slow before the ECO and 132 register clock pins
-  over 150 ps at typical, which the ECO stage now mends by upsizing their
-  drivers (74 in the release run).
+  builder makes late stays late. The trunk has no non-default rule, and
+  none was tried.
 - The MAC lane pipeline behind two more clock gates (commit 1037199) took
   the workload's power from 38.98 to 36.43 mW in the tenth sign-off run,
   but that layout missed setup by 1.119 ns on line-buffer-to-density paths
@@ -134,28 +140,23 @@ the sixth had not ended after an hour.
   register chains. R22 (`make bist-window-rtl`) and R23 (bench run
   `cut_read`) have runs on the RTL only. Under R21, a unit's setting is not
   visible at a pin within the 100 ns write budget.
-- Six mutants survive, with reasons in the [Mutants](runs/mutants.rst)
-  record, and the BIST fault runs catch one of them (99) outside the
-  sign-off bench.
+- Five mutants survive (13, 18, 95, 104 and 106), with reasons in the
+  [Mutants](runs/mutants.rst) record.
 - The bank interlock cannot occur at any legal geometry while the solver
   takes under 1,024 cycles a zone (774 on average), so no chip run sees the
   hold itself.
 - The offset port's hold multiplier is 3, not the plan's 2. The reason is
   in the specification and the SDC.
-
-- The scripts that the compact derivative changed are shared with the
-  chip. At d2160bd the chip's flow gives the fourteenth run's databases up
-  to detailed placement (equal checksums), but no `make signoff` has run
-  at a commit with these changes ([Compact derivative floorplan
-  trials](runs/compact.rst)).
-- The compact derivative (`ruffe_c2c_compact`, revision 2 on a 2,600 um
-  die, the specification's section Compact derivative) is not released.
-  Its plan has been read for faults (findings D1 to D14 in the design
-  review), three trials at placement and global route led to its
-  floorplan, and the first `make signoff-compact` ended SIGNOFF FAIL: one
-  solver path misses setup by 0.040 ns at slow, and the record check has no
-  row for it yet. Everything else passed or is the `tool:` row, with the
-  outline and power goals met (39.39 mW) and every own check passing
+- A line start that waits in the receiver as a whole pixel and is removed
+  by a link reset or an enable clear is covered by the RTL, but no bench
+  test produces that case: the tests hold a lone scan word.
+- The compact derivative (`ruffe_c2c_compact`, the chip's RTL on a
+  2,600 um die, the specification's section Compact derivative) is not
+  released. Its plan has been read for faults (findings D1 to D14 in the
+  design review), three trials at placement and global route led to its
+  floorplan, and its first `make signoff-compact`, on revision 2's RTL
+  before the repairs, ended SIGNOFF FAIL on one solver path at -0.040 ns
+  and the missing record row
   ([Compact derivative floorplan trials](runs/compact.rst)).
 
 ## Tools
@@ -177,33 +178,36 @@ make check
 It runs the model's self-tests, checks that the committed cases match their
 generator, runs `signoff` on lock, design, bench, mutants and coverage and
 the BIST fault runs, the BIST window test and the formal checks of the
-access rules on the RTL, the same model, case and `signoff` function checks
-on revision 2 (its patches applied to a copy by `make rev2-src`, its own
-configuration in `eco/rev2/signoff`), and beside them takes the flow through
-placement with its constraint and legality checks. On the placed database
-it runs `signoff --early`, holds the placement to the floorplan and scan
-rules, and runs the scan-shift and four-state reset simulations on the
-placed netlist. It also synthesizes and places the compact derivative
-(`make compact-place`, with its flow and floorplan checks) and runs
-`signoff --early` on it. Each of the project's checks is also shown failing
-on a damaged input. A dry run of 583ba75 in a clean clone with an empty HOME
-(NUM_CORES=4, beside a 6-thread run) ended with 19 passed, 0 failed in 12
-minutes.
+access rules on the RTL, and beside them takes the flow through placement
+with its constraint and legality checks. On the placed database it runs
+`signoff --early`, holds the placement to the floorplan and scan rules, and
+runs the scan-shift and four-state reset simulations on the placed netlist.
+It also synthesizes and places the compact derivative (`make
+compact-place`, with its flow and floorplan checks) and runs `signoff
+--early` on it. Each of the project's checks is also shown failing on a
+damaged input. A dry run of 409bcb9 in a clean clone with an empty HOME
+(NUM_CORES=4, beside the fifteenth sign-off run) ended with 15 passed, 0
+failed in 17 minutes.
 
-`make signoff` builds release 1.4.1 from a clean checkout: the base's layout
-to the filled GDS with seal ring and the ECO stage, the check that both
-equal release 1.3.1's, revision 2's metal-only ECO, then the whole
-`signoff run` on revision 2 and, beside it, the project's own checks on
-its final layout from the patched copy (scan shift, reset, BIST fault
-runs on every macro, utilization, decap, spares, tie cells, link clock
-insertion, floorplan rules and the strict antenna deck) with their damaged
-inputs, then `make handoff`, the pinout table and the checklist
-record. In the eleventh sign-off run (8 threads, 3 h 20 min in all) the
-layout step took 103 minutes (placement 5, clock tree 2, global route 9,
-detailed route 78 with its antenna rounds, final report and GDS 5, the
-flow's checks and pictures the rest), the ECO stage with its two passes and
-checks 73 minutes, the sign-off run with the own checks beside it 22
-minutes, and the hand-off, pinout and checklist 2 minutes.
+`make signoff` builds the chip from a clean checkout: the layout from
+synthesis to the filled GDS with seal ring, the ECO stage on the routed
+database, then the whole `signoff run` and, beside it, the project's own
+checks on the final layout (scan shift, reset, BIST fault runs on every
+macro, utilization, decap, spares, tie cells, link clock insertion,
+floorplan rules and the strict antenna deck) with their damaged inputs,
+the timing of the reset assertion paths (`make check-reset-arcs`), then
+`make handoff`, the pinout table and the checklist record. The ECO stage
+is repeated only when the content of its inputs changed (a checksum beside
+its results). In the fifteenth run (8 threads) the layout step took 77
+minutes, the ECO stage with its two passes 115 minutes, the sign-off run
+with the own checks beside it 37 minutes, and the reset assertion check,
+hand-off, pinout and checklist 6 minutes.
+
+The metal-only ECO that made releases 1.4 and 1.4.1 from release 1.3.1's
+layout (`eco/rev2`: its RTL, bench and check patches, spare wiring, route
+passes and frozen check) is kept as their record. Revision 2's patches are
+part of the main sources now, so its scripts no longer apply here: they run
+at commit b242c7f, where `make signoff` builds release 1.4.1.
 
 `make signoff-compact` builds the compact derivative the same way, from its
 synthesis to the filled GDS with the ECO stage, then `signoff run` on
@@ -211,5 +215,5 @@ synthesis to the filled GDS with the ECO stage, then `signoff run` on
 pinout and checklist.
 
 Other targets are `make bench`, `make place`, `make grt`, `make gds`,
-`make eco`, `make gate`, `make check-final`, `make handoff`, `make pinout`
-and `make checklist`.
+`make eco`, `make gate`, `make check-final`, `make check-reset-arcs`, `make
+handoff`, `make pinout` and `make checklist`.
