@@ -4,6 +4,7 @@
     "rtl/c2c_sync.sv",
     "rtl/c2c_clock_gate.sv",
     "rtl/c2c_clock_mux.sv",
+    "rtl/c2c_hold_mask.sv",
     "rtl/c2c_sram_512x32.sv",
     "rtl/c2c_sram_512x64.sv",
     "rtl/c2c_link_rx.sv",

@@ -227,19 +227,26 @@ them:
        this path: the line buffer registers ``enable``, the link receiver
        registers its discard term (``enable`` clear or BIST running) in the
        same cycle, and the MBIST controller registers ``bist_start``. The
-       pipe reset term of the discard stays direct. The specification's
-       access rules are argued again for the added cycle. ``link_reset``
-       and ``pipe_reset`` drive only the reset synchronizers' asynchronous
-       clears and need no register. Their assertion reaches registers of
-       other reset domains through the synchronizers' clear-to-Q arcs,
-       which standard timing does not trace.
+       specification's access rules are argued again for the added cycle.
+       ``link_reset`` and ``pipe_reset`` drive only the reset
+       synchronizers' asynchronous clears, and their assertion reached
+       registers of other reset domains through the synchronizers'
+       clear-to-Q arcs, which standard timing does not trace. Since the
+       sixteenth run every signal that crosses from the receiver's read
+       side or the pipeline into another reset domain (the discard term
+       among them) passes a hold mask that the central part's
+       ``link_hold`` or ``pipe_hold`` register closes from the edge that
+       sets the bit (specification, Register structure).
      - the bench's 17 runs (``lut_refused``: C writes refused while
        running and while the last band solves, accepted in the first frame
        after idle; ``mbist`` starts BIST; ``pause`` and ``offset_port``
        stop and restart the stream); the RTL BIST fault runs (13 of 13);
        sign-off setup in func and bist on the fifth run's layout; the own
        reset-arc timing check (``make check-reset-arcs``) for the assertion
-       of ``link_reset`` and ``pipe_reset``. No pin sequence can put a
+       of ``link_reset`` and ``pipe_reset``, with the hold terms at 1, and
+       ``make formal-reset-hold``, which proves each term set whenever its
+       bit is (a copy whose term follows a cycle late fails it). No pin
+       sequence can put a
        second request within 48 cycles of the CONTROL write, so no run
        places one in the cycle of the change.
      - the ``enable`` path is fixed in RTL (the fifth run's record); the

@@ -419,15 +419,33 @@ Register structure
   port's is registered in ``c2c_core``), so their AND shows all units as they
   were in one cycle.
 - ``link_reset`` and ``pipe_reset`` drive only the reset synchronizers'
-  asynchronous clears. Their assertion still reaches registers of other reset
-  domains as data, through the clear-to-Q arcs of the synchronizers: the
-  receiver's read pointers through its discard term, the line buffer through
-  ``pix_valid`` and the held-word signals, the central part's event and status
-  inputs, and the offset port registers. Standard timing does not trace clear
-  arcs, so these assertion paths are timed by our own check on the routed
-  database with OpenSTA's preset and clear arcs enabled
-  (``make check-reset-arcs``), in every mode and corner that sign-off times.
-  Its slack must be 0 or more.
+  asynchronous clears, so their domains' registers clear during the cycle
+  after the bit is set, as late as the reset tree brings the clear (about
+  5 ns at slow for ``pipe_rst_n``). No register of another reset domain reads
+  such a domain directly. The central part keeps a hold term for each bit,
+  ``link_hold`` and ``pipe_hold``: a register set at the same edge as the bit
+  and cleared one cycle after it, while the synchronizer still holds the
+  domain in reset. Every signal that crosses from the link receiver's read
+  side (``linkc_rst_n``) or the pipeline (``pipe_rst_n``) into another reset
+  domain passes a hold mask (``c2c_hold_mask``, one kit cell per bit, kept
+  through synthesis), which gives the signal's reset value while the term is
+  set: the receiver's discard term, ``pix_ready`` and ``resync`` (pipeline
+  to receiver); ``pix_valid``, the line and page flags, ``pix_restart``,
+  ``pix_cut`` and the held-word signals (receiver to line buffer); the
+  receiver's overflow and frame error, the pipeline's events, idle terms and
+  ``band_count`` (to the central part); the pipeline macros' BIST compare
+  flags (to the MBIST controller); and, inside the offset sender, what
+  ``band_sent``, the port registers and the port's idle term load from the
+  frame sequence. A term is set only while its domain is in reset or
+  entering it, and the masked values are the domain's reset values, so the
+  function is that of an instant reset. In the cycle of the assertion the
+  receiving registers take those values from the term's register, a path
+  that standard timing covers; the path through the synchronizer's clear
+  reaches them only through a closed mask. Our own check on the routed
+  database (``make check-reset-arcs``) times the assertion paths with
+  OpenSTA's preset and clear arcs enabled, each bit's hold term held at 1
+  (``make formal-reset-hold`` proves the term set whenever its bit is), in
+  func and bist at slow, typical and fast. Its slack must be 0 or more.
 - The bus registers and the units' settings are on ``core_rst_n``, with the
   reset values of the register map, and ``pipe_reset`` keeps them.
 

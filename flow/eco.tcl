@@ -595,6 +595,9 @@ proc ::eco_drive_buffers {} {
 # functional mode and, by the test clock of the flow's SDC, hold in the test
 # modes too.
 set snapshot [eco_snapshot]
+# The scan-mode tap of the link clock multiplexer moves first, so that the
+# repairs below see it (flow/link_test_tap.tcl).
+source [file join [file dirname [info script]] link_test_tap.tcl]
 ::eco_electrical
 ::eco_clock_slew
 report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_electrical_after_$::eco_pass.txt

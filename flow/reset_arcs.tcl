@@ -185,6 +185,32 @@ if {[catch {
   }
   puts "control bits: [join $names]"
 
+  # HOLD TERMS
+  # Registers of other reset domains read a domain through hold masks
+  # (c2c_hold_mask), which give the domain's reset values while its hold
+  # term is set. Each term's register is set whenever its reset bit is
+  # (c2c_regs, RESET HOLD TERMS; proved by make formal-reset-hold), so in
+  # the cycle that the bit's assertion runs, its term is 1. Each bit's
+  # search holds that bit's own term at 1, and only that one.
+  set hold_terms [dict create]
+  foreach {bit term} {link_reset link_hold pipe_reset pipe_hold} {
+    set pins [get_pins -quiet u_core.u_regs.${term}*/Q]
+    if {[llength $pins] != 1} {
+      error "[llength $pins] registers of the hold term $term, expected 1"
+    }
+    set masks 0
+    foreach pin [get_fanout -from $pins -flat] {
+      if {[string match *u_hold_*u_cell/* [get_full_name $pin]] && [$pin is_load]} {
+        incr masks
+      }
+    }
+    if {$masks == 0} {
+      error "the hold term $term drives no hold mask"
+    }
+    dict set hold_terms $bit $pins
+    puts "hold term $term: [get_full_name $pins], $masks mask pins"
+  }
+
   # CLEARED REGISTERS
   # Registers on the reset tree of each bit, and the synchronizers
   # themselves. They hold their reset value whatever their data pins see.
@@ -223,6 +249,7 @@ if {[catch {
     foreach start $control {
       set start_name [get_full_name $start]
       set bit [expr {[string match *link_reset* $start_name] ? "link_reset" : "pipe_reset"}]
+      set_case_analysis 1 [dict get $hold_terms $bit]
       set ends [find_timing_paths -from $start -fall_through $clears -path_delay $check \
         -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
       set worst_end [dict create]
@@ -302,6 +329,7 @@ if {[catch {
         }
         lappend entries [linsert [lreplace $entry 1 1 [get_full_name [$end pin]]] end $detail]
       }
+      unset_case_analysis [dict get $hold_terms $bit]
     }
     set entries [lsort -real -index 0 $entries]
 

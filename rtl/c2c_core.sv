@@ -38,6 +38,8 @@ module c2c_core #(
   logic        frame_check;
   logic        link_reset;
   logic        pipe_reset;
+  logic        link_hold;
+  logic        pipe_hold;
 
   // HOST
   logic        req_toggle;
@@ -77,25 +79,40 @@ module c2c_core #(
   logic        bist_clear;
   logic [8:0]  bist_addr;
   logic [11:0] macro_fail;
+  logic [11:0] macro_fail_held;
 
   // PIXELS
   logic        stop;
   logic        pipe_off;
+  logic        pipe_off_held;
   logic        resync;
+  logic        resync_held;
   logic        pix_valid;
   logic        pix_ready;
+  logic        pix_ready_held;
   logic        pix_line_start;
   logic        pix_page_start;
   logic        pix_restart;
   logic        pix_cut;
   logic        held_word;
   logic        held_start;
+  logic        rx_pix_valid;
+  logic        rx_pix_line_start;
+  logic        rx_pix_page_start;
+  logic        rx_pix_restart;
+  logic        rx_pix_cut;
+  logic        rx_held_word;
+  logic        rx_held_start;
   logic [29:0] pix_scan;
   logic [31:0] pix_ref;
+  logic        rx_overflow;
+  logic        rx_frame_error;
   logic        link_overflow;
   logic        link_frame_error;
   logic        line_frame_error;
+  logic        line_frame_error_held;
   logic        front_idle;
+  logic        front_idle_unit;
 
   // PROCESSED PIXEL STREAM
   logic        proc_start;
@@ -119,7 +136,10 @@ module c2c_core #(
   // BANDS AND RESULTS
   logic        interlock;
   logic        band_dropped;
+  logic        interlock_held;
+  logic        band_dropped_held;
   logic        mac_idle;
+  logic        mac_idle_unit;
   logic        band_ready;
   logic        band_bank;
   logic [3:0]  band_zones;
@@ -135,7 +155,9 @@ module c2c_core #(
   logic signed [5:0][15:0] res_offset;
   logic        res_band_end;
   logic        pivot_failed;
+  logic        pivot_failed_held;
   logic        solver_idle;
+  logic        solver_idle_unit;
 
   // OFFSET FRAMES
   logic        frame_ready;
@@ -145,8 +167,10 @@ module c2c_core #(
   logic        frame_step;
   logic        frame_done;
   logic        smoother_idle;
+  logic        smoother_idle_unit;
   logic        band_sent;
   logic [7:0]  band_count;
+  logic [7:0]  band_count_held;
   logic        tx_idle;
   logic        port_idle;
   logic        pipe_idle;
@@ -202,6 +226,8 @@ module c2c_core #(
     .enable           (enable),
     .link_reset       (link_reset),
     .pipe_reset       (pipe_reset),
+    .link_hold        (link_hold),
+    .pipe_hold        (pipe_hold),
     .frame_check      (frame_check),
     .bus_valid        (bus_valid),
     .bus_write        (bus_write),
@@ -215,12 +241,12 @@ module c2c_core #(
     .bist_fail        (bist_fail),
     .pipe_idle        (pipe_idle),
     .ev_band_sent     (band_sent),
-    .ev_band_dropped  (band_dropped),
-    .ev_pivot_failed  (pivot_failed),
-    .ev_interlock     (interlock),
+    .ev_band_dropped  (band_dropped_held),
+    .ev_pivot_failed  (pivot_failed_held),
+    .ev_interlock     (interlock_held),
     .ev_link_overflow (link_overflow),
-    .ev_frame_error   (link_frame_error || line_frame_error),
-    .band_count       (band_count),
+    .ev_frame_error   (link_frame_error || line_frame_error_held),
+    .band_count       (band_count_held),
     .irq              (irq)
   );
 
@@ -246,6 +272,89 @@ module c2c_core #(
   assign stop     = !enable || bist_running;
   assign pipe_off = !pipe_rst_n;
 
+  // HOLD MASKS
+  // link_reset and pipe_reset clear their domains at once, through the synchronizer and the
+  // domain's reset tree. A unit of another reset domain reads such a domain only through a
+  // hold mask, which gives the domain's reset values while its hold term is set (c2c_regs,
+  // RESET HOLD TERMS): the term is set at the same edge as the reset bit, so the reading
+  // registers take the reset values from the term's register in the cycle of the assertion.
+  // The offset sender masks its own loads (c2c_offset_tx). Data registers without reset
+  // (pix_scan, pix_ref) need no mask.
+
+  // The link receiver's read side (linkc_rst_n) from the pipe domain. While pipe_hold is set
+  // the receiver discards, so it ignores pix_ready and resync.
+  c2c_hold_mask #(
+    .WIDTH (1),
+    .VALUE (1'b1)
+  ) u_hold_pipe_off (
+    .hold (pipe_hold),
+    .d    (pipe_off),
+    .q    (pipe_off_held)
+  );
+
+  c2c_hold_mask #(
+    .WIDTH (2),
+    .VALUE (2'b00)
+  ) u_hold_rx (
+    .hold (pipe_hold),
+    .d    ({pix_ready, resync}),
+    .q    ({pix_ready_held, resync_held})
+  );
+
+  // The line buffer (pipe_rst_n) from the link receiver's read side.
+  c2c_hold_mask #(
+    .WIDTH (7),
+    .VALUE (7'b0)
+  ) u_hold_pix (
+    .hold (link_hold),
+    .d    ({rx_pix_valid, rx_pix_line_start, rx_pix_page_start, rx_pix_restart, rx_pix_cut,
+            rx_held_word, rx_held_start}),
+    .q    ({pix_valid, pix_line_start, pix_page_start, pix_restart, pix_cut,
+            held_word, held_start})
+  );
+
+  // The register part (core_rst_n) from the link receiver's read side and from the pipeline.
+  c2c_hold_mask #(
+    .WIDTH (2),
+    .VALUE (2'b0)
+  ) u_hold_link_events (
+    .hold (link_hold),
+    .d    ({rx_overflow, rx_frame_error}),
+    .q    ({link_overflow, link_frame_error})
+  );
+
+  c2c_hold_mask #(
+    .WIDTH (12),
+    .VALUE (12'b0)
+  ) u_hold_pipe_events (
+    .hold (pipe_hold),
+    .d    ({band_dropped, pivot_failed, interlock, line_frame_error, band_count}),
+    .q    ({band_dropped_held, pivot_failed_held, interlock_held, line_frame_error_held,
+            band_count_held})
+  );
+
+  c2c_hold_mask #(
+    .WIDTH (4),
+    .VALUE (4'b1111)
+  ) u_hold_idle (
+    .hold (pipe_hold),
+    .d    ({front_idle_unit, mac_idle_unit, solver_idle_unit, smoother_idle_unit}),
+    .q    ({front_idle, mac_idle, solver_idle, smoother_idle})
+  );
+
+  // The MBIST controller (core_rst_n) from the compare flops of the pipeline's macros; the
+  // LUT's (bit 9) is on the chip reset.
+  c2c_hold_mask #(
+    .WIDTH (11),
+    .VALUE (11'b0)
+  ) u_hold_macro_fail (
+    .hold (pipe_hold),
+    .d    ({macro_fail[11:10], macro_fail[8:0]}),
+    .q    ({macro_fail_held[11:10], macro_fail_held[8:0]})
+  );
+
+  assign macro_fail_held[9] = macro_fail[9];
+
   // MEMORY BIST
   c2c_mbist u_mbist (
     .clk         (clk_core),
@@ -262,7 +371,7 @@ module c2c_core #(
     .bist_expect (bist_expect),
     .bist_clear  (bist_clear),
     .bist_addr   (bist_addr),
-    .macro_fail  (macro_fail)
+    .macro_fail  (macro_fail_held)
   );
 
   // LINK RECEIVER
@@ -276,20 +385,20 @@ module c2c_core #(
     .rst_n          (linkc_rst_n),
     .scan_en        (scan_enable),
     .stop           (stop),
-    .pipe_off       (pipe_off),
-    .resync         (resync),
-    .pix_valid      (pix_valid),
-    .pix_ready      (pix_ready),
-    .pix_line_start (pix_line_start),
-    .pix_page_start (pix_page_start),
-    .pix_restart    (pix_restart),
-    .pix_cut        (pix_cut),
-    .held_word      (held_word),
-    .held_start     (held_start),
+    .pipe_off       (pipe_off_held),
+    .resync         (resync_held),
+    .pix_valid      (rx_pix_valid),
+    .pix_ready      (pix_ready_held),
+    .pix_line_start (rx_pix_line_start),
+    .pix_page_start (rx_pix_page_start),
+    .pix_restart    (rx_pix_restart),
+    .pix_cut        (rx_pix_cut),
+    .held_word      (rx_held_word),
+    .held_start     (rx_held_start),
     .pix_scan       (pix_scan),
     .pix_ref        (pix_ref),
-    .overflow       (link_overflow),
-    .frame_error    (link_frame_error)
+    .overflow       (rx_overflow),
+    .frame_error    (rx_frame_error)
   );
 
   // FRONT END
@@ -320,7 +429,7 @@ module c2c_core #(
     .resync         (resync),
     .frame_error    (line_frame_error),
     .line_hold      (line_hold),
-    .front_idle     (front_idle),
+    .front_idle     (front_idle_unit),
     .op_valid       (op_valid),
     .op_acc         (op_acc),
     .op_zone        (op_zone),
@@ -408,7 +517,7 @@ module c2c_core #(
     .line_hold    (line_hold),
     .interlock    (interlock),
     .band_dropped (band_dropped),
-    .mac_idle     (mac_idle),
+    .mac_idle     (mac_idle_unit),
     .band_ready   (band_ready),
     .band_bank    (band_bank),
     .band_zones   (band_zones),
@@ -456,7 +565,7 @@ module c2c_core #(
     .res_offset   (res_offset),
     .res_band_end (res_band_end),
     .pivot_failed (pivot_failed),
-    .solver_idle  (solver_idle)
+    .solver_idle  (solver_idle_unit)
   );
 
   // SMOOTHER AND OFFSET PORT
@@ -482,13 +591,14 @@ module c2c_core #(
     .frame_offset  (frame_offset),
     .frame_step    (frame_step),
     .frame_done    (frame_done),
-    .smoother_idle (smoother_idle)
+    .smoother_idle (smoother_idle_unit)
   );
 
   c2c_offset_tx u_offset_tx (
     .clk          (clk_core),
     .core_rst_n   (core_rst_n),
     .pipe_rst_n   (pipe_rst_n),
+    .pipe_hold    (pipe_hold),
     .bist_running (bist_running),
     .frame_check  (frame_check),
     .ofs_clk      (ofs_clk),

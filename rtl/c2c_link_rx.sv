@@ -11,7 +11,7 @@ module c2c_link_rx (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        stop,               // enable clear or BIST running, from the register part
-  input  logic        pipe_off,           // pipe reset held, from the reset synchronizer
+  input  logic        pipe_off,           // pipe reset asserting or held, through a hold mask
   input  logic        resync,             // comes with a pop
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -153,7 +153,8 @@ module c2c_link_rx (
   // Link words are discarded while the pipeline is off, under BIST or in reset. stop comes
   // from the register part beside the SPI pads, so it is registered here at the unit's edge,
   // in the same cycle as the line buffer's copy of enable (design review R18); the pipe reset
-  // term is the synchronizer's output and acts at once.
+  // term is the synchronizer's output ORed with the register part's pipe_hold (c2c_core, HOLD
+  // MASKS), so it acts at once. While it is set, pix_ready and resync come masked to 0.
   logic stop_seen;
   logic drop;
 

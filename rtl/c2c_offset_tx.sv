@@ -3,6 +3,7 @@ module c2c_offset_tx (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        pipe_rst_n,
+  input  logic        pipe_hold,          // pipe reset set, from the register part
   input  logic        bist_running,
   input  logic        frame_check,
   output logic        ofs_clk,
@@ -46,6 +47,11 @@ module c2c_offset_tx (
   logic       first_shown;
   logic       check_on;
   logic [7:0] check;
+  logic       load_byte;
+  logic       load_held;
+  logic [7:0] byte_held;
+  logic       done_held;
+  logic       idle_held;
 
   // PORT CLOCK
   // Johnson count 00, 01, 11, 10: ofs_clk is high for two cycles from the 01 to 11 step.
@@ -135,6 +141,31 @@ module c2c_offset_tx (
       check <= (first_shown ? 8'h00 : check) ^ ofs_data;
     end
 
+  // HOLD MASKS
+  // band_sent, the port registers and the port's idle term are on the chip reset. What they
+  // take from the frame sequence passes hold masks, which give the sequence's reset values
+  // (no frame done, no byte, sequence idle) while pipe_hold is set (c2c_regs, RESET HOLD
+  // TERMS).
+  assign load_byte = start || sending;
+
+  c2c_hold_mask #(
+    .WIDTH (10),
+    .VALUE (10'b0)
+  ) u_hold_load (
+    .hold (pipe_hold),
+    .d    ({frame_done, load_byte, byte_value}),
+    .q    ({done_held, load_held, byte_held})
+  );
+
+  c2c_hold_mask #(
+    .WIDTH (1),
+    .VALUE (1'b1)
+  ) u_hold_idle (
+    .hold (pipe_hold),
+    .d    (next_byte == SEND_IDLE),
+    .q    (idle_held)
+  );
+
   // BAND NUMBER
   // band_sent reports a frame whose last offset byte is already on the port, so a pipeline
   // reset at that edge must not clear it: it is on the chip reset alone.
@@ -142,7 +173,7 @@ module c2c_offset_tx (
     if (!core_rst_n)
       band_sent <= 1'b0;
     else
-      band_sent <= frame_done;
+      band_sent <= done_held;
 
   always_ff @(posedge clk or negedge pipe_rst_n)
     if (!pipe_rst_n) begin
@@ -164,10 +195,10 @@ module c2c_offset_tx (
       ofs_strobe <= 1'b0;
       ofs_data   <= '0;
     end else if (byte_slot) begin
-      ofs_strobe <= start || sending;
-      ofs_data   <= (start || sending) ? byte_value : 8'h00;
+      ofs_strobe <= load_held;
+      ofs_data   <= load_held ? byte_held : 8'h00;
     end
 
-  assign tx_idle = (next_byte == SEND_IDLE) && !ofs_strobe;
+  assign tx_idle = idle_held && !ofs_strobe;
 
 endmodule

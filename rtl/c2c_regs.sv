@@ -11,6 +11,8 @@ module c2c_regs (
   output logic        enable,
   output logic        link_reset,
   output logic        pipe_reset,
+  output logic        link_hold,          // link_reset set, or cleared in the cycle before
+  output logic        pipe_hold,          // pipe_reset set, or cleared in the cycle before
   output logic        frame_check,
   // REGISTER BUS TO THE UNITS
   output logic        bus_valid,
@@ -76,6 +78,7 @@ module c2c_regs (
   logic [15:0] read_value;
 
   logic        write_control;
+  logic        write_taken;
   logic        write_command;
   logic        write_status;
   logic        write_irq_mask;
@@ -242,6 +245,28 @@ module c2c_regs (
       enable     <= cmd_data[0] && !running_seen;
       link_reset <= cmd_data[1] && !running_seen;
       pipe_reset <= cmd_data[2] && !running_seen;
+    end
+
+  // RESET HOLD TERMS
+  // link_reset and pipe_reset clear their synchronizers at once, and the
+  // registers of their domains clear during that cycle, as late as their
+  // reset trees bring the clear. A hold term is set at the same edge as its
+  // bit and cleared one cycle after the bit clears, while the synchronizer
+  // still holds the domain in reset, so a term is set only while its domain
+  // is in reset or entering it. Registers of other reset domains read the
+  // domain through hold masks (c2c_hold_mask, in c2c_core and
+  // c2c_offset_tx), which give the domain's reset values while the term is
+  // set: those registers take the reset values from the term's register, in
+  // the cycle of the assertion too, and not through the clear.
+  assign write_taken = (state == EXECUTE) && write_control;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      link_hold <= 1'b0;
+      pipe_hold <= 1'b0;
+    end else begin
+      link_hold <= (write_taken ? cmd_data[1] && !running_seen : link_reset) || link_reset;
+      pipe_hold <= (write_taken ? cmd_data[2] && !running_seen : pipe_reset) || pipe_reset;
     end
 
   // CONTROL[3], frame_check, is taken from every CONTROL write, also while

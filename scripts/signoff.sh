@@ -15,12 +15,12 @@ cores=${NUM_CORES:-8}
 step layout make -f flow/flow.mk NUM_CORES="$cores" gds
 
 # The ECO stage is repeated only when the content of its inputs changed: the
-# routed database, the ECO scripts, the constraints and the sign-off
+# routed database, the ECO scripts (with the link test tap), the constraints and the sign-off
 # configuration that its extraction reads, which is all of it but the
 # crossing list. A stamp beside its results holds their checksum.
 eco_results=build/flow/results/ihp-sg13g2/ruffe_c2c/eco
 eco_inputs=$({ cat build/flow/results/ihp-sg13g2/ruffe_c2c/base/6_final.odb flow/eco*.tcl flow/eco_pick.py \
-  flow/flow.mk constraints/*.sdc signoff/ruffe_c2c.limits.toml 2>/dev/null
+  flow/link_test_tap.tcl flow/flow.mk constraints/*.sdc signoff/ruffe_c2c.limits.toml 2>/dev/null
   python3 scripts/without_crossings.py signoff/ruffe_c2c.toml; } | sha1sum | cut -d' ' -f1)
 variant=base
 if [ -f "$eco_results/6_final_filled.gds" ] && [ "$(cat "$eco_results/inputs.sha1" 2>/dev/null)" = "$eco_inputs" ]; then

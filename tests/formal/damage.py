@@ -3,7 +3,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-FORMAL_FILES = ["discard.sby", "discard.f", "discard_harness.sv", "kit_stubs.sv"]
+FORMAL_FILES = ["discard.sby", "discard.f", "discard_harness.sv", "kit_stubs.sv",
+                "reset_hold.sby", "reset_hold.f", "reset_hold_harness.sv"]
 
 # Each case names one RTL file and replaces text that must occur in it exactly once.
 CASES = {
@@ -46,6 +47,12 @@ CASES = {
         ("discard_pipe <= {discard_pipe[4:1], discard_event};",
          "discard_pipe <= {discard_pipe[5:1], discard_event};"),
         ("band_discard <= discard_pipe[5];", "band_discard <= discard_pipe[6];"),
+    ]),
+    # Reset hold terms: pipe_hold follows pipe_reset a cycle late, so it is 0 in the cycle
+    # of the assertion
+    "regs_hold_late": ("c2c_regs.sv", [
+        ("pipe_hold <= (write_taken ? cmd_data[2] && !running_seen : pipe_reset) || pipe_reset;",
+         "pipe_hold <= pipe_reset;"),
     ]),
 }
 

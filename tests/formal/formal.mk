@@ -5,9 +5,9 @@ PYTHON ?= python3
 SBY ?= sby
 SBY_JOBS ?= 2
 
-.PHONY: formal formal-idle-depth formal-discard formal-discard-row formal-negative
+.PHONY: formal formal-idle-depth formal-discard formal-discard-row formal-reset-hold formal-negative
 
-formal: formal-idle-depth formal-discard formal-negative
+formal: formal-idle-depth formal-discard formal-reset-hold formal-negative
 
 # IDLE TERM DEPTH
 formal-idle-depth:
@@ -24,6 +24,13 @@ formal-discard:
 formal-discard-row:
 	mkdir -p $(FORMAL_WORK)
 	cd $(FORMAL_DIR) && $(SBY) -f -j $(SBY_JOBS) --prefix $(FORMAL_WORK)/discard discard.sby row view
+
+# RESET HOLD TERMS
+# Each reset bit's hold term is set whenever the bit is, which the reset assertion check
+# (make check-reset-arcs) assumes, and clears one cycle after it; with a cover of each edge.
+formal-reset-hold:
+	mkdir -p $(FORMAL_WORK)
+	cd $(FORMAL_DIR) && $(SBY) -f -j $(SBY_JOBS) --prefix $(FORMAL_WORK)/reset_hold reset_hold.sby prove cover
 
 # NEGATIVE CASES
 # Damaged RTL copies and narrowed assumptions, each of which its check must reject.

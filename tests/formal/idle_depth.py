@@ -26,6 +26,9 @@ AND_CELLS = {"$and", "$logic_and", "$reduce_and"}
 WIRE_CELLS = {"$pos", "$buf"}
 BITWISE = {"$and", "$pos", "$buf"}
 MAX_DEPTH = 8
+# Hold masks (c2c_hold_mask) pass their data pin; the other pin is the register part's hold term.
+HOLD_MASK = "c2c_hold_mask.sv"
+HOLD_MASK_DATA = {"sg13g2_or2_1": "A", "sg13g2_nor2b_1": "B_N"}
 
 
 class CheckFailed(Exception):
@@ -75,8 +78,11 @@ class Netlist:
         self.cells = module["cells"]
         # A register is named by its deepest visible net, the one in its own unit.
         self.names = {}
-        for name, net in module["netnames"].items():
-            if net.get("hide_name", 0):
+        # A hold mask's ports name the unit's bits only where nothing else does.
+        netnames = sorted(module["netnames"].items(), key=lambda item: ".u_hold_" in item[0])
+        for name, net in netnames:
+            if net.get("hide_name", 0) or (".u_hold_" in name and any(
+                    isinstance(bit, int) and bit in self.names for bit in net["bits"])):
                 continue
             for bit in net["bits"]:
                 if isinstance(bit, int) and name.count(".") > self.names.get(bit, "").count("."):
@@ -120,6 +126,8 @@ class Netlist:
         if kind in FLOPS:
             for upstream in self.inputs(cell, index):
                 self.trace(upstream, chain + [self.name(bit)], terms)
+        elif kind in HOLD_MASK_DATA and where == HOLD_MASK:
+            self.trace(cell["connections"][HOLD_MASK_DATA[kind]][0], chain, terms)
         elif kind in WIRE_CELLS or (kind in AND_CELLS and where in COMBINING):
             for upstream in self.inputs(cell, index):
                 self.trace(upstream, chain, terms)

@@ -64,6 +64,15 @@ expect_failure requests_8_apart "real_decode_gap8.*DONE (FAIL" discard_here deco
 expect_failure discard_8_cycles "real_bound_8.*DONE (FAIL" discard_here bound_8
 expect_failure idle_view_from_4 "real_row_from4.*DONE (FAIL" discard_here row_from4
 
+# RESET HOLD TERMS
+reset_hold() {
+  case=$1
+  shift
+  (cd "$work/$case/tests/formal" && $sby -f --prefix "$work/$case/sby" reset_hold.sby "$@")
+}
+damage regs_hold_late &&
+  expect_failure regs_hold_late "sby_prove.*DONE (FAIL" reset_hold regs_hold_late prove
+
 if [ "$missed" -gt 0 ]; then
   echo "$missed negative cases not caught"
   exit 1

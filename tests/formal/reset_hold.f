@@ -1,0 +1,4 @@
+c2c_sync.sv
+c2c_regs.sv
+reset_hold_harness.sv
+--top reset_hold_harness
