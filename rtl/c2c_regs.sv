@@ -265,8 +265,8 @@ module c2c_regs (
       link_hold <= 1'b0;
       pipe_hold <= 1'b0;
     end else begin
-      link_hold <= (write_taken ? cmd_data[1] && !running_seen : link_reset) || link_reset;
-      pipe_hold <= (write_taken ? cmd_data[2] && !running_seen : pipe_reset) || pipe_reset;
+      link_hold <= link_reset || (write_taken && cmd_data[1] && !running_seen);
+      pipe_hold <= pipe_reset || (write_taken && cmd_data[2] && !running_seen);
     end
 
   // CONTROL[3], frame_check, is taken from every CONTROL write, also while

@@ -51,7 +51,7 @@ CASES = {
     # Reset hold terms: pipe_hold follows pipe_reset a cycle late, so it is 0 in the cycle
     # of the assertion
     "regs_hold_late": ("c2c_regs.sv", [
-        ("pipe_hold <= (write_taken ? cmd_data[2] && !running_seen : pipe_reset) || pipe_reset;",
+        ("pipe_hold <= pipe_reset || (write_taken && cmd_data[2] && !running_seen);",
          "pipe_hold <= pipe_reset;"),
     ]),
 }
