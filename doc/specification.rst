@@ -960,6 +960,18 @@ rest of the link tree. The capture flops are thus one buffer level behind
 the pause flop, and the pause path gets the shortest clock. The flow builds
 this after the tree and before the timing repair.
 
+In shift and capture the multiplexer passes ``clk_core`` from its test
+input, so the whole link tree, about 1.9 ns deep at slow from the pause flop
+to the FIFO entries behind their clock gates, must fit in the scan modes'
+1.2 ns window on either side of the mean of all registers. The tree builder
+hangs the test input on a leaf of the ``clk_core`` tree as if it were a
+register, which in the fifteenth run put the FIFO entries 1.38 ns late. The
+ECO stage therefore chooses the test input's tap on the extracted database:
+a ``sg13g2_buf_8`` beside the driver of the ``clk_core`` tree net, and
+``sg13g2_buf_2`` stages beside the multiplexer, whose arrival puts the
+middle of the link tree's span on the mean (``flow/link_test_tap.tcl``).
+The functional modes do not use the test input.
+
 The port budgets count from the clock at its pin (pin timing), so these 35
 registers are clocked apart from the rest of the link tree on purpose: at
 slow they arrive at 0.75 to 1.3 ns, while the FIFO's 1,088 registers set the

@@ -91,8 +91,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.write_ptr[5]", "u_core.u_link_rx.read_gray", "u_core.u_link_rx.read_ptr[5]"]
-reason = "link FIFO pointers in Gray code, two stages each way; synthesis merges the top bit of a pointer's Gray and binary counts, which are equal"
+from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.read_gray", "u_core.u_link_rx.*_ptr[5]"]
+reason = "link FIFO pointers in Gray code, two stages each way; synthesis may merge the top bit of a pointer's Gray and binary counts, which are equal, and keeps the binary name for one pointer or the other from layout to layout"
 
 [[crossing]]
 scheme = "synchroniser"
