@@ -250,9 +250,11 @@ them:
        second request within 48 cycles of the CONTROL write, so no run
        places one in the cycle of the change.
      - the ``enable`` path is fixed in RTL (the fifth run's record); the
-       assertion paths of ``link_reset`` and ``pipe_reset`` miss setup at
+       assertion paths of ``link_reset`` and ``pipe_reset`` missed setup at
        slow in the fifteenth run (73 of 209 registers of other reset
-       domains, worst -2.084 ns) and are open
+       domains, worst -2.084 ns); with the hold masks the sixteenth run's
+       check finds 42 such registers, all on the chip reset, worst
+       +1.506 ns, and passes
    * - R19
      - Clearing ``enable`` makes the line buffer busy for about 8 cycles
        (the discard of the open band), and in the cycle of the fall its idle

@@ -70,6 +70,39 @@ Coverage is 98.7% of lines and 98.2% of branches. The survivors:
    * - 105, ``row != 5`` stuck at 1 in ``next_col``
      - as 104 above
 
+Draw at e446a11 (sixteenth sign-off run)
+----------------------------------------
+
+The hold masks changed ``c2c_core``, ``c2c_regs`` and ``c2c_offset_tx``, and
+the draw moved with them. The sixteenth sign-off run's mutant check (and the
+CI run of ``make check`` at e446a11, which drew the same) catches 28 of 30
+over all modules (93.3%) and 16 of 20 in control logic (80%, one other
+proved equivalent). Coverage is 99.07% of lines and 98.62% of branches.
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no pin-level test catches it
+   * - 13, ``~update_bank`` stuck at 1 in ``zone0_en``
+     - as 11 above
+   * - 18, first stage of the pipe reset synchronizer not reset
+     - as 15 above
+   * - 95, solver ``stage`` not reset
+     - as above
+   * - 101, ``bist_clear`` stuck at 0 as the clear of ``u_ref_b1``'s BIST
+       failure flag
+     - The flag is cleared only if it was set, and the bench's
+       ``bist_fault`` run puts its faults in macros 8 and 6, never in
+       ``u_ref_b1`` (macro 5), so the flag stays 0. A fault run through
+       macro 5 followed by a clean run would catch it; no such bench test
+       has been added yet.
+   * - 106, ``bist_clear`` inverted in ``u_ref_b2``'s clock enable
+     - as 102 above
+   * - 108, ``row != 5`` stuck at 1 in ``next_col``
+     - as 104 above
+
 BIST fault runs
 ---------------
 

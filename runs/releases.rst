@@ -13,7 +13,7 @@ Revision 2's RTL and bench are the main sources, and ``make signoff`` lays
 the chip out from them instead of rebuilding release 1.3.1 and patching it.
 The metal-only ECO of releases 1.4 and 1.4.1 (``eco/rev2``) stays in the
 tree, outside the build and CI, and runs at b242c7f. The layout carries
-three repairs at the pins:
+three repairs at the pins and one inside:
 
 - **One-word lines.** The link receiver passes whole pixels only, so a line
   whose only word is its start word never reached the line buffer. A start
@@ -27,12 +27,20 @@ three repairs at the pins:
 - **SPI input edge.** ``spi_mosi`` and ``spi_cs_n`` are timed from the
   falling edge of ``spi_sclk``, and the hand-off read-back checks the edge.
 
-The fifteenth sign-off run built it (layout and ECO stage at 60827c4,
-sign-off at 409bcb9). It ends **SIGNOFF FAIL**: the clock check's port
-skew in the scan modes is 1.363 and 1.381 ns against 1.2 ns at slow, on
-the link FIFO's entries. The new own check of the reset assertion paths
-fails too (worst -2.084 ns at slow). Setup +0.082 ns, hold +0.033 ns,
-power 39.04 mW, DRC, LVS, IR and every other own check pass. It is not
+- **Reset assertion paths.** Every signal that crosses from the link
+  receiver's read side or the pipeline into another reset domain passes a
+  hold mask, closed by the central part's ``link_hold`` or ``pipe_hold``
+  register from the edge that sets the reset bit. ``make formal-reset-hold``
+  proves the terms, and the own check ``make check-reset-arcs`` times the
+  assertion with them.
+
+The fifteenth sign-off run built it first (layout and ECO stage at 60827c4,
+sign-off at 409bcb9) and ended **SIGNOFF FAIL** on the clock check's port
+skew in the scan modes (1.363 and 1.381 ns against 1.2 ns at slow, on the
+link FIFO's entries), with the reset assertion check failing (worst
+-2.084 ns at slow). The sixteenth sign-off run built it with the hold masks
+and the ECO stage's scan-mode tap of the link clock multiplexer (layout
+and ECO stage at e446a11, sign-off at ec4a97c). It ends **SIGNOFF OPEN** with only the routing check's ``tool:`` top_layer row open: port skew in the scan modes is 1.012 ns at most, the reset assertion check passes (worst +1.506 ns at slow), setup +0.106 ns, hold +0.019 ns, power 39.09 mW, DRC, LVS, IR and every other own check pass. It is not
 released, and release 1.4.1 stays the last release.
 
 Release 1.4.1

@@ -272,6 +272,16 @@ router's violations.
      - 0
      - 54,383 placed
      - 50.1%
+   * - sixteenth sign-off run (reset hold masks, scan-mode link tap)
+     - e446a11 layout and ECO stage, ec4a97c sign-off
+     - GDS, sign-off
+     - +0.106
+     - 0
+     - 0.019
+     - 0
+     - 0
+     - 54,689 placed
+     - 50.2%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
