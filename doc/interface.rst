@@ -146,7 +146,7 @@ The receiver follows the codes:
   treated as a resynchronization (below). A line start that cuts a line short
   begins the next line. A line cut by a link reset sets ``frame_error``, and
   ``band_dropped`` for its band, when the first line start after the reset is
-  taken.
+  taken, or when ``enable`` is cleared, if that comes first.
 - After a reset, a BIST run, the setting of ``enable`` or a broken line, words
   are dropped until the next line start. This is a resynchronization. Words
   dropped while the receiver waits for a line start set no status bit.
