@@ -198,7 +198,10 @@ line like any other:
   receiver's discard term (``enable`` clear or BIST running) marks the line
   cut until the next line start, as for a line with pixels.
 - A held word that is not a line start, while the line already has all its
-  pixels, sets ``frame_error`` at once.
+  pixels, sets ``frame_error`` at once. The line buffer reports a line's
+  words beyond its end once, at the first of them, held or taken as a whole
+  pixel, and not again until the next line start, so the report is one
+  pulse however long the receiver holds the word.
 
 MAC array and zone banks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -153,6 +153,8 @@ module c2c_linebuf #(
   logic        vanish;
   logic        cut;
   logic        held_excess;
+  logic        beyond;
+  logic        beyond_seen;
   logic [10:0] x_index;
 
   assign width = {line_zones, 8'd0};
@@ -167,10 +169,13 @@ module c2c_linebuf #(
   // disappears without being taken was removed by a link reset or by the receiver's stop: the
   // line is broken, and cut keeps that until the next line start, as line_part does for a line
   // with pixels. A held word that is not a line start, while the line already has all its
-  // pixels, is beyond the line.
+  // pixels, is beyond the line. A line's words beyond its end are reported once, at the first
+  // of them, held or taken (beyond_seen, until the next line start), so the report is a pulse
+  // however long the receiver holds the word.
   assign start_waiting = held_start | (pix_valid & pix_line_start);
   assign vanish = held_seen & ~start_waiting;
   assign held_excess = held_word & ~held_start & in_line & ~line_part;
+  assign beyond = (held_excess | (excess & in_line)) & ~beyond_seen;
   assign broken = take_start & (line_part | pix_cut | cut);
   assign fresh = broken | pix_page_start | pix_restart;
   assign last_pixel = take_pixel & ~pix_line_start & (x_count == width - 12'd1);
@@ -186,7 +191,7 @@ module c2c_linebuf #(
       frame_error <= 1'b0;
     end else begin
       enable_seen <= enable_unit;
-      frame_error <= broken | (excess & in_line) | held_excess
+      frame_error <= broken | beyond
                      | (enable_fall & (line_part | start_waiting | cut));
     end
 
@@ -199,6 +204,7 @@ module c2c_linebuf #(
       end_pending <= 1'b0;
       held_seen <= 1'b0;
       cut <= 1'b0;
+      beyond_seen <= 1'b0;
     end else if (!enable_unit) begin
       x_count <= '0;
       in_line <= 1'b0;
@@ -207,14 +213,18 @@ module c2c_linebuf #(
       end_pending <= 1'b0;
       held_seen <= 1'b0;
       cut <= 1'b0;
+      beyond_seen <= 1'b0;
     end else begin
       held_seen <= start_waiting & ~take_start;
+      if (beyond)
+        beyond_seen <= 1'b1;
       if (vanish)
         cut <= 1'b1;
       if (end_issue | discard_event)
         end_pending <= 1'b0;
       if (take_start) begin
         cut <= 1'b0;
+        beyond_seen <= 1'b0;
         x_count <= 12'd1;
         in_line <= 1'b1;
         proc_line <= (history == 2'd2) & ~fresh;

@@ -1787,6 +1787,48 @@ module ruffe_c2c_tb;
       fail($sformatf("data word beyond the line did not set frame_error (STATUS %04h)", status));
   endtask
 
+  // A data word after the last pixel of a line, and then only idle words. The line is reported
+  // once (interface, Pixel link): after the host has cleared frame_error with IRQ_MASK set to it,
+  // the bit and irq stay low while the receiver holds the word, and when the word's reference
+  // word arrives later and the whole pixel is dropped as beyond the line.
+  task automatic word_beyond_cleared();
+    logic [15:0] status;
+    logic [15:0] frame_bit;
+    frame_bit = 16'h0001 << FRAME_ERROR;
+    restart_lines();
+    reg_write(REG_IRQ_MASK, frame_bit);
+    push_page(3);
+    push_word(2'b01);
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    $display("word held beyond a whole line: STATUS %04h, irq %b", status, irq);
+    if ((status & STICKY) !== frame_bit || irq !== 1'b1)
+      fail($sformatf("word held beyond the line: STATUS %04h and irq %b, expected only frame_error and irq high",
+                     status, irq));
+    reg_write(REG_STATUS, frame_bit);
+    repeat (100)
+      @(posedge clk_core);
+    if (irq !== 1'b0)
+      fail("irq high 100 cycles after frame_error was cleared, with the word beyond the line still held");
+    read_status(status);
+    $display("after the clear, word still held: STATUS %04h, irq %b", status, irq);
+    if ((status & STICKY) !== 16'h0000)
+      fail($sformatf("frame_error set again after its clear while the word beyond the line is held (STATUS %04h)",
+                     status));
+    push_word(2'b01);
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    $display("reference word of the held word, pixel dropped: STATUS %04h, irq %b", status, irq);
+    if ((status & STICKY) !== 16'h0000 || irq !== 1'b0)
+      fail($sformatf("the too-long line set frame_error a second time when its held word became a pixel (STATUS %04h, irq %b)",
+                     status, irq));
+    reg_write(REG_IRQ_MASK, 16'h0000);
+  endtask
+
   task automatic run_broken_lines();
     clean_restart();
     apply_case_writes(1'b0, 0);
@@ -1795,6 +1837,7 @@ module ruffe_c2c_tb;
     cut_by_control(ENABLE | LINK_RESET);
     cut_by_control(16'h0000);
     word_beyond_line();
+    word_beyond_cleared();
   endtask
 
   // LAST OFFSET BYTE
