@@ -973,11 +973,14 @@ ECO stage therefore chooses the test input's tap on the extracted database:
 a ``sg13g2_buf_8`` beside the driver of the ``clk_core`` tree net, and
 ``sg13g2_buf_2`` stages beside the multiplexer, whose arrival puts the
 middle of the link tree's span on the mean (``flow/link_test_tap.tcl``).
-The functional modes do not use the test input. In the sixteenth run the
-tap came out 0.93 ns earlier than the stage's wire model expected, and the
-clock check's window leaves the 35 link port registers out, which the aim
-counts; the FIFO entries then arrived at most 0.33 ns after the mean, and
-the aim and the model are open.
+The functional modes do not use the test input. The stage's wire model is
+a fit to taps of 594 to 1,263 um, and in the sixteenth run a 1.9 mm tap
+came out 0.93 ns earlier than it expected; the aim counts the 35 link port
+registers, which the clock check's window leaves out. The aim and the model
+are open. In the seventeenth run the stage hung the test input on a
+``sg13g2_buf_8`` on a ``clk_core`` tree net with two ``sg13g2_buf_2``
+stages, and every register in capture lay within 0.982 ns of the mean at
+slow, the latest a line-buffer wrapper's.
 
 The port budgets count from the clock at its pin (pin timing), so these 35
 registers are clocked apart from the rest of the link tree on purpose: at

@@ -103,6 +103,17 @@ The survivors:
    * - 108, ``row != 5`` stuck at 1 in ``next_col``
      - as 104 above
 
+Draw at 769fbd0 (seventeenth sign-off run)
+------------------------------------------
+
+The mend of words beyond a line changed ``c2c_linebuf`` only. The
+seventeenth sign-off run drew the same 30 mutants over all modules and 20
+in control logic as the sixteenth, none of them in the new ``beyond_seen``
+term, and catches 28 of 30 (93.3%) and 16 of 20 (80%, one other proved
+equivalent). The survivors are 13, 18, 95, 101, 106 and 108, for the
+reasons in the table above. Coverage is 99.19% of lines and 98.77% of
+branches.
+
 BIST fault runs
 ---------------
 

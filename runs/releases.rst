@@ -13,7 +13,7 @@ Revision 2's RTL and bench are the main sources, and ``make signoff`` lays
 the chip out from them instead of rebuilding release 1.3.1 and patching it.
 The metal-only ECO of releases 1.4 and 1.4.1 (``eco/rev2``) stays in the
 tree, outside the build and CI, and runs at b242c7f. The layout carries
-three repairs at the pins and one inside:
+four repairs at the pins and one inside:
 
 - **One-word lines.** The link receiver passes whole pixels only, so a line
   whose only word is its start word never reached the line buffer. A start
@@ -26,7 +26,11 @@ three repairs at the pins and one inside:
   the chip reset alone. Bench test ``last_offset``.
 - **SPI input edge.** ``spi_mosi`` and ``spi_cs_n`` are timed from the
   falling edge of ``spi_sclk``, and the hand-off read-back checks the edge.
-
+- **Words beyond a line.** The line buffer reports a line's words beyond
+  its end once, at the first of them, and not again until the next line
+  start, so ``frame_error`` can be cleared, and ``irq`` drops, while the
+  receiver holds a stray word. Bench test ``broken_lines``
+  (``word_beyond_cleared``).
 - **Reset assertion paths.** Every signal that crosses from the link
   receiver's read side or the pipeline into another reset domain passes a
   hold mask, closed by the central part's ``link_hold`` or ``pipe_hold``
@@ -40,8 +44,13 @@ skew in the scan modes (1.363 and 1.381 ns against 1.2 ns at slow, on the
 link FIFO's entries), with the reset assertion check failing (worst
 -2.084 ns at slow). The sixteenth sign-off run built it with the hold masks
 and the ECO stage's scan-mode tap of the link clock multiplexer (layout
-and ECO stage at e446a11, sign-off at ec4a97c). It ends **SIGNOFF OPEN** with only the routing check's ``tool:`` top_layer row open: port skew in the scan modes is 1.012 ns at most, the reset assertion check passes (worst +1.506 ns at slow), setup +0.106 ns, hold +0.019 ns, power 39.09 mW, DRC, LVS, IR and every other own check pass. It is not
-released, and release 1.4.1 stays the last release.
+and ECO stage at e446a11, sign-off at ec4a97c) and ended SIGNOFF OPEN. The
+seventeenth sign-off run built it with the mend of words beyond a line, at
+769fbd0. It ends **SIGNOFF OPEN** with only the routing check's ``tool:``
+top_layer row open: setup +0.005 ns, hold +0.028 ns, port skew in the scan
+modes 0.982 ns at most, the reset assertion check passes (worst +0.581 ns
+at slow), power 39.39 mW, DRC, LVS, IR and every other own check pass. It
+is not released, and release 1.4.1 stays the last release.
 
 Release 1.4.1
 -------------

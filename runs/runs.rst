@@ -282,6 +282,16 @@ router's violations.
      - 0
      - 54,689 placed
      - 50.2%
+   * - seventeenth sign-off run (words beyond a line reported once)
+     - 769fbd0
+     - GDS, sign-off
+     - +0.005
+     - 0
+     - 0.028
+     - 0
+     - 0
+     - 54,219 placed
+     - 50.1%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``
