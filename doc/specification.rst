@@ -187,8 +187,9 @@ The link receiver pairs each scan word with the reference word after it and
 passes whole pixels only. Beside the pixel it tells the line buffer when it
 holds a scan word (``held_word``) and whether that word starts a line
 (``held_start``), so that the line buffer also accounts for words that it
-has not yet taken. A line whose only word is its start word is then a broken
-line like any other:
+has not yet taken. The receiver sets no status bit for a line: the line
+buffer reports each broken or too-long line once. A line whose only word is its
+start word is then a broken line like any other:
 
 - A start word loaded over a held start word gives the new line start
   ``pix_cut``, and the line buffer treats the lost line as broken, with
@@ -201,7 +202,8 @@ line like any other:
   pixels, sets ``frame_error`` at once. The line buffer reports a line's
   words beyond its end once, at the first of them, held or taken as a whole
   pixel, and not again until the next line start, so the report is one
-  pulse however long the receiver holds the word.
+  pulse however long the receiver holds the word. A line start or page start
+  that replaces such a word follows a whole line and is not a broken line.
 
 MAC array and zone banks
 ~~~~~~~~~~~~~~~~~~~~~~~~

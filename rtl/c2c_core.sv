@@ -106,9 +106,7 @@ module c2c_core #(
   logic [29:0] pix_scan;
   logic [31:0] pix_ref;
   logic        rx_overflow;
-  logic        rx_frame_error;
   logic        link_overflow;
-  logic        link_frame_error;
   logic        line_frame_error;
   logic        line_frame_error_held;
   logic        front_idle;
@@ -245,7 +243,7 @@ module c2c_core #(
     .ev_pivot_failed  (pivot_failed_held),
     .ev_interlock     (interlock_held),
     .ev_link_overflow (link_overflow),
-    .ev_frame_error   (link_frame_error || line_frame_error_held),
+    .ev_frame_error   (line_frame_error_held),
     .band_count       (band_count_held),
     .irq              (irq)
   );
@@ -315,12 +313,12 @@ module c2c_core #(
 
   // The register part (core_rst_n) from the link receiver's read side and from the pipeline.
   c2c_hold_mask #(
-    .WIDTH (2),
-    .VALUE (2'b0)
+    .WIDTH (1),
+    .VALUE (1'b0)
   ) u_hold_link_events (
     .hold (link_hold),
-    .d    ({rx_overflow, rx_frame_error}),
-    .q    ({link_overflow, link_frame_error})
+    .d    (rx_overflow),
+    .q    (link_overflow)
   );
 
   c2c_hold_mask #(
@@ -397,8 +395,7 @@ module c2c_core #(
     .held_start     (rx_held_start),
     .pix_scan       (pix_scan),
     .pix_ref        (pix_ref),
-    .overflow       (rx_overflow),
-    .frame_error    (rx_frame_error)
+    .overflow       (rx_overflow)
   );
 
   // FRONT END

@@ -171,7 +171,8 @@ module c2c_linebuf #(
   // with pixels. A held word that is not a line start, while the line already has all its
   // pixels, is beyond the line. A line's words beyond its end are reported once, at the first
   // of them, held or taken (beyond_seen, until the next line start), so the report is a pulse
-  // however long the receiver holds the word.
+  // however long the receiver holds the word. A line start loaded over such a word follows a
+  // whole line: it has no pix_cut and line_part is clear, so it is not reported again.
   assign start_waiting = held_start | (pix_valid & pix_line_start);
   assign vanish = held_seen & ~start_waiting;
   assign held_excess = held_word & ~held_start & in_line & ~line_part;

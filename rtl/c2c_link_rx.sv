@@ -23,8 +23,7 @@ module c2c_link_rx (
   output logic        held_start,         // the held scan word starts a line
   output logic [29:0] pix_scan,
   output logic [31:0] pix_ref,
-  output logic        overflow,
-  output logic        frame_error
+  output logic        overflow
 );
 
   localparam int DEPTH = 32;
@@ -196,9 +195,7 @@ module c2c_link_rx (
       synced <= 1'b0;
       restart <= 1'b1;
       pix_valid <= 1'b0;
-      frame_error <= 1'b0;
     end else begin
-      frame_error <= take & ~drop & pending & word_line;
       if (drop) begin
         pending <= 1'b0;
         synced <= 1'b0;
@@ -223,7 +220,9 @@ module c2c_link_rx (
 
   // A scan word is loaded over a held one only when it starts a line. If the held word started
   // a line too, that line had no whole pixel: the line buffer never saw its start, so the new
-  // line start carries pix_cut and the line buffer treats the lost line as broken.
+  // line start carries pix_cut and the line buffer treats the lost line as broken. The receiver
+  // reports no line fault itself: the line buffer reports each broken or too-long line once,
+  // from the pixels that it takes and the held word shown to it (held_word, held_start).
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pix_line_start <= 1'b0;

@@ -1829,6 +1829,86 @@ module ruffe_c2c_tb;
     reg_write(REG_IRQ_MASK, 16'h0000);
   endtask
 
+  // A too-long line whose only word beyond its end is a scan word, then, after the host has
+  // cleared frame_error with IRQ_MASK set to it, a whole line that starts with code 10, or with
+  // code 11 as a page start. The too-long line is reported once (interface, Pixel link) and a
+  // line start after a whole line is not a broken line: frame_error stays clear and irq low,
+  // and the only sticky bit that the whole line may set is band_sent, for the band it completes.
+  task automatic word_beyond_then_start(input logic [1:0] code);
+    logic [15:0] status;
+    logic [15:0] frame_bit;
+    frame_bit = 16'h0001 << FRAME_ERROR;
+    restart_lines();
+    reg_write(REG_IRQ_MASK, frame_bit);
+    push_page(3);
+    push_line(3, 2'b10);
+    push_word(2'b01);
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    $display("word held beyond a whole fourth line: STATUS %04h, irq %b", status, irq);
+    if (!status[FRAME_ERROR] || irq !== 1'b1)
+      fail($sformatf("word beyond the fourth line: STATUS %04h and irq %b, expected frame_error and irq high",
+                     status, irq));
+    reg_write(REG_STATUS, STICKY);
+    repeat (100)
+      @(posedge clk_core);
+    if (irq !== 1'b0)
+      fail("irq high 100 cycles after STATUS was cleared, with the word beyond the line still held");
+    push_line(4, code);
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    $display("whole line with code %b after the held word: STATUS %04h, irq %b", code, status, irq);
+    if (status[FRAME_ERROR] || irq !== 1'b0)
+      fail($sformatf("the whole line with code %b after a word beyond the line set frame_error again (STATUS %04h, irq %b)",
+                     code, status, irq));
+    else if ((status & STICKY & ~(16'h0001 << BAND_SENT)) !== 16'h0000)
+      fail($sformatf("the whole line with code %b after a word beyond the line: STATUS %04h, expected at most band_sent",
+                     code, status));
+    reg_write(REG_IRQ_MASK, 16'h0000);
+  endtask
+
+  // A line cut short by a line start whose reference word comes late: a line of 50 pixels and
+  // one more scan word, or a line of its start word alone, then a start word, idle words, and
+  // the rest of that line. The broken line sets frame_error once (interface, Pixel link): the
+  // host reads STATUS while the start word is held and clears frame_error if it is set, and the
+  // bit is then seen set exactly once, before the clear or after the start's pixel.
+  task automatic cut_line_cleared(input bit lone_start);
+    logic [15:0] status;
+    int first;
+    int reports;
+    string what;
+    what = lone_start ? "one-word line" : "line of 50 pixels";
+    restart_lines();
+    push_page(3);
+    first = (3 % (word_count / 512)) * 512;
+    for (int index = 0; index < (lone_start ? 1 : 101); index++)
+      link_queue.push_back({(index == 0) ? 2'b10 : 2'b01, case_link[first + index][31:0]});
+    first = (4 % (word_count / 512)) * 512;
+    link_queue.push_back({2'b10, case_link[first][31:0]});
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    reports = int'(status[FRAME_ERROR]);
+    $display("%s cut by a start word that waits for its reference word: STATUS %04h", what, status);
+    reg_write(REG_STATUS, 16'h0001 << FRAME_ERROR);
+    for (int index = 1; index < 512; index++)
+      link_queue.push_back({2'b01, case_link[first + index][31:0]});
+    wait (link_queue.size() == 0);
+    repeat (300)
+      @(posedge clk_core);
+    read_status(status);
+    reports += int'(status[FRAME_ERROR]);
+    $display("after the start's reference word and the rest of its line: STATUS %04h, %0d reports", status,
+             reports);
+    if (reports != 1)
+      fail($sformatf("%s cut by a line start set frame_error %0d times, expected once", what, reports));
+  endtask
+
   task automatic run_broken_lines();
     clean_restart();
     apply_case_writes(1'b0, 0);
@@ -1838,6 +1918,10 @@ module ruffe_c2c_tb;
     cut_by_control(16'h0000);
     word_beyond_line();
     word_beyond_cleared();
+    word_beyond_then_start(2'b10);
+    word_beyond_then_start(2'b11);
+    cut_line_cleared(1'b0);
+    cut_line_cleared(1'b1);
   endtask
 
   // LAST OFFSET BYTE
@@ -1984,7 +2068,7 @@ module ruffe_c2c_tb;
       "check_cut":               return 10.0 * case_ns;
       "reset_together":          return 3.0 * SWEEP_POSITIONS * case_ns;
       "cut_read", "bist_fault":  return 0.2e6;
-      "broken_lines":            return 1.5e6;
+      "broken_lines":            return 2.5e6;
       "last_offset":             return 2.0e6;
       default:                   return 6.0 * case_ns;
     endcase
