@@ -252,10 +252,12 @@ them:
      - the ``enable`` path is fixed in RTL (the fifth run's record); the
        assertion paths of ``link_reset`` and ``pipe_reset`` missed setup at
        slow in the fifteenth run (73 of 209 registers of other reset
-       domains, worst -2.084 ns); with the hold masks the check passes
-       (seventeenth run: 53 endpoints of other reset domains, 52 of them
-       scan inputs that follow another domain's flops in a chain and the
-       LUT wrapper's ``read_pending``, worst +0.581 ns at slow)
+       domains, worst -2.084 ns); with the hold masks the check passed in
+       the sixteenth and seventeenth runs, and fails in the eighteenth: of
+       57 endpoints of other reset domains, two scan inputs that follow
+       pipeline flops in their chains miss setup at slow from
+       ``pipe_reset`` (worst -0.189 ns), since the masks do not cover the
+       scan connections; open
    * - R19
      - Clearing ``enable`` makes the line buffer busy for about 8 cycles
        (the discard of the open band), and in the cycle of the fall its idle

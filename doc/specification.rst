@@ -979,10 +979,12 @@ The functional modes do not use the test input. The stage's wire model is
 a fit to taps of 594 to 1,263 um, and in the sixteenth run a 1.9 mm tap
 came out 0.93 ns earlier than it expected; the aim counts the 35 link port
 registers, which the clock check's window leaves out. The aim and the model
-are open. In the seventeenth run the stage hung the test input on a
-``sg13g2_buf_8`` on a ``clk_core`` tree net with two ``sg13g2_buf_2``
-stages, and every register in capture lay within 0.982 ns of the mean at
-slow, the latest a line-buffer wrapper's.
+are open. In the eighteenth run the stage hung the test input on a
+``sg13g2_buf_8`` on a ``clk_core`` tree net with three ``sg13g2_buf_2``
+stages (one in pass 1, two in pass 2). On the final extraction
+(``flow/read_link_tap.tcl``) the FIFO entries lay +0.363 to +0.920 ns from
+the register mean at slow, and every register in capture within 0.873 ns
+of the mean, the latest a FIFO entry.
 
 The port budgets count from the clock at its pin (pin timing), so these 35
 registers are clocked apart from the rest of the link tree on purpose: at

@@ -26,11 +26,15 @@ four repairs at the pins and one inside:
   the chip reset alone. Bench test ``last_offset``.
 - **SPI input edge.** ``spi_mosi`` and ``spi_cs_n`` are timed from the
   falling edge of ``spi_sclk``, and the hand-off read-back checks the edge.
-- **Words beyond a line.** The line buffer reports a line's words beyond
-  its end once, at the first of them, and not again until the next line
-  start, so ``frame_error`` can be cleared, and ``irq`` drops, while the
-  receiver holds a stray word. Bench test ``broken_lines``
-  (``word_beyond_cleared``).
+- **Line faults reported once.** The line buffer reports a line's words
+  beyond its end once, at the first of them, and not again until the next
+  line start, so ``frame_error`` can be cleared, and ``irq`` drops, while
+  the receiver holds a stray word. The receiver sets no status bit of its
+  own, so a line start or page start after such a word, which follows a
+  whole line, sets nothing, and a line cut short by a line start is reported
+  once, when the start's pixel is taken. Bench test ``broken_lines``
+  (``word_beyond_cleared``, ``word_beyond_then_start``,
+  ``cut_line_cleared``).
 - **Reset assertion paths.** Every signal that crosses from the link
   receiver's read side or the pipeline into another reset domain passes a
   hold mask, closed by the central part's ``link_hold`` or ``pipe_hold``
@@ -46,11 +50,15 @@ link FIFO's entries), with the reset assertion check failing (worst
 and the ECO stage's scan-mode tap of the link clock multiplexer (layout
 and ECO stage at e446a11, sign-off at ec4a97c) and ended SIGNOFF OPEN. The
 seventeenth sign-off run built it with the mend of words beyond a line, at
-769fbd0. It ends **SIGNOFF OPEN** with only the routing check's ``tool:``
-top_layer row open: setup +0.005 ns, hold +0.028 ns, port skew in the scan
-modes 0.982 ns at most, the reset assertion check passes (worst +0.581 ns
-at slow), power 39.39 mW, DRC, LVS, IR and every other own check pass. It
-is not released, and release 1.4.1 stays the last release.
+769fbd0, and ended SIGNOFF OPEN with every own check passing. The
+eighteenth sign-off run built it with line faults reported once, at
+adc1181. The sign-off command ends **SIGNOFF OPEN** with only the routing
+check's ``tool:`` top_layer row open: setup +0.135 ns, hold +0.030 ns, port
+skew in the scan modes 0.873 ns at most, power 39.13 mW, DRC, LVS and IR
+pass. But ``make signoff`` fails on the own reset assertion check: two scan
+inputs of chip-reset flops that follow pipeline flops in a chain miss setup
+from ``pipe_reset`` at slow (worst -0.189 ns). Every other own check
+passes. It is not released, and release 1.4.1 stays the last release.
 
 Release 1.4.1
 -------------

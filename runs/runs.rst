@@ -292,6 +292,16 @@ router's violations.
      - 0
      - 54,219 placed
      - 50.1%
+   * - eighteenth sign-off run (line faults reported once)
+     - adc1181
+     - GDS, sign-off
+     - +0.135
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 54,532 placed
+     - 50.1%
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

@@ -11,23 +11,25 @@ SG13G2 at 120 MHz with 12 SRAM macros and 88 pads on a 2,829 um die,
 configured over SPI. `make signoff` builds revision 2 of the chip (an
 optional check byte at the end of each offset frame, ID 0xC2C2) laid out
 afresh from its RTL, with four repairs at the pins: a line whose only word
-is its start word is broken like any other, a line's words beyond its end
-set `frame_error` once, so that a write of 1 clears it while the receiver
-holds a stray word, a `pipe_reset` at the edge that shows the last offset
+is its start word is broken like any other, a broken or too-long line sets
+`frame_error` once, whatever follows it, so that a write of 1 clears it
+while the receiver holds a stray word, a `pipe_reset` at the edge that shows the last offset
 byte keeps `band_sent`, and the SPI inputs are timed from the falling edge
 of `spi_sclk`. Inside, every signal that crosses into
 another reset domain passes a hold mask that closes from the edge that sets
-`link_reset` or `pipe_reset`, so their assertion is timed and met. This
-layout is **not released** and **not signed off**. Its sign-off run (the
-seventeenth, at 769fbd0) ends **SIGNOFF OPEN**:
-every check passes but the routing check's `tool:` top_layer row, as in
-releases 1.2 to 1.4.1. The last release is 1.4.1
+`link_reset` or `pipe_reset`, so their assertion is timed. This
+layout is **not released** and **not signed off**. In its sign-off run (the
+eighteenth, at adc1181) the sign-off command ends **SIGNOFF OPEN**, with
+every check passing but the routing check's `tool:` top_layer row, as in
+releases 1.2 to 1.4.1, but `make signoff` **fails** on the project's own
+reset assertion check: two scan inputs miss setup from `pipe_reset` at slow,
+worst -0.189 ns. The last release is 1.4.1
 (commit b242c7f, tag `v1.4.1`), a metal-only ECO on release 1.3.1's layout,
 which `make signoff` at that commit rebuilds.
 
 <img src="doc/images/routed.png" width="420" alt="routed layout">
 
-The routed layout from the seventeenth sign-off run, with the line buffers
+The routed layout from the eighteenth sign-off run, with the line buffers
 at the top, the zone banks on the south edge, the MAC array and solver in
 channel 2 between them, the register box at the east end of channel 1
 beside the SPI pads, and the pad ring around. The picture is the flow's
@@ -38,7 +40,7 @@ budgets and floorplan, and the [interface](doc/interface.rst) its ports,
 link, offset frame, SPI, registers, access rules and resets. The
 [integration notes](doc/integration.rst) cover supplies, clocks, bring-up,
 SPI sequences and board loads. The [pinout](doc/pinout.rst) and the [tapeout
-checklist](doc/checklist.rst) are generated from the seventeenth run, and the
+checklist](doc/checklist.rst) are generated from the eighteenth run, and the
 [design review](doc/design_review.rst) lists each finding with what covers
 it. The run records are in [runs](runs/), with the run table in
 [Runs](runs/runs.rst) and the release history in
@@ -48,43 +50,43 @@ it. The run records are in [runs](runs/), with the run table in
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing's `tool:` top_layer row open | seventeenth sign-off run |
-| record | main figures within 2% of the recorded run | not compared: the run wrote its 18 figures to `runs/signoff.csv` (new layout) | seventeenth sign-off run, record |
-| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | seventeenth sign-off run, goals |
-| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | seventeenth sign-off run, goals |
-| bench on RTL | all runs pass | 17 of 17 items | seventeenth sign-off run, bench |
-| gate-level bench | passes on both netlists | 24 of 24 items | seventeenth sign-off run, gatesim |
-| mutants | 85% of all, 70% in control | 93.3% of all, 80% in control; survivors 13, 18, 95, 101, 106 and 108 | seventeenth sign-off run, mutants |
-| coverage | 90% lines and branches | 99.2% lines, 98.8% branches | seventeenth sign-off run, coverage |
-| equivalence | final equals synthesized and RTL | equiv 6 of 6, rtl 6 of 6 | seventeenth sign-off run, equiv and rtl |
-| clock domain crossings | every crossing listed and of its scheme | 16 of 16 items | seventeenth sign-off run, crossings |
-| setup, func and bist, slow | 0 ns or better | met, worst +0.005 ns (MAC lane 0 accumulate) | seventeenth sign-off run, slack |
-| setup, shift and capture; typical and fast | 0 ns or better | met, worst +1.541 ns (shift and capture at slow) | seventeenth sign-off run, slack |
-| hold, every mode and corner | 0 ns or better | met, worst +0.028 ns (fast) | seventeenth sign-off run, slack |
-| reset assertion paths into other reset domains | 0 ns or better in func and bist | met: 53 endpoints (52 scan inputs and the LUT wrapper's `read_pending`), worst +0.581 ns setup at slow and +0.562 ns hold at fast, with the hold terms at 1 | seventeenth sign-off run, own check `make check-reset-arcs`; hold terms proved by `make formal-reset-hold` |
-| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | seventeenth sign-off run, electrical |
-| port skew and clocks | port registers near their clock's mean arrival (1.2 ns in the scan modes), 150 ps clock slew | 32 of 32 items; `clk_core` in capture at slow 0.982 ns, in shift 0.957 ns | seventeenth sign-off run, clocks |
-| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.39 mW | seventeenth sign-off run, power and goals |
-| clock network power | 14.0 mW at most (release 1.3 goal) | 10.45 mW | seventeenth sign-off run, power and goals |
-| static IR drop | 1.6% at the workload power | 0.32% | seventeenth sign-off run, ir |
-| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | seventeenth sign-off run, routing |
-| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | seventeenth sign-off run, drc |
-| LVS | clean | 24 of 24 items | seventeenth sign-off run, lvs |
-| antennas | no violation | 0 nets; strict deck 0 markers | seventeenth sign-off run, antenna; own check `make check-final` |
-| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; the fault runs and the clean run pass | seventeenth sign-off run, gatesim; own check `make gate-bist-faults` |
-| link clock insertion | 3.5 ns at most | 0.78 to 1.34 ns at slow | seventeenth sign-off run, own check `make check-final` |
-| decap | half the free row area | 60.4% | seventeenth sign-off run, own check `make check-final` |
-| spares | 2% within 250 um | 3.08% (1,573 of 51,120 instances), every cell within 142.1 um | seventeenth sign-off run, own check `make check-final` |
-| tie cells | 8 loads within 80 um | 1,578 cells, at most 8 loads, farthest 67.7 um | seventeenth sign-off run, own check `make check-final` |
-| utilization | 53% sizes the die | 50.1% placed | seventeenth sign-off run, own check `make check-final` |
-| scan shift | four chains within 1% | 2195/2195/2195/2195 flops, 0.00% apart | seventeenth sign-off run, own check `make gate` |
-| reset, four-state | no unknown control output | 26 outputs known | seventeenth sign-off run, own check `make gate` |
+| sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; routing's `tool:` top_layer row open | eighteenth sign-off run |
+| record | main figures within 2% of the recorded run | not compared: the run wrote its 18 figures to `runs/signoff.csv` (new layout) | eighteenth sign-off run, record |
+| outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | eighteenth sign-off run, goals |
+| throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | eighteenth sign-off run, goals |
+| bench on RTL | all runs pass | 17 of 17 items | eighteenth sign-off run, bench |
+| gate-level bench | passes on both netlists | 24 of 24 items | eighteenth sign-off run, gatesim |
+| mutants | 85% of all, 70% in control | 93.3% of all, 80% in control; survivors 13, 18, 95, 101, 106 and 108 | eighteenth sign-off run, mutants |
+| coverage | 90% lines and branches | 99.2% lines, 98.8% branches | eighteenth sign-off run, coverage |
+| equivalence | final equals synthesized and RTL | equiv 6 of 6, rtl 6 of 6 | eighteenth sign-off run, equiv and rtl |
+| clock domain crossings | every crossing listed and of its scheme | 16 of 16 items | eighteenth sign-off run, crossings |
+| setup, func and bist, slow | 0 ns or better | met, worst +0.135 ns (line buffer to density) | eighteenth sign-off run, slack |
+| setup, shift and capture; typical and fast | 0 ns or better | met, worst +0.667 ns (the `rst_n` release in shift and capture at slow) | eighteenth sign-off run, slack |
+| hold, every mode and corner | 0 ns or better | met, worst +0.030 ns (fast) | eighteenth sign-off run, slack |
+| reset assertion paths into other reset domains | 0 ns or better in func and bist | **missed**: 2 of 57 endpoints below 0 at slow setup in func and bist, the scan inputs of `u_density.ink_matrix[51]` (-0.189 ns) and `u_density.u_lut.rdata[31]` (-0.129 ns) behind pipeline flops in their chains; hold met, worst +0.627 ns at fast; hold terms at 1 | eighteenth sign-off run, own check `make check-reset-arcs`; hold terms proved by `make formal-reset-hold` |
+| slew, capacitance, fanout | within Liberty limits | 37 of 37 items | eighteenth sign-off run, electrical |
+| port skew and clocks | port registers near their clock's mean arrival (1.2 ns in the scan modes), 150 ps clock slew | 32 of 32 items; `clk_core` in capture at slow 0.873 ns, in shift 0.702 ns | eighteenth sign-off run, clocks |
+| power | 44.0 mW at most on the workload (release 1.3 goal) | 39.13 mW | eighteenth sign-off run, power and goals |
+| clock network power | 14.0 mW at most (release 1.3 goal) | 10.18 mW | eighteenth sign-off run, power and goals |
+| static IR drop | 1.6% at the workload power | 0.32% | eighteenth sign-off run, ir |
+| routing | no violation | 5 of 6 items; top_layer is a `tool:` row | eighteenth sign-off run, routing |
+| DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | eighteenth sign-off run, drc |
+| LVS | clean | 24 of 24 items | eighteenth sign-off run, lvs |
+| antennas | no violation | 0 nets; strict deck 0 markers | eighteenth sign-off run, antenna; own check `make check-final` |
+| memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; the fault runs and the clean run pass | eighteenth sign-off run, gatesim; own check `make gate-bist-faults` |
+| link clock insertion | 3.5 ns at most | 0.81 to 1.46 ns at slow | eighteenth sign-off run, own check `make check-final` |
+| decap | half the free row area | 60.2% | eighteenth sign-off run, own check `make check-final` |
+| spares | 2% within 250 um | 3.06% (1,573 of 51,376 instances), every cell within 152.1 um | eighteenth sign-off run, own check `make check-final` |
+| tie cells | 8 loads within 80 um | 1,600 cells, at most 8 loads, farthest 61.6 um | eighteenth sign-off run, own check `make check-final` |
+| utilization | 53% sizes the die | 50.1% placed | eighteenth sign-off run, own check `make check-final` |
+| scan shift | four chains within 1% | 2194/2195/2195/2195 flops, 0.05% apart | eighteenth sign-off run, own check `make gate` |
+| reset, four-state | no unknown control output | 26 outputs known | eighteenth sign-off run, own check `make gate` |
 | access rules, design review R19 to R23 | each finding has a test or run | R20 and R22 pass, R19 proved for the line buffer, R23 passes at the pins | `make formal`, `make bist-window-rtl`, bench run `cut_read`, in CI on the RTL |
-| hand-off views | every view built and read back | 14 views, 0 faults; SDCs in the Liberty's units, read back with the specification's clock periods, 26 loads of 5000 fF, the budgets of one port of each interface in every mode and the SPI inputs from the falling edge in func and bist; 4 negative cases caught | seventeenth sign-off run, handoff |
-| tapeout checklist | every row met | 30 of 30 rows met | seventeenth sign-off run, checklist step |
+| hand-off views | every view built and read back | 14 views, 0 faults; SDCs in the Liberty's units, read back with the specification's clock periods, 26 loads of 5000 fF, the budgets of one port of each interface in every mode and the SPI inputs from the falling edge in func and bist; 4 negative cases caught | eighteenth sign-off run, handoff |
+| tapeout checklist | every row met | 30 of 30 rows met | eighteenth sign-off run, checklist step |
 
-The figures are from the seventeenth sign-off run (one `make signoff`
-invocation at 769fbd0, from synthesis; [Sign-off runs](runs/signoff.rst))
+The figures are from the eighteenth sign-off run (one `make signoff`
+invocation at adc1181, from synthesis; [Sign-off runs](runs/signoff.rst))
 and its own checks, except where the run column names another run. Release 1.4.1's figures are
 in [Releases](runs/releases.rst).
 
@@ -95,37 +97,52 @@ the sixth had not ended after an hour.
 
 ## What is open
 
+- `make signoff` fails on the own reset assertion check in the eighteenth
+  run: the scan inputs (SCD) of `u_core.u_density.ink_matrix[51]`
+  (-0.189 ns) and `u_core.u_density.u_lut.rdata[31]` (-0.129 ns), flops on
+  the chip reset, miss setup at slow in func and bist from `pipe_reset`,
+  through the pipeline flops that precede them in their scan chains
+  (`u_linebuf.u_ref_b2.rdata[27]` and `u_density.pipe_index[1]`). Scan
+  inputs are not covered by the hold masks, and the chain order is new with
+  each layout (the seventeenth run's worst such path was +0.581 ns). No ECO
+  was made for these two paths, so issue 41's layout is not through
+  `make signoff`.
 - The ECO stage's scan-mode tap of the link clock multiplexer
   (`flow/link_test_tap.tcl`) aims at the middle of a span that includes
   the 35 link port registers, which the clock check holds apart for pin
   timing, and its wire model is a fit to taps of 594 to 1,263 um that
-  missed by 0.93 ns on a 1.9 mm tap in the sixteenth run. In the
-  seventeenth run pass 1 moved the tap to a buffer on another `clk_core`
-  tree net (output expected at 3.228 ns against 3.241 ns wanted), and the
-  clock check passes with 0.982 ns in capture against 1.2, but the tap's
-  arrival on the final extraction was not read, so the model is not shown
-  to hold. The aim should be the FIFO entries alone, and the tap should be
-  timed after it is made, before the pass ends. The tap's clock wire runs
-  in the functional modes too, unused.
+  missed by 0.93 ns on a 1.9 mm tap in the sixteenth run.
+  `flow/read_link_tap.tcl`, run by hand on the final databases, read the
+  tap 0.78 ns earlier than pass 1's model expected in the seventeenth run
+  and 0.37 ns earlier in the eighteenth, whose pass 2 then added two
+  stages toward the aim; the eighteenth run's FIFO entries lie +0.363 to
+  +0.920 ns from the register mean, and the clock check passes with
+  0.873 ns in capture against 1.2. The aim should be the FIFO entries
+  alone (it would have wanted the output 0.64 ns earlier), and the tap
+  should be timed after it is made, before the pass ends. The tap's clock
+  wire runs in the functional modes too, unused.
 - The routing check counts the bond pads' TopMetal2 pins as signal routing
   above Metal5, a `tool:` row. It was tried again at signoff 1.6d in every
   run from the fourth to the twelfth and alone with `signoff run --only
   routing` on the release 1.3 layout (1,524 s, the same 68 pins), and it is
-  open again in the thirteenth to seventeenth. `check_layout.py` stands in (no
+  open again in the thirteenth to eighteenth. `check_layout.py` stands in (no
   signal wire above Metal5). The requirements allow signal routing on
   Metal1 to Metal5 only, and the bond pads are the pad cells' own TopMetal2
   shapes, not routing.
-- The ECO stage took 4,118 s (69 minutes, one pass) on 8 threads in the
-  seventeenth run, against the 25 minutes it aims at. Each pass reroutes and
-  extracts the whole chip. It is repeated only when its inputs' content
+- The ECO stage took 8,647 s (144 minutes, two passes) on 8 threads in the
+  eighteenth run, against the 25 minutes it aims at: pass 1 left one
+  antenna violator after four repair rounds. Each pass reroutes and
+  extracts the whole chip, and each antenna round routes it again. The
+  layout step's detailed route also rerouted five times for antennas
+  (5,958 s). It is repeated only when its inputs' content
   changes.
 - The global-route repair no longer buffers, because removing its rebuffer
   chains crashed the router (signal 11 in removeNet). Buffering on failing
-  paths rests on the clock-tree stage and the ECO. The seventeenth run's
-  global route read -0.68 ns WNS, and its routed database -0.549 ns setup
-  and -0.809 ns hold at slow before the ECO stage, which ended at
-  +0.005 ns setup: the MAC lanes' accumulate paths have almost no margin
-  left at slow.
+  paths rests on the clock-tree stage and the ECO. The eighteenth run's
+  global route read -0.22 ns WNS, and its routed database -0.055 ns setup
+  and -0.792 ns hold at slow before the ECO stage, which ended at
+  +0.135 ns setup; the seventeenth run had ended at +0.005 ns on the MAC
+  lanes' accumulate paths, so the margin at slow depends on the layout.
 - The ECO's retry of a failed pass without pin swaps (after the sixth run's
   signal 11 in the pin swap) has not been needed in a run yet.
 - The clock gates' branches are delayed to the free registers' mean by
@@ -191,8 +208,8 @@ It also synthesizes and places the compact derivative (`make
 compact-place`, with its flow and floorplan checks) and runs `signoff
 --early` on it. Each of the project's checks is also shown failing on a
 damaged input. A dry run in a clean clone with an empty HOME (NUM_CORES=4,
-beside the seventeenth sign-off run) ended with 15 passed, 0 failed at
-769fbd0 (15 minutes).
+beside the eighteenth sign-off run) ended with 15 passed, 0 failed at
+adc1181 (16 minutes).
 
 `make signoff` builds the chip from a clean checkout: the layout from
 synthesis to the filled GDS with seal ring, the ECO stage on the routed
@@ -203,10 +220,10 @@ floorplan rules and the strict antenna deck) with their damaged inputs,
 the timing of the reset assertion paths (`make check-reset-arcs`), then
 `make handoff`, the pinout table and the checklist record. The ECO stage
 is repeated only when the content of its inputs changed (a checksum beside
-its results). In the seventeenth run (8 threads) the layout step took 78
-minutes, the ECO stage with its one pass 69 minutes, the sign-off run with
-the own checks beside it 41 minutes, and the reset assertion check,
-hand-off, pinout and checklist 8 minutes.
+its results). In the eighteenth run (8 threads) the layout step took 138
+minutes, the ECO stage with its two passes 144 minutes, the sign-off run
+with the own checks beside it 37 minutes, and the reset assertion check,
+hand-off, pinout and checklist 7 minutes.
 
 The metal-only ECO that made releases 1.4 and 1.4.1 from release 1.3.1's
 layout (`eco/rev2`: its RTL, bench and check patches, spare wiring, route
