@@ -104,9 +104,12 @@ the sixth had not ended after an hour.
   through the pipeline flops that precede them in their scan chains
   (`u_linebuf.u_ref_b2.rdata[27]` and `u_density.pipe_index[1]`). Scan
   inputs are not covered by the hold masks, and the chain order is new with
-  each layout (the seventeenth run's worst such path was +0.581 ns). No ECO
-  was made for these two paths, so issue 41's layout is not through
-  `make signoff`.
+  each layout (the seventeenth run's worst such path was +0.581 ns). On the
+  worse path the clear reaches the pipeline flop at 9.34 ns, through a
+  `sg13g2_inv_1` on the synchronizer's reset net (0.82 ns) and four
+  placement buffers, and three hold delay cells on the scan connection add
+  2.15 ns before the scan input. No ECO was made for these two paths, so
+  issue 41's layout is not through `make signoff`.
 - The ECO stage's scan-mode tap of the link clock multiplexer
   (`flow/link_test_tap.tcl`) aims at the middle of a span that includes
   the 35 link port registers, which the clock check holds apart for pin
