@@ -1185,7 +1185,9 @@ Power
 
 Core power enters at six VDD and six VSS pads: one pair each on the west and
 north edges, two pairs each on the east and south edges. Each edge also has
-one I/O supply pair. The core ring is on TopMetal1 and TopMetal2. Straps run
+one I/O supply pair. The core ring is on TopMetal1 and TopMetal2: two rings
+10 um wide and 5 um apart, since the kit's rule TM2.bR asks for 5 um beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um. Straps run
 vertically on TopMetal1 and horizontally on TopMetal2, and the Metal1
 followpins reach TopMetal1 through stacked vias. Each macro gets Metal5 straps
 across its Metal4 supply pins, joined to TopMetal1. Signals route on Metal1 to

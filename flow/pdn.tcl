@@ -15,8 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The ring is fed by the six VDD and six VSS pads. TopMetal1 runs vertical
 # and TopMetal2 horizontal, both at the pitch of the standard grid.
+# The two rings stand 5.0 um apart: the kit's layout rules (section TopMetal2,
+# rule TM2.bR) ask for 5.0 um beside a TopMetal2 line wider than 5.0 um over a
+# parallel run of more than 50 um, and the ring's sides are 10 um wide and run
+# the length of the core. The outer ring stays over 10 um inside the pads.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
