@@ -74,7 +74,7 @@
       "+test=edges,frame_check",
       "+test=offset_port",
       "+test=lut_refused",
-      "+test=singular",
+      "+test=singular,limits",
       "+test=pages"
     ]
   },

@@ -1385,7 +1385,13 @@ reset.
      - failed pivots, with the other unknowns solved and the valid bits; then
        the ``conditioning`` case, whose badly conditioned zones, power-of-two
        pivot and exact conversion ties carry last-bit FP32 faults into the
-       frame bytes; then ``pipe_reset`` at four points of a solve
+       frame bytes; then ``pipe_reset`` at four points of a solve; then
+       ``limits``: the ``offset_limits`` case, a cyan ramp scanned hundreds of
+       pixels off cross-track, whose solved cyan cross-track unknowns lie on
+       both sides of the integer conversion's limits (1.34 and -1.27, FP32
+       exponent 127, saturate to 32767 and -32768; 0.74 converts to 24172;
+       -2.32 saturates), with ``SMOOTH_SHIFT`` 0 so that they reach the frame
+       as solved and the cyan in-track unknown removed in every zone
    * - ``pages``
      - two pages of five lines, bands crossing the page boundary, written ink
        matrix and solver settings

@@ -50,6 +50,8 @@ class InkLayer:
     tone_frequency: tuple = (0.011, 0.023)
     stripe_period: float = 0.0       # nonzero: stripes only, a function of x + slope * y
     stripe_slope: float = 1.0
+    ramp_length: float = 0.0         # nonzero: a ramp only, from 0 at ramp_origin to 1 along x
+    ramp_origin: float = 0.0
 
 
 def random_segments(rng, count, width, top, bottom, length, half_width):
@@ -106,6 +108,11 @@ def render(layer, columns, rows):
     """Coverage 0..1 of one ink at the given column and row positions."""
     columns = np.asarray(columns, dtype=np.float64)
     rows = np.asarray(rows, dtype=np.float64)
+
+    # Ramp
+    if layer.ramp_length > 0.0:
+        ramp = np.clip((columns - layer.ramp_origin) / layer.ramp_length, 0.0, 1.0)
+        return np.broadcast_to(ramp[None, :], (rows.size, columns.size)).copy()
 
     # Stripes
     if layer.stripe_period > 0.0:
@@ -503,6 +510,30 @@ def build_frame_check_8zones():
                 note="eight zones, two-line bands, frames with the check byte")
 
 
+def build_offset_limits():
+    rng = np.random.default_rng(20420)
+    config = model.Config(line_zones=4, band_height=2, smooth_shift=0)
+    layers = high_detail_form(rng, config.width, -4.0, 10.0)
+    shifts = shift_table(rng, config.line_zones, 0.2, 0.8)
+
+    # Cyan is one ramp across the line, 0.22 codes a pixel, and is scanned
+    # shifted cross-track by far more than a real misregistration, so that the
+    # solved cyan cross-track unknown x lands on each side of the FP32 to
+    # integer conversion's limits: 1.34 and 1.40 (exponent 127, saturates to
+    # 32767) in zone 0, -1.27 and -1.34 (exponent 127, -32768) in zone 1, 0.74
+    # and 0.65 (exponent 126, converted: 24172 and 21341) in zone 2 and -2.32
+    # and -2.37 (exponent 128) in zone 3. The ramp has no in-track gradient, so
+    # the cyan in-track pivot is zero and that unknown is removed in every zone.
+    # Every scanned pixel stays on the ramp's slope.
+    for zone, cross_track in enumerate([415.0, -375.0, 210.0, -690.0]):
+        shifts[zone][1] = cross_track
+    ramp = InkLayer(segments=np.zeros((0, 5)), ramp_length=1180.0, ramp_origin=-140.0)
+    page = render_page(rng, layers, config, 0, 6, shifts, replace=[(0, slice(0, config.width), ramp)])
+    return Case("offset_limits", config, [page], case_lut([s for s, _ in page]), shifts=shifts,
+                note="cyan ramp scanned 415, -375, 210 and -690 pixels cross-track in zones 0 to 3, "
+                     "solved offsets at and beyond the 16-bit limits, SMOOTH_SHIFT 0")
+
+
 BUILDERS = {
     "workload": build_workload,
     "short": build_short,
@@ -513,6 +544,7 @@ BUILDERS = {
     "conditioning": build_conditioning,
     "frame_check_1zone": build_frame_check_1zone,
     "frame_check_8zones": build_frame_check_8zones,
+    "offset_limits": build_offset_limits,
 }
 
 

@@ -124,6 +124,25 @@ are 13, 18, 95, 101, 106 and 108, the same mutants as in the seventeenth
 (the same lines and terms), for the reasons in the table above. Coverage
 is 99.19% of lines and 98.77% of branches.
 
+Saturation of the integer conversion
+------------------------------------
+
+A mutant outside the sign-off draws, in ``c2c_fp_to_int``: ``huge =
+exponent > 8'd126`` written as ``exponent > 8'd127``. It changes the output
+only for a solved unknown x with 1 <= abs(x) < 2 (FP32 exponent 127), which
+then converts to 0 or 1 in magnitude instead of saturating at 32767 or
+-32768. No case reached that range: with the mutation written into a copy of
+the RTL, ``signoff run signoff/ruffe_c2c.toml --only design,bench`` passed
+every run of the twelve groups but the new one. The case ``offset_limits``
+(``model/gen_cases.py``) scans a cyan ramp 415, -375, 210 and -690 pixels
+off cross-track in its four zones, so that the solved cyan cross-track
+unknowns are 1.34 and 1.40, -1.27 and -1.34 (exponent 127), 0.74 and 0.65
+(exponent 126, below the limit) and -2.32 and -2.37 (exponent 128). The
+bench run ``limits`` runs it in the ``singular,limits`` group. On the
+mutated copy the group fails (``frame 0 byte 5 is 00, expected 7f``: zone
+0's offset 0x0001 for 0x7fff, and zone 1's 0xffff for 0x8000); on the RTL
+the bench passes 17 of 17 items.
+
 BIST fault runs
 ---------------
 

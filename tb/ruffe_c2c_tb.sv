@@ -2051,6 +2051,7 @@ module ruffe_c2c_tb;
       "short", "pause": return "short";
       "edges":          return "solid_edges";
       "singular":       return "singular";
+      "limits":         return "offset_limits";
       "pages":          return "pages";
       "mbist", "reset_alone", "reset_together", "spi", "offset_port", "lut_refused", "cut_read",
       "bist_fault":     return "small";
@@ -2144,6 +2145,7 @@ module ruffe_c2c_tb;
         "offset_port":    run_offset_port();
         "lut_refused":    run_lut_refused();
         "singular":       run_singular();
+        "limits":         run_plain(1'b1);
         "pages":          run_plain(1'b0);
         "cut_read":       run_cut_read();
         "frame_check":    run_frame_check();
