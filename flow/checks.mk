@@ -11,11 +11,14 @@ LAYOUT_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 LAYOUT_SPEF ?= $(LAYOUT_ODB:.odb=.spef)
 ANTENNA_GDS ?= $(CHECKS_RESULTS)/6_final_filled.gds
 ANTENNA_MINUTES ?= 60
+TOPMETAL2_GDS ?= $(CHECKS_RESULTS)/6_final_filled.gds
+PYTHON_EXE ?= python3
 
-.PHONY: check-final check-layout check-clock-insertion check-antenna-strict check-floorplan-final check-final-negative
+.PHONY: check-final check-layout check-clock-insertion check-antenna-strict check-floorplan-final check-final-negative \
+  check-topmetal2 check-topmetal2-negative
 
 # FINAL LAYOUT
-check-final: check-layout check-clock-insertion check-floorplan-final check-antenna-strict
+check-final: check-layout check-clock-insertion check-floorplan-final check-antenna-strict check-topmetal2
 
 check-layout:
 	cd $(CHECKS_ROOT) && LAYOUT_ODB=$(LAYOUT_ODB) $(OPENROAD) -python -exit $(CHECKS_DIR)/check_layout.py
@@ -35,12 +38,22 @@ check-antenna-strict:
 	cd $(CHECKS_ROOT) && ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_WORK=$(CHECKS_WORK)/antenna \
 	  ANTENNA_MINUTES=$(ANTENNA_MINUTES) sh $(CHECKS_DIR)/check_antenna_strict.sh
 
+# The kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a
+# run of more than 50 um), which the sign-off command's deck run does not report.
+check-topmetal2:
+	cd $(CHECKS_ROOT) && $(PYTHON_EXE) $(CHECKS_DIR)/check_topmetal2.py $(TOPMETAL2_GDS) ruffe_c2c
+
 # NEGATIVE CASES
 # Damaged copies of the final database and small drawn GDS cells, each of
 # which its check must reject.
 check-final-negative:
 	cd $(CHECKS_ROOT) && LAYOUT_ODB=$(LAYOUT_ODB) FLOW_OPENROAD="$(CHECKS_OPENROAD)" \
-	  FLOW_NEGATIVE_WORK=$(CHECKS_WORK)/negative sh tests/cases/flow_checks/run.sh layout antenna
+	  FLOW_NEGATIVE_WORK=$(CHECKS_WORK)/negative sh tests/cases/flow_checks/run.sh layout antenna topmetal2
+
+# Small drawn GDS cells only, so it runs without a layout.
+check-topmetal2-negative:
+	cd $(CHECKS_ROOT) && PYTHON_EXE=$(PYTHON_EXE) FLOW_NEGATIVE_WORK=$(CHECKS_WORK)/topmetal2_negative \
+	  sh tests/cases/flow_checks/run.sh topmetal2
 
 # RESET ASSERTION PATHS
 # The assertion of link_reset and pipe_reset through the reset synchronizers'

@@ -21,6 +21,7 @@ step_bg bist_faults_rtl make bist-faults-rtl
 step_bg bist_window_rtl make bist-window-rtl
 step_bg eco_pick_cases make eco-pick-cases
 step_bg formal make formal
+step_bg topmetal2_negative make check-topmetal2-negative
 
 # COMPACT DERIVATIVE THROUGH PLACEMENT
 # The RTL synthesized and placed on the 2,600 um die, with the flow and

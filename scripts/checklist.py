@@ -211,6 +211,12 @@ else:
         "density rules run, 0 violations" if density and violations == 0 else deck["text"],
         "signoff run, drc (density deck)", verdict(bool(density) and drc["status"] == "pass" and violations == 0))
     notes.extend(note for note in drc.get("notes", []) if "extra rules" in note)
+# The kit's rule TM2.bR, which the sign-off command's deck run does not report
+tm2 = search(layout_log, r"^TOPMETAL2 CHECK (PASS|FAIL): (?:\d+ TM2.bR violations in )?(\S+)$")
+tm2_count = search(layout_log, r"^spaces under [\d.]+ um with a run over [\d.]+ um: \d+, on a wide part: (\d+)$")
+row("TopMetal2 space beside wide lines (kit rule TM2.bR)", "5 um beside a line over 5 um wide, no violation",
+    tm2 and tm2_count and f"{tm2_count[0]} violations on {os.path.basename(tm2[1])}", "make check-topmetal2",
+    tm2 and tm2_count and verdict(tm2[0] == "PASS" and tm2_count[0] == "0"))
 lvs = check("lvs")
 top = item("lvs", "top/ruffe_c2c")
 if lvs is None or top is None:

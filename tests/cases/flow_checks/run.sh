@@ -120,8 +120,31 @@ for group in $groups; do
       ANTENNA_MINUTES=0.01 sh flow/check_antenna_strict.sh
     ;;
 
+  topmetal2)
+    # GDS CASES
+    # Two TopMetal2 lines side by side: 10 um lines 3 um apart over 200 um, as
+    # the core ring's sides once were, and a 10 um line beside a 2.2 um one,
+    # each of which breaks TM2.bR; and 10 um lines 5 um apart, 2.2 um straps
+    # 3 um apart and 10 um lines 3 um apart over only 40 um, which meet it.
+    for variant in close mixed apart narrow short; do
+      ${PYTHON_EXE:-python3} $cases/topmetal2_case.py $variant "$work/topmetal2_$variant.gds"
+    done
+    for variant in apart narrow short; do
+      expect_pass topmetal2_$variant \
+        ${PYTHON_EXE:-python3} flow/check_topmetal2.py "$work/topmetal2_$variant.gds" topmetal2_case
+    done
+    for variant in close mixed; do
+      expect_failure topmetal2_$variant "TM2.bR violation at (100.00, 11.50): space 3.00 um over 200.00 um" \
+        ${PYTHON_EXE:-python3} flow/check_topmetal2.py "$work/topmetal2_$variant.gds" topmetal2_case
+    done
+    expect_failure topmetal2_missing "no GDS at" \
+      ${PYTHON_EXE:-python3} flow/check_topmetal2.py "$work/none.gds" topmetal2_case
+    expect_failure topmetal2_other_cell "has no cell ruffe_c2c" \
+      ${PYTHON_EXE:-python3} flow/check_topmetal2.py "$work/topmetal2_close.gds" ruffe_c2c
+    ;;
+
   *)
-    echo "unknown group $group (placed, layout or antenna)"
+    echo "unknown group $group (placed, layout, antenna or topmetal2)"
     missed=$((missed + 1))
     ;;
   esac
