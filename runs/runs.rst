@@ -302,6 +302,16 @@ router's violations.
      - 0
      - 54,532 placed
      - 50.1%
+   * - nineteenth sign-off run (core rings 5 um apart), stopped in the ECO stage
+     - edbb4db
+     - detailed route (before the ECO stage)
+     - +0.001
+     - 0
+     - -0.036
+     - 0
+     - 0
+     - not recorded
+     - not recorded
 
 Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (the
 placed runs, the accumulate path and the gap's routing), ``mutants.rst``

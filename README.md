@@ -17,13 +17,19 @@ while the receiver holds a stray word, a `pipe_reset` at the edge that shows the
 byte keeps `band_sent`, and the SPI inputs are timed from the falling edge
 of `spi_sclk`. Inside, every signal that crosses into
 another reset domain passes a hold mask that closes from the edge that sets
-`link_reset` or `pipe_reset`, so their assertion is timed. This
-layout is **not released** and **not signed off**. In its sign-off run (the
-eighteenth, at adc1181) the sign-off command ends **SIGNOFF OPEN**, with
-every check passing but the routing check's `tool:` top_layer row, as in
-releases 1.2 to 1.4.1, but `make signoff` **fails** on the project's own
-reset assertion check: two scan inputs miss setup from `pipe_reset` at slow,
-worst -0.189 ns. The last release is 1.4.1
+`link_reset` or `pipe_reset`, so their assertion is timed. Its core rings
+stand 5 um apart, as the kit's rule TM2.bR asks of TopMetal2 lines wider
+than 5 um. This layout is **not released** and **not signed off**: the
+nineteenth sign-off run, the first with the rings 5 um apart, ran through
+the layout step (its routed GDS meets TM2.bR) and stopped in the ECO stage
+with the session, so none of its layout has been through the sign-off
+command. The last finished sign-off run, the eighteenth (adc1181, the rings
+3 um apart), ended **SIGNOFF OPEN** in the sign-off command, with every
+check passing but the routing check's `tool:` top_layer row, as in
+releases 1.2 to 1.4.1, but `make signoff` **failed** on the project's own
+reset assertion check (two scan inputs miss setup from `pipe_reset` at
+slow, worst -0.189 ns), and its GDS breaks TM2.bR twice, which that run
+did not check. The last release is 1.4.1
 (commit b242c7f, tag `v1.4.1`), a metal-only ECO on release 1.3.1's layout,
 which `make signoff` at that commit rebuilds.
 
@@ -54,9 +60,9 @@ it. The run records are in [runs](runs/), with the run table in
 | record | main figures within 2% of the recorded run | not compared: the run wrote its 18 figures to `runs/signoff.csv` (new layout) | eighteenth sign-off run, record |
 | outline | 7,980,000 to 8,010,000 um2 | 8,003,241 um2 (2,829 um square) | eighteenth sign-off run, goals |
 | throughput | 29.9 Mpixel/s or more | 29.999 Mpixel/s | eighteenth sign-off run, goals |
-| bench on RTL | all runs pass | 17 of 17 items | eighteenth sign-off run, bench |
+| bench on RTL | all runs pass | 17 of 17 items, with the `limits` run in the `singular,limits` group | CI dry run at c75f005, `signoff run --only lock,design,bench,mutants,coverage` |
 | gate-level bench | passes on both netlists | 24 of 24 items | eighteenth sign-off run, gatesim |
-| mutants | 85% of all, 70% in control | 93.3% of all, 80% in control; survivors 13, 18, 95, 101, 106 and 108 | eighteenth sign-off run, mutants |
+| mutants | 85% of all, 70% in control | 93.3% of all, 80% in control; survivors 13, 18, 95, 101, 106 and 108 | CI dry run at c75f005, mutants (the same in the eighteenth sign-off run) |
 | coverage | 90% lines and branches | 99.2% lines, 98.8% branches | eighteenth sign-off run, coverage |
 | equivalence | final equals synthesized and RTL | equiv 6 of 6, rtl 6 of 6 | eighteenth sign-off run, equiv and rtl |
 | clock domain crossings | every crossing listed and of its scheme | 16 of 16 items | eighteenth sign-off run, crossings |
@@ -71,6 +77,7 @@ it. The run records are in [runs](runs/), with the run table in
 | static IR drop | 1.6% at the workload power | 0.32% | eighteenth sign-off run, ir |
 | routing | no violation | 5 of 6 items; top_layer is a `tool:` row | eighteenth sign-off run, routing |
 | DRC on the GDS | no marker | 0 markers, main and density rules (extra rules off) | eighteenth sign-off run, drc |
+| TopMetal2 beside wide lines (kit rule TM2.bR) | 5 um beside a line over 5 um wide, over a run of more than 50 um | 0 violations on the nineteenth run's routed GDS (rings 5 um apart); **missed** by the eighteenth run's layout: `ruffe_c2c:drc:rule/TM2.bR`, 2 violations, the 3 um gap between the core rings' south and north sides, at (1414.32, 346.88) and (1414.32, 2484.34) | nineteenth sign-off run's layout step, own check `make check-topmetal2` run by hand on its base variant; the same check finds the two on that floorplan with the former 3 um gap |
 | LVS | clean | 24 of 24 items | eighteenth sign-off run, lvs |
 | antennas | no violation | 0 nets; strict deck 0 markers | eighteenth sign-off run, antenna; own check `make check-final` |
 | memory BIST on the final netlist | every macro passes, a fault sets only its own bit | passes from four starts; the fault runs and the clean run pass | eighteenth sign-off run, gatesim; own check `make gate-bist-faults` |
@@ -97,6 +104,15 @@ the sixth had not ended after an hour.
 
 ## What is open
 
+- The layout that `make signoff` builds now (the core rings 5 um apart,
+  edbb4db) has not been through the sign-off command or the own checks on
+  its final layout. Its nineteenth sign-off run, one `make signoff` at
+  edbb4db, passed the layout step (12,427 s, of which the detailed route
+  2 h 45 min with five antenna reroutes) and stopped in the ECO stage's
+  first pass with the session. Its routed database read +0.001 ns setup and
+  -0.785 ns hold at slow before the ECO stage. How the layout fares on
+  timing, the reset assertion paths and the other checks is unknown; the
+  next step is `make signoff` again.
 - `make signoff` fails on the own reset assertion check in the eighteenth
   run: the scan inputs (SCD) of `u_core.u_density.ink_matrix[51]`
   (-0.189 ns) and `u_core.u_density.u_lut.rdata[31]` (-0.129 ns), flops on
@@ -132,6 +148,17 @@ the sixth had not ended after an hour.
   signal wire above Metal5). The requirements allow signal routing on
   Metal1 to Metal5 only, and the bond pads are the pad cells' own TopMetal2
   shapes, not routing.
+- The sign-off command's DRC does not report the kit's rule TM2.bR (5 um
+  beside a TopMetal2 line wider than 5 um over a parallel run of more than
+  50 um). The kit's KLayout deck writes it as a separation check of the
+  layer against its own wide part, and with KLayout 0.30.8 that check finds
+  no marker even on two separate 10 um lines 3 um apart (the drawn case
+  `close`, run by hand through the kit's deck in flat, deep and tiled
+  mode), so the former 3 um gap between the core rings passed the sign-off
+  run's DRC in every earlier layout. `make check-topmetal2`
+  (`flow/check_topmetal2.py`, part of `make check-final`) stands in for the
+  rule. The kit's other recommended rules have not been checked against
+  the deck in this way.
 - The ECO stage took 8,647 s (144 minutes, two passes) on 8 threads in the
   eighteenth run, against the 25 minutes it aims at: pass 1 left one
   antenna violator after four repair rounds. Each pass reroutes and
@@ -191,7 +218,9 @@ only `SIGNOFF PASS` from it signs the design off. It also uses Yosys with
 read_slang, Verilator, Icarus Verilog 13 or later (12 leaves the kit's flops
 unknown), SymbiYosys with yosys-smtbmc and Yices, OpenROAD with
 OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit under `PDK_ROOT`.
+IHP SG13G2 kit under `PDK_ROOT`. The TopMetal2 check and its GDS cases
+import KLayout's Python module (`klayout` on PyPI; CI installs it if the
+machine's Python lacks it).
 `build/` holds every generated file and is not committed.
 
 ## Test command
@@ -209,17 +238,19 @@ with its constraint and legality checks. On the placed database it runs
 runs the scan-shift and four-state reset simulations on the placed netlist.
 It also synthesizes and places the compact derivative (`make
 compact-place`, with its flow and floorplan checks) and runs `signoff
---early` on it. Each of the project's checks is also shown failing on a
-damaged input. A dry run in a clean clone with an empty HOME (NUM_CORES=4,
-beside the eighteenth sign-off run) ended with 15 passed, 0 failed at
-adc1181 (16 minutes).
+--early` on it, and runs the TopMetal2 check on its drawn GDS cases (`make
+check-topmetal2-negative`). Each of the project's checks is also shown
+failing on a damaged input. A dry run in a clean clone with an empty HOME
+(NUM_CORES=4, beside the nineteenth sign-off run's layout) ended with 16
+passed, 0 failed at c75f005 (19 minutes).
 
 `make signoff` builds the chip from a clean checkout: the layout from
 synthesis to the filled GDS with seal ring, the ECO stage on the routed
 database, then the whole `signoff run` and, beside it, the project's own
 checks on the final layout (scan shift, reset, BIST fault runs on every
 macro, utilization, decap, spares, tie cells, link clock insertion,
-floorplan rules and the strict antenna deck) with their damaged inputs,
+floorplan rules, the strict antenna deck and the kit's TopMetal2 rule
+TM2.bR) with their damaged inputs,
 the timing of the reset assertion paths (`make check-reset-arcs`), then
 `make handoff`, the pinout table and the checklist record. The ECO stage
 is repeated only when the content of its inputs changed (a checksum beside
@@ -240,5 +271,5 @@ synthesis to the filled GDS with the ECO stage, then `signoff run` on
 pinout and checklist.
 
 Other targets are `make bench`, `make place`, `make grt`, `make gds`,
-`make eco`, `make gate`, `make check-final`, `make check-reset-arcs`, `make
+`make eco`, `make gate`, `make check-final`, `make check-topmetal2`, `make check-reset-arcs`, `make
 handoff`, `make pinout` and `make checklist`.
